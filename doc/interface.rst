@@ -22,7 +22,8 @@ Port                Dir.  Width  Function
                                  asserted asynchronously, released
                                  synchronously to ``core_clk``
 ``fabric_rst_n``    in    1      fabric reset and AHB HRESETn, active low,
-                                 released synchronously to ``fabric_clk``
+                                 asserted asynchronously, released
+                                 synchronously to ``fabric_clk``
 ``scan_en``         in    1      scan shift enable
 ``scan_in``         in    8      scan chain inputs
 ``scan_out``        out   8      scan chain outputs, 0 while ``scan_en`` is
@@ -228,7 +229,9 @@ domain has carried out the command, then completes with OKAY. If the core
 domain is in reset when the write is taken, or enters reset before it
 acknowledges, the write completes with ERROR and the command is not carried
 out. A command acknowledged by the core is carried out even if the core reset
-follows at once.
+follows at once. If the fabric domain sees that reset before the
+acknowledgement, the write still ends with ERROR. This is harmless, because a
+core reset clears everything that a restart command clears.
 
 No transfer takes place while ``fabric_rst_n`` is low. A transfer in the
 first cycle after it ends is served normally.
@@ -256,8 +259,9 @@ Both             Everything returns to its reset state.
 In the domain that is not in reset, every crossing ignores the other domain
 while it is in reset and for at least two of its own clock cycles after the
 reset ends, and reloads its reference of each toggle from the other side
-before it looks for edges again. No event, status change or interrupt is
-reported because of a reset.
+before it looks for edges again. No event or interrupt is reported because
+of a reset. During a core reset STATUS keeps the last snapshot taken before
+it, with bit 5 set.
 
 3.5 Events
 ----------

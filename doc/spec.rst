@@ -27,9 +27,9 @@ Motion estimator    ``mcdi_estimator``                   1
 Interpolation lane  ``mcdi_lane`` with ``mcdi_intra``    2
                     and ``mcdi_fallback``
 Register block      ``mcdi_regs``, ``mcdi_cdc``          1
-Kit layer           ``mcdi_sram_512x32``,                15 + 7
-                    ``mcdi_sram_256x32``,
-                    ``mcdi_clock_gate``, ``mcdi_sync``,
+Kit layer           ``mcdi_sram_512x32``,                15 SRAMs,
+                    ``mcdi_sram_256x32``,                6 clock
+                    ``mcdi_clock_gate``, ``mcdi_sync``,  gates
                     ``mcdi_reset_sync``
 =================== =================================== ======
 
@@ -163,7 +163,8 @@ Index Candidate   Vector
 3     temporal    vector of block (bx, by) in the previous field's vectors
 4     diagonal    vector of block (min(bx + 1, BW - 1), min(by + 1, BH - 1))
                   in the previous field's vectors
-5     update      left candidate + U[(bx + 3 by) mod 8]
+5     update      winner of block (bx - 1, by) + U[(bx + 3 by) mod 8];
+                  U[(bx + 3 by) mod 8] if bx = 0
 ===== =========== =========================================================
 
 The temporal and diagonal candidates are (0, 0) when the previous field's
@@ -175,7 +176,8 @@ Entry 0       1       2       3       4       5       6       7
 U     (1, 0)  (-1, 0) (0, 1)  (0, -1) (3, 0)  (-3, 0) (0, 2)  (0, -2)
 ===== ======= ======= ======= ======= ======= ======= ======= =======
 
-Every candidate is clamped before it is judged, so that every sample it reads
+The update candidate adds U to the left neighbour's winner as stored, before
+this block's clamp. Every candidate is clamped before it is judged, so that every sample it reads
 lies inside the field horizontally and inside the search window vertically:
 
 ::
@@ -217,12 +219,12 @@ of the zero candidate's SAD (before penalty), against the reference field.
 Every missing pixel at column ``x`` of frame line ``m = 2y + 1 - P`` has a
 field line above it and one below, A and B:
 
-====== ============================ ============================
-Parity A (line above)               B (line below)
-====== ============================ ============================
-0      field line ``y``             field line ``y + 1`` (clipped)
-1      field line ``y - 1`` (clipped) field line ``y``
-====== ============================ ============================
+====== ================================ ================================
+Parity A (line above)                   B (line below)
+====== ================================ ================================
+0      field line ``y``                 field line ``y + 1`` (clipped)
+1      field line ``y - 1`` (clipped)   field line ``y``
+====== ================================ ================================
 
 A lane produces, per pixel, a luma and a chroma result by three methods.
 
@@ -321,7 +323,8 @@ field.
 Each input has its own cadence detector. After every field processed in video
 mode the detector classifies the transition from the previous field as
 *same* (the cadence sum is at most CAD_THRESH) or *new*, and keeps the last
-ten classifications. A field processed in intra mode clears them.
+ten classifications. A field processed in intra mode, and a dropped field,
+clear them and unlock the detector.
 
 The detector locks to 2:2 film when the last six classifications alternate
 (three full periods of *same*, *new*). It locks to 3:2 film when the last ten
@@ -337,8 +340,8 @@ previous field in section 4.2 (valid, same size, other parity). The cadence
 sum is taken against the partner and must be at most CAD_THRESH. If it is
 not, the field is still completed in film mode (the range check turns its
 combed pixels into intra pixels) and the detector unlocks and clears its
-classifications. If the partner is absent the detector unlocks and the field
-is processed as if unlocked.
+classifications. If the partner is absent the detector unlocks, clears its
+classifications and processes the field as if unlocked.
 
 5 Structure
 ===========
@@ -386,8 +389,9 @@ Output buffer  2 x 512x32 macro 0 luma, macro 1 chroma; two halves of 256
                           16 frame lines
 Above vectors  1 x 256x32 one vector a word: the winners of the block row
                           above the tile row
-Temporal       2 x 256x32 the previous field's vectors for block rows
-vectors                   ``by`` and ``by + 1`` of the current tile row
+Temporal       2 x 256x32 the previous field's vectors, a ring of four
+vectors                   block rows (even rows in macro 0, odd rows in
+                          macro 1)
 ============== ========== ================================================
 
 The window holds, for tile row ``t`` (block rows ``2t`` and ``2t + 1``),
@@ -455,3 +459,469 @@ output macros. F reads them through ``outrd`` (data in the next cycle, to be
 registered at once), writes them to DRAM, and pulses ``outgrp_free`` with the
 half when it has read the whole group. C writes a half again only after that
 pulse.
+
+6 Clocks, resets and crossings
+==============================
+
+6.1 Clocks
+----------
+
+The block has two clock domains, listed below. The clocks are asynchronous in
+``func``. In ``scan_shift`` both clock ports carry the shift clock, and the
+constraints keep the clock names ``core_clk`` and ``fabric_clk``.
+
+============== ======= ========== ===========================================
+Clock          func    scan_shift Logic
+============== ======= ========== ===========================================
+``core_clk``   100 MHz 25 MHz     fetch engine, processing core, estimator,
+                                  lanes, core side of ``mcdi_cdc``
+``fabric_clk`` 50 MHz  25 MHz     ``mcdi_regs``, fabric side of ``mcdi_cdc``,
+                                  ``irq``
+============== ======= ========== ===========================================
+
+6.2 Resets
+----------
+
+Both resets are asserted asynchronously and released synchronously to their
+own clock by the chip's reset controller, as AMBA requires of ARESETn and
+HRESETn. Each reset is therefore used directly in its own domain, with no
+synchronizer, and is timed at its port for recovery and removal (section
+10.3). A strobe or AHB transfer in the first cycle after the release is
+served. The effects of each reset at the ports are given in section 3.4 of
+the interface specification.
+
+The core reset is also the ARESETn of the AXI slave, which forgets all
+transfers in flight when it is asserted. The master does the same. The whole
+AXI port is reset, its counts of outstanding bursts and write beats included.
+ARVALID, AWVALID and WVALID come from flops that ``core_rst_n`` clears, so they
+fall as the reset is asserted and stay low until it ends. After the release
+the port starts with nothing outstanding. The port does not finish started
+bursts or wait for responses during the reset, because the slave is in reset
+too and will answer nothing. The core reset is never extended inside the
+block.
+
+6.3 The other domain's reset
+----------------------------
+
+Each domain sees the other's reset through an ``mcdi_reset_sync``, which
+asserts its output at once and releases it on the second rising edge of its
+own clock after its input rises. That output drives only the reset pins of the
+crossing flops that receive from the other domain. These flops are therefore
+cleared while the other domain is in reset and for two edges of their own
+clock after it ends, and never capture a value from a domain that is in reset
+or has just left it.
+
+Logic that must know whether the other domain is in reset takes the reset
+synchronizer's output through a further ``mcdi_sync``. This covers the capture
+discard, the COMMAND response, the masking of event edges and STATUS bit 5.
+The reset synchronizer's output is never read as data, because it changes
+asynchronously to the clock of the logic that would read it.
+
+6.4 Crossings
+-------------
+
+The crossings between the domains are listed below. Each synchronizer stage is
+inside ``mcdi_sync``, and no other flop samples a signal of the other domain.
+
+===================== ============== ==============================================
+Crossing              Direction      Structure
+===================== ============== ==============================================
+Other domain's reset  both ways      ``mcdi_reset_sync`` on the reset pins of the
+                                     receiving crossing flops, then ``mcdi_sync``
+                                     for logic
+MAIN_EN, PIP_EN       fabric to core ``mcdi_sync`` on each level
+Configuration capture both ways      request from the core, acknowledge from the
+                                     fabric, 361 data bits (``capture_t``) held
+                                     stable
+COMMAND               fabric to core request with the two command bits, acknowledge
+                                     from the core
+Events                core to fabric one toggle for each of the five events
+                                     (``events_t``)
+Status                core to fabric request and acknowledge with a 21-bit snapshot
+                                     (``status_t``)
+===================== ============== ==============================================
+
+Requests and acknowledges are levels that stay high until the other side has
+answered (four-phase handshakes). The data of a handshake is launched no later
+than the level that qualifies it and stays stable until the handshake
+completes. It is therefore sampled only after the qualifying level has passed
+two synchronizer stages. A request that arrives while the receiving side masks
+the other domain is served once the mask drops, because it is still high.
+
+**Configuration.** At a field start the core raises the request for one input.
+The fabric domain returns that input's registers and the processing
+parameters, holds them stable while the request is high, and raises the
+acknowledge. The core registers the data on the synchronized acknowledge. If
+the core's logic sees the fabric domain in reset during the handshake, the
+capture is discarded (section 4.1).
+
+**Commands.** A write to COMMAND raises the request with the command bits and
+holds HREADYOUT low. The core carries the command out and raises its
+acknowledge. The write completes with OKAY when the acknowledge reaches the
+fabric logic, and with ERROR when that logic sees the core reset first. Note
+that a command which the core acknowledged just before a core reset can
+complete with ERROR, because the reset clears the acknowledge's synchronizer.
+Nothing is lost, since the core reset clears the history and numbering of both
+inputs.
+
+**Events.** Each core event flips its toggle, and the fabric domain sets the
+IRQ_STATUS bit on each change of the synchronized toggle. A toggle flips at
+most once in eight core cycles, and events that arrive in the meantime are
+merged into the next flip. Two flips inside one fabric period could cancel
+before the fabric samples them. Edge detection is masked while the fabric
+logic sees either domain in reset and for two fabric cycles after that ends.
+While it is masked, the reference follows the synchronized toggle cycle by
+cycle, so no edge is seen across a reset of either side.
+
+**Status.** The core takes a snapshot of its STATUS fields (cadence states,
+busy and the last done field numbers) and sends it by request and acknowledge.
+A new snapshot starts as soon as the previous handshake has completed. While
+the core is in reset the fabric keeps the last snapshot it received, and
+STATUS bit 5 is set. The first snapshot after the reset carries the core's
+reset state.
+
+**Constraints.** Each path from one domain into the other, including the path
+from the foreign reset port into its reset synchronizer, has ``set_max_delay``
+of the destination period (10 ns into the core, 20 ns into the fabric) with
+``-ignore_clock_latency``, and ``set_false_path -hold``. No clock groups or
+full false paths are used, because they would remove the bound. The sign-off
+crossing check holds the structure of this section.
+
+7 Test
+======
+
+7.1 Scan chains
+---------------
+
+Every flop is a scan flop. The flops are replaced by their scan versions after
+the floorplan, and 8 chains are stitched by placement after the first global
+placement. Because no chain mixes clocks, no lock-up latch is needed. The
+chains are assigned as listed below.
+
+====== ============== ======================================
+Chains Clock          Flops
+====== ============== ======================================
+0 to 6 ``core_clk``   core domain, split evenly by placement
+7      ``fabric_clk`` fabric domain
+====== ============== ======================================
+
+The stages of a synchronizer are stitched in order, so that a first stage
+drives only its own second stage, and no chain ends on a first stage. This
+keeps a possibly metastable node off long wires and off the scan outputs.
+Each chain's last flop drives its ``scan_out`` port through an AND gate with
+``scan_en``, added by the stitching script, so ``scan_out`` is 0 in functional
+operation.
+
+The memories are not in the chains. In ``scan_shift`` the SRAM wrappers hold
+both chip selects off, which keeps the macros' contents while the chains
+shift. A project script simulates a shift through every chain of the stitched
+netlist.
+
+7.2 Shift mode
+--------------
+
+In ``scan_shift`` the constraints hold ``scan_en`` at 1 and both resets
+inactive by case analysis, because the tester drives the reset ports. Both
+clock ports carry the 25 MHz shift clock. ``scan_en`` reaches all flops and
+clock gates and is distributed by a buffer tree.
+
+7.3 Clock gates
+---------------
+
+Clock gates are instances of ``mcdi_clock_gate`` with their test enable on
+``scan_en``, which opens them while the chains shift. The RTL has one gate for
+each lane and one each for the estimator, the fetch read path, the write-back
+path and the register block, which is the only one on ``fabric_clk``.
+Synthesis may infer more gates, with the same cell and the same test enable.
+
+8 Kit layer and the IHP reference
+=================================
+
+8.1 Kit layer
+-------------
+
+The RTL above the kit layer is identical on both kits. Only the SRAM wrappers
+and the clock gate map to kit cells, under the same module names and ports in
+``rtl/kit/sky130/`` and ``rtl/kit/ihp/``. The mapping is listed below.
+``mcdi_sync`` and ``mcdi_reset_sync`` contain only flops and map to no kit
+cell.
+
+==================== ===================================== ===================================
+Wrapper              sky130                                IHP SG13G2
+==================== ===================================== ===================================
+``mcdi_sram_512x32`` ``sky130_sram_2kbyte_1rw1r_32x512_8`` ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+``mcdi_sram_256x32`` ``sky130_sram_1kbyte_1rw1r_32x256_8`` ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+``mcdi_clock_gate``  ``sky130_fd_sc_hd__sdlclkp_4``        ``sg13g2_slgcp_1``
+==================== ===================================== ===================================
+
+On either kit an SRAM wrapper gives read data in the cycle after the address
+on either port, and the consumer registers it with no logic in between. It
+writes whole words, holds both chip selects off while ``scan_en`` is high, and
+asserts that port 1 never reads the word that port 0 writes in the same cycle,
+because the macros do not resolve such a conflict. The pin ties of each kit
+are given in the port note.
+
+8.2 IHP reference
+-----------------
+
+The IHP reference netlist is synthesized at 100 MHz at the slow corner
+(1.08 V, 125 C) and is never placed. The full top-level testbench runs on it,
+and its output frames must equal bit for bit those of the final sky130
+netlist. Both kits' synthesized cell counts and worst slack are recorded in
+the port note.
+
+9 Floorplan, clock tree and power grid
+======================================
+
+9.1 Outline
+-----------
+
+The die is a 3:1 rectangle of 4,550 x 1,517 um (6.90 mm2), under the 7 mm2
+outline limit. The core is inset 10 um on all four sides, which gives 4,530 x
+1,497 um (6.78 mm2). The macros stand in two rows with a logic spine between
+them. The bands from north to south are listed below.
+
+=========== =========== ========================================================
+Band        Height (um) Contents
+=========== =========== ========================================================
+North strip 80          AXI port registers, row N fill writes and write-back
+                        reads, port-0 read registers of the current-field buffer
+Row N       417         west to east: output 0 and 1, current field 0 and 1,
+                        temporal 0, above, temporal 1
+Spine       472         lanes with their intra interpolators and fallbacks under
+                        the output and current-field buffers, estimator at the
+                        centre of the window row, window scheduler, fetch
+                        sequencer, second register stage of the AXI read data
+Row S       398         window banks 0 to 7, west to east
+South strip 130         capture registers of the window's port-1 read data,
+                        register block, crossings, south pins
+Total       1,497       core height
+=========== =========== ========================================================
+
+The height is the sum of the bands plus the two margins, and the width follows
+from it at 3:1. Row N sets the minimum width. Its four 512x32 macros (683.1 x
+416.54 um) and three 256x32 macros (479.78 x 397.5 um) need 4 x 683.1 + 3 x
+479.8 = 4,172 um. The remaining 358 um of core width holds the six gaps, which
+therefore average about 60 um. The two gaps beside the current-field pair
+carry the AXI read data south, 64 bits each, and are made wider than the
+others. Row S needs 8 x 479.8 = 3,838 um, which leaves 692 um for its seven
+gaps (about 99 um each). Both rows end flush with the core edges, and the
+estimator is placed over the centre of row S.
+
+9.2 Utilization
+---------------
+
+Utilization is the area of the standard cells (taps included) and the macros
+over the core area. The 15 macros take 4 x 284,538 + 11 x 190,713 um2 = 3.24
+mm2. At the estimated 0.9 mm2 of cells the utilization is (0.90 + 3.24) / 6.78
+= 61%, and the cells fill about 25% of the 3.55 mm2 left beside the macros.
+
+The 56% starting utilization cannot hold inside the outline limit at this cell
+area. At 56% the cells and macros would need a core of 4.14 / 0.56 = 7.39 mm2,
+more than the whole 7 mm2 outline. At the outline above, 56% holds only if the
+cells take at most 0.56 x 6.78 - 3.24 = 0.56 mm2, and even a 7 mm2 die (core
+6.88 mm2) allows only about 0.6 mm2. The macro rows leave no room to trade. The
+outline limit is kept, the macro rows set the outline, and the starting
+utilization stays an open item until synthesis measures the cell area. At RTL
+freeze the die-area goal becomes the smaller of 7 mm2 and the outline that
+gives 56% at the measured cell area.
+
+9.3 Macros
+----------
+
+Every macro is oriented so that the port used by the spine faces it. The
+sky130 macros place all port-0 pins within about 180 um of the bottom edge.
+Port 1 has its read data and clock on the top edge but most of its address
+bits on the bottom edge and the lower right side, so port 1's address and data
+leave on opposite faces. Each row therefore also needs a thin strip of logic
+on its outer face. The orientations are listed below.
+
+======================= =========== ======================= =======================
+Macros                  Orientation Faces the spine         Faces the outer strip
+======================= =========== ======================= =======================
+Output                  R0          port 0 (lane writes),   port-1 read data
+                                    port-1 address          (write-back)
+Current field, temporal MX          port-1 read data        port 0 (fill and port-0
+                                                            reads), port-1 address
+Above                   R0          port 0 (read and write) nothing (port 1 unused)
+Window                  MX          port 0, port-1 address  port-1 read data
+======================= =========== ======================= =======================
+
+9.4 Pins
+--------
+
+The pins are placed on met2 as listed below. The AXI, AHB, strobe and
+interrupt ports have their registers next to their pins.
+
+=================================== ===== ======================== ====
+Ports                               Edge  Place                    Pins
+=================================== ===== ======================== ====
+``axi_aw*``, ``axi_w*``, ``axi_b*`` north above the output buffers 201
+``axi_ar*``, ``axi_r*``             north above the current-field  183
+                                          and vector macros
+``ahb_*``                           south centre                   86
+``fs_*``, ``irq``                   south centre                   5
+``scan_*``                          south centre                   17
+clocks and resets                   south centre                   4
+=================================== ===== ======================== ====
+
+9.5 Clock and reset trees
+-------------------------
+
+``core_clk`` enters at the south centre and is distributed by a balanced tree
+in the spine, with branches through the row gaps into the two strips. The SRAM
+clock pins hang on the register tree. Core-domain skew is at most 0.6 ns.
+``fabric_clk`` has a local tree in the south strip.
+
+``core_rst_n`` drives about 20,000 asynchronous reset pins spread over the
+whole die. Each reset therefore gets a buffer tree planned like a clock tree,
+from the south centre.
+
+9.6 Power grid
+--------------
+
+The grid has met1 rails, met4 vertical straps over the standard-cell bands and
+met5 horizontal straps over the whole block, macros included. The met5 straps
+are the supply pins of the block and are shared with the chip grid. Signals
+use met1 to met4 only. The macro supplies (``vccd1`` and ``vssd1`` on met4)
+are joined to met5 by a macro grid.
+
+The static IR drop is at most 3% per rail, which is 54 mV at the typical 1.80
+V. The analysis uses 12 mW for each 512x32 macro and 7 mW for each 256x32
+macro (125 mW for all 15), and the cell power of the sustained workload.
+
+10 Timing plan
+==============
+
+10.1 Corners and derates
+------------------------
+
+Timing is closed at the corners listed below.
+
+==================================== ========== ==============================
+Corner                               Parasitics Checks
+==================================== ========== ==============================
+ss, 1.60 V, 100 C (``ss_100C_1v60``) max RC     setup, hold, recovery, removal
+ff, 1.95 V, -40 C (``ff_n40C_1v95``) min RC     hold, removal
+tt, 1.80 V, 25 C (``tt_025C_1v80``)  nominal RC power, static IR drop
+==================================== ========== ==============================
+
+Cells and nets carry 5% early and late derates (OCV). The sky130 SRAMs have
+typical views only (1.80 V, 25 C), which are used at all corners with a 10%
+derate. Figures that involve an SRAM path are therefore estimates.
+
+10.2 Clocks
+-----------
+
+The clocks and their uncertainties are listed below. Core-domain skew is at
+most 0.6 ns.
+
+========== ============== =========== =========== ===========
+Mode       Clock          Period (ns) Setup       Hold
+                                      uncertainty uncertainty
+                                      (ns)        (ns)
+========== ============== =========== =========== ===========
+func       ``core_clk``   10.0        0.3         0.05
+func       ``fabric_clk`` 20.0        0.6         0.05
+scan_shift both           40.0        0.3         0.05
+========== ============== =========== =========== ===========
+
+10.3 Port budgets
+-----------------
+
+The input and output delays are listed below. They count from the mean clock
+arrival at the registers, and the minimum delays are 0. The reset ports are
+timed for recovery and removal against their own clock with their group's
+input delay. The clock ports are driven by ``sky130_fd_sc_hd__clkbuf_8`` and
+the other ports by ``sky130_fd_sc_hd__buf_4``, and each output drives 20 fF.
+
+============================ ============== ========== ===========
+Ports                        Clock          Input (ns) Output (ns)
+============================ ============== ========== ===========
+``axi_*``, ``core_rst_n``    ``core_clk``   4.0        4.0
+``fs_*``                     ``core_clk``   4.5
+``ahb_*``, ``fabric_rst_n``  ``fabric_clk`` 9.0        9.0
+``irq``                      ``fabric_clk``            4.5
+every port in ``scan_shift`` shift clock    10.0       10.0
+============================ ============== ========== ===========
+
+10.4 Logic depth
+----------------
+
+At ss a full adder or a 4-input mux costs about 1.2 ns and a scan mux about
+0.18 ns. The budget of one ``core_clk`` cycle below allows at most about six
+such levels between registers.
+
+======================================== ====
+Item                                     ns
+======================================== ====
+Clock period                             10.0
+Setup uncertainty                        -0.3
+5% late derate, about                    -0.5
+Left for registers, logic and wire       9.2
+Six levels of full adder or 4-input mux  7.2
+One scan mux                             0.18
+Left for clock to output, setup and wire 1.8
+======================================== ====
+
+SAD adder trees, GST multipliers and the intra direction select are pipelined
+to this depth in the RTL from the start.
+
+10.5 SRAM reads
+---------------
+
+The sky130 macros give read data after the falling edge that follows the
+address edge. The data therefore has about half a cycle to its capture
+register, which is placed next to the macro with no logic before it.
+
+The macros' Liberty sets a 0.04 ns maximum slew on the address and mask pins,
+which no cell meets. These pins are held to the constraints' own slew limit
+instead.
+
+10.6 Dependent-candidate loop
+-----------------------------
+
+The winner of a block in the upper block row of a tile is the above candidate
+of the very next block, the one below it, so this dependency occurs once in
+two slots. The estimator runs at least one slot ahead of the lanes and
+precomputes, for each bank, the address that each of the six candidates would
+need as the next block's above candidate. The loop from the register that
+holds the winner to the register that captures the first window word of the
+dependent candidate then takes three cycles, as listed below.
+
+===== ============================================== ==========================
+Cycle Work                                           Place
+===== ============================================== ==========================
+1     the 3-bit winner index selects the precomputed select next to each bank
+      address at each bank's port-0 pins
+2     SRAM read, data captured by a register with no register next to the macro
+      logic before it
+3     transport to the estimator's capture register  spine
+===== ============================================== ==========================
+
+The three reads of that candidate, its SAD and the compare must finish inside
+the same 16-cycle slot. The SAD is accumulated per line pair as the data
+arrives, so only the last pair's adder tree and the compare follow the last
+read. An assertion in the estimator holds the three-cycle budget.
+
+A transport across half the die (about 2.3 mm) is budgeted at one cycle,
+together with a local select. A register stage is added only where placed
+timing shows the need, and never inside the loop above.
+
+10.7 Exceptions
+---------------
+
+The timing exceptions are listed below. There are no multicycle paths and no
+clock groups.
+
+========== ======================================= =======================================
+Mode       Exception                               Reason
+========== ======================================= =======================================
+func       ``set_max_delay`` of the destination    The clocks are asynchronous. The bound
+           period with ``-ignore_clock_latency``,  keeps handshake data ahead of its
+           and ``set_false_path -hold``, on each   qualifier and leaves the synchronizers
+           crossing path                           their settling time.
+func       ``set_case_analysis 0`` on ``scan_en``  Shift paths are timed in scan_shift.
+scan_shift ``set_case_analysis 1`` on ``scan_en``, The tester holds shift enabled and both
+           ``core_rst_n`` and ``fabric_rst_n``     resets inactive.
+========== ======================================= =======================================

@@ -52,8 +52,8 @@ Command                        Clock      Action
 ``read ADDR DATA MASK``        fabric     AHB read, expects ``(rdata & MASK) == DATA``
 ``poll ADDR DATA MASK``        fabric     repeats AHB reads until
                                           ``(rdata & MASK) == DATA``
-``load ADDR STRIDE BYTES       none       copies ``LINES`` lines of ``BYTES`` bytes
-LINES INDEX``                             from ``input.hex`` word ``INDEX`` (lines
+``load ADDR STRIDE BYTES``     none       copies ``LINES`` lines of ``BYTES`` bytes
+``LINES INDEX``                           from ``input.hex`` word ``INDEX`` (lines
                                           follow each other there) to DRAM at
                                           ``ADDR + n STRIDE``; takes no time
 ``strobe INPUT PARITY``        core       one-cycle strobe; ``INPUT`` is ``main`` or
@@ -62,8 +62,8 @@ LINES INDEX``                             from ``input.hex`` word ``INDEX`` (lin
                                           ``INPUT`` have been seen since the start
                                           (IRQ_STATUS polled and cleared by the
                                           testbench on ``irq``)
-``check ADDR STRIDE BYTES      none       compares DRAM with ``expect.hex``, as
-LINES INDEX``                             ``load`` reads ``input.hex``
+``check ADDR STRIDE BYTES``    none       compares DRAM with ``expect.hex``, as
+``LINES INDEX``                           ``load`` reads ``input.hex``
 ``region ADDR BYTES``          none       allows the design to write these bytes;
                                           any write strobe outside every region
                                           fails the run at once
@@ -74,8 +74,8 @@ LINES INDEX``                             ``load`` reads ``input.hex``
                                           cycles; the memory model resets too
 ``fabric_reset COUNT``         fabric     holds ``fabric_rst_n`` low for ``COUNT``
                                           cycles
-``core_reset_write ADDR DATA   both       lowers ``core_rst_n`` and starts an AHB
-COUNT``                                   write in the same fabric cycle; expects
+``core_reset_write ADDR DATA`` both       lowers ``core_rst_n`` and starts an AHB
+``COUNT``                                 write in the same fabric cycle; expects
                                           ERROR; releases the reset ``COUNT`` core
                                           cycles after it fell
 ``read_error_next``            none       the memory model answers the next read

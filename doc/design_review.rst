@@ -1,0 +1,131 @@
+===============================================================================
+mcdi: design review
+===============================================================================
+
+1 Review
+========
+
+The architecture plan was reviewed before design work started, by engineers
+who had no part in it. Each case below was worked through the plan step by
+step and failed it as first written. Cases 1 to 16 come from that review.
+Cases A to E were raised later by reading the plan again, and each of them also
+held against it. Case A replaces the fix first given for case 1. Every fix is
+part of the specification.
+
+2 Cases
+=======
+
+The cases, their fixes and the test or run that covers each are listed below.
+Test names are the case names of the testbench.
+
+=== ======================================== ======== ======================================== ======================
+No. Failing case                             Severity Fix                                      Covered by
+=== ======================================== ======== ======================================== ======================
+1   A core reset alone abandoned AXI bursts  serious  The first fix (finish started write      core_reset
+    in flight. With 5 of 12 write beats               bursts with strobes low and absorb
+    sent, the slave took the first 7 beats            outstanding responses during the reset)
+    of the next burst as the rest of the old          is withdrawn and replaced by A.
+    one, and read data still outstanding
+    came back after the release.
+2   Geometry captured at the strobe of field serious  Every strobe records its own field's     size_change
+    k + 2 was used for field k. A change              geometry, parity and addresses in a
+    from 720 x 240 to 1920 x 540 read the             history entry of its input (eight
+    old field with the new stride and wrote           entries since C). A field whose previous
+    a 4.1 MB frame into a 0.7 MB buffer.              entry is missing or of another size is
+                                                      processed with no previous field.
+3   Every missing pixel was paired with the  serious  A lane pairs the missing line with the   motion
+    field line above it, which is wrong for           field line on its other side by parity,
+    bottom fields. Frame line -1 was written          so block row r always gives frame lines
+    outside the buffer and frame line 1079            8r to 8r + 7.
+    never.
+4   In film mode the window holds the        serious  Unlocked, the cadence sum is taken       film32, film22
+    partner field, so the                             against the previous field. Locked, it
+    current-against-previous sum was taken            is taken against the predicted partner,
+    against the wrong field and lock was              which must show the same frame, and the
+    lost within one period.                           detector unlocks at the first miss.
+                                                      Woven lines pass the range check, so a
+                                                      cadence break shows as intra pixels for
+                                                      one field.
+5   Toggle synchronizers reported false      serious  Edge detection is masked while either    reset_parity
+    events after a reset of one domain.               domain is in reset, and the reference
+    After an odd number of fields a core              follows the synchronized toggle while it
+    reset gave a field-done event and raised          is masked.
+    ``irq`` on a half-written frame.
+6   The AHB slave stayed in reset for two    serious  Each reset is used directly in its own   fabric_reset,
+    cycles after ``fabric_rst_n`` rose                domain and timed at its port, because    core_reset
+    (internal synchronizer), so a write in            the reset controller releases it
+    the first cycle after the reset was lost          synchronously. The other domain's reset
+    with an OKAY response. A COMMAND write            is seen through a reset synchronizer
+    in the first 40 ns of a core reset also           that asserts at once (see E).
+    got OKAY.
+7   A fabric reset during the configuration  minor    A capture during which the fabric domain fabric_reset
+    handshake could give the core a mixed             was seen in reset is discarded. The
+    configuration (old sizes with frame base          field keeps its number but is never
+    0).                                               processed.
+8   In row-major block order the window fill serious  Blocks are processed in column pairs.    window scoreboard
+    fell behind. The columns of the next              Candidates are defined by position, so   assertion, workload
+    tile could be written only during 16              the output does not change.
+    slots, which needs 9 writes a bank per
+    slot against 6.
+9   The three-cycle loop carried about 2 to  serious  The estimator precomputes the address of three-cycle loop
+    2.5 mm of wire in cycles 1 and 3, and             each bank for all six candidates one     assertion in the
+    most port-1 address pins lie on the               slot early, so cycle 1 carries only the  estimator, first
+    port-0 edge of the macros.                        3-bit winner index to a select at each   floorplan and global
+                                                      bank. The window row is mirrored so that route record
+                                                      port 0 faces the spine and serves the
+                                                      loop.
+10  Port-1 address and read data lie on      serious  Each macro has its own orientation       first floorplan and
+    opposite faces of every macro, so the             (specification, section 9.3), and the    global route record
+    first orientations sent 7 of 8 address            address routes run through the row gaps.
+    bits the wrong way.
+11  A temporal vector buffer read from one   serious  The two temporal macros form a ring of   temporal
+    macro while the other was filled could            four block rows, refilled row by row
+    not supply the below-right candidate of           behind the current tile row, so block
+    the second block row of a tile.                   rows 2t to 2t + 2 are present through
+                                                      tile row t.
+12  Choosing ``LANES`` to come nearest to    serious  ``LANES`` is 2. If the first synthesis   first synthesis
+    85,000 cells could pick one lane, which           is off 85,000 cells, the planned size is record, workload
+    misses 249 Mpixel/s, or three, which add          corrected instead.
+    no throughput.
+13  The 56% starting utilization and the 7   serious  The outline limit is kept and the macro  first floorplan and
+    mm2 outline limit cannot both hold. At            rows set the outline (61% at the         global route record
+    56%, 0.9 mm2 of cells and 3.24 mm2 of             estimate). Utilization stays open until
+    macros need 7.4 mm2.                              the cell area is measured.
+14  The current-field buffer was filled      minor    Luma and chroma are in separate macros   workload
+    through one write port, 504 writes per            that each hold both halves, so a fill
+    tile against 16 a slot, which stalled             writes both at once in 252 cycles.
+    every tile by about 4 slots.
+15  The first block of each block row took   minor    Candidates are defined by position, and  workload
+    the previous block in processing order            the left candidate is zero at the left
+    as its left candidate, which tied the             edge of the field.
+    PiP output to the vectors of the main
+    field.
+16  One 60 um gap could not carry the 137    minor    The read data is split over the two gaps first floorplan and
+    wires of the AXI read channel beside the          beside the current-field pair, 64 bits   global route record
+    side pins of the macros.                          each, with a register stage in the
+                                                      spine.
+A   A core reset in mid-traffic is also the  serious  A core reset resets the whole AXI port,  core_reset
+    ARESETn of the slave. Finishing write             outstanding counts included, holds every
+    bursts with WVALID high during the reset          VALID low and starts with nothing
+    breaks AXI, and waiting for responses             outstanding. Nothing is drained and the
+    that never come hangs the core in reset.          reset is not extended.
+B   Every 3:2 sequence first meets a         serious  2:2 locks only after three periods (six  film32, film22
+    two-period 2:2 rule (fields A3 B1 B2 C1           alternating transitions), which no 3:2
+    give same, new, same, new), so 3:2 never          sequence contains. 3:2 locks after ten
+    locked and fields were woven with the             transitions.
+    wrong frame.
+C   A three-entry history has already lost   serious  The history keeps eight entries per      motion, workload
+    field k - 1 when field k starts at                input, one for each field buffer, with a
+    strobe k + 2, and fields waiting in the           queue of eight ready fields and stated
+    queue need older entries still.                   drop rules.
+D   With no parity offset defined, the best  serious  Vectors are physical motion, and the SAD motion (still areas),
+    vector of a still picture is -1/2 line            and the cadence sum sample the reference film32
+    and changes sign every field, so still            at the half-line offset of its parity.
+    detail flickers.
+E   The reset of the other domain, asserted  serious  Reset synchronizer outputs drive only    core_reset,
+    asynchronously, was read as data by               reset pins of crossing flops, and logic  reset_parity, and the
+    logic that could sample it in the middle          takes them through a further two-flop    sign-off crossing
+    of its change.                                    synchronizer. A COMMAND write completes  check, because
+                                                      only on the acknowledgement of the core, simulation cannot show
+                                                      or with ERROR.                           metastability
+=== ======================================== ======== ======================================== ======================
