@@ -533,6 +533,7 @@ class Sequencer:
 
         if entry is None or not entry.valid:
             self.seen |= EVENT_FIELD_DROPPED
+            state.cadence.clear()
             return None
         if not state.enabled:
             return None
@@ -540,6 +541,7 @@ class Sequencer:
             if not item.drop_certain:
                 raise ModelError(f"{item.input} field {item.number} may or may not be dropped")
             self.seen |= EVENT_FIELD_DROPPED
+            state.cadence.clear()
             return None
 
         processed = self.process(entry)
