@@ -200,13 +200,13 @@ module mcdi #(
 
   logic         outgrp_valid;
   logic         outgrp_ready;
-  logic         outgrp_half;
+  logic [1:0]   outgrp_half;
   logic [10:0]  outgrp_x;
   logic [2:0]   outgrp_blocks;
   logic         outgrp_two_rows;
   logic [10:0]  outgrp_line;
   logic         outgrp_free;
-  logic         outgrp_free_half;
+  logic [1:0]   outgrp_free_half;
   logic         outrd_en;
   logic [8:0]   outrd_addr;
   logic [31:0]  outrd_luma;

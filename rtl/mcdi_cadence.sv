@@ -14,7 +14,7 @@ module mcdi_cadence (
   output logic        predict_new,
   output logic [1:0]  state,
 
-  // Field in progress
+  // Field in progress; unlock also forgets the classifications
   input  logic        unlock,
   input  logic        field_start,
   input  logic        sad_valid,
@@ -163,7 +163,7 @@ module mcdi_cadence (
       lock_32      <= 1'b0;
       lock_odd_new <= 1'b0;
       lock_offset  <= '0;
-    end else if (clear) begin
+    end else if (clear || unlock) begin
       classes     <= '0;
       class_count <= '0;
       locked      <= 1'b0;
@@ -197,8 +197,6 @@ module mcdi_cadence (
           class_count <= '0;
         end
       endcase
-    end else if (unlock) begin
-      locked <= 1'b0;
     end
   end
 

@@ -54,13 +54,13 @@ module mcdi_core #(
   // Output groups
   output logic                outgrp_valid,
   input  logic                outgrp_ready,
-  output logic                outgrp_half,
+  output logic [1:0]          outgrp_half,
   output logic [10:0]         outgrp_x,
   output logic [2:0]          outgrp_blocks,
   output logic                outgrp_two_rows,
   output logic [10:0]         outgrp_line,
   input  logic                outgrp_free,
-  input  logic                outgrp_free_half,
+  input  logic [1:0]          outgrp_free_half,
   input  logic                outrd_en,
   input  logic [8:0]          outrd_addr,
   output logic [31:0]         outrd_luma,
@@ -172,7 +172,7 @@ module mcdi_core #(
     logic [10:0] x0;
     logic [7:0]  x0_ring;
     logic [1:0]  buffer;
-    logic        out_half;
+    logic [1:0]  out_group;
     logic [1:0]  group_column;
     logic        group_final;
     logic        column_done;
@@ -206,9 +206,9 @@ module mcdi_core #(
   logic [3:0]  next_column;
   logic        next_row;
   logic [1:0]  next_buffer;
-  logic        next_out_half;
-  logic        group_half;
-  logic [1:0]  out_busy;
+  logic [1:0]  next_out_group;
+  logic [1:0]  current_group;
+  logic [3:0]  out_busy;
   logic [2:0]  vec_credits;
   logic        filled_seen;
   logic [11:0] filled_safe;
@@ -267,7 +267,7 @@ module mcdi_core #(
       end else begin
         admit_ready = (ctx_admit.mode == MODE_INTRA || (filled_seen && filled_safe >= filled_needed))
                       && vec_credits >= (ctx_admit.two_rows ? 3'd2 : 3'd1)
-                      && (!group_start || !out_busy[next_out_half])
+                      && (!group_start || !out_busy[next_out_group])
                       && (ctx_admit.two_rows || !rec_prep.valid);
       end
     end
@@ -294,7 +294,7 @@ module mcdi_core #(
     rec_new.x0           = admit_x0;
     rec_new.x0_ring      = (admit_ring >= 9'd160) ? 8'(admit_ring - 9'd160) : 8'(admit_ring);
     rec_new.buffer       = next_buffer;
-    rec_new.out_half     = group_start ? next_out_half : group_half;
+    rec_new.out_group    = group_start ? next_out_group : current_group;
     rec_new.group_column = group_column;
     rec_new.group_final  = last_row && (last_column || group_column == 2'd3);
     rec_new.column_done  = last_row;
@@ -323,16 +323,16 @@ module mcdi_core #(
       next_column      <= '0;
       next_row         <= 1'b0;
       next_buffer      <= '0;
-      next_out_half    <= 1'b0;
-      group_half       <= 1'b0;
+      next_out_group   <= '0;
+      current_group    <= '0;
       context_read     <= 1'b0;
       context_admitted <= '0;
     end else begin
       if (admit) begin
         next_buffer <= (next_buffer == 2'd2) ? 2'd0 : next_buffer + 2'd1;
         if (group_start) begin
-          group_half    <= next_out_half;
-          next_out_half <= !next_out_half;
+          current_group  <= next_out_group;
+          next_out_group <= next_out_group + 2'd1;
         end
         if (!last_row) begin
           next_row <= 1'b1;
@@ -683,7 +683,7 @@ module mcdi_core #(
     .lane_parity       (ctx_lane.parity),
     .lane_width        (ctx_lane.width),
     .lane_buffer       (rec_lane.buffer),
-    .lane_half         (rec_lane.out_half),
+    .lane_out_group    (rec_lane.out_group),
     .lane_group_column (rec_lane.group_column),
     .lane_group_final  (rec_lane.group_final),
     .lane_params_in    (ctx_lane.params),
@@ -771,7 +771,7 @@ module mcdi_core #(
   // ==========================================================================
 
   logic group_done;
-  logic group_done_half;
+  logic [1:0] group_done_index;
 
   mcdi_outbuf u_outbuf (
     .clk                  (clk),
@@ -788,26 +788,26 @@ module mcdi_core #(
     .lane1_field_luma     (out_field_luma[1]),
     .lane1_field_chroma   (out_field_chroma[1]),
     .group_done           (group_done),
-    .group_done_half      (group_done_half),
+    .group_done_index     (group_done_index),
     .outrd_en             (outrd_en),
     .outrd_addr           (outrd_addr),
     .outrd_luma           (outrd_luma),
     .outrd_chroma         (outrd_chroma)
   );
 
-  // Group descriptions, one a half, written when the group is started
-  logic [1:0][10:0] group_x;
-  logic [1:0][2:0]  group_blocks;
-  logic [1:0]       group_two_rows;
-  logic [1:0][10:0] group_line;
+  // Group descriptions, one a quarter, written when the group is started
+  logic [3:0][10:0] group_x;
+  logic [3:0][2:0]  group_blocks;
+  logic [3:0]       group_two_rows;
+  logic [3:0][10:0] group_line;
 
   always_ff @(posedge clk) begin
     if (admit && group_start) begin
-      group_x[next_out_half]        <= admit_x0;
-      group_blocks[next_out_half]   <= (ctx_admit.tile_cols - next_column > 4'd4) ? 3'd4
-                                       : 3'(ctx_admit.tile_cols - next_column);
-      group_two_rows[next_out_half] <= ctx_admit.two_rows;
-      group_line[next_out_half]     <= ctx_admit.line;
+      group_x[next_out_group]        <= admit_x0;
+      group_blocks[next_out_group]   <= (ctx_admit.tile_cols - next_column > 4'd4) ? 3'd4
+                                        : 3'(ctx_admit.tile_cols - next_column);
+      group_two_rows[next_out_group] <= ctx_admit.two_rows;
+      group_line[next_out_group]     <= ctx_admit.line;
     end
   end
 
@@ -815,35 +815,35 @@ module mcdi_core #(
     if (!rst_n) begin
       out_busy <= '0;
     end else begin
-      for (int half = 0; half < 2; half++) begin
-        if (admit && group_start && next_out_half == 1'(half)) begin
-          out_busy[half] <= 1'b1;
-        end else if (outgrp_free && outgrp_free_half == 1'(half)) begin
-          out_busy[half] <= 1'b0;
+      for (int group = 0; group < 4; group++) begin
+        if (admit && group_start && next_out_group == 2'(group)) begin
+          out_busy[group] <= 1'b1;
+        end else if (outgrp_free && outgrp_free_half == 2'(group)) begin
+          out_busy[group] <= 1'b0;
         end
       end
     end
   end
 
-  // At most two groups wait, one a half, and they complete in the order in
-  // which the halves were given out
-  logic [1:0] group_queue;
-  logic       next_group_half;
+  // At most four groups wait, one a quarter, and they complete in the order
+  // in which the quarters were given out
+  logic [3:0] group_queue;
+  logic [1:0] next_done_group;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       outgrp_valid <= 1'b0;
-      outgrp_half  <= 1'b0;
+      outgrp_half  <= '0;
       group_queue  <= '0;
     end else begin
       if (group_done) begin
-        group_queue[group_done_half] <= 1'b1;
+        group_queue[group_done_index] <= 1'b1;
       end
       if (!outgrp_valid || outgrp_ready) begin
-        if (group_queue[next_group_half]) begin
+        if (group_queue[next_done_group]) begin
           outgrp_valid <= 1'b1;
-          outgrp_half  <= next_group_half;
-          group_queue[next_group_half] <= 1'b0;
+          outgrp_half  <= next_done_group;
+          group_queue[next_done_group] <= 1'b0;
         end else begin
           outgrp_valid <= 1'b0;
         end
@@ -853,9 +853,9 @@ module mcdi_core #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      next_group_half <= 1'b0;
-    end else if ((!outgrp_valid || outgrp_ready) && group_queue[next_group_half]) begin
-      next_group_half <= !next_group_half;
+      next_done_group <= '0;
+    end else if ((!outgrp_valid || outgrp_ready) && group_queue[next_done_group]) begin
+      next_done_group <= next_done_group + 2'd1;
     end
   end
 

@@ -60,7 +60,7 @@ module mcdi_core_feed (
   input  logic                   lane_parity,
   input  logic [10:0]            lane_width,
   input  logic [1:0]             lane_buffer,
-  input  logic                   lane_half,
+  input  logic [1:0]             lane_out_group,
   input  logic [1:0]             lane_group_column,
   input  logic                   lane_group_final,
   input  mcdi_pkg::proc_params_t lane_params_in,
@@ -502,7 +502,7 @@ module mcdi_core_feed (
   logic [1:0]  block_mode;
   logic        block_parity;
   logic [10:0] block_width;
-  logic        block_half;
+  logic [1:0]  block_out_group;
   logic [1:0]  block_group_column;
   logic        block_group_final;
   logic        block_phase;
@@ -533,7 +533,7 @@ module mcdi_core_feed (
   logic [1:0]  start_mode;
   logic        start_parity;
   logic [10:0] start_width;
-  logic        start_half;
+  logic [1:0]  start_out_group;
   logic [1:0]  start_group_column;
   logic        start_group_final;
   logic        start_phase;
@@ -549,7 +549,7 @@ module mcdi_core_feed (
       start_mode         <= lane_mode;
       start_parity       <= lane_parity;
       start_width        <= lane_width;
-      start_half         <= lane_half;
+      start_out_group    <= lane_out_group;
       start_group_column <= lane_group_column;
       start_group_final  <= lane_group_final;
       start_phase        <= vector_phase;
@@ -562,7 +562,7 @@ module mcdi_core_feed (
       block_mode         <= start_mode;
       block_parity       <= start_parity;
       block_width        <= start_width;
-      block_half         <= start_half;
+      block_out_group    <= start_out_group;
       block_group_column <= start_group_column;
       block_group_final  <= start_group_final;
       block_phase        <= start_phase;
@@ -626,7 +626,7 @@ module mcdi_core_feed (
   end
 
   always_ff @(posedge clk) begin
-    lane_tag        <= {6'd0, block_parity, block_group_final, block_half, block_row,
+    lane_tag        <= {5'd0, block_out_group[1], block_parity, block_group_final, block_out_group[0], block_row,
                         block_group_column, pick_line, pick_pixel};
     lane_mode_out   <= block_mode;
     lane_parity_out <= block_parity;

@@ -88,13 +88,13 @@ module mcdi_fetch (
   input  logic [15:0]            vec_out_sad0,
   input  logic                   outgrp_valid,
   output logic                   outgrp_ready,
-  input  logic                   outgrp_half,
+  input  logic [1:0]             outgrp_half,
   input  logic [10:0]            outgrp_x,
   input  logic [2:0]             outgrp_blocks,
   input  logic                   outgrp_two_rows,
   input  logic [10:0]            outgrp_line,
   output logic                   outgrp_free,
-  output logic                   outgrp_free_half,
+  output logic [1:0]             outgrp_free_half,
   output logic                   outrd_en,
   output logic [8:0]             outrd_addr,
   input  logic [31:0]            outrd_luma,
@@ -266,21 +266,23 @@ module mcdi_fetch (
   logic       head_stale;
   logic       queue_pop;
   logic       queue_dropped;
+  logic       queue_dropped_pip;
 
   mcdi_fetch_queue u_queue (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .push         ((main_record && main_record_ready) || (pip_record && pip_record_ready)),
-    .push_pip     (pip_record),
-    .push_seq     (pip_record ? pip_record_seq : main_record_seq),
-    .push_dropped (queue_dropped),
-    .head_valid   (head_valid),
-    .head_pip     (head_pip),
-    .head_seq     (head_seq),
-    .head_stale   (head_stale),
-    .pop          (queue_pop),
-    .clear_main   (main_clear),
-    .clear_pip    (pip_clear)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .push             ((main_record && main_record_ready) || (pip_record && pip_record_ready)),
+    .push_pip         (pip_record),
+    .push_seq         (pip_record ? pip_record_seq : main_record_seq),
+    .push_dropped     (queue_dropped),
+    .push_dropped_pip (queue_dropped_pip),
+    .head_valid       (head_valid),
+    .head_pip         (head_pip),
+    .head_seq         (head_seq),
+    .head_stale       (head_stale),
+    .pop              (queue_pop),
+    .clear_main       (main_clear),
+    .clear_pip        (pip_clear)
   );
 
   // --------------------------------------------------------------------------
@@ -305,7 +307,14 @@ module mcdi_fetch (
   logic [23:0] cadence_thresh;
   logic        sad_valid;
 
+  logic        main_unlock;
+  logic        pip_unlock;
+
   assign sad_valid = vec_out_valid && vec_out_ready && field_active;
+
+  // A field dropped at the queue unlocks its detector like any other drop
+  assign main_unlock = (cadence_unlock && !field_pip) || (queue_dropped && !queue_dropped_pip);
+  assign pip_unlock  = (cadence_unlock && field_pip) || (queue_dropped && queue_dropped_pip);
 
   mcdi_cadence u_main_cadence (
     .clk          (clk),
@@ -316,7 +325,7 @@ module mcdi_fetch (
     .locked       (main_locked),
     .predict_new  (main_predict_new),
     .state        (main_cadence),
-    .unlock       (cadence_unlock && !field_pip),
+    .unlock       (main_unlock),
     .field_start  (cadence_start && !field_pip),
     .sad_valid    (sad_valid && !field_pip),
     .sad          (vec_out_sad0),
@@ -336,7 +345,7 @@ module mcdi_fetch (
     .locked       (pip_locked),
     .predict_new  (pip_predict_new),
     .state        (pip_cadence),
-    .unlock       (cadence_unlock && field_pip),
+    .unlock       (pip_unlock),
     .field_start  (cadence_start && field_pip),
     .sad_valid    (sad_valid && field_pip),
     .sad          (vec_out_sad0),

@@ -11,6 +11,7 @@ module mcdi_fetch_queue (
   input  logic       push_pip,
   input  logic [7:0] push_seq,
   output logic       push_dropped,
+  output logic       push_dropped_pip,
 
   // Head
   output logic       head_valid,
@@ -40,14 +41,16 @@ module mcdi_fetch_queue (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      entry_pip    <= '0;
-      entry_stale  <= '0;
-      head         <= '0;
-      tail         <= '0;
-      count        <= '0;
-      push_dropped <= 1'b0;
+      entry_pip        <= '0;
+      entry_stale      <= '0;
+      head             <= '0;
+      tail             <= '0;
+      count            <= '0;
+      push_dropped     <= 1'b0;
+      push_dropped_pip <= 1'b0;
     end else begin
-      push_dropped <= push && full;
+      push_dropped     <= push && full;
+      push_dropped_pip <= push_pip;
 
       // A cleared history renumbers its fields, so queued ones must not
       // be matched against the new entries.

@@ -76,7 +76,8 @@ module mcdi_fetch_read (
   localparam logic [1:0] DEST_WINDOW = 2'd1;
   localparam logic [1:0] DEST_VECTOR = 2'd2;
 
-  localparam int DESC_DEPTH = 8;
+  localparam int DESC_DEPTH  = 8;
+  localparam int WINDOW_LEAD = 96;
 
   // Field size in beats (8 pixels) and vector words (2 vectors)
   logic [7:0] width_beats;
@@ -344,13 +345,21 @@ module mcdi_fetch_read (
   // Segment arbitration
   // --------------------------------------------------------------------------
 
-  // Vectors first, because they hold back the first tile of a row. Tile and
+  // Vectors first, because they hold back the first tile of a row. Window
+  // lines come next while the window leads the freed columns by less than
+  // WINDOW_LEAD, because every block needs 32 columns beyond its own and the
+  // next tile is needed only 12 block columns later. Otherwise tile and
   // window lines alternate while both are waiting.
-  assign vector_take = !segment_busy && vector_offer;
-  assign tile_take   = !segment_busy && !vector_offer && tile_offer
-                    && (!window_offer || !prefer_window);
-  assign window_take = !segment_busy && !vector_offer && window_offer
-                    && (!tile_offer || prefer_window);
+  logic [11:0] window_column;
+  logic        window_urgent;
+
+  assign window_column = {1'b0, window_strip_beat, 3'd0};
+  assign window_urgent = window_offer && (window_column < win_free + 12'(WINDOW_LEAD));
+  assign vector_take   = !segment_busy && vector_offer;
+  assign tile_take     = !segment_busy && !vector_offer && tile_offer && !window_urgent
+                      && (!window_offer || !prefer_window);
+  assign window_take   = !segment_busy && !vector_offer && window_offer
+                      && (window_urgent || !tile_offer || prefer_window);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

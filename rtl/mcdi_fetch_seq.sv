@@ -360,8 +360,9 @@ module mcdi_fetch_seq (
 
         S_DECIDE: begin
           if (stale || !current_valid || !enabled || too_old) begin
-            dropped <= enabled;
-            state   <= S_IDLE;
+            dropped        <= enabled;
+            cadence_unlock <= enabled;
+            state          <= S_IDLE;
           end else begin
             state        <= S_SETUP;
             field_active <= 1'b1;
@@ -550,9 +551,12 @@ module mcdi_fetch_seq (
         row_ready     <= 1'b0;
         row_vectors   <= 1'b0;
       end else begin
-        // Window and vector rows once the core has left the row above
+        // Window and vector rows once the core has left the row above. An
+        // intra field reads no window and gets no fill, because its core can
+        // leave a row before the fill ends and the fill then stalls on
+        // win_free into the next field.
         if (row_startable) begin
-          window_start <= 1'b1;
+          window_start <= (mode != MODE_INTRA);
           window_row   <= command_row;
           if (use_vectors && (vector_first_row < height_blocks)) begin
             vector_start <= 1'b1;

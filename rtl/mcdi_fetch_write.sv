@@ -16,13 +16,13 @@ module mcdi_fetch_write (
   // Output groups
   input  logic         outgrp_valid,
   output logic         outgrp_ready,
-  input  logic         outgrp_half,
+  input  logic [1:0]   outgrp_half,
   input  logic [10:0]  outgrp_x,
   input  logic [2:0]   outgrp_blocks,
   input  logic         outgrp_two_rows,
   input  logic [10:0]  outgrp_line,
   output logic         outgrp_free,
-  output logic         outgrp_free_half,
+  output logic [1:0]   outgrp_free_half,
   output logic         outrd_en,
   output logic [8:0]   outrd_addr,
   input  logic [31:0]  outrd_luma,
@@ -135,7 +135,7 @@ module mcdi_fetch_write (
   } state_t;
 
   state_t      state;
-  logic        group_half;
+  logic [1:0]  group_index;
   logic [7:0]  group_x_beat;
   logic [2:0]  group_blocks;
   logic [3:0]  group_last_line;
@@ -204,7 +204,7 @@ module mcdi_fetch_write (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state             <= S_IDLE;
-      group_half        <= 1'b0;
+      group_index       <= '0;
       group_x_beat      <= '0;
       group_blocks      <= '0;
       group_last_line   <= '0;
@@ -222,7 +222,7 @@ module mcdi_fetch_write (
       vector_aw_pending <= 1'b0;
       vector_aw_second  <= 1'b0;
       outgrp_free       <= 1'b0;
-      outgrp_free_half  <= 1'b0;
+      outgrp_free_half  <= '0;
       blocks_written    <= '0;
     end else begin
       outgrp_free <= 1'b0;
@@ -244,7 +244,7 @@ module mcdi_fetch_write (
             vector_aw_second  <= 1'b0;
           end else if (outgrp_valid && outgrp_ready) begin
             state           <= S_STEP;
-            group_half      <= outgrp_half;
+            group_index     <= outgrp_half;
             group_x_beat    <= outgrp_x[10:3];
             group_blocks    <= outgrp_blocks;
             group_last_line <= outgrp_two_rows ? 4'd15 : 4'd7;
@@ -277,7 +277,7 @@ module mcdi_fetch_write (
           end
           if (group_done) begin
             outgrp_free      <= 1'b1;
-            outgrp_free_half <= group_half;
+            outgrp_free_half <= group_index;
             blocks_written   <= blocks_written
                               + ((group_last_line == 4'd15) ? {11'd0, group_blocks, 1'b0}
                                                             : {12'd0, group_blocks});
@@ -382,7 +382,7 @@ module mcdi_fetch_write (
   logic [2:0]  beat_in_line;
 
   assign outrd_en     = read_go;
-  assign outrd_addr   = {group_half, 1'b0, line, word};
+  assign outrd_addr   = {group_index, line, word};
   assign beat_in_line = {1'b0, word[2:1]};
   assign beat_last    = (beat_in_line == first_beats - 3'd1) || (word == word_last);
 

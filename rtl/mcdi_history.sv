@@ -55,20 +55,35 @@ module mcdi_history (
   // Strobe and clear
   // --------------------------------------------------------------------------
 
-  logic fs_q;
-  logic fs_bottom_q;
-  logic clear_now;
-  logic strobe;
-  logic pending;
-  logic pending_bottom;
-  logic requested_stale;
-  logic stage_busy;
+  logic       fs_q;
+  logic       fs_bottom_q;
+  logic       clear_now;
+  logic       strobe;
+  logic       pending;
+  logic       pending_bottom;
+  logic       requested_stale;
+  logic       stage_busy;
+  logic [1:0] enable_settle;
+  logic       enable_known;
+
+  // The enable synchronizer holds 0 for two edges after a core reset, so a
+  // strobe in the first cycle after the reset is held until the enable
+  // is known instead of being taken as a strobe of a disabled input.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enable_settle <= '0;
+    end else begin
+      enable_settle <= {enable_settle[0], 1'b1};
+    end
+  end
+
+  assign enable_known = enable_settle[1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fs_q        <= 1'b0;
       fs_bottom_q <= 1'b0;
-    end else begin
+    end else if (enable_known || !fs_q) begin
       fs_q        <= fs;
       fs_bottom_q <= fs_bottom;
     end

@@ -21,7 +21,7 @@ module mcdi_outbuf (
 
   // A group is completely written
   output logic        group_done,
-  output logic        group_done_half,
+  output logic [1:0]  group_done_index,
 
   // Reads by the fetch engine
   input  logic        outrd_en,
@@ -38,7 +38,7 @@ module mcdi_outbuf (
   logic [1:0] tag_line;
   logic [1:0] tag_column;
   logic       tag_row;
-  logic       tag_half;
+  logic [1:0] tag_group;
   logic       tag_final;
   logic       tag_parity;
 
@@ -46,7 +46,7 @@ module mcdi_outbuf (
   assign tag_line   = lane_tag[3:2];
   assign tag_column = lane_tag[5:4];
   assign tag_row    = lane_tag[6];
-  assign tag_half   = lane_tag[7];
+  assign tag_group  = {lane_tag[10], lane_tag[7]};
   assign tag_final  = lane_tag[8];
   assign tag_parity = lane_tag[9];
 
@@ -89,34 +89,34 @@ module mcdi_outbuf (
   logic [31:0] second_luma;
   logic [31:0] second_chroma;
   logic        pending_last;
-  logic        pending_half;
+  logic [1:0]  pending_group;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      first_valid     <= 1'b0;
-      second_valid    <= 1'b0;
-      second_last     <= 1'b0;
-      group_done      <= 1'b0;
-      group_done_half <= 1'b0;
+      first_valid      <= 1'b0;
+      second_valid     <= 1'b0;
+      second_last      <= 1'b0;
+      group_done       <= 1'b0;
+      group_done_index <= '0;
     end else begin
-      first_valid     <= word_complete;
-      second_valid    <= first_valid;
-      second_last     <= first_valid && pending_last;
-      group_done      <= second_valid && second_last;
-      group_done_half <= pending_half;
+      first_valid      <= word_complete;
+      second_valid     <= first_valid;
+      second_last      <= first_valid && pending_last;
+      group_done       <= second_valid && second_last;
+      group_done_index <= pending_group;
     end
   end
 
   always_ff @(posedge clk) begin
     if (word_complete) begin
-      first_addr    <= {tag_half, 1'b0, frame_line_missing, word_column};
+      first_addr    <= {tag_group, frame_line_missing, word_column};
       first_luma    <= {lane1_missing_luma, lane0_missing_luma, low_missing_luma};
       first_chroma  <= {lane1_missing_chroma, lane0_missing_chroma, low_missing_chroma};
-      second_addr   <= {tag_half, 1'b0, frame_line_field, word_column};
+      second_addr   <= {tag_group, frame_line_field, word_column};
       second_luma   <= {lane1_field_luma, lane0_field_luma, low_field_luma};
       second_chroma <= {lane1_field_chroma, lane0_field_chroma, low_field_chroma};
       pending_last  <= tag_final && tag_line == 2'd3 && tag_pixel == 2'd3;
-      pending_half  <= tag_half;
+      pending_group <= tag_group;
     end
   end
 
