@@ -384,9 +384,9 @@ Search window  8 x 256x32 24 lines x 160 columns, circular in x; bank
                           ``2 (10 (line >> 1) + ((wcol mod 40) >> 2)) + c``
                           where ``wcol = column / 4`` and ``c`` is 1 for
                           chroma
-Output buffer  2 x 512x32 macro 0 luma, macro 1 chroma; two halves of 256
-                          words, each a group of up to 4 block columns by
-                          16 frame lines
+Output buffer  2 x 512x32 macro 0 luma, macro 1 chroma; four group slots
+                          of 128 words, each a group of up to 4 block
+                          columns by 16 frame lines
 Above vectors  1 x 256x32 one vector a word: the winners of the block row
                           above the tile row
 Temporal       2 x 256x32 the previous field's vectors, a ring of four
@@ -413,7 +413,8 @@ transfer. The rules below are the whole contract between the two units.
 completely written through ``tilefill`` and, for the first tile of a tile
 row, once the temporal vector rows that the row needs are written through
 ``vecfill``. C pulses ``tile_done`` with ``tile_done_half`` once it will read
-that half no more, after which F may fill it again. Tiles arrive in
+that half no more, after which F may fill it again. In an intra field F
+fills no window and C reads none. Tiles arrive in
 processing order, and F never sends a tile of a new field before C has
 returned every tile of the previous one.
 
@@ -450,15 +451,17 @@ previous field's vectors are not valid, and the tile command says so.
 the zero candidate's SAD for the cadence sum.
 
 **Output groups.** C writes output pixels in groups of up to 4 block columns
-of one tile (both block rows) into an output buffer half, and sends
-``outgrp`` once a group is complete: the half, the first pixel column
+of one tile (both block rows) into one of four group slots of the output
+buffer, in slot order 0, 1, 2, 3, and sends ``outgrp`` once a group is
+complete: the slot (``outgrp_half``, two bits), the first pixel column
 ``outgrp_x``, the number of block columns, whether it has two block rows, and
-the first frame line. In half ``h``, frame line ``l`` of the group (0 to 15)
-and word column ``w`` (0 to 7) are at address ``256 h + 8 l + w`` of both
+the first frame line. In slot ``g``, frame line ``l`` of the group (0 to 15)
+and word column ``w`` (0 to 7) are at address ``128 g + 8 l + w`` of both
 output macros. F reads them through ``outrd`` (data in the next cycle, to be
 registered at once), writes them to DRAM, and pulses ``outgrp_free`` with the
-half when it has read the whole group. C writes a half again only after that
-pulse.
+slot when it has read the whole group. C writes a slot again only after that
+pulse. Four slots rather than two let the write-back of one group overlap the
+filling of the next two, which the sustained rate needs.
 
 6 Clocks, resets and crossings
 ==============================
