@@ -90,8 +90,6 @@ module mcdi_axi (
       axi_araddr    <= '0;
       axi_arlen     <= '0;
       ar_skid_valid <= 1'b0;
-      ar_skid_addr  <= '0;
-      ar_skid_len   <= '0;
     end else begin
       if (ar_load) begin
         if (ar_skid_valid) begin
@@ -111,9 +109,16 @@ module mcdi_axi (
         ar_skid_valid <= 1'b0;
       end else if (ar_push) begin
         ar_skid_valid <= 1'b1;
-        ar_skid_addr  <= rd_req_addr;
-        ar_skid_len   <= rd_req_len;
       end
+    end
+  end
+
+  // Skid address and length have no reset, so core_rst_n reaches fewer
+  // flops. The skid valid qualifies them.
+  always_ff @(posedge clk) begin
+    if (!ar_load && ar_push) begin
+      ar_skid_addr <= rd_req_addr;
+      ar_skid_len  <= rd_req_len;
     end
   end
 
@@ -222,33 +227,28 @@ module mcdi_axi (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       axi_awvalid   <= 1'b0;
-      axi_awaddr    <= '0;
-      axi_awlen     <= '0;
       aw_skid_valid <= 1'b0;
-      aw_skid_addr  <= '0;
-      aw_skid_len   <= '0;
     end else begin
       if (aw_load) begin
-        if (aw_skid_valid) begin
-          axi_awvalid <= 1'b1;
-          axi_awaddr  <= {aw_skid_addr, 4'd0};
-          axi_awlen   <= {4'd0, aw_skid_len};
-        end else if (aw_push) begin
-          axi_awvalid <= 1'b1;
-          axi_awaddr  <= {wr_req_addr, 4'd0};
-          axi_awlen   <= {4'd0, wr_req_len};
-        end else begin
-          axi_awvalid <= 1'b0;
-        end
-      end
-
-      if (aw_load) begin
+        axi_awvalid   <= aw_skid_valid || aw_push;
         aw_skid_valid <= 1'b0;
       end else if (aw_push) begin
         aw_skid_valid <= 1'b1;
-        aw_skid_addr  <= wr_req_addr;
-        aw_skid_len   <= wr_req_len;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (aw_load && aw_skid_valid) begin
+      axi_awaddr <= {aw_skid_addr, 4'd0};
+      axi_awlen  <= {4'd0, aw_skid_len};
+    end else if (aw_load && aw_push) begin
+      axi_awaddr <= {wr_req_addr, 4'd0};
+      axi_awlen  <= {4'd0, wr_req_len};
+    end
+    if (!aw_load && aw_push) begin
+      aw_skid_addr <= wr_req_addr;
+      aw_skid_len  <= wr_req_len;
     end
   end
 
@@ -286,32 +286,22 @@ module mcdi_axi (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       axi_wvalid   <= 1'b0;
-      axi_wdata    <= '0;
-      axi_wstrb    <= '0;
       axi_wlast    <= 1'b0;
       w_in_burst   <= 1'b0;
       aw_credit    <= '0;
       w_skid_valid <= 1'b0;
-      w_skid_data  <= '0;
-      w_skid_strb  <= '0;
       w_skid_last  <= 1'b0;
     end else begin
       aw_credit <= aw_credit + {4'd0, aw_taken} - {4'd0, w_first_sent};
 
       if (w_load && w_allowed && w_skid_valid) begin
         axi_wvalid   <= 1'b1;
-        axi_wdata    <= w_skid_data;
-        axi_wstrb    <= w_skid_strb;
         axi_wlast    <= w_skid_last;
         w_in_burst   <= !w_skid_last;
         w_skid_valid <= w_push;
-        w_skid_data  <= wr_data;
-        w_skid_strb  <= wr_strb;
         w_skid_last  <= wr_last;
       end else if (w_load && w_allowed && w_push) begin
         axi_wvalid <= 1'b1;
-        axi_wdata  <= wr_data;
-        axi_wstrb  <= wr_strb;
         axi_wlast  <= wr_last;
         w_in_burst <= !wr_last;
       end else begin
@@ -320,11 +310,26 @@ module mcdi_axi (
         end
         if (w_push) begin
           w_skid_valid <= 1'b1;
-          w_skid_data  <= wr_data;
-          w_skid_strb  <= wr_strb;
           w_skid_last  <= wr_last;
         end
       end
+    end
+  end
+
+  // Beat data and strobes have no reset; WVALID and the skid valid
+  // qualify them
+  always_ff @(posedge clk) begin
+    if (w_load && w_allowed && w_skid_valid) begin
+      axi_wdata   <= w_skid_data;
+      axi_wstrb   <= w_skid_strb;
+      w_skid_data <= wr_data;
+      w_skid_strb <= wr_strb;
+    end else if (w_load && w_allowed && w_push) begin
+      axi_wdata <= wr_data;
+      axi_wstrb <= wr_strb;
+    end else if (w_push) begin
+      w_skid_data <= wr_data;
+      w_skid_strb <= wr_strb;
     end
   end
 

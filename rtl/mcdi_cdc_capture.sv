@@ -53,7 +53,6 @@ module mcdi_cdc_capture
       fabric_seen_in_reset <= 1'b0;
       c_capture_ack        <= 1'b0;
       c_capture_discard    <= 1'b0;
-      c_capture            <= '0;
     end else begin
       c_capture_ack <= 1'b0;
       if (core_request) begin
@@ -61,7 +60,6 @@ module mcdi_cdc_capture
         if (core_ack) begin
           core_request      <= 1'b0;
           core_closing      <= 1'b1;
-          c_capture         <= fabric_hold;
           c_capture_ack     <= 1'b1;
           c_capture_discard <= fabric_seen_in_reset | c_fabric_in_reset;
         end
@@ -74,6 +72,14 @@ module mcdi_cdc_capture
         core_pip             <= c_capture_pip;
         fabric_seen_in_reset <= c_fabric_in_reset;
       end
+    end
+  end
+
+  // The captured bundle is read only with the acknowledge, so it needs no
+  // reset, and core_rst_n stays off its flops
+  always_ff @(posedge core_clk) begin
+    if (core_request && core_ack) begin
+      c_capture <= fabric_hold;
     end
   end
 

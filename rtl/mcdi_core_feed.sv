@@ -108,56 +108,127 @@ module mcdi_core_feed (
     return 1'b1;
   endfunction
 
+  // Half h, tile line t, word column w at 256 h + 28 t + w. The part that
+  // follows from the phase is registered a cycle ahead, and the block adds
+  // 112 r + 2 j.
+  function automatic logic [7:0] line_offset(input logic [2:0] line, input logic [1:0] word);
+    return 8'(28 * line) + 8'(word) + 8'd1;
+  endfunction
+
   function automatic logic [8:0] tile_address(input logic half, input logic row,
-                                              input logic [2:0] line, input logic [3:0] column,
-                                              input logic [1:0] word);
-    logic [4:0] tile_line;
-    tile_line = {2'b0, line} + {2'b0, row, 2'b00};
-    return {half, 8'(28 * tile_line) + 8'({column, 1'b0}) + 8'd1 + 8'(word)};
+                                              input logic [3:0] column, input logic [7:0] offset);
+    return {half, 8'(row ? 8'd112 : 8'd0) + 8'({column, 1'b0}) + offset};
   endfunction
 
   // --------------------------------------------------------------------------
-  // Luma schedule
+  // Read schedule
+  // --------------------------------------------------------------------------
+
+  typedef struct packed {
+    logic [2:0] line;
+    logic [1:0] word;
+  } tile_word_t;
+
+  typedef struct packed {
+    logic            early;
+    logic [1:0]      quarter;
+    logic [1:0][2:0] luma0_line;
+    logic [1:0][2:0] luma1_line;
+    logic [1:0][1:0] luma1_word;
+    logic [1:0][7:0] luma0_offset;
+    logic [1:0][7:0] luma1_offset;
+    logic            chroma1_late;
+    logic [2:0]      chroma1_line;
+    logic [1:0]      chroma1_word;
+    logic [7:0]      chroma1_offset;
+    logic [7:0]      chroma0_offset;
+  } read_schedule_t;
+
+  // Luma port 1 after the first four phases, by field parity
+  function automatic tile_word_t luma1_read(input logic [3:0] slot_phase, input logic parity);
+    logic [3:0] rest;
+    tile_word_t read;
+    rest = slot_phase - 4'd4;
+    if (slot_phase < 4'd4) begin
+      read.line = 3'(slot_phase[1:0]) + 3'(parity);
+      read.word = 2'd2;
+    end else if (!parity) begin
+      read.line = (rest < 4'd8) ? 3'(rest[3:1]) : 3'd4;
+      read.word = (rest < 4'd8) ? (rest[0] ? 2'd3 : 2'd0) : rest[1:0];
+    end else if (rest < 4'd4) begin
+      read.line = 3'd0;
+      read.word = rest[1:0];
+    end else begin
+      read.line = 3'(rest[3:1] - 3'd1);
+      read.word = rest[0] ? 2'd3 : 2'd0;
+    end
+    return read;
+  endfunction
+
+  function automatic read_schedule_t read_schedule(input logic [3:0] slot_phase);
+    read_schedule_t schedule;
+    logic [3:0]     chroma_rest;
+    tile_word_t     luma1;
+    schedule.early   = slot_phase < 4'd4;
+    schedule.quarter = slot_phase[1:0];
+    for (int parity = 0; parity < 2; parity++) begin
+      luma1                          = luma1_read(slot_phase, 1'(parity));
+      schedule.luma0_line[parity]    = 3'(slot_phase[1:0]) + 3'(parity);
+      schedule.luma1_line[parity]    = luma1.line;
+      schedule.luma1_word[parity]    = luma1.word;
+      schedule.luma0_offset[parity]  = line_offset(schedule.luma0_line[parity], 2'd1);
+      schedule.luma1_offset[parity]  = line_offset(luma1.line, luma1.word);
+    end
+    chroma_rest           = slot_phase - 4'd3;
+    schedule.chroma1_late = slot_phase >= 4'd3;
+    if (slot_phase >= 4'd3 && slot_phase <= 4'd14) begin
+      schedule.chroma1_line = 3'(chroma_rest[3:2]);
+      schedule.chroma1_word = chroma_rest[1:0];
+    end else begin
+      schedule.chroma1_line = 3'd4;
+      schedule.chroma1_word = 2'(slot_phase + 4'd1);
+    end
+    schedule.chroma1_offset = line_offset(schedule.chroma1_line, schedule.chroma1_word);
+    schedule.chroma0_offset = line_offset(3'd3, slot_phase[1:0]);
+    return schedule;
+  endfunction
+
+  // The phase only counts up from reset, so the schedule of the next phase
+  // is registered now and the decode stays off the macro address paths
+  read_schedule_t schedule;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      schedule <= read_schedule(4'd0);
+    end else begin
+      schedule <= read_schedule(phase + 4'd1);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Luma reads
   // --------------------------------------------------------------------------
 
   logic [2:0] luma0_line;
   logic [1:0] luma0_word;
   logic [2:0] luma1_line;
   logic [1:0] luma1_word;
-  logic [3:0] rest;
+  logic       luma0_in_field;
+  logic       luma1_in_field;
 
-  assign rest = phase - 4'd4;
-
-  always_comb begin
-    luma0_line = 3'(phase[1:0]) + 3'(est_parity);
-    luma0_word = 2'd1;
-    if (phase < 4'd4) begin
-      luma1_line = 3'(phase[1:0]) + 3'(est_parity);
-      luma1_word = 2'd2;
-    end else if (!est_parity) begin
-      luma1_line = (rest < 4'd8) ? 3'(rest[3:1]) : 3'd4;
-      luma1_word = (rest < 4'd8) ? (rest[0] ? 2'd3 : 2'd0) : rest[1:0];
-    end else if (rest < 4'd4) begin
-      luma1_line = 3'd0;
-      luma1_word = rest[1:0];
-    end else begin
-      luma1_line = 3'(rest[3:1] - 3'd1);
-      luma1_word = rest[0] ? 2'd3 : 2'd0;
-    end
-  end
-
-  logic luma0_in_field;
-  logic luma1_in_field;
-
+  assign luma0_line     = schedule.luma0_line[est_parity];
+  assign luma0_word     = 2'd1;
+  assign luma1_line     = schedule.luma1_line[est_parity];
+  assign luma1_word     = schedule.luma1_word[est_parity];
   assign luma0_in_field = word_in_field(luma0_word, est_x0, est_width);
   assign luma1_in_field = word_in_field(luma1_word, est_x0, est_width);
-  assign luma_p0_en     = est_valid && phase < 4'd4 && luma0_in_field;
+  assign luma_p0_en     = est_valid && schedule.early && luma0_in_field;
   assign luma_p1_en     = est_valid && luma1_in_field;
-  assign luma_p0_addr   = tile_address(est_half, est_row, luma0_line, est_column, luma0_word);
-  assign luma_p1_addr   = tile_address(est_half, est_row, luma1_line, est_column, luma1_word);
+  assign luma_p0_addr   = tile_address(est_half, est_row, est_column, schedule.luma0_offset[est_parity]);
+  assign luma_p1_addr   = tile_address(est_half, est_row, est_column, schedule.luma1_offset[est_parity]);
 
   // --------------------------------------------------------------------------
-  // Chroma schedule
+  // Chroma reads
   // --------------------------------------------------------------------------
 
   logic       chroma1_late;
@@ -170,21 +241,10 @@ module mcdi_core_feed (
   logic [3:0] chroma1_column;
   logic       chroma0_valid;
   logic       chroma0_in_field;
-  logic [3:0] chroma_rest;
 
-  assign chroma_rest = phase - 4'd3;
-
-  always_comb begin
-    chroma1_late = phase >= 4'd3;
-    if (phase >= 4'd3 && phase <= 4'd14) begin
-      chroma1_line = 3'(chroma_rest[3:2]);
-      chroma1_word = chroma_rest[1:0];
-    end else begin
-      chroma1_line = 3'd4;
-      chroma1_word = 2'(phase + 4'd1);
-    end
-  end
-
+  assign chroma1_late     = schedule.chroma1_late;
+  assign chroma1_line     = schedule.chroma1_line;
+  assign chroma1_word     = schedule.chroma1_word;
   assign chroma1_valid    = chroma1_late ? late_valid : lane_block_valid;
   assign chroma1_half     = chroma1_late ? late_half : lane_tile_half;
   assign chroma1_row      = chroma1_late ? late_row : lane_row;
@@ -192,14 +252,14 @@ module mcdi_core_feed (
   assign chroma1_in_field = chroma1_late ? word_in_field(chroma1_word, late_x0, late_width)
                                          : word_in_field(chroma1_word, lane_x0, lane_width);
   assign chroma_p1_en     = chroma1_valid && chroma1_in_field;
-  assign chroma_p1_addr   = tile_address(chroma1_half, chroma1_row, chroma1_line, chroma1_column, chroma1_word);
+  assign chroma_p1_addr   = tile_address(chroma1_half, chroma1_row, chroma1_column, schedule.chroma1_offset);
 
-  assign chroma0_valid    = lane_block_valid && phase < 4'd4;
-  assign chroma0_in_field = word_in_field(phase[1:0], lane_x0, lane_width);
+  assign chroma0_valid    = lane_block_valid && schedule.early;
+  assign chroma0_in_field = word_in_field(schedule.quarter, lane_x0, lane_width);
   assign chroma_p0_en     = chroma0_valid && chroma0_in_field;
-  assign chroma_p0_addr   = tile_address(lane_tile_half, lane_row, 3'd3, lane_column, phase[1:0]);
+  assign chroma_p0_addr   = tile_address(lane_tile_half, lane_row, lane_column, schedule.chroma0_offset);
 
-  assign tile_p0_busy = phase < 4'd4 && (est_valid || lane_block_valid);
+  assign tile_p0_busy = schedule.early && (est_valid || lane_block_valid);
 
   // --------------------------------------------------------------------------
   // Landing, two cycles after each read
@@ -217,12 +277,12 @@ module mcdi_core_feed (
   landing_t [3:0] land_wait;
   landing_t [3:0] land_now;
 
-  assign land_issue[0] = '{write: est_valid && phase < 4'd4, in_field: luma0_in_field, buffer: est_buffer,
+  assign land_issue[0] = '{write: est_valid && schedule.early, in_field: luma0_in_field, buffer: est_buffer,
                            line: luma0_line, word: luma0_word};
   assign land_issue[1] = '{write: est_valid, in_field: luma1_in_field, buffer: est_buffer,
                            line: luma1_line, word: luma1_word};
   assign land_issue[2] = '{write: chroma0_valid, in_field: chroma0_in_field, buffer: 2'd0,
-                           line: 3'd3, word: phase[1:0]};
+                           line: 3'd3, word: schedule.quarter};
   assign land_issue[3] = '{write: chroma1_valid, in_field: chroma1_in_field, buffer: 2'd0,
                            line: chroma1_line, word: chroma1_word};
 
@@ -308,13 +368,22 @@ module mcdi_core_feed (
   logic        vector_phase;
   logic [15:0] block_sad;
 
+  logic ref_active_next;
+
+  always_comb begin
+    ref_active_next = ref_active;
+    if (result_valid) begin
+      ref_active_next = late_valid && late_mode != MODE_INTRA;
+    end else if (phase == 4'd2) begin
+      ref_active_next = 1'b0;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ref_active <= 1'b0;
-    end else if (result_valid) begin
-      ref_active <= late_valid && late_mode != MODE_INTRA;
-    end else if (phase == 4'd2) begin
-      ref_active <= 1'b0;
+    end else begin
+      ref_active <= ref_active_next;
     end
   end
 
@@ -379,16 +448,30 @@ module mcdi_core_feed (
     end
   end
 
-  // Luma at phases 12, 14 and 0, chroma at 13, 15 and 1
+  // Luma at phases 12, 14 and 0, chroma at 13, 15 and 1. The slot and step
+  // are registered from the next phase, so the bank address selects leave
+  // flops.
   logic       ref_slot;
   logic       ref_chroma;
   logic [1:0] ref_step;
   logic       ref_read;
+  logic [3:0] phase_next;
 
-  assign ref_slot   = ref_active && (phase >= 4'd12 || phase <= 4'd1);
-  assign ref_chroma = phase[0];
-  assign ref_step   = (phase >= 4'd12) ? 2'(phase[1]) : 2'd2;
-  assign ref_read   = ref_slot && (ref_step != 2'd2 || frac_y);
+  assign phase_next = phase + 4'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ref_slot   <= 1'b0;
+      ref_chroma <= 1'b0;
+      ref_step   <= 2'd2;
+    end else begin
+      ref_slot   <= ref_active_next && (phase_next >= 4'd12 || phase_next <= 4'd1);
+      ref_chroma <= phase_next[0];
+      ref_step   <= (phase_next >= 4'd12) ? 2'(phase_next[1]) : 2'd2;
+    end
+  end
+
+  assign ref_read = ref_slot && (ref_step != 2'd2 || frac_y);
 
   assign win_p0_busy = ref_slot;
   assign win_p0_word = ref_chroma ? chroma_word : luma_word;
@@ -471,14 +554,16 @@ module mcdi_core_feed (
     end
   end
 
-  // Luma is kept as the horizontal half-pel samples, one a pixel
+  // Luma is kept as the horizontal half-pel samples, one a pixel. Without
+  // a horizontal fraction the rounded mean is the sample itself, so frac_x
+  // picks after the adder.
   always_ff @(posedge clk) begin
     if (aligned_valid) begin
       for (int line = 0; line < 2; line++) begin
         for (int s = 0; s < 8; s++) begin
           logic [8:0] sum;
-          sum = 9'(aligned_luma[line][s]) + 9'(frac_x ? aligned_luma[line][s + 1] : aligned_luma[line][s]) + 9'd1;
-          ref_luma[aligned_step][line][s] <= sum[8:1];
+          sum = 9'(aligned_luma[line][s]) + 9'(aligned_luma[line][s + 1]) + 9'd1;
+          ref_luma[aligned_step][line][s] <= frac_x ? sum[8:1] : aligned_luma[line][s];
         end
       end
     end

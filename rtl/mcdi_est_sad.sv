@@ -133,8 +133,8 @@ module mcdi_est_sad (
   always_ff @(posedge clk) begin
     pair_previous <= pair_second;
     for (int s = 0; s < 8; s++) begin
-      pair_first[s]  <= 9'(line_first[s])  + 9'(tag_align.frac_x ? line_first[s + 1]  : line_first[s]);
-      pair_second[s] <= 9'(line_second[s]) + 9'(tag_align.frac_x ? line_second[s + 1] : line_second[s]);
+      pair_first[s]  <= tag_align.frac_x ? 9'(line_first[s]) + 9'(line_first[s + 1]) : {line_first[s], 1'b0};
+      pair_second[s] <= tag_align.frac_x ? 9'(line_second[s]) + 9'(line_second[s + 1]) : {line_second[s], 1'b0};
     end
   end
 
@@ -148,6 +148,8 @@ module mcdi_est_sad (
   logic [2:0]      row_lower;
   logic            valid_upper;
   logic            valid_lower;
+  logic [2:0][4:0] pick_upper;
+  logic [2:0][4:0] pick_lower;
   logic [63:0]     current_upper;
   logic [63:0]     current_lower;
   logic [7:0][7:0] sample_upper;
@@ -159,42 +161,59 @@ module mcdi_est_sad (
 
   always_comb begin
     if (tag_pair.frac_y) begin
-      row_upper   = 3'({tag_pair.step, 1'b0} - 3'd1);
-      row_lower   = 3'({tag_pair.step, 1'b0});
       valid_upper = tag_pair.read && tag_pair.step != 2'd0;
     end else begin
-      row_upper   = 3'({tag_pair.step, 1'b0});
-      row_lower   = 3'({tag_pair.step, 1'b0} + 3'd1);
       valid_upper = tag_pair.read && tag_pair.step < 2'd2;
     end
     valid_lower = tag_pair.read && tag_pair.step < 2'd2;
+  end
 
-    // Field line y0 + k is buffer line k + parity
-    current_upper = '0;
-    current_lower = '0;
-    for (int line = 0; line < 5; line++) begin
-      if (3'(line) == row_upper + 3'(tag_pair.parity)) begin
-        current_upper = block_lines[tag_pair.buffer][line];
-      end
-      if (3'(line) == row_lower + 3'(tag_pair.parity)) begin
-        current_lower = block_lines[tag_pair.buffer][line];
+  // The current-field lines are picked by one-hot selects registered from
+  // the tag a stage early, because the line buffers fan out to both streams.
+  always_comb begin
+    if (tag_align.frac_y) begin
+      row_upper = 3'({tag_align.step, 1'b0} - 3'd1);
+      row_lower = 3'({tag_align.step, 1'b0});
+    end else begin
+      row_upper = 3'({tag_align.step, 1'b0});
+      row_lower = 3'({tag_align.step, 1'b0} + 3'd1);
+    end
+  end
+
+  // Field line y0 + k is buffer line k + parity
+  always_ff @(posedge clk) begin
+    for (int buffer = 0; buffer < 3; buffer++) begin
+      for (int line = 0; line < 5; line++) begin
+        pick_upper[buffer][line] <= tag_align.buffer == 2'(buffer) && 3'(line) == row_upper + 3'(tag_align.parity);
+        pick_lower[buffer][line] <= tag_align.buffer == 2'(buffer) && 3'(line) == row_lower + 3'(tag_align.parity);
       end
     end
   end
 
+  always_comb begin
+    current_upper = '0;
+    current_lower = '0;
+    for (int buffer = 0; buffer < 3; buffer++) begin
+      for (int line = 0; line < 5; line++) begin
+        current_upper = current_upper | ({64{pick_upper[buffer][line]}} & block_lines[buffer][line]);
+        current_lower = current_lower | ({64{pick_lower[buffer][line]}} & block_lines[buffer][line]);
+      end
+    end
+  end
+
+  // Both vertical cases are summed and frac_y picks the result
   always_ff @(posedge clk) begin
     for (int s = 0; s < 8; s++) begin
       logic [10:0] upper;
       logic [10:0] lower;
-      if (tag_pair.frac_y) begin
-        upper = 11'(pair_previous[s]) + 11'(pair_first[s]) + 11'd2;
-        lower = 11'(pair_first[s]) + 11'(pair_second[s]) + 11'd2;
-      end else begin
-        upper = 11'({pair_first[s], 1'b0}) + 11'd2;
-        lower = 11'({pair_second[s], 1'b0}) + 11'd2;
-      end
-      sample_upper[s] <= upper[9:2];
-      sample_lower[s] <= lower[9:2];
+      logic [9:0]  upper_rounded;
+      logic [9:0]  lower_rounded;
+      upper         = 11'(pair_previous[s]) + 11'(pair_first[s]) + 11'd2;
+      lower         = 11'(pair_first[s]) + 11'(pair_second[s]) + 11'd2;
+      upper_rounded = 10'(pair_first[s]) + 10'd1;
+      lower_rounded = 10'(pair_second[s]) + 10'd1;
+      sample_upper[s] <= tag_pair.frac_y ? upper[9:2] : upper_rounded[8:1];
+      sample_lower[s] <= tag_pair.frac_y ? lower[9:2] : lower_rounded[8:1];
     end
     row_data_upper <= current_upper;
     row_data_lower <= current_lower;
@@ -237,7 +256,7 @@ module mcdi_est_sad (
   logic [7:0][8:0]  sum_level1;
   logic [3:0][9:0]  sum_level2;
   logic [1:0][10:0] sum_level3;
-  logic [11:0]      read_sum;
+  logic [1:0][10:0] read_halves;
   logic [12:0]      accumulated;
   logic [13:0]      accumulated_cost;
 
@@ -253,8 +272,10 @@ module mcdi_est_sad (
     end
   end
 
+  // The last level of the tree is left to the accumulators, which add both
+  // halves at once
   always_ff @(posedge clk) begin
-    read_sum <= 12'(sum_level3[0]) + 12'(sum_level3[1]);
+    read_halves <= sum_level3;
   end
 
   // The cost (SAD plus penalty) is carried beside the SAD
@@ -268,11 +289,11 @@ module mcdi_est_sad (
 
   always_ff @(posedge clk) begin
     if (tag_sum.step == 2'd0) begin
-      accumulated      <= 13'(read_sum);
-      accumulated_cost <= 14'(read_sum) + 14'(tag_sum.extra[7:0]);
+      accumulated      <= 13'(read_halves[0]) + 13'(read_halves[1]);
+      accumulated_cost <= 14'(read_halves[0]) + 14'(read_halves[1]) + 14'(tag_sum.extra[7:0]);
     end else begin
-      accumulated      <= accumulated + 13'(read_sum);
-      accumulated_cost <= accumulated_cost + 14'(read_sum);
+      accumulated      <= accumulated + 13'(read_halves[0]) + 13'(read_halves[1]);
+      accumulated_cost <= accumulated_cost + 14'(read_halves[0]) + 14'(read_halves[1]);
     end
     sad_cand  <= tag_sum.cand;
     sad_video <= tag_sum.extra[8];

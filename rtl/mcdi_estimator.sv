@@ -466,12 +466,27 @@ module mcdi_estimator (
     end
   end
 
-  assign p0_step     = 2'(phase - 4'd8);
-  assign p0_slot     = est_video && phase >= 4'd8 && phase <= 4'd10;
+  // Slot, step and first cycle of the port-0 reads are decoded a phase
+  // early on the free-running clock, so the bank address selects leave
+  // flops. The block changes only at phase 0, away from phases 8 to 10.
+  logic p0_first;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      p0_slot  <= 1'b0;
+      p0_first <= 1'b0;
+      p0_step  <= '0;
+    end else begin
+      p0_slot  <= est_video && phase >= 4'd7 && phase <= 4'd9;
+      p0_first <= phase == 4'd7;
+      p0_step  <= 2'(phase - 4'd7);
+    end
+  end
+
   assign win_p0_busy = p0_slot;
 
   always_comb begin
-    if (phase == 4'd8) begin
+    if (p0_first) begin
       p0_read = p0_slot;
       for (int bank = 0; bank < 8; bank++) begin
         win_p0_addr[bank] = above_addr[bank];
@@ -539,10 +554,10 @@ module mcdi_estimator (
     .issue_step      (p0_step),
     .issue_buffer    (est_buffer),
     .issue_parity    (est_parity),
-    .issue_align     ((phase == 4'd8) ? above_align : held_align),
-    .issue_frac_x    ((phase == 4'd8) ? above_frac_x : held_frac_x),
-    .issue_frac_y    ((phase == 4'd8) ? above_frac_y : held_frac_y),
-    .issue_swap      ((phase == 4'd8) ? above_swap : held_swap),
+    .issue_align     (p0_first ? above_align : held_align),
+    .issue_frac_x    (p0_first ? above_frac_x : held_frac_x),
+    .issue_frac_y    (p0_first ? above_frac_y : held_frac_y),
+    .issue_swap      (p0_first ? above_swap : held_swap),
     .issue_extra     (penalty_of(CAND_ABOVE, est_params, est_video)),
     .window_data     (win_p0_data),
     .block_lines     (block_lines),

@@ -153,7 +153,6 @@ module mcdi_fetch_read (
       tile_line           <= '0;
       tile_unclipped      <= '0;
       tile_y              <= '0;
-      tile_line_addr      <= '0;
       tile_first_beat     <= '0;
       tile_skip           <= '0;
       tile_beats          <= '0;
@@ -161,10 +160,8 @@ module mcdi_fetch_read (
       tile_row_known      <= 1'b0;
       tile_row_unclipped  <= '0;
       tile_row_y          <= '0;
-      tile_row_addr       <= '0;
       tile_next_unclipped <= '0;
       tile_next_y         <= '0;
-      tile_next_addr      <= '0;
     end else if (tile_start) begin
       tile_active      <= 1'b1;
       tile_gen_half    <= tile_half;
@@ -186,32 +183,45 @@ module mcdi_fetch_read (
       if (tile_row == 7'd0) begin
         tile_row_unclipped <= -$signed({11'd0, parity});
         tile_row_y         <= '0;
-        tile_row_addr      <= current_addr;
         tile_unclipped     <= -$signed({11'd0, parity});
         tile_y             <= '0;
-        tile_line_addr     <= current_addr;
       end else if (tile_new_row) begin
         tile_row_unclipped <= tile_next_unclipped;
         tile_row_y         <= tile_next_y;
-        tile_row_addr      <= tile_next_addr;
         tile_unclipped     <= tile_next_unclipped;
         tile_y             <= tile_next_y;
-        tile_line_addr     <= tile_next_addr;
       end else begin
         tile_unclipped <= tile_row_unclipped;
         tile_y         <= tile_row_y;
-        tile_line_addr <= tile_row_addr;
       end
     end else if (tile_take) begin
       if (tile_line == 4'd8) begin
         tile_active         <= 1'b0;
         tile_next_unclipped <= tile_unclipped;
         tile_next_y         <= tile_y;
-        tile_next_addr      <= tile_line_addr;
       end
       tile_line      <= tile_line + 4'd1;
       tile_unclipped <= tile_unclipped + 12'sd1;
       tile_y         <= tile_step_y;
+    end
+  end
+
+  // Line addresses have no reset; tile_active qualifies them
+  always_ff @(posedge clk) begin
+    if (tile_start) begin
+      if (tile_row == 7'd0) begin
+        tile_row_addr  <= current_addr;
+        tile_line_addr <= current_addr;
+      end else if (tile_new_row) begin
+        tile_row_addr  <= tile_next_addr;
+        tile_line_addr <= tile_next_addr;
+      end else begin
+        tile_line_addr <= tile_row_addr;
+      end
+    end else if (tile_take) begin
+      if (tile_line == 4'd8) begin
+        tile_next_addr <= tile_line_addr;
+      end
       if (tile_step_y != tile_y) begin
         tile_line_addr <= tile_line_addr + {16'd0, current_stride};
       end
@@ -259,13 +269,10 @@ module mcdi_fetch_read (
       window_first_strip    <= 1'b0;
       window_unclipped      <= '0;
       window_y              <= '0;
-      window_line_addr      <= '0;
       window_row_unclipped  <= '0;
       window_row_y          <= '0;
-      window_row_addr       <= '0;
       window_next_unclipped <= '0;
       window_next_y         <= '0;
-      window_next_addr      <= '0;
     end else if (window_start) begin
       window_active      <= 1'b1;
       window_line        <= '0;
@@ -274,23 +281,18 @@ module mcdi_fetch_read (
       if (window_row == 7'd0) begin
         window_row_unclipped <= -12'sd8;
         window_row_y         <= '0;
-        window_row_addr      <= reference_addr;
         window_unclipped     <= -12'sd8;
         window_y             <= '0;
-        window_line_addr     <= reference_addr;
       end else begin
         window_row_unclipped <= window_next_unclipped;
         window_row_y         <= window_next_y;
-        window_row_addr      <= window_next_addr;
         window_unclipped     <= window_next_unclipped;
         window_y             <= window_next_y;
-        window_line_addr     <= window_next_addr;
       end
     end else if (window_take) begin
       if (window_first_strip && (window_line == 5'd8)) begin
         window_next_unclipped <= window_unclipped;
         window_next_y         <= window_y;
-        window_next_addr      <= window_line_addr;
       end
       if (window_line == 5'd23) begin
         window_line        <= '0;
@@ -298,7 +300,6 @@ module mcdi_fetch_read (
         window_first_strip <= 1'b0;
         window_unclipped   <= window_row_unclipped;
         window_y           <= window_row_y;
-        window_line_addr   <= window_row_addr;
         if (window_last_strip) begin
           window_active <= 1'b0;
         end
@@ -306,9 +307,27 @@ module mcdi_fetch_read (
         window_line      <= window_line + 5'd1;
         window_unclipped <= window_unclipped + 12'sd1;
         window_y         <= window_step_y;
-        if (window_step_y != window_y) begin
-          window_line_addr <= window_line_addr + {16'd0, reference_stride};
-        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (window_start) begin
+      if (window_row == 7'd0) begin
+        window_row_addr  <= reference_addr;
+        window_line_addr <= reference_addr;
+      end else begin
+        window_row_addr  <= window_next_addr;
+        window_line_addr <= window_next_addr;
+      end
+    end else if (window_take) begin
+      if (window_first_strip && (window_line == 5'd8)) begin
+        window_next_addr <= window_line_addr;
+      end
+      if (window_line == 5'd23) begin
+        window_line_addr <= window_row_addr;
+      end else if (window_step_y != window_y) begin
+        window_line_addr <= window_line_addr + {16'd0, reference_stride};
       end
     end
   end
@@ -410,7 +429,6 @@ module mcdi_fetch_read (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       split_valid  <= 1'b0;
-      split_addr   <= '0;
       split_remain <= '0;
       split_column <= '0;
       split_dest   <= '0;
@@ -420,7 +438,6 @@ module mcdi_fetch_read (
       split_final  <= 1'b0;
     end else if (tile_take) begin
       split_valid  <= 1'b1;
-      split_addr   <= tile_line_addr + {19'd0, tile_first_beat};
       split_remain <= tile_beats;
       split_column <= {4'd0, tile_skip};
       split_dest   <= DEST_TILE;
@@ -429,7 +446,6 @@ module mcdi_fetch_read (
       split_final  <= (tile_line == 4'd8);
     end else if (window_take) begin
       split_valid  <= 1'b1;
-      split_addr   <= window_line_addr + {20'd0, window_strip_beat};
       split_remain <= {2'd0, window_beats};
       split_column <= window_strip_beat;
       split_dest   <= DEST_WINDOW;
@@ -437,19 +453,29 @@ module mcdi_fetch_read (
       split_final  <= (window_line == 5'd23);
     end else if (vector_take) begin
       split_valid  <= 1'b1;
-      split_addr   <= vector_addr + {15'd0, vector_row, 5'd0};
       split_remain <= vector_beats[4:0];
       split_column <= '0;
       split_dest   <= DEST_VECTOR;
       split_row    <= vector_row;
       split_final  <= (vector_row == vector_end);
     end else if (split_issue && rd_req_ready) begin
-      split_addr   <= split_addr + {23'd0, split_len};
       split_remain <= split_remain - split_len;
       split_column <= split_column + {3'd0, split_len};
       if (split_remain == split_len) begin
         split_valid <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tile_take) begin
+      split_addr <= tile_line_addr + {19'd0, tile_first_beat};
+    end else if (window_take) begin
+      split_addr <= window_line_addr + {20'd0, window_strip_beat};
+    end else if (vector_take) begin
+      split_addr <= vector_addr + {15'd0, vector_row, 5'd0};
+    end else if (split_issue && rd_req_ready) begin
+      split_addr <= split_addr + {23'd0, split_len};
     end
   end
 

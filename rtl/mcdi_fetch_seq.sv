@@ -261,27 +261,15 @@ module mcdi_fetch_seq (
       width            <= '0;
       height           <= '0;
       parity           <= 1'b0;
-      current_addr     <= '0;
-      current_stride   <= '0;
-      reference_addr   <= '0;
-      reference_stride <= '0;
-      frame_addr       <= '0;
-      out_stride       <= '0;
-      vec_addr         <= '0;
       previous_valid   <= 1'b0;
       previous_parity  <= 1'b0;
       previous_width   <= '0;
       previous_height  <= '0;
-      previous_addr    <= '0;
-      previous_stride  <= '0;
-      previous_vec_addr <= '0;
       previous_video   <= 1'b0;
       next_valid       <= 1'b0;
       next_parity      <= 1'b0;
       next_width       <= '0;
       next_height      <= '0;
-      next_addr        <= '0;
-      next_stride      <= '0;
       total_blocks     <= '0;
       product_step     <= '0;
       cadence_unlock   <= 1'b0;
@@ -328,11 +316,6 @@ module mcdi_fetch_seq (
           width          <= entry_width;
           height         <= entry_height;
           parity         <= entry_parity;
-          current_addr   <= entry_field_addr;
-          current_stride <= entry_in_stride;
-          frame_addr     <= entry_frame_addr;
-          out_stride     <= entry_out_stride;
-          vec_addr       <= entry_vec_addr;
           state          <= S_READ_PREVIOUS;
         end
 
@@ -341,9 +324,6 @@ module mcdi_fetch_seq (
           previous_parity   <= entry_parity;
           previous_width    <= entry_width;
           previous_height   <= entry_height;
-          previous_addr     <= entry_field_addr;
-          previous_stride   <= entry_in_stride;
-          previous_vec_addr <= entry_vec_addr;
           previous_video    <= entry_video;
           state             <= S_READ_NEXT;
         end
@@ -353,8 +333,6 @@ module mcdi_fetch_seq (
           next_parity <= entry_parity;
           next_width  <= entry_width;
           next_height <= entry_height;
-          next_addr   <= entry_field_addr;
-          next_stride <= entry_in_stride;
           state       <= S_DECIDE;
         end
 
@@ -374,21 +352,13 @@ module mcdi_fetch_seq (
             // Film with a present partner, else video or intra
             if (cadence_locked && cadence_predict_new && next_present) begin
               mode             <= MODE_FILM;
-              reference_addr   <= next_addr;
-              reference_stride <= next_stride;
             end else if (cadence_locked && !cadence_predict_new && previous_present) begin
               mode             <= MODE_FILM;
-              reference_addr   <= previous_addr;
-              reference_stride <= previous_stride;
             end else if (previous_present) begin
               mode             <= MODE_VIDEO;
-              reference_addr   <= previous_addr;
-              reference_stride <= previous_stride;
               cadence_unlock   <= cadence_locked;
             end else begin
               mode             <= MODE_INTRA;
-              reference_addr   <= current_addr;
-              reference_stride <= current_stride;
               cadence_unlock   <= cadence_locked;
             end
             temporal_valid <= previous_present && previous_video;
@@ -448,6 +418,52 @@ module mcdi_fetch_seq (
         end
       endcase
     end
+  end
+
+  // Field addresses and strides have no reset. They are loaded while the
+  // entry is read and used only once the field has started.
+  always_ff @(posedge clk) begin
+    case (state)
+      S_READ_CURRENT: begin
+        current_addr   <= entry_field_addr;
+        current_stride <= entry_in_stride;
+        frame_addr     <= entry_frame_addr;
+        out_stride     <= entry_out_stride;
+        vec_addr       <= entry_vec_addr;
+      end
+
+      S_READ_PREVIOUS: begin
+        previous_addr     <= entry_field_addr;
+        previous_stride   <= entry_in_stride;
+        previous_vec_addr <= entry_vec_addr;
+      end
+
+      S_READ_NEXT: begin
+        next_addr   <= entry_field_addr;
+        next_stride <= entry_in_stride;
+      end
+
+      S_DECIDE: begin
+        if (!stale && current_valid && enabled && !too_old) begin
+          if (cadence_locked && cadence_predict_new && next_present) begin
+            reference_addr   <= next_addr;
+            reference_stride <= next_stride;
+          end else if (cadence_locked && !cadence_predict_new && previous_present) begin
+            reference_addr   <= previous_addr;
+            reference_stride <= previous_stride;
+          end else if (previous_present) begin
+            reference_addr   <= previous_addr;
+            reference_stride <= previous_stride;
+          end else begin
+            reference_addr   <= current_addr;
+            reference_stride <= current_stride;
+          end
+        end
+      end
+
+      default: begin
+      end
+    endcase
   end
 
   assign cadence_mode   = mode;

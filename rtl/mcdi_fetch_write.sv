@@ -141,7 +141,7 @@ module mcdi_fetch_write (
   logic [3:0]  group_last_line;
   logic [10:0] group_line;
   logic [3:0]  line;
-  logic [27:0] line_addr;
+  logic [27:0] burst_next;
   logic [2:0]  word;
   logic [2:0]  word_last;
   logic [27:0] burst_addr;
@@ -179,8 +179,9 @@ module mcdi_fetch_write (
   assign next_side      = chunk_pending[0] ? 1'b0 : 1'b1;
   assign outgrp_ready   = (state == S_IDLE) && !vector_pending;
 
-  // First burst of a line stops at a 4 KB page
-  assign burst_addr  = line_addr + {20'd0, group_x_beat};
+  // First burst of a line stops at a 4 KB page. The burst address of a line
+  // is kept in place of the line address, and the next line's is summed
+  // while the line is written.
   assign burst_room  = 9'd256 - {1'b0, burst_addr[7:0]};
   assign first_beats = (burst_room < {6'd0, group_blocks}) ? burst_room[2:0] : group_blocks;
   assign line_split  = (first_beats != group_blocks);
@@ -195,8 +196,7 @@ module mcdi_fetch_write (
   assign group_done   = line_done && (line == group_last_line);
 
   // Vector chunk address and beats
-  assign vector_burst_addr = vector_addr + {15'd0, chunk_row[vector_side], 5'd0}
-                           + {23'd0, chunk_index[vector_side], 2'd0};
+  assign vector_burst_addr = vector_addr + {15'd0, chunk_row[vector_side], chunk_index[vector_side], 2'd0};
   assign vector_beats      = 3'((chunk_count[vector_side] + 6'd7) >> 3);
   assign vector_room       = 9'd256 - {1'b0, vector_burst_addr[7:0]};
   assign vector_first      = (vector_room < {6'd0, vector_beats}) ? vector_room[2:0] : vector_beats;
@@ -210,7 +210,6 @@ module mcdi_fetch_write (
       group_last_line   <= '0;
       group_line        <= '0;
       line              <= '0;
-      line_addr         <= '0;
       resume_line       <= 1'b0;
       vector_side       <= 1'b0;
       word              <= '0;
@@ -256,7 +255,6 @@ module mcdi_fetch_write (
           if (tracked_line == group_line) begin
             state      <= S_LINE;
             line       <= '0;
-            line_addr  <= tracked_addr;
             word       <= '0;
             aw_pending <= 1'b1;
             aw_second  <= 1'b0;
@@ -284,7 +282,6 @@ module mcdi_fetch_write (
             state <= S_IDLE;
           end else if (line_done) begin
             line       <= line + 4'd1;
-            line_addr  <= line_addr + {16'd0, out_stride};
             word       <= '0;
             aw_pending <= 1'b1;
             aw_second  <= 1'b0;
@@ -334,6 +331,17 @@ module mcdi_fetch_write (
                           && (!vector_aw_pending || vector_aw_clear);
   assign flush_side = vector_side;
 
+  // A line lasts two cycles or more, so burst_next has followed burst_addr
+  // by the time line_done takes it
+  always_ff @(posedge clk) begin
+    burst_next <= burst_addr + {16'd0, out_stride};
+    if (state == S_STEP && tracked_line == group_line) begin
+      burst_addr <= tracked_addr + {20'd0, group_x_beat};
+    end else if (state == S_LINE && !group_done && line_done) begin
+      burst_addr <= burst_next;
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Write addresses
   // --------------------------------------------------------------------------
@@ -343,16 +351,18 @@ module mcdi_fetch_write (
     wr_req_valid = 1'b0;
     wr_req_addr  = burst_addr;
     wr_req_len   = {1'b0, first_beats} - 4'd1;
+    // A second burst exists only when the first stopped at a page, so it
+    // starts at the next page
     if ((state == S_LINE) && aw_pending) begin
       wr_req_valid = 1'b1;
       if (aw_second) begin
-        wr_req_addr = burst_addr + {25'd0, first_beats};
+        wr_req_addr = {burst_addr[27:8] + 20'd1, 8'd0};
         wr_req_len  = {1'b0, group_blocks - first_beats} - 4'd1;
       end
     end else if ((state == S_VECTOR) && vector_aw_pending) begin
       wr_req_valid = 1'b1;
       if (vector_aw_second) begin
-        wr_req_addr = vector_burst_addr + {25'd0, vector_first};
+        wr_req_addr = {vector_burst_addr[27:8] + 20'd1, 8'd0};
         wr_req_len  = {1'b0, vector_beats - vector_first} - 4'd1;
       end else begin
         wr_req_addr = vector_burst_addr;

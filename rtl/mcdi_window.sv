@@ -53,7 +53,7 @@ module mcdi_window (
   logic [3:0]            pend_head;
   logic [3:0]            pend_tail;
   logic [3:0]            pend_second;
-  logic [3:0][1:0][7:0]  pend_addr;
+  logic [3:0][1:0][6:0]  pend_addr;
   logic [3:0][1:0][63:0] pend_luma;
   logic [3:0][1:0][63:0] pend_chroma;
   logic [3:0][1:0][4:0]  pend_slot;
@@ -107,6 +107,8 @@ module mcdi_window (
   assign ring_step3 = (stage_partial >= 8'd40) ? stage_partial - 8'd40 : stage_partial;
   assign ring_step4 = (ring_step3 >= 8'd20) ? ring_step3 - 8'd20 : ring_step3;
   assign ring       = ring_step4[4:0];
+  // A beat takes an even address and the one above it, so only bits 7:1
+  // are queued and the second word sets bit 0 with no adder
   assign stage_addr = 8'(20 * stage_line[4:1]) + 8'(2 * ring[4:1]);
 
   // --------------------------------------------------------------------------
@@ -147,7 +149,7 @@ module mcdi_window (
   always_ff @(posedge clk) begin
     for (int pair = 0; pair < 4; pair++) begin
       if (stage_move && stage_pair == 2'(pair)) begin
-        pend_addr[pair][pend_tail[pair]]   <= stage_addr;
+        pend_addr[pair][pend_tail[pair]]   <= stage_addr[7:1];
         pend_luma[pair][pend_tail[pair]]   <= stage_luma;
         pend_chroma[pair][pend_tail[pair]] <= stage_chroma;
         pend_slot[pair][pend_tail[pair]]   <= ring;
@@ -157,7 +159,7 @@ module mcdi_window (
   end
 
   // Head of each queue
-  logic [3:0][7:0]  head_addr;
+  logic [3:0][6:0]  head_addr;
   logic [3:0][63:0] head_luma;
   logic [3:0][63:0] head_chroma;
   logic [3:0][4:0]  head_slot;
@@ -240,7 +242,7 @@ module mcdi_window (
       half = bank % 2;
       bank_p0_en[bank]    = p0_en[bank] || (!p0_busy && pend_valid[pair]);
       bank_p0_we[bank]    = !p0_busy && pend_valid[pair];
-      bank_p0_addr[bank]  = p0_busy ? p0_addr[bank] : head_addr[pair] + 8'(pend_second[pair]);
+      bank_p0_addr[bank]  = p0_busy ? p0_addr[bank] : {head_addr[pair], pend_second[pair]};
       bank_p0_wdata[bank] = pend_second[pair] ? head_chroma[pair][32*half +: 32]
                                               : head_luma[pair][32*half +: 32];
     end
