@@ -316,8 +316,8 @@ module mcdi_axi (
     end
   end
 
-  // Beat data and strobes have no reset; WVALID and the skid valid
-  // qualify them
+  // Beat data and strobes have no reset, because WVALID and the skid
+  // valid qualify them
   always_ff @(posedge clk) begin
     if (w_load && w_allowed && w_skid_valid) begin
       axi_wdata   <= w_skid_data;

@@ -474,10 +474,12 @@ module mcdi_core #(
   );
 
   logic                   est_p0_busy;
+  logic                   est_p0_busy_next;
   logic [7:0]             est_p0_en;
   logic [7:0][7:0]        est_p0_addr;
   logic [9:0]             est_p0_word;
   logic                   feed_p0_busy;
+  logic                   feed_p0_busy_next;
   logic [7:0]             feed_p0_en;
   logic [7:0][7:0]        feed_p0_addr;
   logic [9:0]             feed_p0_word;
@@ -503,7 +505,10 @@ module mcdi_core #(
     .filled_safe    (filled_safe),
     .p0_busy        (est_p0_busy || feed_p0_busy),
     .p0_en          (est_p0_busy ? est_p0_en : feed_p0_en),
-    .p0_addr        (est_p0_busy ? est_p0_addr : feed_p0_addr),
+    .p0_above_next  (est_p0_busy_next),
+    .p0_above_addr  (est_p0_addr),
+    .p0_ref_next    (feed_p0_busy_next),
+    .p0_ref_addr    (feed_p0_addr),
     .p0_word        (est_p0_busy ? est_p0_word : feed_p0_word),
     .p0_data        (win_p0_data),
     .p1_en          (win_p1_en),
@@ -598,6 +603,7 @@ module mcdi_core #(
     .win_p1_word         (win_p1_word),
     .win_p1_data         (win_p1_data),
     .win_p0_busy         (est_p0_busy),
+    .win_p0_busy_next    (est_p0_busy_next),
     .win_p0_en           (est_p0_en),
     .win_p0_addr         (est_p0_addr),
     .win_p0_word         (est_p0_word),
@@ -618,6 +624,7 @@ module mcdi_core #(
   logic [1:0]             lane_mode;
   logic                   lane_parity;
   logic [1:0][10:0]       lane_x;
+  logic [1:0][3:1]        lane_usable;
   logic [10:0]            lane_width;
   logic [1:0][55:0]       lane_above_luma;
   logic [1:0][55:0]       lane_below_luma;
@@ -669,6 +676,7 @@ module mcdi_core #(
     .result_vector     (result_vector),
     .result_sad        (result_sad),
     .win_p0_busy       (feed_p0_busy),
+    .win_p0_busy_next  (feed_p0_busy_next),
     .win_p0_en         (feed_p0_en),
     .win_p0_addr       (feed_p0_addr),
     .win_p0_word       (feed_p0_word),
@@ -693,6 +701,7 @@ module mcdi_core #(
     .lane_parity_out   (lane_parity),
     .lane_x            (lane_x),
     .lane_width_out    (lane_width),
+    .lane_usable       (lane_usable),
     .lane_above_luma   (lane_above_luma),
     .lane_below_luma   (lane_below_luma),
     .lane_above_chroma (lane_above_chroma),
@@ -730,6 +739,7 @@ module mcdi_core #(
         .in_parity          (lane_parity),
         .in_x               (lane_x[lane]),
         .in_width           (lane_width),
+        .in_usable          (lane_usable[lane]),
         .in_above_luma      (lane_above_luma[lane]),
         .in_below_luma      (lane_below_luma[lane]),
         .in_above_chroma    (lane_above_chroma[lane]),

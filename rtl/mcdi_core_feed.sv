@@ -44,6 +44,7 @@ module mcdi_core_feed (
   input  logic [15:0]            result_vector,
   input  logic [15:0]            result_sad,
   output logic                   win_p0_busy,
+  output logic                   win_p0_busy_next,
   output logic [7:0]             win_p0_en,
   output logic [7:0][7:0]        win_p0_addr,
   output logic [9:0]             win_p0_word,
@@ -70,6 +71,7 @@ module mcdi_core_feed (
   output logic                   lane_parity_out,
   output logic [1:0][10:0]       lane_x,
   output logic [10:0]            lane_width_out,
+  output logic [1:0][3:1]        lane_usable,
   output logic [1:0][55:0]       lane_above_luma,
   output logic [1:0][55:0]       lane_below_luma,
   output logic [1:0][23:0]       lane_above_chroma,
@@ -193,16 +195,14 @@ module mcdi_core_feed (
     return schedule;
   endfunction
 
-  // The phase only counts up from reset, so the schedule of the next phase
-  // is registered now and the decode stays off the macro address paths
+  // The phase only counts up, so the schedule of the next phase is
+  // registered now and the decode stays off the macro address paths. The
+  // register has no reset. It is one phase ahead only in the first cycle
+  // after reset, when no block is valid and every read it steers is off.
   read_schedule_t schedule;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      schedule <= read_schedule(4'd0);
-    end else begin
-      schedule <= read_schedule(phase + 4'd1);
-    end
+  always_ff @(posedge clk) begin
+    schedule <= read_schedule(phase + 4'd1);
   end
 
   // --------------------------------------------------------------------------
@@ -413,14 +413,14 @@ module mcdi_core_feed (
     chroma_word <= 10'((signed'({1'b0, base_x0}) + 12'(chroma_offset)) >>> 2);
   end
 
-  logic [7:0][7:0] luma_addr;
-  logic [7:0][7:0] chroma_addr;
-  logic [7:0][7:0] luma_base;
-  logic [7:0][7:0] chroma_base;
-  logic [3:0]      luma_used;
-  logic [3:0]      chroma_used;
-  logic [7:0]      luma_mask;
-  logic [7:0]      chroma_mask;
+  logic [7:0][7:0]      luma_addr;
+  logic [7:0][7:0]      chroma_addr;
+  logic [2:0][7:0][7:0] luma_base;
+  logic [2:0][7:0][7:0] chroma_base;
+  logic [3:0]           luma_used;
+  logic [3:0]           chroma_used;
+  logic [7:0]           luma_mask;
+  logic [7:0]           chroma_mask;
 
   mcdi_win_addr u_luma_addr (
     .chroma (1'b0),
@@ -439,9 +439,15 @@ module mcdi_core_feed (
   assign luma_used   = {1'b0, (luma_ring[1:0] != 2'd0) || frac_x, 2'b11};
   assign chroma_used = {1'b0, chroma_ring[1:0] != 2'd0, 2'b11};
 
+  // The bank addresses of all three steps are summed ahead, so a read only
+  // picks a register
   always_ff @(posedge clk) begin
-    luma_base   <= luma_addr;
-    chroma_base <= chroma_addr;
+    for (int step = 0; step < 3; step++) begin
+      for (int bank = 0; bank < 8; bank++) begin
+        luma_base[step][bank]   <= luma_addr[bank] + 8'(20 * step);
+        chroma_base[step][bank] <= chroma_addr[bank] + 8'(20 * step);
+      end
+    end
     for (int bank = 0; bank < 8; bank++) begin
       luma_mask[bank]   <= luma_used[2'(bank) - luma_ring[3:2]];
       chroma_mask[bank] <= chroma_used[2'(bank) - chroma_ring[3:2]];
@@ -457,7 +463,8 @@ module mcdi_core_feed (
   logic       ref_read;
   logic [3:0] phase_next;
 
-  assign phase_next = phase + 4'd1;
+  assign phase_next       = phase + 4'd1;
+  assign win_p0_busy_next = ref_active_next && (phase_next >= 4'd12 || phase_next <= 4'd1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -465,7 +472,7 @@ module mcdi_core_feed (
       ref_chroma <= 1'b0;
       ref_step   <= 2'd2;
     end else begin
-      ref_slot   <= ref_active_next && (phase_next >= 4'd12 || phase_next <= 4'd1);
+      ref_slot   <= win_p0_busy_next;
       ref_chroma <= phase_next[0];
       ref_step   <= (phase_next >= 4'd12) ? 2'(phase_next[1]) : 2'd2;
     end
@@ -478,7 +485,7 @@ module mcdi_core_feed (
 
   always_comb begin
     for (int bank = 0; bank < 8; bank++) begin
-      win_p0_addr[bank] = (ref_chroma ? chroma_base[bank] : luma_base[bank]) + 8'(20 * ref_step);
+      win_p0_addr[bank] = ref_chroma ? chroma_base[ref_step][bank] : luma_base[ref_step][bank];
       win_p0_en[bank]   = ref_read && (ref_chroma ? chroma_mask[bank] : luma_mask[bank])
                           && (ref_step != 2'd2 || (bank >> 2) == first_line[0]);
     end
@@ -554,6 +561,18 @@ module mcdi_core_feed (
     end
   end
 
+  // Byte sum with the upper nibble summed for either carry, so the longest
+  // carry chain is four bits. Synthesis keeps a split that is written out.
+  function automatic logic [8:0] byte_sum(input logic [7:0] a, input logic [7:0] b, input logic carry);
+    logic [4:0] low;
+    logic [4:0] high;
+    logic [4:0] high_carry;
+    low        = 5'(a[3:0]) + 5'(b[3:0]) + 5'(carry);
+    high       = 5'(a[7:4]) + 5'(b[7:4]);
+    high_carry = 5'(a[7:4]) + 5'(b[7:4]) + 5'd1;
+    return {low[4] ? high_carry : high, low[3:0]};
+  endfunction
+
   // Luma is kept as the horizontal half-pel samples, one a pixel. Without
   // a horizontal fraction the rounded mean is the sample itself, so frac_x
   // picks after the adder.
@@ -562,7 +581,7 @@ module mcdi_core_feed (
       for (int line = 0; line < 2; line++) begin
         for (int s = 0; s < 8; s++) begin
           logic [8:0] sum;
-          sum = 9'(aligned_luma[line][s]) + 9'(aligned_luma[line][s + 1]) + 9'd1;
+          sum = byte_sum(aligned_luma[line][s], aligned_luma[line][s + 1], 1'b1);
           ref_luma[aligned_step][line][s] <= frac_x ? sum[8:1] : aligned_luma[line][s];
         end
       end
@@ -656,6 +675,25 @@ module mcdi_core_feed (
     end
   end
 
+  // Intra offsets d and -d are usable at pixel x when d <= x < W - d. The
+  // flags of all eight pixels are set up with the block, so the lanes get
+  // them registered beside x.
+  logic [7:0][3:1] block_usable;
+
+  always_ff @(posedge clk) begin
+    if (lane_start_last) begin
+      for (int sample = 0; sample < 8; sample++) begin
+        logic [10:0]        x;
+        logic signed [11:0] right_room;
+        x          = start_x0 + 11'(sample);
+        right_room = {1'b0, start_width} - {1'b0, x};
+        for (int distance = 1; distance <= 3; distance++) begin
+          block_usable[sample][distance] <= (x >= 11'(distance)) && (right_room > 12'(distance));
+        end
+      end
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Line pick: above is buffer line k, below is line k + 1
   // --------------------------------------------------------------------------
@@ -724,7 +762,8 @@ module mcdi_core_feed (
       int sample;
       centre = 4 + 2 * pick_pixel + lane;
       sample = 2 * pick_pixel + lane;
-      lane_x[lane] <= block_x0 + 11'(sample);
+      lane_x[lane]      <= block_x0 + 11'(sample);
+      lane_usable[lane] <= block_usable[sample];
       for (int k = 0; k < 7; k++) begin
         lane_above_luma[lane][8*k +: 8] <= above_luma[centre - 3 + k];
         lane_below_luma[lane][8*k +: 8] <= below_luma[centre - 3 + k];

@@ -36,9 +36,14 @@ module mcdi_est_sad (
   output logic                  transport_first
 );
 
+  // Only the slot and read flags are reset. The rest of the tag is used
+  // where they are set.
   typedef struct packed {
-    logic       slot;
-    logic       read;
+    logic slot;
+    logic read;
+  } read_live_t;
+
+  typedef struct packed {
     logic [2:0] cand;
     logic [1:0] step;
     logic [1:0] buffer;
@@ -50,41 +55,61 @@ module mcdi_est_sad (
     logic [8:0] extra;
   } read_tag_t;
 
-  read_tag_t issue_tag;
-  read_tag_t tag_issued;
-  read_tag_t tag_capture;
-  read_tag_t tag_transport;
-  read_tag_t tag_align;
-  read_tag_t tag_pair;
-  read_tag_t tag_sample;
-  read_tag_t tag_diff;
-  read_tag_t tag_sum;
+  read_live_t issue_live;
+  read_live_t live_issued;
+  read_live_t live_capture;
+  read_live_t live_transport;
+  read_live_t live_align;
+  read_live_t live_pair;
+  read_live_t live_sample;
+  read_live_t live_diff;
+  read_live_t live_sum;
+  read_tag_t  issue_tag;
+  read_tag_t  tag_issued;
+  read_tag_t  tag_capture;
+  read_tag_t  tag_transport;
+  read_tag_t  tag_align;
+  read_tag_t  tag_pair;
+  read_tag_t  tag_sample;
+  read_tag_t  tag_diff;
+  read_tag_t  tag_sum;
 
-  assign issue_tag = '{slot: issue_slot, read: issue_read, cand: issue_cand, step: issue_step,
-                       buffer: issue_buffer, parity: issue_parity, align: issue_align,
-                       frac_x: issue_frac_x, frac_y: issue_frac_y, swap: issue_swap,
-                       extra: issue_extra};
+  assign issue_live = '{slot: issue_slot, read: issue_read};
+  assign issue_tag  = '{cand: issue_cand, step: issue_step, buffer: issue_buffer, parity: issue_parity,
+                        align: issue_align, frac_x: issue_frac_x, frac_y: issue_frac_y,
+                        swap: issue_swap, extra: issue_extra};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tag_issued    <= '0;
-      tag_capture   <= '0;
-      tag_transport <= '0;
-      tag_align     <= '0;
-      tag_pair      <= '0;
-      tag_sample    <= '0;
-      tag_diff      <= '0;
-      tag_sum       <= '0;
+      live_issued    <= '0;
+      live_capture   <= '0;
+      live_transport <= '0;
+      live_align     <= '0;
+      live_pair      <= '0;
+      live_sample    <= '0;
+      live_diff      <= '0;
+      live_sum       <= '0;
     end else begin
-      tag_issued    <= issue_tag;
-      tag_capture   <= tag_issued;
-      tag_transport <= tag_capture;
-      tag_align     <= tag_transport;
-      tag_pair      <= tag_align;
-      tag_sample    <= tag_pair;
-      tag_diff      <= tag_sample;
-      tag_sum       <= tag_diff;
+      live_issued    <= issue_live;
+      live_capture   <= live_issued;
+      live_transport <= live_capture;
+      live_align     <= live_transport;
+      live_pair      <= live_align;
+      live_sample    <= live_pair;
+      live_diff      <= live_sample;
+      live_sum       <= live_diff;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    tag_issued    <= issue_tag;
+    tag_capture   <= tag_issued;
+    tag_transport <= tag_capture;
+    tag_align     <= tag_transport;
+    tag_pair      <= tag_align;
+    tag_sample    <= tag_pair;
+    tag_diff      <= tag_sample;
+    tag_sum       <= tag_diff;
   end
 
   // --------------------------------------------------------------------------
@@ -97,7 +122,7 @@ module mcdi_est_sad (
     transport <= window_data;
   end
 
-  assign transport_first = tag_transport.slot && tag_transport.read && tag_transport.step == 2'd0;
+  assign transport_first = live_transport.slot && live_transport.read && tag_transport.step == 2'd0;
 
   // --------------------------------------------------------------------------
   // Alignment: nine samples of the pair's first and second line
@@ -126,6 +151,18 @@ module mcdi_est_sad (
   // Horizontal pairs
   // --------------------------------------------------------------------------
 
+  // Byte sum with the upper nibble summed for either carry, so the longest
+  // carry chain is four bits. Synthesis keeps a split that is written out.
+  function automatic logic [8:0] byte_sum(input logic [7:0] a, input logic [7:0] b, input logic carry);
+    logic [4:0] low;
+    logic [4:0] high;
+    logic [4:0] high_carry;
+    low        = 5'(a[3:0]) + 5'(b[3:0]) + 5'(carry);
+    high       = 5'(a[7:4]) + 5'(b[7:4]);
+    high_carry = 5'(a[7:4]) + 5'(b[7:4]) + 5'd1;
+    return {low[4] ? high_carry : high, low[3:0]};
+  endfunction
+
   logic [7:0][8:0] pair_first;
   logic [7:0][8:0] pair_second;
   logic [7:0][8:0] pair_previous;
@@ -133,8 +170,8 @@ module mcdi_est_sad (
   always_ff @(posedge clk) begin
     pair_previous <= pair_second;
     for (int s = 0; s < 8; s++) begin
-      pair_first[s]  <= tag_align.frac_x ? 9'(line_first[s]) + 9'(line_first[s + 1]) : {line_first[s], 1'b0};
-      pair_second[s] <= tag_align.frac_x ? 9'(line_second[s]) + 9'(line_second[s + 1]) : {line_second[s], 1'b0};
+      pair_first[s]  <= tag_align.frac_x ? byte_sum(line_first[s], line_first[s + 1], 1'b0) : {line_first[s], 1'b0};
+      pair_second[s] <= tag_align.frac_x ? byte_sum(line_second[s], line_second[s + 1], 1'b0) : {line_second[s], 1'b0};
     end
   end
 
@@ -161,11 +198,11 @@ module mcdi_est_sad (
 
   always_comb begin
     if (tag_pair.frac_y) begin
-      valid_upper = tag_pair.read && tag_pair.step != 2'd0;
+      valid_upper = live_pair.read && tag_pair.step != 2'd0;
     end else begin
-      valid_upper = tag_pair.read && tag_pair.step < 2'd2;
+      valid_upper = live_pair.read && tag_pair.step < 2'd2;
     end
-    valid_lower = tag_pair.read && tag_pair.step < 2'd2;
+    valid_lower = live_pair.read && tag_pair.step < 2'd2;
   end
 
   // The current-field lines are picked by one-hot selects registered from
@@ -283,7 +320,7 @@ module mcdi_est_sad (
     if (!rst_n) begin
       sad_valid <= 1'b0;
     end else begin
-      sad_valid <= tag_sum.slot && tag_sum.step == 2'd2;
+      sad_valid <= live_sum.slot && tag_sum.step == 2'd2;
     end
   end
 

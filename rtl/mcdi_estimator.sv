@@ -50,6 +50,7 @@ module mcdi_estimator (
   output logic [9:0]            win_p1_word,
   input  logic [7:0][31:0]      win_p1_data,
   output logic                  win_p0_busy,
+  output logic                  win_p0_busy_next,
   output logic [7:0]            win_p0_en,
   output logic [7:0][7:0]       win_p0_addr,
   output logic [9:0]            win_p0_word,
@@ -409,25 +410,25 @@ module mcdi_estimator (
   // Port-0 reads of the above candidate, phases 8 to 10
   // --------------------------------------------------------------------------
 
-  logic [2:0]      winner_index;
-  logic            dependent;
-  logic [7:0][7:0] above_addr;
-  logic [7:0]      above_mask;
-  logic [3:0]      above_align;
-  logic            above_frac_x;
-  logic            above_frac_y;
-  logic            above_swap;
-  logic [9:0]      above_word;
-  logic [7:0][7:0] held_addr;
-  logic [7:0]      held_mask;
-  logic [3:0]      held_align;
-  logic            held_frac_x;
-  logic            held_frac_y;
-  logic            held_swap;
-  logic [9:0]      held_word;
-  logic            p0_slot;
-  logic            p0_read;
-  logic [1:0]      p0_step;
+  logic [2:0]            winner_index;
+  logic                  dependent;
+  logic [7:0][7:0]       above_addr;
+  logic [7:0]            above_mask;
+  logic [3:0]            above_align;
+  logic                  above_frac_x;
+  logic                  above_frac_y;
+  logic                  above_swap;
+  logic [9:0]            above_word;
+  logic [2:1][7:0][7:0]  held_addr;
+  logic [7:0]            held_mask;
+  logic [3:0]            held_align;
+  logic                  held_frac_x;
+  logic                  held_frac_y;
+  logic                  held_swap;
+  logic [9:0]            held_word;
+  logic                  p0_slot;
+  logic                  p0_read;
+  logic [1:0]            p0_step;
 
   // The winner index of the previous block selects among its six held
   // addresses at the bank pins (first cycle of the three-cycle loop)
@@ -456,7 +457,12 @@ module mcdi_estimator (
   always_ff @(posedge est_clk) begin
     if (phase == 4'd8) begin
       held_vector <= dependent ? next_vector[winner_index] : {est_vy[CAND_ABOVE], est_vx[CAND_ABOVE]};
-      held_addr   <= above_addr;
+      // Steps 1 and 2 are summed here, so their reads take a register
+      for (int step = 1; step < 3; step++) begin
+        for (int bank = 0; bank < 8; bank++) begin
+          held_addr[step][bank] <= above_addr[bank] + 8'(20 * step);
+        end
+      end
       held_mask   <= above_mask;
       held_align  <= above_align;
       held_frac_x <= above_frac_x;
@@ -471,13 +477,15 @@ module mcdi_estimator (
   // flops. The block changes only at phase 0, away from phases 8 to 10.
   logic p0_first;
 
+  assign win_p0_busy_next = est_video && phase >= 4'd7 && phase <= 4'd9;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       p0_slot  <= 1'b0;
       p0_first <= 1'b0;
       p0_step  <= '0;
     end else begin
-      p0_slot  <= est_video && phase >= 4'd7 && phase <= 4'd9;
+      p0_slot  <= win_p0_busy_next;
       p0_first <= phase == 4'd7;
       p0_step  <= 2'(phase - 4'd7);
     end
@@ -496,7 +504,7 @@ module mcdi_estimator (
     end else begin
       p0_read = p0_slot && (p0_step != 2'd2 || held_frac_y);
       for (int bank = 0; bank < 8; bank++) begin
-        win_p0_addr[bank] = held_addr[bank] + 8'(20 * p0_step);
+        win_p0_addr[bank] = p0_step[1] ? held_addr[2][bank] : held_addr[1][bank];
         win_p0_en[bank]   = p0_read && held_mask[bank]
                             && (p0_step != 2'd2 || (bank >> 2) == held_swap);
       end

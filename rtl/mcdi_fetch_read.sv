@@ -206,7 +206,7 @@ module mcdi_fetch_read (
     end
   end
 
-  // Line addresses have no reset; tile_active qualifies them
+  // Line addresses have no reset, because tile_active qualifies them
   always_ff @(posedge clk) begin
     if (tile_start) begin
       if (tile_row == 7'd0) begin

@@ -4,8 +4,7 @@
 
 module mcdi_intra (
   input  logic        clk,
-  input  logic [10:0] x,
-  input  logic [10:0] width,
+  input  logic [3:1]  usable,
   input  logic [55:0] above_luma,
   input  logic [55:0] below_luma,
   input  logic [23:0] above_chroma,
@@ -23,9 +22,17 @@ module mcdi_intra (
   // Stage 1: costs and means
   // --------------------------------------------------------------------------
 
-  logic signed [11:0] right_room;
-
-  assign right_room = {1'b0, width} - {1'b0, x};
+  // Byte sum with the upper nibble summed for either carry, so the longest
+  // carry chain is four bits. Synthesis keeps a split that is written out.
+  function automatic logic [8:0] byte_sum(input logic [7:0] a, input logic [7:0] b, input logic carry);
+    logic [4:0] low;
+    logic [4:0] high;
+    logic [4:0] high_carry;
+    low        = 5'(a[3:0]) + 5'(b[3:0]) + 5'(carry);
+    high       = 5'(a[7:4]) + 5'(b[7:4]);
+    high_carry = 5'(a[7:4]) + 5'(b[7:4]) + 5'd1;
+    return {low[4] ? high_carry : high, low[3:0]};
+  endfunction
 
   logic [3:1]              usable_s1;
   logic [OFFSETS-1:0][7:0] cost_s1;
@@ -33,10 +40,8 @@ module mcdi_intra (
   logic [2:0][7:0]         chroma_mean_s1;
 
   // Offsets d and -d share one usable flag, and offset 0 is always usable
-  for (genvar distance = 1; distance <= 3; distance++) begin : g_distance
-    always_ff @(posedge clk) begin
-      usable_s1[distance] <= (x >= 11'(distance)) && (right_room > 12'(distance));
-    end
+  always_ff @(posedge clk) begin
+    usable_s1 <= usable;
   end
 
   for (genvar p = 0; p < OFFSETS; p++) begin : g_offset
@@ -56,7 +61,7 @@ module mcdi_intra (
 
     always_ff @(posedge clk) begin
       cost_s1[p]      <= magnitude;
-      luma_mean_s1[p] <= 8'(({1'b0, above} + {1'b0, below} + 9'd1) >> 1);
+      luma_mean_s1[p] <= 8'(byte_sum(above, below, 1'b1) >> 1);
     end
   end
 
@@ -69,7 +74,7 @@ module mcdi_intra (
     assign below = below_chroma[8 * (2 - c) +: 8];
 
     always_ff @(posedge clk) begin
-      chroma_mean_s1[c] <= 8'(({1'b0, above} + {1'b0, below} + 9'd1) >> 1);
+      chroma_mean_s1[c] <= 8'(byte_sum(above, below, 1'b1) >> 1);
     end
   end
 

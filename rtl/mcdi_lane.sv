@@ -12,6 +12,7 @@ module mcdi_lane (
   input  logic                   in_parity,
   input  logic [10:0]            in_x,
   input  logic [10:0]            in_width,
+  input  logic [3:1]             in_usable,
   input  logic [55:0]            in_above_luma,
   input  logic [55:0]            in_below_luma,
   input  logic [23:0]            in_above_chroma,
@@ -108,8 +109,7 @@ module mcdi_lane (
 
   mcdi_intra u_intra (
     .clk          (lane_clk),
-    .x            (in_x),
-    .width        (in_width),
+    .usable       (in_usable),
     .above_luma   (in_above_luma),
     .below_luma   (in_below_luma),
     .above_chroma (in_above_chroma),

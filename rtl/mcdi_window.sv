@@ -20,7 +20,10 @@ module mcdi_window (
   // Reads
   input  logic             p0_busy,
   input  logic [7:0]       p0_en,
-  input  logic [7:0][7:0]  p0_addr,
+  input  logic             p0_above_next,
+  input  logic [7:0][7:0]  p0_above_addr,
+  input  logic             p0_ref_next,
+  input  logic [7:0][7:0]  p0_ref_addr,
   input  logic [9:0]       p0_word,
   output logic [7:0][31:0] p0_data,
   input  logic [7:0]       p1_en,
@@ -233,6 +236,22 @@ module mcdi_window (
   logic [7:0][31:0]  bank_p0_rdata;
   logic [7:0][31:0]  bank_p1_rdata;
 
+  // The owner of port 0 is registered at every bank from the flags of the
+  // next cycle, so the address selects sit beside the macros and only the
+  // addresses cross the die. Each copy equals p0_busy split by owner.
+  logic [7:0] bank_above;
+  logic [7:0] bank_ref;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_above <= '0;
+      bank_ref   <= '0;
+    end else begin
+      bank_above <= {8{p0_above_next}};
+      bank_ref   <= {8{p0_ref_next}};
+    end
+  end
+
   // Bank (column c, row r) belongs to pair (c >> 1) + 2 r
   always_comb begin
     for (int bank = 0; bank < 8; bank++) begin
@@ -242,7 +261,9 @@ module mcdi_window (
       half = bank % 2;
       bank_p0_en[bank]    = p0_en[bank] || (!p0_busy && pend_valid[pair]);
       bank_p0_we[bank]    = !p0_busy && pend_valid[pair];
-      bank_p0_addr[bank]  = p0_busy ? p0_addr[bank] : {head_addr[pair], pend_second[pair]};
+      bank_p0_addr[bank]  = bank_above[bank] ? p0_above_addr[bank]
+                          : bank_ref[bank]   ? p0_ref_addr[bank]
+                                             : {head_addr[pair], pend_second[pair]};
       bank_p0_wdata[bank] = pend_second[pair] ? head_chroma[pair][32*half +: 32]
                                               : head_luma[pair][32*half +: 32];
     end
@@ -413,6 +434,7 @@ module mcdi_window (
   // last read (a later beat in the slot changes its tag)
   always @(posedge clk) begin
     if (rst_n) begin
+      assert ((bank_above[0] || bank_ref[0]) == p0_busy);
       for (int bank = 0; bank < 8; bank++) begin
         if (p1_en[bank] && !scan_en) begin
           assert (word_ready(p1_word, bank % 4, score_beat, score_lines));
