@@ -236,10 +236,23 @@ module mcdi_cdc
     .q     (status_ack)
   );
 
+  // The snapshot is held through a reset and for the first cycle after it, so
+  // that a handshake under way when the reset falls still delivers the state
+  // from before the reset.
+  logic status_live;
+
+  always_ff @(posedge core_clk or negedge core_cross_rst_n) begin
+    if (!core_cross_rst_n) begin
+      status_live <= 1'b0;
+    end else begin
+      status_live <= 1'b1;
+    end
+  end
+
   always_ff @(posedge core_clk or negedge core_cross_rst_n) begin
     if (!core_cross_rst_n) begin
       status_request <= 1'b0;
-    end else if (!status_request && !status_ack) begin
+    end else if (status_live && !status_request && !status_ack) begin
       status_request <= 1'b1;
     end else if (status_request && status_ack) begin
       status_request <= 1'b0;
@@ -248,7 +261,7 @@ module mcdi_cdc
 
   // No reset, so a core reset never changes the snapshot under the fabric
   always_ff @(posedge core_clk) begin
-    if (!status_request && !status_ack) begin
+    if (status_live && !status_request && !status_ack) begin
       status_snapshot <= c_status;
     end
   end
