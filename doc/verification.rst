@@ -29,8 +29,8 @@ File           Contents
 ``expect.hex`` expected frame and vector data, in the same form
 ============== ================================================================
 
-Numbers in a script are hexadecimal without a prefix, except counts, which are
-decimal. Addresses are byte addresses and multiples of 16. A word index
+Numbers in a script are hexadecimal without a prefix, except counts and
+``PERIOD``, which are decimal. Addresses are byte addresses and multiples of 16. A word index
 counts 128-bit words from the start of ``input.hex`` or ``expect.hex``.
 Lines starting with ``#`` are comments.
 
@@ -49,7 +49,11 @@ Command                        Clock      Action
 ============================== ========== ===========================================
 ``write ADDR DATA``            fabric     AHB write, expects OKAY
 ``write_error ADDR DATA``      fabric     AHB write, expects ERROR
+``write_size ADDR DATA SIZE``  fabric     AHB write with HSIZE ``SIZE`` (not 2),
+                                          expects ERROR
 ``read ADDR DATA MASK``        fabric     AHB read, expects ``(rdata & MASK) == DATA``
+``read_size ADDR SIZE``        fabric     AHB read with HSIZE ``SIZE`` (not 2),
+                                          expects ERROR
 ``poll ADDR DATA MASK``        fabric     repeats AHB reads until
                                           ``(rdata & MASK) == DATA``
 ``load ADDR STRIDE BYTES``     none       copies ``LINES`` lines of ``BYTES`` bytes
@@ -74,6 +78,10 @@ Command                        Clock      Action
                                           cycles; the memory model resets too
 ``fabric_reset COUNT``         fabric     holds ``fabric_rst_n`` low for ``COUNT``
                                           cycles
+``core_reset_assert``          core       lowers ``core_rst_n`` and holds it low
+                                          until ``core_reset_release``; the memory
+                                          model resets too
+``core_reset_release``         core       raises ``core_rst_n``
 ``core_reset_write ADDR DATA`` both       lowers ``core_rst_n`` and starts an AHB
 ``COUNT``                                 write in the same fabric cycle; expects
                                           ERROR; releases the reset ``COUNT`` core
@@ -81,6 +89,9 @@ Command                        Clock      Action
 ``read_error_next``            none       the memory model answers the next read
                                           burst's first beat with SLVERR and the
                                           correct data
+``aw_throttle PERIOD``         none       the memory model raises AWREADY in one
+                                          core cycle of every ``PERIOD``; 1 restores
+                                          the default
 ``measure_start``              core       starts counting frame pixels written
 ``measure_stop``               core       prints ``FIGURE mpixels_per_s N``: frame
                                           pixels written per microsecond since
@@ -89,12 +100,14 @@ Command                        Clock      Action
                                           the bits seen since the previous
                                           ``events`` (also those that
                                           ``wait_done`` cleared) with ``MASK``
+``irq LEVEL``                  fabric     expects ``irq`` to be ``LEVEL`` (0 or 1)
 ``end``                        none       prints ``BENCH PASS`` if nothing failed
 ============================== ========== ===========================================
 
-The memory model accepts one address per cycle on each channel, returns read
-data in order with a latency of 20 core cycles from the address to the first
-beat, and then one beat per cycle. It takes write data at one beat per cycle
-and answers a write 4 cycles after its last beat. It checks the AXI4 rules
-that the master must keep: stable payload while VALID is high without READY,
-WLAST on the last beat, no burst across 4 KB, no VALID during reset.
+The memory model accepts one address per cycle on each channel (write
+addresses as ``aw_throttle`` allows), returns read data in order with a
+latency of 20 core cycles from the address to the first beat, and then one
+beat per cycle. It takes write data at one beat per cycle and answers a write
+4 cycles after its last beat. It checks the AXI4 rules that the master must
+keep: stable payload while VALID is high without READY, WLAST on the last
+beat, no burst across 4 KB, no VALID during reset.

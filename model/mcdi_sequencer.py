@@ -100,6 +100,8 @@ ENABLE_SETTLE = 16
 CYCLES_PER_TILE = 600
 FABRIC_ACCESS_MIN = 4
 FABRIC_ACCESS_MAX = 10
+EVENT_SETTLE = 64
+COMMAND_MAX = 60
 
 
 class ModelError(Exception):
@@ -179,6 +181,7 @@ class Queued:
     input: str
     number: int
     drop_certain: bool = False
+    stale: bool = False
 
 
 # =============================================================================
@@ -291,6 +294,13 @@ class Sequencer:
         self.queue = []
         self.started = None
         self.seen = 0
+        self.irq_status = 0
+        self.event_mark = None
+        self.core_in_reset = False
+        self.reset_mark = (0, 0, 0)
+        self.reset_bit_known = True
+        self.status_held = 0
+        self.aw_period = 1
         self.read_error_pending = False
         self.entries = []
         self.processed = []
@@ -326,6 +336,30 @@ class Sequencer:
         low, high, epoch = mark
         most = self.time_hi - high if epoch == self.epoch else math.inf
         return self.time_lo - low, most
+
+    # -------------------------------------------------------------------------
+    # Events
+    # -------------------------------------------------------------------------
+
+    def raise_event(self, bits):
+        self.seen |= bits
+        if self.irq_status is not None:
+            self.irq_status |= bits
+        self.event_mark = self.now()
+
+    def require_events_settled(self, what):
+        """IRQ_STATUS holds every event raised so far and no other."""
+        self.require_settled(what)
+        if self.irq_status is None:
+            raise ModelError(f"{what} after a wait_done, before events has cleared IRQ_STATUS")
+        if self.event_mark is not None:
+            low, high = self.elapsed(self.event_mark)
+            if low < EVENT_SETTLE:
+                raise ModelError(f"{what} while an event may still be on its way")
+
+    def irq_level(self):
+        self.require_events_settled("irq check")
+        return int(bool(self.irq_status & self.regs[REG_IRQ_ENABLE]))
 
     # -------------------------------------------------------------------------
     # Registers
@@ -368,7 +402,8 @@ class Sequencer:
         elif addr == REG_COMMAND:
             self.command(data)
         elif addr == REG_IRQ_STATUS:
-            pass
+            if self.irq_status is not None:
+                self.irq_status &= ~data & 0x1F
         elif addr in GLOBAL_MASK:
             if addr != REG_IRQ_ENABLE:
                 self.require_no_capture(INPUTS, f"write to {addr:03x}")
@@ -391,33 +426,50 @@ class Sequencer:
             if low < 0:
                 raise ModelError(f"{name} enable changed before the last change settled")
             self.require_no_capture([name], f"{name} enable change")
-            if any(item.input == name for item in self.queue):
-                raise ModelError(f"{name} enable changed with fields queued")
+            if enable and any(item.input == name for item in self.queue):
+                raise ModelError(f"{name} enabled with fields of its old numbering queued")
+            self.mark_stale(name)
             state = self.inputs[name]
             state.enabled = enable
             state.clear()
             self.settle_until[name] = (self.time_lo + ENABLE_SETTLE, self.time_hi, self.epoch)
 
     def command(self, data):
-        self.advance(0, None)
+        if self.core_in_reset:
+            raise ModelError("COMMAND write while the core is in reset, which answers ERROR")
+        self.advance(0, COMMAND_MAX)
         for name in INPUTS:
             if not data & ENABLE_BIT[name]:
                 continue
             self.require_no_capture([name], f"{name} restart")
-            if any(item.input == name for item in self.queue):
-                raise ModelError(f"{name} restart with fields queued")
+            self.mark_stale(name)
             self.inputs[name].clear()
+        self.advance(0, None)
+
+    def mark_stale(self, name):
+        """Queued fields of a cleared history are dropped when they reach the head."""
+        for item in self.queue:
+            if item.input != name:
+                continue
+            if not self.blocked_until_now(item):
+                raise ModelError(f"{name} history cleared while {name} field {item.number} "
+                                 "may be in progress")
+            item.stale = True
 
     def read_value(self, addr):
         """Value that a read of addr returns once the block has settled."""
         if addr == REG_ID:
             return ID_VALUE
         if addr == REG_STATUS:
+            if self.core_in_reset:
+                if self.status_held is None:
+                    raise ModelError("STATUS read in a core reset that stopped a field")
+                return self.status_held | 0x20
             self.require_settled("STATUS read")
             return self.status()
         if addr == REG_IRQ_STATUS:
-            self.require_settled("IRQ_STATUS read")
-            return self.seen
+            self.require_events_settled("IRQ_STATUS read")
+            return self.irq_status
         if addr == REG_COMMAND:
             return 0
         return self.regs.get(addr, 0)
@@ -442,13 +494,13 @@ class Sequencer:
         low, high = self.elapsed(self.settle_until[name])
         if low < 0:
             raise ModelError(f"{name} strobe before the enable change settled")
-        if not state.enabled:
+        if not state.enabled or self.core_in_reset:
             return None
 
         if state.pending_capture is not None:
             low, high = self.elapsed(state.pending_capture)
             if high <= CAPTURE_PENDING_MAX:
-                self.seen |= EVENT_STROBE_OVERRUN
+                self.raise_event(EVENT_STROBE_OVERRUN)
                 return None
             if low < CAPTURE_DONE_MIN:
                 raise ModelError(f"{name} strobe may or may not overrun the previous capture")
@@ -496,7 +548,7 @@ class Sequencer:
             self.queue.append(Queued(entry.input, ready))
 
         for item in self.queue:
-            if item.input != entry.input or item.drop_certain:
+            if item.input != entry.input or item.drop_certain or item.stale:
                 continue
             if state.newest > item.number + 4:
                 item.drop_certain = self.blocked_until_now(item)
@@ -531,8 +583,13 @@ class Sequencer:
         state = self.inputs[item.input]
         entry = state.entry(item.number)
 
+        if item.stale:
+            if state.enabled:
+                self.raise_event(EVENT_FIELD_DROPPED)
+                state.cadence.clear()
+            return None
         if entry is None or not entry.valid:
-            self.seen |= EVENT_FIELD_DROPPED
+            self.raise_event(EVENT_FIELD_DROPPED)
             state.cadence.clear()
             return None
         if not state.enabled:
@@ -540,18 +597,18 @@ class Sequencer:
         if state.newest > item.number + 4:
             if not item.drop_certain:
                 raise ModelError(f"{item.input} field {item.number} may or may not be dropped")
-            self.seen |= EVENT_FIELD_DROPPED
+            self.raise_event(EVENT_FIELD_DROPPED)
             state.cadence.clear()
             return None
 
         processed = self.process(entry)
         if self.read_error_pending:
             self.read_error_pending = False
-            self.seen |= EVENT_AXI_ERROR
+            self.raise_event(EVENT_AXI_ERROR)
         self.advance(0 if started else entry.frame_beats, None, CYCLES_PER_TILE * entry.tiles)
         state.done_count += 1
         state.last_done = entry.number
-        self.seen |= DONE_EVENT[entry.input]
+        self.raise_event(DONE_EVENT[entry.input])
         return processed
 
     def process(self, entry):
@@ -626,6 +683,7 @@ class Sequencer:
             if processed is not None:
                 completed.append(processed)
         self.advance(1, None)
+        self.irq_status = None
         return completed
 
     def wait_beats(self, count):
@@ -634,7 +692,7 @@ class Sequencer:
                 raise ModelError("wait_beats with no field to process")
             head = self.queue[0]
             entry = self.inputs[head.input].entry(head.number)
-            if entry is None or not entry.valid:
+            if entry is None or not entry.valid or head.stale:
                 raise ModelError("wait_beats on a field that will be dropped")
             self.started = [self.now(), entry.frame_beats]
         mark, beats_left = self.started
@@ -685,6 +743,7 @@ class Sequencer:
         self.advance(2 * FABRIC_ACCESS_MIN, 2 * FABRIC_ACCESS_MAX)
         mask = self.seen
         self.seen = 0
+        self.irq_status = 0
         return mask
 
     def read_error_next(self):
@@ -693,6 +752,14 @@ class Sequencer:
         self.read_error_pending = True
 
     def core_reset(self, count):
+        abandoned = self.core_reset_assert()
+        self.advance(count + 1, count + 1)
+        self.core_reset_release()
+        return abandoned
+
+    def core_reset_assert(self):
+        if self.core_in_reset:
+            raise ModelError("core reset asserted twice")
         if self.seen:
             raise ModelError("core reset with events not yet checked")
         if self.queue and self.started is None:
@@ -703,7 +770,10 @@ class Sequencer:
         if self.started is not None:
             head = self.queue[0]
             abandoned = self.inputs[head.input].entry(head.number)
-        self.advance(count + 1, count + 1)
+        self.status_held = self.status() if not self.queue else None
+        self.core_in_reset = True
+        self.reset_mark = self.now()
+        self.reset_bit_known = False
         self.queue = []
         self.started = None
         for state in self.inputs.values():
@@ -711,6 +781,13 @@ class Sequencer:
             state.pending_capture = None
             state.last_done = 0
         return abandoned
+
+    def core_reset_release(self):
+        if not self.core_in_reset:
+            raise ModelError("core reset released while not asserted")
+        self.core_in_reset = False
+        self.reset_mark = self.now()
+        self.reset_bit_known = False
 
     def core_reset_write(self, addr, data, count):
         abandoned = self.core_reset(count)
@@ -724,6 +801,8 @@ class Sequencer:
             raise ModelError("fabric reset with queued fields that may or may not run")
         if len(self.queue) > 1:
             raise ModelError("fabric reset with more than one field queued")
+        if self.started is not None and self.aw_period > 1:
+            raise ModelError("fabric reset timed against a field whose writes are throttled")
 
         for name in INPUTS:
             state = self.inputs[name]
@@ -754,6 +833,7 @@ class Sequencer:
 
         self.advance(2 * count, 2 * count + 4)
         self.reset_registers()
+        self.irq_status = 0
         for name in INPUTS:
             state = self.inputs[name]
             if state.enabled:
@@ -788,9 +868,22 @@ class Sequencer:
         if name == "write":
             self.write(*hexes(args))
         elif name == "write_error":
+            addr = hexes(args)[0]
+            if addr == REG_COMMAND and not self.core_in_reset:
+                raise ModelError("COMMAND write expected to fail while the core runs")
             self.advance(FABRIC_ACCESS_MIN, FABRIC_ACCESS_MAX)
+        elif name in ("write_size", "read_size"):
+            self.advance(FABRIC_ACCESS_MIN, FABRIC_ACCESS_MAX)
+        elif name == "irq":
+            if self.irq_level() != int(args[0], 16):
+                raise ModelError(f"irq expects {args[0]}, model has {self.irq_level()}")
+        elif name == "aw_throttle":
+            self.aw_period = int(args[0])
         elif name == "read":
             addr, data, mask = hexes(args)
+            if (addr == REG_STATUS and not self.reset_bit_known
+                    and self.elapsed(self.reset_mark)[0] < ENABLE_SETTLE):
+                raise ModelError("STATUS read before bit 5 has followed the core reset")
             self.advance(FABRIC_ACCESS_MIN, FABRIC_ACCESS_MAX)
             if self.read_value(addr) & mask != data & mask:
                 raise ModelError(f"read {addr:03x} expects {data:x}, model has "
@@ -799,6 +892,8 @@ class Sequencer:
             addr, data, mask = hexes(args)
             if self.read_value(addr) & mask != data & mask:
                 raise ModelError(f"poll {addr:03x} would never end")
+            if addr == REG_STATUS and mask & 0x20:
+                self.reset_bit_known = True
             self.advance(FABRIC_ACCESS_MIN, None)
         elif name == "load":
             addr, stride = hexes(args[:2])
@@ -819,6 +914,12 @@ class Sequencer:
             self.wait_beats(int(args[0]))
         elif name == "core_reset":
             self.core_reset(int(args[0]))
+        elif name == "core_reset_assert":
+            self.core_reset_assert()
+            self.advance(1, 1)
+        elif name == "core_reset_release":
+            self.core_reset_release()
+            self.advance(1, 1)
         elif name == "fabric_reset":
             self.fabric_reset(int(args[0]))
         elif name == "core_reset_write":

@@ -13,6 +13,7 @@ module mcdi_tb;
   localparam logic [11:0] FRAME_BASE     = 12'h14;
   localparam logic [11:0] FRAME_BUF      = 12'h18;
   localparam logic [11:0] OUT_STRIDE     = 12'h1C;
+  localparam logic [2:0]  SIZE_WORD      = 3'd2;
   localparam int          MAIN_DONE      = 0;
   localparam int          PIP_DONE       = 1;
 
@@ -293,7 +294,7 @@ module mcdi_tb;
     logic        error;
     int          wait_states;
     align_fabric();
-    u_ahb.transfer(1'b1, address, data, ignored, error, wait_states);
+    u_ahb.transfer(1'b1, address, data, SIZE_WORD, ignored, error, wait_states);
     fabric_edge_time = $realtime;
     if (error !== expect_error) begin
       fail($sformatf("write of %08x to 0x%03x answered %s", data, address, response_name(error)));
@@ -310,7 +311,7 @@ module mcdi_tb;
     logic error;
     int   wait_states;
     align_fabric();
-    u_ahb.transfer(1'b0, address, 32'd0, data, error, wait_states);
+    u_ahb.transfer(1'b0, address, 32'd0, SIZE_WORD, data, error, wait_states);
     fabric_edge_time = $realtime;
     if (error !== 1'b0) begin
       fail($sformatf("read of 0x%03x answered ERROR", address));
@@ -320,6 +321,21 @@ module mcdi_tb;
     end
     if (address == IRQ_STATUS) begin
       events_seen = events_seen | data[4:0];
+    end
+  endtask
+
+  // A transfer of another size must end in ERROR whatever its address
+  task automatic ahb_wrong_size(input logic write, input logic [11:0] address, input logic [31:0] data,
+                                input logic [2:0] size);
+    logic [31:0] ignored;
+    logic        error;
+    int          wait_states;
+    align_fabric();
+    u_ahb.transfer(write, address, data, size, ignored, error, wait_states);
+    fabric_edge_time = $realtime;
+    if (error !== 1'b1) begin
+      fail($sformatf("%s of 0x%03x with HSIZE %0d answered %s", write ? "write" : "read",
+                     address, size, response_name(error)));
     end
   endtask
 
@@ -399,6 +415,16 @@ module mcdi_tb;
       "write_error": begin
         if ($sscanf(line, "%s %h %h", word, address, data) != 3) bad_line(line);
         ahb_write(address[11:0], data, 1'b1);
+      end
+
+      "write_size": begin
+        if ($sscanf(line, "%s %h %h %h", word, address, data, value) != 4 || value == 2 || value > 7) bad_line(line);
+        ahb_wrong_size(1'b1, address[11:0], data, value[2:0]);
+      end
+
+      "read_size": begin
+        if ($sscanf(line, "%s %h %h", word, address, value) != 3 || value == 2 || value > 7) bad_line(line);
+        ahb_wrong_size(1'b0, address[11:0], 32'd0, value[2:0]);
       end
 
       "read": begin
@@ -503,6 +529,16 @@ module mcdi_tb;
         end
       end
 
+      "core_reset_assert": begin
+        align_core();
+        core_rst_n = 1'b0;
+      end
+
+      "core_reset_release": begin
+        align_core();
+        core_rst_n = 1'b1;
+      end
+
       "core_reset_write": begin
         if ($sscanf(line, "%s %h %h %d", word, address, data, count) != 4) bad_line(line);
         align_fabric();
@@ -519,6 +555,19 @@ module mcdi_tb;
 
       "read_error_next": begin
         u_memory.fail_next_read();
+      end
+
+      "aw_throttle": begin
+        if ($sscanf(line, "%s %d", word, count) != 2 || count < 1) bad_line(line);
+        u_memory.throttle_addresses(count);
+      end
+
+      "irq": begin
+        if ($sscanf(line, "%s %h", word, value) != 2 || value > 1) bad_line(line);
+        align_fabric();
+        if (irq !== value[0]) begin
+          fail($sformatf("irq on line %0d is %b, expected %0d", command_line, irq, value));
+        end
       end
 
       "measure_start": begin

@@ -38,7 +38,8 @@ module mcdi_tb_ahb_master (
   // cycle. The task starts on a falling edge and returns on the falling edge
   // after the transfer has ended.
   task automatic transfer(input logic write, input logic [11:0] address, input logic [31:0] data,
-                          output logic [31:0] read_data, output logic error, output int wait_states);
+                          input logic [2:0] size, output logic [31:0] read_data, output logic error,
+                          output int wait_states);
     logic error_started;
 
     // Address phase
@@ -46,7 +47,7 @@ module mcdi_tb_ahb_master (
     haddr  = address;
     htrans = TRANS_NONSEQ;
     hwrite = write;
-    hsize  = SIZE_WORD;
+    hsize  = size;
     while (hready !== 1'b1) begin
       @(negedge clk);
     end
@@ -56,6 +57,7 @@ module mcdi_tb_ahb_master (
     hsel   = 1'b0;
     htrans = TRANS_IDLE;
     hwrite = 1'b0;
+    hsize  = SIZE_WORD;
     hwdata = write ? data : 32'd0;
     error_started = 1'b0;
     wait_states   = 0;

@@ -166,6 +166,15 @@ module mcdi_tb_axi_memory (
     error_next_read = 1'b1;
   endtask
 
+  // AWREADY is high in one core cycle of every aw_period
+  int unsigned aw_period = 1;
+  int unsigned aw_phase  = 0;
+
+  task automatic throttle_addresses(input int unsigned period);
+    aw_period = (period == 0) ? 1 : period;
+    aw_phase  = 0;
+  endtask
+
   // --------------------------------------------------------------------------
   // Channel state
   // --------------------------------------------------------------------------
@@ -196,9 +205,10 @@ module mcdi_tb_axi_memory (
   logic [7:0]   read_beat        = '0;
   logic [63:0]  cycle            = '0;
   logic [63:0]  frame_byte_count = '0;
+  logic         aw_open          = 1'b1;
 
   assign arready = 1'b1;
-  assign awready = 1'b1;
+  assign awready = aw_open;
   assign wready  = 1'b1;
   assign rid     = '0;
   assign bid     = '0;
@@ -315,10 +325,12 @@ module mcdi_tb_axi_memory (
       end
 
       // Write addresses and data
-      if (awvalid === 1'b1) begin
+      if (awvalid === 1'b1 && aw_open) begin
         check_burst("write", awid, awaddr, awlen);
         write_queue.push_back('{address: awaddr, length: awlen, beat: 8'd0});
       end
+      aw_phase = (aw_phase + 1 >= aw_period) ? 0 : aw_phase + 1;
+      aw_open <= (aw_phase == 0);
 
       if (wvalid === 1'b1) begin
         beat_queue.push_back('{data: wdata, strobes: wstrb, last: wlast});

@@ -18,8 +18,8 @@ from mcdi_model import (  # noqa: E402
 from mcdi_sequencer import (  # noqa: E402
     CADENCE_22, CADENCE_32, CADENCE_UNLOCKED, CAPTURE_DONE_MIN, ENABLE_BIT,
     ENABLE_SETTLE, EVENT_AXI_ERROR, EVENT_FIELD_DROPPED, EVENT_MAIN_DONE, EVENT_PIP_DONE,
-    EVENT_STROBE_OVERRUN, FABRIC_ACCESS_MAX, INPUT_BASE, REG_COMMAND, REG_CTRL,
-    REG_ID, REG_IRQ_ENABLE, REG_STATUS, Sequencer, replay,
+    EVENT_STROBE_OVERRUN, FABRIC_ACCESS_MAX, GLOBAL_MASK, GLOBAL_RESET, INPUT_BASE, INPUT_MASK,
+    REG_COMMAND, REG_CTRL, REG_ID, REG_IRQ_ENABLE, REG_IRQ_STATUS, REG_STATUS, Sequencer, replay,
 )
 
 GENERATOR = "tests/cases/gen_cases.py"
@@ -250,6 +250,35 @@ class Case:
         finished = self.model.fabric_reset(count)
         self.emit(f"fabric_reset {count}")
         return finished
+
+    def write_error(self, addr, data):
+        self.model.execute(f"write_error {addr:x} {data:x}")
+        self.emit(f"write_error {addr:03x} {data:x}")
+
+    def write_size(self, addr, data, size):
+        self.model.execute(f"write_size {addr:x} {data:x} {size:x}")
+        self.emit(f"write_size {addr:03x} {data:x} {size:x}")
+
+    def read_size(self, addr, size):
+        self.model.execute(f"read_size {addr:x} {size:x}")
+        self.emit(f"read_size {addr:03x} {size:x}")
+
+    def irq(self):
+        level = self.model.irq_level()
+        self.model.execute(f"irq {level}")
+        self.emit(f"irq {level}")
+
+    def core_reset_assert(self):
+        self.model.execute("core_reset_assert")
+        self.emit("core_reset_assert")
+
+    def core_reset_release(self):
+        self.model.execute("core_reset_release")
+        self.emit("core_reset_release")
+
+    def aw_throttle(self, period):
+        self.model.execute(f"aw_throttle {period}")
+        self.emit(f"aw_throttle {period}")
 
     def read_error_next(self):
         self.model.read_error_next()
@@ -831,6 +860,193 @@ def case_workload(rng):
     return case
 
 
+def case_registers(rng):
+    case = Case("registers", "Register fields, unlisted addresses, wrong sizes, interrupt masking "
+                "and COMMAND writes while the core is held in reset.")
+    main = case.layout("main", 40, 8)
+    pip = case.layout("pip", 40, 8)
+    main_scene = Scene(rng, 40, 8, (2, 1), (-1, 0), (8, 2, 24, 12))
+    pip_scene = Scene(rng, 40, 8, (-3, 0), (1, 1), (16, 0, 32, 10))
+    writable = [addr for addr in GLOBAL_MASK if addr != REG_CTRL]
+    writable += [INPUT_BASE[name] + offset for name in ("main", "pip") for offset in INPUT_MASK]
+
+    case.comment("reset values")
+    case.read(REG_ID)
+    case.read(REG_STATUS)
+    case.read(REG_IRQ_STATUS)
+    for addr in [REG_CTRL] + writable:
+        case.read(addr)
+
+    case.comment("every writable bit set and cleared")
+    for value in (0xFFFFFFFF, 0):
+        for addr in writable:
+            case.write(addr, value)
+            case.read(addr)
+    case.write(REG_CTRL, 0xFFFFFFFF)
+    case.read(REG_CTRL)
+    case.cycles(SETTLE_GAP)
+    case.write(REG_CTRL, 0)
+    case.cycles(SETTLE_GAP)
+
+    case.comment("unlisted addresses read 0 and keep nothing")
+    unlisted = [0x030, 0x03C, 0x0FC, 0x128, 0x12C, 0x1FC, 0x228, 0x2FC, 0x300, 0x800, 0xFFC]
+    for addr in unlisted:
+        case.write(addr, 0xFFFFFFFF)
+        case.read(addr)
+    for addr in [REG_CTRL] + writable:
+        case.read(addr)
+
+    case.comment("transfers of other sizes end in ERROR and change nothing")
+    for addr, value in GLOBAL_RESET.items():
+        case.write(addr, value)
+    for size in (0, 1, 3):
+        case.write_size(0x018, 0xABCD, size)
+        case.write_size(REG_CTRL, 0x3, size)
+        case.write_size(INPUT_BASE["pip"], 0x7F8, size)
+        case.read_size(REG_ID, size)
+        case.read_size(0x024, size)
+    case.write_size(REG_COMMAND, 0x3, 0)
+    for addr in (0x018, REG_CTRL, INPUT_BASE["pip"], 0x024):
+        case.read(addr)
+
+    case.comment("STROBE_OVERRUN with every interrupt disabled, then IRQ_ENABLE and IRQ_STATUS")
+    case.program_input("main", main)
+    case.program_input("pip", pip)
+    for number in range(5):
+        case.load_field(main, number, *main_scene.field(number, number % 2))
+        case.load_field(pip, number, *pip_scene.field(number, (number + 1) % 2))
+    case.enable(True, True)
+    case.strobe("main", 0)
+    case.strobe("main", 1)
+    case.cycles(STROBE_GAP)
+    case.irq()
+    case.read(REG_IRQ_STATUS)
+    for enable in (0x0F, 0x10):
+        case.write(REG_IRQ_ENABLE, enable)
+        case.irq()
+    case.write_size(REG_IRQ_STATUS, 0x10, 0)
+    case.irq()
+    case.write(REG_IRQ_STATUS, 0x0F)
+    case.irq()
+    case.read(REG_IRQ_STATUS)
+    case.write(REG_IRQ_STATUS, 0x10)
+    case.irq()
+    case.read(REG_IRQ_STATUS)
+    case.events(EVENT_STROBE_OVERRUN)
+
+    case.comment("fields of both inputs, so that STATUS holds done numbers")
+    case.write(REG_IRQ_ENABLE, 0x1F)
+    for number in range(5):
+        if 1 <= number < 4:
+            case.strobe("main", number % 2)
+        case.strobe("pip", (number + 1) % 2)
+        case.cycles(STROBE_GAP)
+        if number >= 2:
+            if number < 4:
+                case.wait_done("main")
+            case.wait_done("pip")
+    case.events(EVENT_MAIN_DONE | EVENT_PIP_DONE)
+    case.poll(REG_STATUS, 0xFFFF003F)
+
+    # Only bit 5 is read in the reset. A snapshot handshake that is under way
+    # when the reset falls can still deliver the core's reset state.
+    case.comment("core held in reset: STATUS bit 5, COMMAND answered ERROR, strobe ignored")
+    case.core_reset_assert()
+    case.cycles(40)
+    case.read(REG_STATUS, 0x20)
+    case.write_error(REG_COMMAND, 0x1)
+    case.strobe("main", 0)
+    case.cycles(2000)
+    case.write_error(REG_COMMAND, 0x3)
+    case.read(REG_STATUS, 0x20)
+    case.core_reset_release()
+
+    case.comment("the first STATUS after the reset carries the reset state")
+    case.poll(REG_STATUS, 0x20)
+    case.read(REG_STATUS)
+    case.events(0)
+
+    case.comment("numbering from 0 after the reset")
+    for number in range(3):
+        case.strobe("main", number % 2)
+        case.cycles(STROBE_GAP)
+    case.wait_done("main")
+    case.events(EVENT_MAIN_DONE)
+    return case
+
+
+def case_restart(rng):
+    case = Case("restart", "Restart and disable with fields queued, numbering from 0 after them, "
+                "throttled write addresses.")
+    main = case.layout("main", 200, 24)
+    pip = case.layout("pip", 104, 32)
+    main_scene = Scene(rng, 200, 24, (3, -1), (-2, 2), (60, 4, 120, 30))
+    pip_scene = Scene(rng, 104, 32, (-2, 1), (3, 0), (20, 10, 60, 40))
+    case.start()
+    case.program_input("main", main)
+    case.program_input("pip", pip)
+    case.enable(True, True)
+
+    # The new PiP fields 0 to 3 are recorded while main field 0 still runs,
+    # so an old PiP field that was not dropped would find a new entry of its
+    # own number and finish ahead of the new field 0.
+    case.comment("PiP fields 0 to 3 queued behind main field 0, then a PiP restart")
+    for number in range(3):
+        case.load_field(main, number, *main_scene.field(number, number % 2))
+        case.strobe("main", number % 2)
+        case.cycles(STROBE_GAP)
+    case.wait_beats(8)
+    for number in range(6):
+        case.load_field(pip, number, *pip_scene.field(number, (number + 1) % 2))
+        case.strobe("pip", (number + 1) % 2)
+        case.cycles(STROBE_GAP)
+    case.write(REG_COMMAND, 0x2)
+
+    case.comment("new PiP fields 0 to 3 recorded before the old ones reach the head")
+    for number in range(4):
+        case.load_field(pip, number, *pip_scene.field(10 + number, number % 2))
+        case.strobe("pip", number % 2)
+        case.cycles(STROBE_GAP)
+    for _ in range(2):
+        case.wait_done("pip")
+    case.events(EVENT_MAIN_DONE | EVENT_PIP_DONE | EVENT_FIELD_DROPPED)
+
+    case.comment("main fields 1 and 2 queued behind PiP field 2, then main disabled")
+    case.load_field(pip, 4, *pip_scene.field(14, 0))
+    case.strobe("pip", 0)
+    case.wait_beats(8)
+    for number in range(3, 5):
+        case.load_field(main, number, *main_scene.field(number, number % 2))
+        case.strobe("main", number % 2)
+        case.cycles(STROBE_GAP)
+    case.enable(False, True)
+    case.wait_done("pip")
+    case.load_field(pip, 5, *pip_scene.field(15, 1))
+    case.strobe("pip", 1)
+    case.wait_done("pip")
+    case.events(EVENT_PIP_DONE)
+
+    case.comment("main enabled again, numbering from 0, one write address in eight cycles")
+    case.aw_throttle(8)
+    case.enable(True, True)
+    for number in range(4):
+        case.load_field(main, number, *main_scene.field(20 + number, number % 2))
+        case.strobe("main", number % 2)
+        if number >= 2:
+            case.wait_done("main")
+        else:
+            case.cycles(STROBE_GAP)
+    case.aw_throttle(1)
+    case.events(EVENT_MAIN_DONE)
+
+    case.comment("the first STATUS after a core reset carries the reset state")
+    case.poll(REG_STATUS, 0xFFFF003F)
+    case.core_reset(20)
+    case.poll(REG_STATUS, 0x20)
+    case.read(REG_STATUS)
+    return case
+
+
 CASES = {
     "motion": case_motion,
     "film32": case_film32,
@@ -842,6 +1058,8 @@ CASES = {
     "reset_parity": case_reset_parity,
     "temporal": case_temporal,
     "workload": case_workload,
+    "registers": case_registers,
+    "restart": case_restart,
 }
 
 
