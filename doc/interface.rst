@@ -261,7 +261,9 @@ while it is in reset and for at least two of its own clock cycles after the
 reset ends, and reloads its reference of each toggle from the other side
 before it looks for edges again. No event or interrupt is reported because
 of a reset. During a core reset STATUS keeps the last snapshot taken before
-it, with bit 5 set.
+it, with bit 5 set. The first snapshot after the reset reaches STATUS within
+eight fabric cycles of the release, about when bit 5 clears, so software
+reads STATUS after bit 5 has been clear for eight fabric cycles.
 
 3.5 Events
 ----------
