@@ -33,6 +33,14 @@ Kit layer           ``mcdi_sram_512x32``,                15 SRAMs,
                     ``mcdi_reset_sync``
 =================== =================================== ======
 
+The plan sized the block at about 85,000 cells at two lanes. The first
+synthesis of the complete RTL gave 90,012 cells and the RTL of this revision
+gives 87,520 (run synth-3 in ``runs/runs.csv``), so the planned size is
+corrected to about 88,000 cells. The split differs from the plan: the lanes
+take about 5,000 cells, and the fetch engine and the processing core about
+30,000 each, mostly in line buffers, the field history and the AXI port's
+buffers. ``LANES`` stays 2, because one lane misses the throughput goal.
+
 Ports and registers are specified in the interface specification. This
 document specifies the processing, which a reference model (``model/``)
 implements bit for bit, and the structure of the RTL.
@@ -725,7 +733,9 @@ more than the whole 7 mm2 outline. At the outline above, 56% holds only if the
 cells take at most 0.56 x 6.78 - 3.24 = 0.56 mm2, and even a 7 mm2 die (core
 6.88 mm2) allows only about 0.6 mm2. The macro rows leave no room to trade. The
 outline limit is kept, the macro rows set the outline, and the starting
-utilization stays an open item until synthesis measures the cell area. At RTL
+utilization stays an open item until synthesis measures the cell area. The
+first placements measured about 1.0 mm2 of cells and 68% utilization after
+placement (run place-3), so the item stays open with that figure. At RTL
 freeze the die-area goal becomes the smaller of 7 mm2 and the outline that
 gives 56% at the measured cell area.
 
