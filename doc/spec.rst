@@ -528,6 +528,10 @@ discard, the COMMAND response, the masking of event edges and STATUS bit 5.
 The reset synchronizer's output is never read as data, because it changes
 asynchronously to the clock of the logic that would read it.
 
+The reset synchronizer's own flops are scan flops, so a shift would pass the
+chain's data onto the reset pins that they drive. Each reset synchronizer
+therefore holds its output inactive while ``scan_en`` is high.
+
 6.4 Crossings
 -------------
 

@@ -132,6 +132,7 @@ module mcdi #(
     .core_rst_n        (core_rst_n),
     .fabric_clk        (fabric_clk),
     .fabric_rst_n      (fabric_rst_n),
+    .scan_en           (scan_en),
     .f_main_en         (f_main_en),
     .f_pip_en          (f_pip_en),
     .f_main_cfg        (f_main_cfg),

@@ -9,6 +9,7 @@ module mcdi_cdc
   input  logic         core_rst_n,
   input  logic         fabric_clk,
   input  logic         fabric_rst_n,
+  input  logic         scan_en,
 
   // Fabric domain
   input  logic         f_main_en,
@@ -52,15 +53,17 @@ module mcdi_cdc
   assign both_rst_n = core_rst_n & fabric_rst_n;
 
   mcdi_reset_sync u_fabric_cross_reset (
-    .clk       (fabric_clk),
-    .rst_n_in  (both_rst_n),
-    .rst_n_out (fabric_cross_rst_n)
+    .clk         (fabric_clk),
+    .rst_n_in    (both_rst_n),
+    .test_enable (scan_en),
+    .rst_n_out   (fabric_cross_rst_n)
   );
 
   mcdi_reset_sync u_core_cross_reset (
-    .clk       (core_clk),
-    .rst_n_in  (both_rst_n),
-    .rst_n_out (core_cross_rst_n)
+    .clk         (core_clk),
+    .rst_n_in    (both_rst_n),
+    .test_enable (scan_en),
+    .rst_n_out   (core_cross_rst_n)
   );
 
   // The other domain's reset as a level for logic, through one more
@@ -72,15 +75,17 @@ module mcdi_cdc
   logic c_fabric_in_reset;
 
   mcdi_reset_sync u_fabric_core_reset (
-    .clk       (fabric_clk),
-    .rst_n_in  (core_rst_n),
-    .rst_n_out (fabric_core_rst_n)
+    .clk         (fabric_clk),
+    .rst_n_in    (core_rst_n),
+    .test_enable (scan_en),
+    .rst_n_out   (fabric_core_rst_n)
   );
 
   mcdi_reset_sync u_core_fabric_reset (
-    .clk       (core_clk),
-    .rst_n_in  (fabric_rst_n),
-    .rst_n_out (core_fabric_rst_n)
+    .clk         (core_clk),
+    .rst_n_in    (fabric_rst_n),
+    .test_enable (scan_en),
+    .rst_n_out   (core_fabric_rst_n)
   );
 
   mcdi_sync #(

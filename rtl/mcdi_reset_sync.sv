@@ -5,6 +5,7 @@
 module mcdi_reset_sync (
   input  logic clk,
   input  logic rst_n_in,
+  input  logic test_enable,
   output logic rst_n_out
 );
 
@@ -21,6 +22,8 @@ module mcdi_reset_sync (
     end
   end
 
-  assign rst_n_out = stage2;
+  // The synchronizer's flops are in the scan chains, so shifting would pulse
+  // the reset that they drive. The reset is held inactive while scan_en is high.
+  assign rst_n_out = stage2 | test_enable;
 
 endmodule
