@@ -29,8 +29,10 @@ module scan_sim_tb;
   // Design, other inputs idle
   // --------------------------------------------------------------------------
 
+  // scan_in stays unknown until the first pattern word, so the rising edge
+  // ahead of it shifts in nothing that could pass for pattern data
   logic         scan_en        = 1'b0;
-  logic [7:0]   scan_in        = '0;
+  logic [7:0]   scan_in        = 'x;
   logic [7:0]   scan_out;
 
   logic [3:0]   axi_arid;
@@ -86,6 +88,8 @@ module scan_sim_tb;
   logic [7:0] pattern [MAX_CYCLES];
   string      pattern_file;
   int         cycles;
+  int         snapshot_cycle;
+  event       snapshot;
 
   function automatic string bits(logic [7:0] value);
     string text = "";
@@ -108,32 +112,36 @@ module scan_sim_tb;
   // shift cycle c shows what the rising edge of cycle c - 1 left in the last
   // flop. A chain of L flops then gives back pattern word c - L at cycle c.
   initial begin
-    if (!$value$plusargs("pattern=%s", pattern_file) || !$value$plusargs("cycles=%d", cycles)) begin
-      $fatal(1, "SCAN_SIM needs +pattern=FILE and +cycles=N");
+    if (!$value$plusargs("pattern=%s", pattern_file) || !$value$plusargs("cycles=%d", cycles)
+        || !$value$plusargs("snapshot=%d", snapshot_cycle)) begin
+      $fatal(1, "SCAN_SIM needs +pattern=FILE, +cycles=N and +snapshot=C");
     end
     if (cycles < 1 || cycles > MAX_CYCLES) begin
       $fatal(1, "SCAN_SIM cycles=%0d is out of range", cycles);
     end
     $readmemh(pattern_file, pattern, 0, cycles - 1);
 
-    // Function mode from the unknown start state
-    repeat (FUNCTION_CYCLES) begin
-      @(negedge shift_clk);
-      $display("SCAN_SIM FUNCTION start %s", bits(scan_out));
-    end
-
-    // Shift
+    // scan_en rises before the first clock edge, so no flop captures
+    // functional data and every chain starts unknown
+    #(SHIFT_PERIOD_NS / 8.0);
+    $display("SCAN_SIM FUNCTION start %s", bits(scan_out));
+    #(SHIFT_PERIOD_NS / 8.0);
     scan_en = 1'b1;
+
+    // Shift, with the flop states read once between two edges
     for (int cycle = 0; cycle < cycles; cycle++) begin
       @(negedge shift_clk);
       $display("SCAN_SIM SHIFT %0d %s", cycle, bits(scan_out));
+      if (cycle == snapshot_cycle) begin
+        -> snapshot;
+      end
       scan_in = pattern[cycle];
     end
+    @(negedge shift_clk);
+    $display("SCAN_SIM SHIFT %0d %s", cycles, bits(scan_out));
 
     // Function mode with the chains full, sampled once before the next
     // rising edge and then on the falling edges after it
-    @(negedge shift_clk);
-    $display("SCAN_SIM SHIFT %0d %s", cycles, bits(scan_out));
     scan_en = 1'b0;
     scan_in = '0;
     #1;
