@@ -62,14 +62,66 @@ IHP SG13G2 reference netlist, slow, 1.08 V, 125 C           not checked         
 The sky130 SRAMs have typical views only (1.80 V, 25 C), so every sky130 figure
 that involves an SRAM path is an estimate. The IHP SRAMs have slow views.
 
-4 Results
-=========
+4 Synthesis results
+===================
 
-The synthesized cell counts and worst slack of both kits are listed below.
+Both netlists were synthesized from the RTL of commit 9118f8d with
+``tools/synth_sky130.tcl`` and ``tools/synth_ihp.tcl`` and the constraints in
+``constraints/mcdi_func.sdc``. Their cell counts and worst slack are listed
+below. The slack is the synthesis estimate after its own repair, with wires,
+clock tree and port buffers estimated. Before repair, with ideal clocks and
+fan-out wire loads, the worst slack was -2.47 ns on sky130 and -2.19 ns on IHP.
 
-========== =================== =================== =========== ===================
-Kit        Corner              Standard cells      SRAM macros Worst setup slack
-========== =================== =================== =========== ===================
-sky130     ss, 1.60 V, 100 C   not yet synthesized 15          not yet synthesized
-IHP SG13G2 slow, 1.08 V, 125 C not yet synthesized 15          not yet synthesized
-========== =================== =================== =========== ===================
+========== =================== ============== ========= =========== ================ ===========
+Kit        Corner              Standard cells Registers SRAM macros Standard-cell    Worst setup
+                                                                    area (mm2)       slack (ns)
+========== =================== ============== ========= =========== ================ ===========
+sky130     ss, 1.60 V, 100 C   87,650         25,939    15          1.006            0.002
+IHP SG13G2 slow, 1.08 V, 125 C 124,383        25,939    15          2.172            0.03
+========== =================== ============== ========= =========== ================ ===========
+
+5 Frame comparison
+==================
+
+Both synthesized netlists were run through every case of the top-level
+testbench with ``scripts/netlist_bench.py compare``, using each kit's
+functional cell and SRAM models. A case passes when every ``check`` command of
+its script matches the expected data. At the end of each case a 64-bit digest
+of the whole 4 MB DRAM of the memory model is printed, and the two netlists
+must give the same digest with no unknown bits. This covers every byte that
+the design wrote, including bytes that no check reads.
+
+The results are listed below. Every check passed on both netlists, and the
+digests were equal in every case, so the frames and vectors of the two
+netlists are identical. The workload case measured 252.2 Mpixel/s on both.
+
+============== ======= ================ ================ =================
+Case           Checks  sky130 time (s)  IHP time (s)     DRAM digests
+============== ======= ================ ================ =================
+motion         108     18.0             20.9             equal
+film32         235     24.6             30.6             equal
+film22         145     14.6             15.7             equal
+size_change    67      8.1              9.3              equal
+axi_error      24      4.2              5.1              equal
+core_reset     45      5.6              8.5              equal
+fabric_reset   15      4.6              6.8              equal
+reset_parity   42      6.6              7.9              equal
+temporal       63      11.3             19.0             equal
+workload       204     64.4             70.1             equal
+registers      18      4.0              4.7              equal
+restart        57      8.6              11.4             equal
+============== ======= ================ ================ =================
+
+The times are wall-clock times of one case, compilation included, with two
+cases run side by side. The sky130 netlist compared is the synthesized one,
+because the layout flow ends at a global route and no routed netlist exists
+yet. Timing was not simulated, since both runs use zero-delay cell models.
+
+Both netlists also passed every case in Verilator (``--engine verilator``)
+with the same digests, and one Verilator build took about 6 minutes. For
+Verilator the cells are built from the kits' Liberty functions, and the clock
+gates from a model that the driver writes, because the kits' own flop models
+do not run correctly there. The IHP flop models take their inputs from the
+delayed nets of the timing checks, which Verilator leaves undriven. With the
+sky130 cell models, all eight cases that finished in Verilator failed, most of
+them on a write burst at an unaligned address. The cause was not found.
