@@ -49,7 +49,7 @@ module mcdi_fallback (
   end
 
   // --------------------------------------------------------------------------
-  // Stages 2 and 3: range bounds
+  // Stages 2 to 4: range bounds
   // --------------------------------------------------------------------------
 
   // The floor lies from -255 to 255 and the ceiling from 0 to 510
@@ -59,6 +59,9 @@ module mcdi_fallback (
   logic              force_intra_s3;
   logic signed [8:0] floor_s3;
   logic [8:0]        ceiling_s3;
+  logic              force_intra_s4;
+  logic signed [8:0] floor_s4;
+  logic [8:0]        ceiling_s4;
 
   always_ff @(posedge clk) begin
     force_intra_s2 <= force_intra_s1;
@@ -67,10 +70,13 @@ module mcdi_fallback (
     force_intra_s3 <= force_intra_s2;
     floor_s3       <= floor_s2;
     ceiling_s3     <= ceiling_s2;
+    force_intra_s4 <= force_intra_s3;
+    floor_s4       <= floor_s3;
+    ceiling_s4     <= ceiling_s3;
   end
 
   // --------------------------------------------------------------------------
-  // Stage 4: clip, range check and choice
+  // Stage 5: clip, range check and choice
   // --------------------------------------------------------------------------
 
   logic [7:0] clipped_luma;
@@ -104,10 +110,10 @@ module mcdi_fallback (
   logic               above_ceiling;
   logic               use_intra;
 
-  assign ceiling_wide  = {3'b000, ceiling_s3};
-  assign below_floor   = (floor_s3 > 0) && (filtered_luma < 12'(floor_s3));
-  assign above_ceiling = (ceiling_s3 < 9'd255) && (filtered_luma > ceiling_wide);
-  assign use_intra     = force_intra_s3 || below_floor || above_ceiling;
+  assign ceiling_wide  = {3'b000, ceiling_s4};
+  assign below_floor   = (floor_s4 > 0) && (filtered_luma < 12'(floor_s4));
+  assign above_ceiling = (ceiling_s4 < 9'd255) && (filtered_luma > ceiling_wide);
+  assign use_intra     = force_intra_s4 || below_floor || above_ceiling;
 
   always_ff @(posedge clk) begin
     missing_luma   <= use_intra ? intra_luma : clipped_luma;

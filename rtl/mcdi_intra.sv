@@ -162,9 +162,21 @@ module mcdi_intra (
     end
   end
 
+  logic [7:0] intra_luma_s3;
+  logic [7:0] intra_chroma_s3;
+
   always_ff @(posedge clk) begin
-    intra_luma   <= luma_result;
-    intra_chroma <= chroma_result;
+    intra_luma_s3   <= luma_result;
+    intra_chroma_s3 <= chroma_result;
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 4: align with the filter
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    intra_luma   <= intra_luma_s3;
+    intra_chroma <= intra_chroma_s3;
   end
 
 endmodule

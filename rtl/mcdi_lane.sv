@@ -36,9 +36,10 @@ module mcdi_lane (
   import mcdi_pkg::*;
 
   // Cycles from in_valid to out_valid. Stage 1 forms costs, sums and
-  // coefficients, stage 2 compares costs and multiplies, stage 3 picks the
-  // offset and adds the products, and stage 4 clips and chooses.
-  localparam int LATENCY = 4;
+  // coefficients, stage 2 compares costs and forms the partial products,
+  // stage 3 picks the offset and reduces the products to two rows, stage 4
+  // adds them, and stage 5 clips and chooses.
+  localparam int LATENCY = 5;
 
   // --------------------------------------------------------------------------
   // Lane clock gate
