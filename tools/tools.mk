@@ -1,0 +1,21 @@
+# ----------------------------------------------------------------------------
+# tools.mk: tool commands for the Makefile
+# ----------------------------------------------------------------------------
+
+THREADS         ?= 8
+
+# Synthesis: sky130 implementation and the IHP reference
+SYNTHESIZE       = gatesyn tools/synth_sky130.tcl
+SYNTHESIZE_IHP   = gatesyn tools/synth_ihp.tcl
+
+# The line of a synthesis log that gives cells, area and slack
+SYNTH_SUMMARY    = grep -h 'FLOW-040'
+
+# Equivalence of the synthesized netlist to the RTL
+EQUIV_SYNTH      = tools/equiv_synth.sh
+
+# Layout stages, each a Tcl script of OpenROAD commands
+LAYOUT           = FLOW_HOOK=tools/hooks/layout_stage.tcl laypnr -threads $(THREADS) -exit
+
+# Layout pictures; the layout tool draws none, so OpenROAD reads the DEF
+PICTURE          = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_init -exit
