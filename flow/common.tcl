@@ -1,0 +1,38 @@
+# ----------------------------------------------------------------------------
+# common.tcl: kit views, constraints and hooks for every stage
+# ----------------------------------------------------------------------------
+
+source flow/settings.tcl
+set out_dir $::env(FLOW_OUT)
+
+proc read_timing_views {} {
+  global cell_lib kit_views sram_512 sram_256
+  read_liberty $cell_lib
+  read_liberty $kit_views/${sram_512}_TT_1p8V_25C.lib
+  read_liberty $kit_views/${sram_256}_TT_1p8V_25C.lib
+}
+
+proc load_constraints {} {
+  global platform_dir dont_use_cells routing_layers clock_layers
+  read_sdc constraints/mcdi_func.sdc
+  source $platform_dir/setRC.tcl
+  set_dont_use $dont_use_cells
+  if {[llength [[ord::get_db_block] getTrackGrids]]} {
+    set_routing_layers -signal $routing_layers -clock $clock_layers
+  }
+  if {[info exists ::env(FLOW_HOOK)]} {
+    source $::env(FLOW_HOOK)
+  }
+}
+
+proc load_stage {directory name} {
+  read_db $directory/$name.odb
+  read_timing_views
+  load_constraints
+}
+
+proc save_stage {name} {
+  global out_dir
+  write_db $out_dir/$name.odb
+  write_def $out_dir/$name.def
+}

@@ -1,0 +1,58 @@
+# ----------------------------------------------------------------------------
+# place.tcl: global placement, scan chains, repair and detailed placement
+# ----------------------------------------------------------------------------
+
+source flow/common.tcl
+source flow/scan.tcl
+load_stage $::env(FLOW_IN) 2_grid
+set block [ord::get_db_block]
+
+# conb_1 beside some cells breaks npc.2 in the kit's DRC deck
+set_placement_padding -masters $tie_cell -left 1 -right 1
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
+global_placement -timing_driven -routability_driven -density $place_density
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+write_scan_flops $block $out_dir/scan_flops.tsv
+exec python3 flow/scan_chains.py $out_dir/scan_flops.tsv $out_dir/scan_chains.txt >@ stdout
+stitch_scan_chains $block $out_dir/scan_chains.txt $scan_out_gate
+global_connect
+
+# ----------------------------------------------------------------------------
+# Repair and detailed placement
+# ----------------------------------------------------------------------------
+
+# Every port that switches gets its own buffer next to the pin
+buffer_ports -inputs -outputs
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# Setup repair on the placed wires; hold waits for the clock tree
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+global_connect
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 5 -format end > $out_dir/setup_ends.rpt
+report_checks -path_delay max -digits 3 > $out_dir/setup_worst.rpt
+
+save_stage 3_place

@@ -1,0 +1,124 @@
+# ----------------------------------------------------------------------------
+# settings.tcl: layout settings by stage
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+
+set platform_dir  $::env(FLOW_HOME)/platforms/sky130hd
+set tech_lef      $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef      $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set cell_lib      $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set kit_views     build/kit
+set sram_512      sky130_sram_2kbyte_1rw1r_32x512_8
+set sram_256      sky130_sram_1kbyte_1rw1r_32x256_8
+set site          unithd
+set tap_cell      sky130_fd_sc_hd__tapvpwrvgnd_1
+set tie_cell      sky130_fd_sc_hd__conb_1
+
+# Kept out of every repair: power-domain and probe cells, latches and the
+# delay cells, which only hold repair may use.
+set dont_use_cells {
+  sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__probe* sky130_fd_sc_hd__probec*
+  sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlr* sky130_fd_sc_hd__dlclkp_*
+  sky130_fd_sc_hd__ebufn_* sky130_fd_sc_hd__einv*
+  sky130_fd_sc_hd__dfrtn_* sky130_fd_sc_hd__dfbbn_* sky130_fd_sc_hd__dfbbp_*
+  sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf*
+}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Die and bands from north to south, in um. The spine takes what the
+# rows leave once the core is snapped to whole sites and rows.
+set die_width         4550.0
+set die_height        1517.0
+set core_margin       10.0
+set band_north        80.0
+set band_row_n        417.0
+set band_spine        472.0
+set band_row_s        398.0
+set band_south        130.0
+
+# Row N from west to east, and row S (window banks 0 to 7). Each slot is
+# {name master instance_regex orientation}; instances that match one regex
+# fill its slots in name order.
+set row_n_slots {
+  {output_0        512 {\.u_outbuf\.}                 R0}
+  {output_1        512 {\.u_outbuf\.}                 R0}
+  {current_0       512 {\.u_tilebuf\.}                MX}
+  {current_1       512 {\.u_tilebuf\.}                MX}
+  {temporal_0      256 {\.u_vectors\.(?!.*above)}     MX}
+  {above           256 {\.u_vectors\..*above}         R0}
+  {temporal_1      256 {\.u_vectors\.(?!.*above)}     MX}
+}
+set row_s_slots {
+  {window_0        256 {\.u_window\.}                 MX}
+  {window_1        256 {\.u_window\.}                 MX}
+  {window_2        256 {\.u_window\.}                 MX}
+  {window_3        256 {\.u_window\.}                 MX}
+  {window_4        256 {\.u_window\.}                 MX}
+  {window_5        256 {\.u_window\.}                 MX}
+  {window_6        256 {\.u_window\.}                 MX}
+  {window_7        256 {\.u_window\.}                 MX}
+}
+
+# Gap weights between the macros of each row. The gaps fill the core width,
+# so both rows end flush with the core edge. The two gaps beside the
+# current-field pair carry 64 bits of AXI read data each and are wider.
+set row_n_gap_weights {1.0 1.3 1.0 1.3 1.0 1.0}
+set row_s_gap_weights {1.0 1.0 1.0 1.0 1.0 1.0 1.0}
+
+# The sign-off tool's notes on closing report that SRAM top edges 0.8 um
+# above a multiple of 6.9 um routed cleanly on sky130 where other offsets
+# overflowed, so every macro is moved by less than a pitch to follow that.
+set macro_edge_pitch  6.9
+set macro_edge_offset 0.8
+
+# Rows are cut this far around every macro
+set macro_halo        10.0
+
+# Signals stay on met1 to met4, since met5 carries only power
+set routing_layers    met1-met4
+set clock_layers      met3-met4
+
+# Pins on the north and south edges, and the width of the south group
+set pin_ver_layer     met2
+set south_pin_width   800.0
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set rail_width        0.48
+set strap_m4_width    3.2
+set strap_m4_pitch    60.0
+set strap_m4_offset   20.0
+set strap_m5_width    3.2
+set strap_m5_pitch    60.0
+set strap_m5_offset   20.0
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# At 0.55 the placer packed the spine and the global route overflowed six
+# times as much as at 0.40, which spreads the cells over every free row
+set place_density     0.40
+set scan_chains       8
+set fabric_chains     1
+set tap_distance      14
+set scan_out_gate     sky130_fd_sc_hd__and2_4
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+set layer_adjustment  {met1 0.45 met2 0.35 met3 0.2 met4 0.1}
+
+# A variant's settings file, for trials, overrides any of the above
+if {[info exists ::env(FLOW_VARIANT)]} {
+  source $::env(FLOW_VARIANT)
+}
