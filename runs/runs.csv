@@ -1,0 +1,23 @@
+run,stage,density,wns_ns,tns_ns,hold_ns,overflow_tracks,drc,area_um2,note
+synth-1,synthesis,,0.03,,,,,4238179,estimate of the synthesis tool; 90027 cells
+place-1,placement,0.55,-2.328,-904.0,-0.041,,,4661039,ideal clocks; window bank address adders worst
+place-1,global route,0.55,-19.221,-3830.0,-0.041,99218,,4661039,row gaps and spine overflow
+place-1-light,global route,0.55,-12.768,-4144.6,-0.041,27036,,4661039,trial: adjustments 0.3 0.2 0.1 0.05
+trial-45,placement,0.45,-3.453,-3613.0,-0.061,,,4631598,
+trial-45,global route,0.45,-27.250,-8856.2,-0.061,53892,,4631598,
+trial-40,placement,0.40,-2.723,-39.6,-0.028,,,4628191,scan_in timed at 10 ns in func
+trial-40,global route,0.40,-25.488,-1638.2,-0.028,15508,,4628191,0.35 gave the same layout
+trial-gaps,placement,0.40,-2.757,-16.0,0.012,,,4615679,row N gaps reweighted 1.3 1.5 1.2 1.1 0.7 0.7
+trial-gaps,global route,0.40,-6.140,-805.2,-0.144,37026,,4615679,overflow moved to the narrowed vector gaps
+synth-2,synthesis,,0.02,,,,,4220551,estimate of the synthesis tool; 84962 cells on the later RTL
+place-2,placement,0.40,-0.158,-1.3,-0.029,,,4566664,ideal clocks; core feed reference registers worst
+place-2,global route,0.40,-4.680,-765.5,-0.029,35550,,4566664,row N gaps and south strip overflow
+trial-south1600,global route,0.40,-32.337,-1099.0,,27392,,,south pins over 1600 um; placement -2.759 ns
+trial-wide,global route,0.40,-29.814,-3647.3,,31808,,,die 4600 x 1521 um; placement -0.716 ns
+slew-05,placement,0.40,0.090,0.0,-0.131,,,4814764,max_transition 0.5 ns on the design; utilization 71.1%
+slew-05,global route,0.40,-3.515,-151.5,-0.134,24039,,4814764,
+synth-3,synthesis,,0.04,,,,,4238854,estimate of the synthesis tool; 87520 cells; IHP reference 124476 cells at +0.06
+place-3,placement,0.40,-0.261,-3.4,-0.119,,,4588032,max_transition 1.5 ns; 87520 cells; core_rst_n recovery worst
+place-3,global route,0.40,-5.925,-160.3,-0.129,20018,,4588032,utilization 67.7%
+place-4,placement,0.40,-1.258,-95.8,-0.024,,,4586059,87665 cells; a lane GST chain of seven full adders and core_rst_n recovery worst
+place-4,global route,0.40,-6.045,-480.3,-0.024,21898,,4586059,utilization 67.7%
