@@ -20,27 +20,38 @@ PLACED    := $(BUILD)/place/3_place.odb
 GROUTE    := $(BUILD)/groute/4_groute.odb
 PICTURE_PNG := $(BUILD)/image/mcdi_place.png
 
+# Sources are seen through content stamps, so a stage is rebuilt when the
+# content of an input changes and not when only its date does, as in a fresh
+# checkout beside a build folder kept from an earlier run.
+STAMPS    := $(BUILD)/stamps
+hashed     = $(patsubst %,$(STAMPS)/%.sha,$(1))
+
 .PHONY: all kit synth synth-ihp floorplan grid place route-check image readme-picture equiv-synth \
-        early check-floorplan check-floorplan-bad unit-cells signoff-quick signoff ci clean
+        early check-floorplan check-floorplan-bad unit-cells signoff-quick signoff ci clean \
+        reset-sim reset-sim-bad scan-sim scan-sim-bad netlist-bench mutants
 
 all: route-check image
+
+$(STAMPS)/%.sha: %
+	@mkdir -p $(dir $@)
+	@sha256sum $< | cmp -s - $@ 2>/dev/null || sha256sum $< > $@
 
 # ----------------------------------------------------------------------------
 # Kit views and synthesis
 # ----------------------------------------------------------------------------
 
 kit: $(KIT)
-$(KIT): flow/kit_views.py
+$(KIT): $(call hashed,flow/kit_views.py)
 	python3 flow/kit_views.py $(BUILD)/kit
 
 synth: $(NETLIST)
-$(NETLIST): $(RTL) $(SDC) tools/synth_sky130.tcl $(KIT)
+$(NETLIST): $(call hashed,$(RTL) $(SDC) tools/synth_sky130.tcl) $(KIT)
 	$(SYNTHESIZE) $(BUILD)/synth > $(BUILD)/synth.log 2>&1 || (tail -20 $(BUILD)/synth.log; exit 1)
 	$(SYNTH_SUMMARY) $(BUILD)/synth.log
 	python3 scripts/unit_cells.py $@ | tee $(BUILD)/synth/unit_cells.txt
 
 synth-ihp: $(BUILD)/synth_ihp/mcdi.v
-$(BUILD)/synth_ihp/mcdi.v: $(RTL_IHP) $(SDC) tools/synth_ihp.tcl
+$(BUILD)/synth_ihp/mcdi.v: $(call hashed,$(RTL_IHP) $(SDC) tools/synth_ihp.tcl)
 	$(SYNTHESIZE_IHP) $(BUILD)/synth_ihp > $(BUILD)/synth_ihp.log 2>&1 || (tail -20 $(BUILD)/synth_ihp.log; exit 1)
 	$(SYNTH_SUMMARY) $(BUILD)/synth_ihp.log
 
@@ -54,39 +65,39 @@ unit-cells: $(NETLIST)
 # Layout stages; each starts from the database that the one before saved
 # ----------------------------------------------------------------------------
 
-$(PLAN): flow/floorplan.py $(SETTINGS) $(KIT)
+$(PLAN): $(call hashed,flow/floorplan.py $(SETTINGS)) $(KIT)
 	python3 flow/floorplan.py $(BUILD)/floorplan
 
-$(PINS): flow/pins.py $(PLAN) $(NETLIST)
+$(PINS): $(call hashed,flow/pins.py) $(PLAN) $(NETLIST)
 	python3 flow/pins.py $(NETLIST) $(BUILD)/floorplan/floorplan.json $@
 
 floorplan: $(FLOORPLAN)
-$(FLOORPLAN): flow/floorplan.tcl flow/scan.tcl $(PLAN) $(PINS) $(NETLIST) $(SDC)
+$(FLOORPLAN): $(call hashed,flow/floorplan.tcl flow/scan.tcl $(SDC)) $(PLAN) $(PINS) $(NETLIST)
 	FLOW_OUT=$(BUILD)/floorplan FLOOR_PLAN=$(PLAN) PIN_PLAN=$(PINS) NETLIST=$(NETLIST) \
 	  $(LAYOUT) flow/floorplan.tcl > $(BUILD)/floorplan.log 2>&1 || (tail -20 $(BUILD)/floorplan.log; exit 1)
 
 grid: $(GRID)
-$(GRID): flow/grid.tcl $(FLOORPLAN)
+$(GRID): $(call hashed,flow/grid.tcl) $(FLOORPLAN)
 	mkdir -p $(BUILD)/grid
 	FLOW_IN=$(BUILD)/floorplan FLOW_OUT=$(BUILD)/grid \
 	  $(LAYOUT) flow/grid.tcl > $(BUILD)/grid.log 2>&1 || (tail -20 $(BUILD)/grid.log; exit 1)
 
 place: $(PLACED)
-$(PLACED): flow/place.tcl flow/scan.tcl flow/scan_chains.py $(GRID)
+$(PLACED): $(call hashed,flow/place.tcl flow/scan.tcl flow/scan_chains.py) $(GRID)
 	mkdir -p $(BUILD)/place
 	FLOW_IN=$(BUILD)/grid FLOW_OUT=$(BUILD)/place \
 	  $(LAYOUT) flow/place.tcl > $(BUILD)/place.log 2>&1 || (tail -20 $(BUILD)/place.log; exit 1)
 	grep -h '^worst slack\|^tns\|^Design area' $(BUILD)/place.log
 
 route-check: $(GROUTE)
-$(GROUTE): flow/route_check.tcl $(PLACED)
+$(GROUTE): $(call hashed,flow/route_check.tcl) $(PLACED)
 	mkdir -p $(BUILD)/groute
 	FLOW_IN=$(BUILD)/place FLOW_OUT=$(BUILD)/groute \
 	  $(LAYOUT) flow/route_check.tcl > $(BUILD)/groute.log 2>&1 || (tail -20 $(BUILD)/groute.log; exit 1)
 	grep -h '^worst slack\|^tns\|overflow' $(BUILD)/groute.log | tail -5
 
 image: $(PICTURE_PNG)
-$(PICTURE_PNG): flow/image.tcl $(PLACED)
+$(PICTURE_PNG): $(call hashed,flow/image.tcl) $(PLACED)
 	mkdir -p $(BUILD)/image
 	IMAGE_DEF=$(BUILD)/place/3_place.def IMAGE_PNG=$@ $(PICTURE) flow/image.tcl > $(BUILD)/image.log 2>&1
 
@@ -119,13 +130,47 @@ check-floorplan-bad: $(PLACED)
 	grep -q 'pins on the wrong edge' $(BAD)/check.log
 	grep -q 'chain 3 does not start at scan_in\[3\]' $(BAD)/check.log
 
+# Four-state reset simulation, and the RTL with axi_arvalid left unreset,
+# which the check must reject
+reset-sim:
+	python3 scripts/reset_sim.py
+
+reset-sim-bad:
+	mkdir -p $(BUILD)/reset_sim
+	python3 scripts/reset_sim.py --bad > $(BUILD)/reset_sim/bad.txt; test $$? -eq 1
+	grep 'FAIL (bad)' $(BUILD)/reset_sim/bad.txt
+	grep -q 'axi_arvalid failed' $(BUILD)/reset_sim/bad.txt
+	test $$(grep -c ' failed: ' $(BUILD)/reset_sim/bad.txt) -eq 1
+
+# Shift through every chain of the placed netlist, and the same netlist with
+# two scan inputs of chain 3 swapped, which the check must reject
+scan-sim: $(PLACED)
+	python3 scripts/scan_sim.py
+
+scan-sim-bad: $(PLACED)
+	mkdir -p $(BUILD)/scan_sim
+	if python3 scripts/scan_sim.py --bad > $(BUILD)/scan_sim/bad.log; then echo "the broken chain was not found"; exit 1; fi
+	grep -q 'bad: chain 3 delay .* matches the' $(BUILD)/scan_sim/bad.log
+	grep -q 'the first is flop 1000 ' $(BUILD)/scan_sim/bad.log
+
+# Both kits' synthesized netlists through every testbench run, with their
+# DRAM images compared
+netlist-bench: $(NETLIST) $(BUILD)/synth_ihp/mcdi.v
+	python3 scripts/netlist_bench.py compare --sky130 $(NETLIST) --ihp $(BUILD)/synth_ihp/mcdi.v \
+	  --build $(BUILD)/netlist_bench > $(BUILD)/netlist_bench.log 2>&1 || (tail -30 $(BUILD)/netlist_bench.log; exit 1)
+	tail -14 $(BUILD)/netlist_bench.log
+
+mutants:
+	signoff run signoff/mcdi.toml --only mutants --out $(BUILD)/signoff/mutants
+
 signoff-quick:
 	signoff run signoff/mcdi.toml --only lock,design,bench
 
-signoff: route-check
+signoff: route-check reset-sim scan-sim netlist-bench
 	signoff run signoff/mcdi.toml
 
-ci: signoff-quick route-check image early check-floorplan check-floorplan-bad
+ci: signoff-quick route-check image early check-floorplan check-floorplan-bad \
+    reset-sim reset-sim-bad scan-sim scan-sim-bad mutants
 
 clean:
 	rm -rf $(BUILD)/kit $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/grid $(BUILD)/place $(BUILD)/groute $(BUILD)/image
