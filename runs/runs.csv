@@ -21,3 +21,5 @@ place-3,placement,0.40,-0.261,-3.4,-0.119,,,4588032,max_transition 1.5 ns; 87520
 place-3,global route,0.40,-5.925,-160.3,-0.129,20018,,4588032,utilization 67.7%
 place-4,placement,0.40,-1.258,-95.8,-0.024,,,4586059,87665 cells; a lane GST chain of seven full adders and core_rst_n recovery worst
 place-4,global route,0.40,-6.045,-480.3,-0.024,21898,,4586059,utilization 67.7%
+place-5,placement,0.40,0.133,0.0,0.039,,,4589814,commit 7acc5bb RTL (lane filter split); ideal clocks; 68% utilization
+place-5,global route,0.40,-35.616,-1335.4,0.022,32333,,4589814,detours around overflowing row N gaps and strips
