@@ -3,38 +3,62 @@
 `mcdi` is a field-rate motion-compensated deinterlacer block. It reads
 interlaced fields of a main and a picture-in-picture input from DRAM over a
 128-bit AXI4 master, and writes progressive frames back one tile of 96 x 8
-field pixels at a time. Software controls it through a 32-bit AHB-Lite slave.
-The RTL is SystemVerilog. The block is implemented flat on sky130hd at
-100 MHz with 15 SRAM macros, and an IHP SG13G2 netlist is kept as a
+field pixels at a time. A block-recursive motion estimator picks one of six
+half-pel candidates for every 8 x 4 block, two interpolation lanes combine
+the current field with the motion-compensated previous field, and an
+edge-directed intra interpolator takes over where the match fails. 3:2 and
+2:2 film is detected and woven. Software controls the block through a 32-bit
+AHB-Lite slave. The block is implemented flat on sky130hd at 100 MHz with 15
+SRAM macros, and an IHP SG13G2 netlist of the same RTL is kept as the
 reference.
 
-![Placed layout](runs/mcdi_place.png)
+![Placed layout, run place-5](runs/mcdi_place.png)
 
-The design is **not signed off**. The layout flow ends at a global route, and
-`signoff/pending` lists every open check with its figure or reason.
+The design is **not signed off**. The layout ends at a global route, which
+still overflows, and `signoff/pending` lists every open check with its figure
+or reason.
 
 ## Targets and results
 
-The figures are from the last run recorded in `runs/runs.csv`, at the slow
-corner (ss, 1.60 V, 100 C) with ideal clocks.
+The table compares the specification's targets with the latest measured
+figures. Each figure names the run in `runs/runs.csv` or the check that gave
+it, on the RTL of commit 7acc5bb or later.
 
-| Target | Limit | Measured |
-|---|---|---|
-| Core clock, setup at ss | 10.0 ns | slack -1.26 ns after placement, -6.05 ns after global route |
-| Core reset, recovery at ss | 10.0 ns | slack -1.18 ns after placement |
-| Fabric clock, setup at ss | 20.0 ns | slack +1.10 ns after placement |
-| Synthesized cells | 85,000 planned, 170,000 ceiling | 87,665 |
-| Die area | under 7 mm2 | 6.902 mm2 (4550 x 1517 um) |
-| Starting utilization | 56% | 67.7% (cells, taps and macros over the core) |
-| Global route | no overflow | 21,898 tracks over |
-| Signal layers | met1 to met4 | met1 to met4 |
-| Sustained throughput | 249 Mpixel/s | 252.2 Mpixel/s (RTL, workload run) |
-| Core-domain skew | 0.6 ns | no clock tree yet |
-| Static IR drop | 3% per rail | not measured |
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Core clock setup at ss, func, after placement (ideal clocks) | 10.0 ns, slack at least 0 | +0.133 ns, TNS 0 | run place-5 |
+| Core clock setup after global route | slack at least 0 | -35.6 ns (detours around overflow) | run place-5 |
+| Hold at placement (ideal clocks) | slack at least 0 | +0.039 ns | run place-5 |
+| Global route overflow | 0 | 32,333 tracks | run place-5 |
+| Synthesized cells | 85,000 planned, 170,000 ceiling | 88,224 (IHP reference 125,359) | synthesis, commit 7acc5bb |
+| Die area | under 7 mm2 | 6.902 mm2 (4550 x 1517 um) | floorplan |
+| Starting utilization | 56% | 68% (cells, taps and macros over the core) | run place-5 |
+| Signal layers | met1 to met4, met5 supply only | met1 to met4 | flow settings |
+| Sustained throughput, both inputs | at least 249 Mpixel/s | 252.2 Mpixel/s | sign-off bench check, case workload |
+| Testbench runs | all pass | 12 of 12 | sign-off bench check |
+| RTL coverage | 90% of lines and branches | 98.3% and 96.9% | sign-off coverage check |
+| Mutants caught | 26 of 30, 14 of 20 in control | 21 of 30, 16 of 20 before the last two cases | sign-off mutant check |
+| IHP frames equal to sky130 frames | bit-identical | identical DRAM images in all 12 cases (synthesized netlists) | `make netlist-bench` |
+| Control outputs known after reset | no X | pass | `make reset-sim` |
+| Core-domain skew | at most 0.6 ns | not measured, no clock tree | |
+| Static IR drop | 3% per rail | not measured | |
+
+## What is closed and what is open
+
+The specification, interface, verification plan, review table and port note
+are in `doc/`. The RTL is complete at `LANES` = 2 with all 15 macros, and the
+top-level testbench passes all twelve cases against the reference model,
+including resets of each domain in mid-traffic and the sustained workload.
+Setup at ss meets after placement with ideal clocks. The open items are the
+routing congestion in the row N gaps and the two strips, the clock and reset
+trees, detailed routing, GDS, DRC, LVS and IR drop, the equivalence check
+(which has not reached a verdict), and the mutant score. Flat timing across a
+hierarchy does not apply, because the block is a single level.
 
 ## Building
 
-The tools and the step that each one runs are listed in `tools/README.rst`.
+The tools that the project needs are the `signoff` command and those listed
+in `tools/README.rst`, which also says which tool runs each step.
 
 | Command | Result |
 |---|---|
@@ -44,19 +68,22 @@ The tools and the step that each one runs are listed in `tools/README.rst`.
 | `make image` | picture of the placed layout |
 | `make early` | `signoff run --early` on the placed DEF |
 | `make check-floorplan` | the placed DEF against the floorplan and scan targets |
-| `make ci` | what CI runs (`.ci/run`) |
+| `make reset-sim`, `make scan-sim` | four-state reset simulation, shift through every chain |
+| `make netlist-bench` | both kits' netlists through every testbench run, frames compared |
+| `make ci` | what CI runs (`.ci/run`); the test command |
+| `make signoff` | the whole sign-off run and the project's own checks |
 
 ## Repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | RTL, with the kit layer in `rtl/kit/sky130/` and `rtl/kit/ihp/` |
-| `tb/`, `tests/cases/` | top-level testbench and its cases |
-| `model/` | reference model |
+| `tb/`, `tests/cases/` | top-level testbench and its generated cases |
+| `model/` | reference model and sequencing model |
 | `constraints/` | SDC for the `func` and `scan_shift` modes |
 | `flow/` | layout stages and their settings |
 | `tools/` | tool commands, synthesis scripts and hooks |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `scripts/` | the project's own checks |
 | `runs/` | run table and records |
-| `doc/` | specification, interface and verification plan |
+| `doc/` | specification, interface, verification plan, review table, port note |
