@@ -29,6 +29,7 @@ it, on the RTL of commit 7acc5bb or later.
 | Core clock setup at ss, func, after placement (ideal clocks) | 10.0 ns, slack at least 0 | +0.133 ns, TNS 0 | run place-5 |
 | Core clock setup after global route | slack at least 0 | -35.6 ns (detours around overflow) | run place-5 |
 | Hold at placement (ideal clocks) | slack at least 0 | +0.039 ns | run place-5 |
+| Scan shift at 25 MHz after placement (ideal clocks) | slack at least 0 | setup +15.99 ns, hold +0.24 ns | run place-5-shift |
 | Global route overflow | 0 | 32,333 tracks | run place-5 |
 | Synthesized cells | 85,000 planned, 170,000 ceiling | 88,224 (IHP reference 125,359) | synthesis, commit 7acc5bb |
 | Die area | under 7 mm2 | 6.902 mm2 (4550 x 1517 um) | floorplan |
