@@ -38,7 +38,7 @@ it, on the RTL of commit 7acc5bb or later.
 | Sustained throughput, both inputs | at least 249 Mpixel/s | 252.2 Mpixel/s | sign-off bench check, case workload |
 | Testbench runs | all pass | 12 of 12 | sign-off bench check |
 | RTL coverage | 90% of lines and branches | 98.3% and 96.9% | sign-off coverage check |
-| Mutants caught | 26 of 30, 14 of 20 in control | 21 of 30, 16 of 20 before the last two cases | sign-off mutant check |
+| Mutants caught | 26 of 30, 14 of 20 in control | 23 of 30, 19 of 20 in control | sign-off mutant check in CI |
 | IHP frames equal to sky130 frames | bit-identical | identical DRAM images in all 12 cases (synthesized netlists) | `make netlist-bench` |
 | Control outputs known after reset | no X | pass | `make reset-sim` |
 | Core-domain skew | at most 0.6 ns | not measured, no clock tree | |
