@@ -140,6 +140,10 @@ def main():
     for gap in gaps:
         lines.append("  {" + " ".join(f"{v:.3f}" for v in gap) + "}")
     lines.append("}")
+    lines.append("set strip_boxes {")
+    for name in ("north", "south"):
+        lines.append(f"  {{{name:<6} " + " ".join(f"{v:.3f}" for v in bands[name]) + "}")
+    lines.append("}")
     lines.append("set pin_regions {")
     for group, (edge, start, end) in pins.items():
         lines.append(f"  {{{group:<10} {edge:<6} {start:9.3f} {end:9.3f}}}")

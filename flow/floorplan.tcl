@@ -76,6 +76,21 @@ foreach box $gap_boxes {
   $blockage setSoft
 }
 
+# Partial blockages over the strips leave room there for the port and
+# capture registers but send other logic towards the spine. They steer
+# global placement only and are removed after it.
+foreach box $strip_boxes {
+  lassign $box name x0 y0 x1 y1
+  set density [dict get $strip_max_density $name]
+  if {$density >= 100} {
+    continue
+  }
+  set blockage [odb::dbBlockage_create $block \
+    [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]]
+  $blockage setMaxDensity $density
+  puts [format "strip %-6s at most %g%% filled" $name $density]
+}
+
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------

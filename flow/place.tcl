@@ -16,6 +16,15 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 
 global_placement -timing_driven -routability_driven -density $place_density
 
+# Remove the strips' partial blockages once global placement is done. The
+# placement check would take them for hard blockages over the taps.
+foreach blockage [$block getBlockages] {
+  set density [$blockage getMaxDensity]
+  if {$density > 0 && $density < 100} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------

@@ -2,6 +2,7 @@
 # settings.py: reads flow/settings.tcl for the Python steps
 # ----------------------------------------------------------------------------
 
+import os
 import re
 from pathlib import Path
 
@@ -53,7 +54,19 @@ def _number(word):
 
 
 def load(path=SETTINGS):
-    """Returns the 'set NAME VALUE' lines of a settings file as a dict."""
+    """Returns the 'set NAME VALUE' lines of a settings file as a dict.
+
+    A variant file named by FLOW_VARIANT overrides the settings, as it does
+    for the Tcl stages.
+    """
+    settings = _read(path)
+    variant = os.environ.get("FLOW_VARIANT")
+    if path == SETTINGS and variant:
+        settings.update(_read(variant))
+    return settings
+
+
+def _read(path):
     settings = {}
     lines = Path(path).read_text().splitlines()
     index = 0

@@ -66,9 +66,10 @@ set row_s_slots {
 }
 
 # Gap weights between the macros of each row. The gaps fill the core width,
-# so both rows end flush with the core edge. The two gaps beside the
-# current-field pair carry 64 bits of AXI read data each and are wider.
-set row_n_gap_weights {1.0 1.3 1.0 1.3 1.0 1.0}
+# so both rows end flush with the core edge. In row N the global route
+# overflowed most in the gaps inside the output pair, inside the
+# current-field pair and east of the above macro, so those three are wider.
+set row_n_gap_weights {1.3 0.9 1.3 0.9 0.9 1.3}
 set row_s_gap_weights {1.0 1.0 1.0 1.0 1.0 1.0 1.0}
 
 # The sign-off tool's notes on closing report that SRAM top edges 0.8 um
@@ -79,6 +80,11 @@ set macro_edge_offset 0.8
 
 # Rows are cut this far around every macro
 set macro_halo        10.0
+
+# Partial blockages over the outer strips, in percent of each strip's free
+# area. Without them the placer fills the strips as densely as the spine, and
+# their nets then crowd the row gaps on the way back to it.
+set strip_max_density {north 50 south 50}
 
 # Signals stay on met1 to met4, since met5 carries only power
 set routing_layers    met1-met4

@@ -24,3 +24,5 @@ place-4,global route,0.40,-6.045,-480.3,-0.024,21898,,4586059,utilization 67.7%
 place-5,placement,0.40,0.133,0.0,0.039,,,4589814,commit 7acc5bb RTL (lane filter split); ideal clocks; 68% utilization
 place-5,global route,0.40,-35.616,-1335.4,0.022,32333,,4589814,detours around overflowing row N gaps and strips
 place-5-shift,placement,0.40,15.99,0.0,0.24,,,4589814,mode scan_shift at 40 ns, ideal clocks, same database as place-5
+place-6,placement,0.40,-0.216,-0.4,0.042,,,4577631,strips held to 50% during global placement; row N gaps reweighted; core_rst_n recovery to axi_awvalid worst
+place-6,global route,0.40,-16.332,-178.5,-0.338,8032,,4577631,remaining overflow inside the output pair
