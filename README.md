@@ -12,7 +12,7 @@ AHB-Lite slave. The block is implemented flat on sky130hd at 100 MHz with 15
 SRAM macros, and an IHP SG13G2 netlist of the same RTL is kept as the
 reference.
 
-![Placed layout, run place-5](runs/mcdi_place.png)
+![Placed layout, run place-6](runs/mcdi_place.png)
 
 The design is **not signed off**. The layout ends at a global route, which
 still overflows, and `signoff/pending` lists every open check with its figure
@@ -26,14 +26,14 @@ it, on the RTL of commit 7acc5bb or later.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock setup at ss, func, after placement (ideal clocks) | 10.0 ns, slack at least 0 | +0.133 ns, TNS 0 | run place-5 |
-| Core clock setup after global route | slack at least 0 | -35.6 ns (detours around overflow) | run place-5 |
-| Hold at placement (ideal clocks) | slack at least 0 | +0.039 ns | run place-5 |
+| Core clock setup at ss, func, after placement (ideal clocks) | 10.0 ns, slack at least 0 | -0.216 ns, TNS -0.44 ns (core_rst_n recovery at the AXI port); +0.133 ns, TNS 0 before the strip blockages | runs place-6, place-5 |
+| Core clock setup after global route | slack at least 0 | -16.3 ns, TNS -178 ns (detours around overflow) | run place-6 |
+| Hold at placement (ideal clocks) | slack at least 0 | +0.042 ns | run place-6 |
 | Scan shift at 25 MHz after placement (ideal clocks) | slack at least 0 | setup +15.99 ns, hold +0.24 ns | run place-5-shift |
-| Global route overflow | 0 | 32,333 tracks | run place-5 |
+| Global route overflow | 0 | 8,032 tracks | run place-6 |
 | Synthesized cells | 85,000 planned, 170,000 ceiling | 88,224 (IHP reference 125,359) | synthesis, commit 7acc5bb |
 | Die area | under 7 mm2 | 6.902 mm2 (4550 x 1517 um) | floorplan |
-| Starting utilization | 56% | 68% (cells, taps and macros over the core) | run place-5 |
+| Starting utilization | 56% | 68% (cells, taps and macros over the core) | run place-6 |
 | Signal layers | met1 to met4, met5 supply only | met1 to met4 | flow settings |
 | Sustained throughput, both inputs | at least 249 Mpixel/s | 252.2 Mpixel/s | sign-off bench check, case workload |
 | Testbench runs | all pass | 12 of 12 | sign-off bench check |
