@@ -50,7 +50,8 @@ The specification, interface, verification plan, review table and port note
 are in `doc/`. The RTL is complete at `LANES` = 2 with all 15 macros, and the
 top-level testbench passes all twelve cases against the reference model,
 including resets of each domain in mid-traffic and the sustained workload.
-Setup at ss meets after placement with ideal clocks. The open items are the
+Setup at ss after placement with ideal clocks is within 0.22 ns of the period,
+and met everywhere but the recovery check of `core_rst_n` at the AXI port. The open items are the
 routing congestion in the row N gaps and the two strips, the clock and reset
 trees, detailed routing, GDS, DRC, LVS and IR drop, the equivalence check
 (which has not reached a verdict), and the mutant score. Flat timing across a
