@@ -56,7 +56,7 @@ $(BUILD)/synth_ihp/mcdi.v: $(call hashed,$(RTL_IHP) $(SDC) tools/synth_ihp.tcl)
 	$(SYNTH_SUMMARY) $(BUILD)/synth_ihp.log
 
 equiv-synth: $(KIT)
-	$(EQUIV_SYNTH) $(BUILD)/equiv
+	THREADS=$(THREADS) $(EQUIV_SYNTH) $(BUILD)/equiv
 
 unit-cells: $(NETLIST)
 	python3 scripts/unit_cells.py $(NETLIST)
@@ -170,7 +170,7 @@ signoff: route-check reset-sim scan-sim netlist-bench
 	signoff run signoff/mcdi.toml
 
 ci: signoff-quick route-check image early check-floorplan check-floorplan-bad \
-    reset-sim reset-sim-bad scan-sim scan-sim-bad mutants
+    reset-sim reset-sim-bad scan-sim scan-sim-bad equiv-synth mutants
 
 clean:
 	rm -rf $(BUILD)/kit $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/grid $(BUILD)/place $(BUILD)/groute $(BUILD)/image
