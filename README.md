@@ -41,6 +41,8 @@ it, on the RTL of commit 7acc5bb or later.
 | Mutants caught | 26 of 30, 14 of 20 in control | 23 of 30, 19 of 20 in control | sign-off mutant check in CI |
 | IHP frames equal to sky130 frames | bit-identical | identical DRAM images in all 12 cases (synthesized netlists) | `make netlist-bench` |
 | Control outputs known after reset | no X | pass | `make reset-sim` |
+| Shift through every scan chain | 8 chains | pass | `make scan-sim` |
+| Synthesized netlist equal to the RTL | proved | EQUIVALENT, from reset and settled (free registers) | `make equiv-synth` |
 | Core-domain skew | at most 0.6 ns | not measured, no clock tree | |
 | Static IR drop | 3% per rail | not measured | |
 
@@ -54,7 +56,7 @@ Setup at ss after placement with ideal clocks is within 0.22 ns of the period,
 and met everywhere but the recovery check of `core_rst_n` at the AXI port. The open items are the
 routing congestion in the row N gaps and the two strips, the clock and reset
 trees, detailed routing, GDS, DRC, LVS and IR drop, the equivalence check
-(which has not reached a verdict), and the mutant score. Flat timing across a
+of the final netlist, and the mutant score. Flat timing across a
 hierarchy does not apply, because the block is a single level.
 
 ## Building
