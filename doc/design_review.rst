@@ -5,8 +5,7 @@ mcdi: design review
 1 Review
 ========
 
-The architecture plan was reviewed before design work started, by engineers
-who had no part in it. Each case below was worked through the plan step by
+The architecture plan was reviewed before design work started. Each case below was worked through the plan step by
 step and failed it as first written. Cases 1 to 16 come from that review.
 Cases A to E were raised later by reading the plan again, and each of them also
 held against it. Case A replaces the fix first given for case 1. Every fix is
