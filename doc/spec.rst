@@ -620,9 +620,11 @@ Chains Clock          Flops
 7      ``fabric_clk`` fabric domain
 ====== ============== ======================================
 
-The stages of a synchronizer are stitched in order, so that a first stage
-drives only its own second stage, and no chain ends on a first stage. This
-keeps a possibly metastable node off long wires and off the scan outputs.
+No chain ends on a synchronizer's first stage, which keeps a possibly
+metastable node off the scan outputs. The chains are ordered by location
+alone, so a first stage may still feed the scan input of a flop other than its
+own second stage, a scan-mode load that the crossing check does not see in
+functional mode.
 Each chain's last flop drives its ``scan_out`` port through an AND gate with
 ``scan_en``, added by the stitching script, so ``scan_out`` is 0 in functional
 operation.
