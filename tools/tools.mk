@@ -15,7 +15,11 @@ SYNTH_SUMMARY    = grep -h 'FLOW-040'
 EQUIV_SYNTH      = tools/equiv_synth.sh
 
 # Layout stages, each a Tcl script of OpenROAD commands
-LAYOUT           = FLOW_HOOK=tools/hooks/layout_stage.tcl laypnr -threads $(THREADS) -exit
+LAYOUT           = FLOW_HOOK=tools/hooks/layout_stage.tcl FLOW_ROUTED_HOOK=tools/hooks/routed_repair.tcl \
+                   laypnr -threads $(THREADS) -exit
 
 # Layout pictures; the layout tool draws none, so OpenROAD reads the DEF
 PICTURE          = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_init -exit
+
+# Static timing of the routed layout, which reads DEF and SPEF
+TIMER            = openroad -threads 4 -no_init -exit
