@@ -16,8 +16,12 @@ set_clock_uncertainty -hold  0.05 [get_clocks fabric_clk]
 
 source constraints/mcdi_common.sdc
 
-# Scan shift is timed in its own mode, so the shift paths are cut here
-set_case_analysis 0 $scan_enable
+# Scan shift is timed in its own mode, so the shift paths are cut here. The
+# layout stages after placement leave scan_en free (layout_scan_free), so
+# that hold repair also sees the shift paths between neighbouring flops.
+if {![info exists ::layout_scan_free]} {
+  set_case_analysis 0 $scan_enable
+}
 
 # The chip holds the scan inputs static in functional operation. Without
 # this the scan data pins, whose setup checks scan_en does not remove, would

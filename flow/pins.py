@@ -6,8 +6,9 @@
 
 AXI write channels go on the north edge above the output buffers. AXI read
 data goes above the two gaps beside the current-field pair, half each, since
-it crosses row N there. The other read signals go above the vector macros.
-Everything else sits at the centre of the south edge. Writes OUT/pins.tcl.
+it crosses row N there, and the core reset (the port's ARESETn) between
+them. The other read signals go above the vector macros. Everything else
+sits at the centre of the south edge. Writes OUT/pins.tcl.
 """
 
 import argparse
@@ -101,13 +102,17 @@ def main():
     edge = plan["pins"]["axi_read"]
     north += spread(read_control, max(slots["temporal_0"]["x"], high_gap + half + CLEARANCE), edge[2])
 
+    # The core reset is the AXI port's ARESETn, so it enters beside the port
+    # registers, between the two read data groups
+    north += spread(group(r"core_rst_n"), low_gap + half + CLEARANCE, high_gap - half - CLEARANCE)
+
     places = sorted(x for _, x in north)
     if any(b - a < 2 * TRACK["met2"][1] - 1e-6 for a, b in zip(places, places[1:])):
         sys.exit("north pins closer than two met2 tracks")
 
     # South centre: clocks and resets in the middle, buses either side
     left = group(r"ahb_.*")
-    middle = group(r"core_clk", r"fabric_clk", r"core_rst_n", r"fabric_rst_n")
+    middle = group(r"core_clk", r"fabric_clk", r"fabric_rst_n")
     right = group(r"fs_.*", r"irq", r"scan_.*")
     if names:
         sys.exit(f"ports with no group: {names}")

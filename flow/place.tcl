@@ -35,6 +35,31 @@ stitch_scan_chains $block $out_dir/scan_chains.txt $scan_out_gate
 global_connect
 
 # ----------------------------------------------------------------------------
+# Reset and scan enable trees
+# ----------------------------------------------------------------------------
+
+# Each reset and scan_en get a buffer tree of their own, whose trunk later
+# repairs leave as it is. Only the nets into the sinks stay open to repair,
+# so that hold buffers for removal land there and not ahead of the trunk. Left to repair, the core reset became a chain of 23
+# buffers from the port to the AXI port registers and missed recovery by
+# 2.7 ns. The long wires between the tree's buffers run on met3 and met4 at
+# twice the spacing, which gives them the lower resistance of those layers
+# and keeps neighbours from slowing their edges.
+source flow/buffer_tree.tcl
+create_ndr -name tree_spacing -spacing *2
+foreach {port fanout} $tree_fanout {
+  foreach {name kind} [join [build_buffer_tree $block $port $tree_leaf_cell $tree_node_cell $tree_inverter_cell $fanout $tree_repeater_distance]] {
+    if {$kind eq "node"} {
+      set_dont_touch [get_nets $name]
+      set_net_routing -layers $tree_layers [get_nets $name]
+      assign_ndr -ndr tree_spacing -net $name
+    }
+  }
+}
+global_connect
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Repair and detailed placement
 # ----------------------------------------------------------------------------
 

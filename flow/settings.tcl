@@ -10,6 +10,7 @@ set platform_dir  $::env(FLOW_HOME)/platforms/sky130hd
 set tech_lef      $platform_dir/lef/sky130_fd_sc_hd.tlef
 set cell_lef      $platform_dir/lef/sky130_fd_sc_hd_merged.lef
 set cell_lib      $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set cell_lib_fast $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 set kit_views     build/kit
 set sram_512      sky130_sram_2kbyte_1rw1r_32x512_8
 set sram_256      sky130_sram_1kbyte_1rw1r_32x256_8
@@ -113,16 +114,77 @@ set strap_m5_offset   20.0
 # At 0.55 the placer packed the spine and the global route overflowed six
 # times as much as at 0.40, which spreads the cells over every free row
 set place_density     0.40
+
+# Reset and scan enable trees: leaves drive up to 24 reset pins or 64 scan
+# enable pins, and long wires get a repeater every 1000 um. At 400 um the
+# core reset passed 17 buffers on its way to the far registers and missed
+# recovery by 1.2 ns after placement. scan_en is timed at 25 MHz only.
+set tree_leaf_cell         sky130_fd_sc_hd__buf_8
+set tree_node_cell         sky130_fd_sc_hd__buf_16
+set tree_inverter_cell     sky130_fd_sc_hd__inv_8
+set tree_fanout            {core_rst_n 24 fabric_rst_n 24 scan_en 64}
+set tree_repeater_distance 1000
+set tree_layers            met3-met4
+
+# Repairs split every net of more loads into a tree. Without a limit the
+# resets and scan_en were repaired as chains of repeaters, about 20 deep
+# across the die.
+set repair_max_fanout 24
 set scan_chains       8
 set fabric_chains     1
 set tap_distance      14
 set scan_out_gate     sky130_fd_sc_hd__and2_4
 
 # ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+
+# The tree is built of inverters. With buffers alone it branched in pairs
+# 21 to 26 levels deep, and its latency of 7 ns cost about 0.7 ns of every
+# port budget and hold check through the 5% derates. Inverters halved it.
+# Leaf clusters of up to 40 registers within 150 um keep the levels few.
+set clock_root_cell        sky130_fd_sc_hd__clkbuf_16
+set clock_tree_cells       {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
+set clock_cluster_size     40
+set clock_cluster_diameter 150
+set clock_buffer_distance  600
+set clock_max_skew         0.3
+
+# Setup is repaired with a little in hand for the routes to come. The
+# timer's aim at sign-off already holds back what neighbouring wires take
+# from hold, so hold gets only 20 ps more. At 0.1 ns the repair added 4,689
+# hold buffers, 1,947 of them at ends that met hold.
+set setup_margin           0.05
+set hold_margin            0.02
+
+# ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 
-set layer_adjustment  {met1 0.45 met2 0.35 met3 0.2 met4 0.1}
+# The heavier cuts of earlier runs (0.45, 0.35, 0.2 and 0.1 on met1 to met4)
+# left 8,032 tracks of overflow on the same placement, against 380 here.
+set layer_adjustment  {met1 0.2 met2 0.2 met3 0.2 met4 0.2}
+
+# ----------------------------------------------------------------------------
+# Antennas, detailed route and fill
+# ----------------------------------------------------------------------------
+
+set antenna_diode     sky130_fd_sc_hd__diode_2
+set antenna_margin    30
+set decap_cells       {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+                       sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3}
+set fill_cells        {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2
+                       sky130_fd_sc_hd__fill_1}
+
+# ----------------------------------------------------------------------------
+# Extraction and streaming
+# ----------------------------------------------------------------------------
+
+set extraction_max    $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+set extraction_min    $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+set gds_cells         [list $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+                            $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$sram_512.gds \
+                            $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$sram_256.gds]
 
 # A variant's settings file, for trials, overrides any of the above
 if {[info exists ::env(FLOW_VARIANT)]} {

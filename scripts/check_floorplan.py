@@ -19,6 +19,7 @@ DIE_AREA_LIMIT_UM2 = 7_000_000
 # with four signal layers and 74% did not; the starting figure is 56%
 UTILIZATION_LIMIT = 70.0
 LAYERS = ["met1", "met2", "met3", "met4", "met5"]
+FILLER = re.compile(r"__(fill|decap)_\d+$")
 
 
 def lef_sizes(paths):
@@ -123,7 +124,8 @@ def main():
         if name in macros:
             continue
         w, h = sizes.get(master, (0.0, 0.0))
-        cell_area += w * h
+        if not FILLER.search(master):
+            cell_area += w * h
         for box in boxes:
             if x < box[2] - 1e-6 and x + w > box[0] + 1e-6 and y < box[3] - 1e-6 and y + h > box[1] + 1e-6:
                 intruders.append(name)
@@ -137,6 +139,11 @@ def main():
     utilization = 100 * (cell_area + macro_area) / core_area
     print(f"utilization  {utilization:.1f}% of the core ({cell_area / 1e6:.3f} mm2 of cells with taps, "
           f"{macro_area / 1e6:.3f} mm2 of macros, core {core_area / 1e6:.3f} mm2)")
+    kept_out = sum((min(b[2], core[2]) - max(b[0], core[0])) * (min(b[3], core[3]) - max(b[1], core[1]))
+                   for b in boxes)
+    free_area = core_area - kept_out
+    print(f"utilization  {100 * cell_area / free_area:.1f}% of the area that macros and keep-outs leave "
+          f"({free_area / 1e6:.3f} mm2)")
     if utilization > UTILIZATION_LIMIT:
         fail(f"utilization {utilization:.1f}% is over {UTILIZATION_LIMIT}%")
 
@@ -144,12 +151,12 @@ def main():
     wrong = []
     for name, (x, y, layer) in pins.items():
         edge = "top" if abs(y - die[3]) < 1.0 else "bottom" if abs(y - die[1]) < 1.0 else "side"
-        want = "top" if name.startswith("axi_") else "bottom"
+        want = "top" if name.startswith("axi_") or name == "core_rst_n" else "bottom"
         if edge != want:
             wrong.append(f"{name} ({edge})")
         if want == "bottom" and not plan["pins"]["south"][1] <= x <= plan["pins"]["south"][2]:
             wrong.append(f"{name} (outside the south centre)")
-    print(f"pins         {len(pins)} signal pins, {sum(1 for n in pins if n.startswith('axi_'))} on the north edge")
+    print(f"pins         {len(pins)} signal pins, {sum(1 for n in pins if n.startswith('axi_') or n == 'core_rst_n')} on the north edge")
     if wrong:
         fail(f"{len(wrong)} pins on the wrong edge, such as {wrong[0]}")
 

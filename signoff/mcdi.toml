@@ -10,7 +10,8 @@ patience = 4
 
 [files]
 synth = "build/synth/mcdi.v"
-def   = "build/groute/4_groute.def"
+def   = "build/final/6_final.def"
+gds   = "build/final/mcdi.gds"
 
 # ----------------------------------------------------------------------------
 # Macros

@@ -1,0 +1,70 @@
+# ----------------------------------------------------------------------------
+# cts.tcl: clock and reset trees, timing and hold repair
+# ----------------------------------------------------------------------------
+
+source flow/common.tcl
+set timing_corners {slow fast}
+load_stage $::env(FLOW_IN) 3_place
+set block [ord::get_db_block]
+
+# conb_1 beside some cells breaks npc.2 in the kit's DRC deck
+set_placement_padding -masters $tie_cell -left 1 -right 1
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+# The SRAM clock pins are sinks of the register tree, so macros and flops
+# are balanced against each other and not on separate trees.
+clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_tree_cells \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  -distance_between_buffers $clock_buffer_distance -max_skew $clock_max_skew
+set_propagated_clock [all_clocks]
+
+# Port budgets follow the tree, so the constraints are read again with the
+# mean clock arrival of each clock as their reference
+set ::clock_tree_built 1
+load_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+report_clock_skew -digits 3
+report_worst_slack -max -digits 3
+
+# ----------------------------------------------------------------------------
+# Reset trees and repair
+# ----------------------------------------------------------------------------
+
+# repair_design buffers both resets and scan_en as trees by fanout and wire
+# length. Recovery and removal at their registers are then repaired with
+# setup and hold.
+repair_design
+detailed_placement
+
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_connect
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_design_area
+report_clock_skew -digits 3
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+foreach corner {slow fast} {
+  report_checks -path_delay min_max -corner $corner -format slack_only
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -corner slow -digits 3 > $out_dir/setup_worst.rpt
+report_checks -path_delay min -corner fast -digits 3 > $out_dir/hold_worst.rpt
+report_checks -path_delay max -corner slow -group_path_count 5 -format end > $out_dir/setup_ends.rpt
+
+save_stage 4_cts
