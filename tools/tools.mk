@@ -14,6 +14,9 @@ SYNTH_SUMMARY    = grep -h 'FLOW-040'
 # Equivalence of the synthesized netlist to the RTL
 EQUIV_SYNTH      = tools/equiv_synth.sh
 
+# Equivalence of the routed netlist to the RTL
+EQUIV_FINAL      = tools/equiv_final.sh
+
 # Layout stages, each a Tcl script of OpenROAD commands
 LAYOUT           = FLOW_HOOK=tools/hooks/layout_stage.tcl FLOW_ROUTED_HOOK=tools/hooks/routed_repair.tcl \
                    laypnr -threads $(THREADS) -exit
