@@ -169,8 +169,10 @@ proc buffer_tree_clear {block x y} {
 }
 
 proc buffer_tree_buffer {block port master place kind} {
+  # Cell and net get different names, since a netlist reader may refuse a
+  # cell that is named like a wire
   set name "${port}_tree_[incr ::buffer_tree_count]"
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_cell]
   set out [odb::dbNet_create $block $name]
   set output [$buffer findITerm X]
   if {$output eq "NULL"} {
