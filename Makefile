@@ -7,7 +7,9 @@ include tools/tools.mk
 BUILD     := build
 RTL       := rtl/mcdi_pkg.sv $(filter-out rtl/mcdi_pkg.sv,$(wildcard rtl/*.sv)) $(wildcard rtl/kit/sky130/*.sv)
 RTL_IHP   := rtl/mcdi_pkg.sv $(filter-out rtl/mcdi_pkg.sv,$(wildcard rtl/*.sv)) $(wildcard rtl/kit/ihp/*.sv)
-SDC       := $(wildcard constraints/*.sdc)
+# Synthesis and layout read the functional mode; scan_shift is timed only at
+# sign-off
+SDC       := constraints/mcdi_func.sdc constraints/mcdi_common.sdc
 SETTINGS  := flow/settings.tcl flow/settings.py flow/common.tcl
 
 KIT       := $(BUILD)/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef

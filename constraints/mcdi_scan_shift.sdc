@@ -54,3 +54,15 @@ foreach group [list $fabric_scan_out $ahb_outputs $irq_output] {
   set_output_delay {*}$fabric_outside -max 10.0 $group
   set_output_delay {*}$fabric_outside -min 0.0 $group
 }
+
+# ----------------------------------------------------------------------------
+# Paths between the clocks
+# ----------------------------------------------------------------------------
+
+# No chain mixes the clocks (chains 0 to 6 on core_clk, chain 7 on
+# fabric_clk), and with scan_en at 1 every flop takes its scan input, so the
+# functional crossings between the clocks capture nothing while shifting.
+# Hold is therefore not checked between the clocks in this mode. Setup stays
+# checked at the shift period.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
