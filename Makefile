@@ -247,9 +247,14 @@ mutants:
 signoff-quick:
 	signoff run signoff/mcdi.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/quick
 
-# The whole sign-off run on the routed layout, after the project's own checks
-signoff: final flow-gate check-floorplan reset-sim scan-sim clock-skew netlist-bench
-	signoff run signoff/mcdi.toml
+# The project's own checks of the routed layout and then the whole sign-off
+# run. A failing check does not stop the others; the target fails at the end.
+OWN_CHECKS := flow-gate check-floorplan reset-sim scan-sim clock-skew netlist-bench
+signoff: final
+	status=0; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "own check $$check FAILED"; status=1; }; done; \
+	signoff run signoff/mcdi.toml || status=1; \
+	exit $$status
 
 ci: signoff-quick final flow-gate flow-gate-bad image early check-floorplan check-floorplan-bad \
     reset-sim reset-sim-bad scan-sim scan-sim-bad clock-skew clock-skew-bad equiv-final equiv-final-bad mutants
