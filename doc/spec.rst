@@ -781,20 +781,42 @@ Ports                               Edge  Place                    Pins
 ``ahb_*``                           south centre                   86
 ``fs_*``, ``irq``                   south centre                   5
 ``scan_*``                          south centre                   17
-clocks and resets                   south centre                   4
+``core_rst_n``                      north between the read data    1
+                                          groups
+clocks and ``fabric_rst_n``         south centre                   3
 =================================== ===== ======================== ====
+
+``core_rst_n`` is the ARESETn of the AXI port, so it enters on the north edge
+beside the AXI port registers, which are its most distant sinks from the south
+centre.
 
 9.5 Clock and reset trees
 -------------------------
 
-``core_clk`` enters at the south centre and is distributed by a balanced tree
-in the spine, with branches through the row gaps into the two strips. The SRAM
-clock pins hang on the register tree. Core-domain skew is at most 0.6 ns.
-``fabric_clk`` has a local tree in the south strip.
+``core_clk`` enters at the south centre. One tree of inverters reaches its
+25,266 registers and the 30 SRAM clock pins, so the macros are balanced
+against the registers and not on a tree of their own. The five core clock
+gates are sinks of the same tree, and the tree builder balances each gated
+branch against the free ones. Leaves drive at most 40 sinks within 150 um,
+and wires longer than 600 um get repeaters. ``fabric_clk`` has its own tree
+for its 1,000 registers. Core-domain skew, over every register and SRAM clock
+pin of ``core_clk``, is at most 0.6 ns at every corner. The far ends of the
+spine lie about 2.3 mm from the clock port, so the tree's latency is 4 to 5 ns
+at the slow corner, and the 5% derates take up to 0.5 ns of it from every path
+whose clock branches split early.
 
-``core_rst_n`` drives about 20,000 asynchronous reset pins spread over the
-whole die. Each reset therefore gets a buffer tree planned like a clock tree,
-from the south centre.
+The resets reach far fewer pins than the clocks: ``core_rst_n`` drives 1,843
+asynchronous reset pins and ``fabric_rst_n`` 663. Each gets a buffer tree that
+the flow builds after global placement. The sinks are split into four groups
+along the longer side of their spread, again and again, until a group fits one
+leaf buffer of 24 pins, and wires longer than 1 mm get repeaters. The trees
+are then held as they are, since repair by fanout and length alone made a
+chain of 23 buffers from the port to the far registers. Both resets are timed
+for recovery and removal at their registers.
+
+``scan_en`` gets the same kind of tree for its 26,291 pins, with leaves of 64
+pins, since it is timed only in ``scan_shift``, at 25 MHz. The trunk nets of
+all three trees run on met3 and met4 at twice the usual spacing.
 
 9.6 Power grid
 --------------
@@ -943,4 +965,11 @@ func       ``set_max_delay`` of the destination    The clocks are asynchronous. 
 func       ``set_case_analysis 0`` on ``scan_en``  Shift paths are timed in scan_shift.
 scan_shift ``set_case_analysis 1`` on ``scan_en``, The tester holds shift enabled and both
            ``core_rst_n`` and ``fabric_rst_n``     resets inactive.
+scan_shift ``set_false_path -hold`` between        No chain mixes the clocks, and every
+           ``core_clk`` and ``fabric_clk``, both   flop takes its scan input, so the
+           ways                                    functional crossings capture nothing.
 ========== ======================================= =======================================
+
+The layout stages after the clock tree read the functional constraints with
+``scan_en`` left free, so that hold repair also sees the shift paths between
+neighbouring flops. Sign-off reads them as listed above.
