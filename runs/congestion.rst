@@ -138,3 +138,36 @@ are those of the placement. Detailed routing was not run. The AXI read data
 gaps beside the current-field pair are now 48.8 um wide instead of 70.8 um,
 and were not among the hot spots of trial 6, but no run checked their
 detailed routing.
+
+6 Layer adjustments and the output-pair gap
+===========================================
+
+Run place-6 was routed again with other capacity cuts (runs gr-stock and
+gr-low, global route only, 4 threads). The cuts of 0.45, 0.35, 0.2 and 0.1
+on met1 to met4 had left 8,032 tracks of overflow, and most of it came from
+met1 and met2 in the row gaps.
+
+========== ========================== ========= ========= =========
+Run        Cuts on met1 to met4       Overflow  Routed    Routed
+                                      (tracks)  WNS (ns)  TNS (ns)
+========== ========================== ========= ========= =========
+place-6    0.45 0.35 0.20 0.10        8,032     -16.332   -178.5
+gr-low     0.30 0.20 0.15 0.10        501       -4.178    -96.4
+gr-stock   0.20 0.20 0.20 0.20        380       -4.800    -132.2
+========== ========================== ========= ========= =========
+
+The route stage now cuts every layer by 0.2, and the detailed router cleared
+every later run (first routed layouts record) in 4 to 59 iterations. With the
+clock tree, the reset trees and about 17,000 hold buffers the overflow rose
+to 1,510 and 1,902 tracks (runs route-2 and route-3), nearly all in the gap
+inside the output pair and in the 10 um between the core edge and
+``output_0``.
+
+Trial gap0 widened the output-pair gap to 110 um, opened a 30 um channel west
+of ``output_0`` and took the width from the other row N gaps, the two beside
+the above-vector macro falling to 36 um. Its global route overflowed by
+17,563 tracks, most of it in and around the narrowed gaps, and its placed
+setup fell to -2.569 ns. It was not kept. The crossing of the write-back path
+(section 2 of the first routed layouts record) is the cause, and a floorplan
+or write-back structure that keeps that path on one side of row N is the
+next work.

@@ -26,3 +26,15 @@ place-5,global route,0.40,-35.616,-1335.4,0.022,32333,,4589814,detours around ov
 place-5-shift,placement,0.40,15.99,0.0,0.24,,,4589814,mode scan_shift at 40 ns, ideal clocks, same database as place-5
 place-6,placement,0.40,-0.216,-0.4,0.042,,,4577631,strips held to 50% during global placement; row N gaps reweighted; core_rst_n recovery to axi_awvalid worst
 place-6,global route,0.40,-16.332,-178.5,-0.338,8032,,4577631,remaining overflow inside the output pair
+gr-low,global route,0.40,-4.178,-96.4,0.055,501,,4577631,placement of place-6; cuts 0.3 0.2 0.15 0.1
+gr-stock,global route,0.40,-4.800,-132.2,0.054,380,,4577631,placement of place-6; cut 0.2 on every layer
+cts-1,clock tree,0.40,-2.657,-3033.7,0.008,,,,buffer tree 21 to 26 levels and 7.1 ns latency; core_rst_n repaired as a chain of 23 buffers
+route-1,global route,0.40,-6.624,,-0.200,364,,4853869,layer adjustment 0.2 on met1 to met4
+route-1,final,0.40,-6.289,-5676.4,-0.010,,0,4853869,both corners extracted; 4754 hold buffers
+route-2,placement,0.40,0.001,0.0,0.120,,,4689087,reset and scan_en trees; core_rst_n on the north edge
+route-2,clock tree,0.40,-3.459,-3470.7,-0.011,,,,inverter tree
+route-2,final,0.40,-7.747,-7511.6,-0.038,1510,0,4994726,read by sign-off run signoff-1
+route-3,placement,0.40,-0.665,-2.4,0.120,,,4628146,trees on met3 and met4 at double spacing; scan_en leaves of 64
+route-3,clock tree,0.40,-3.834,-2563.8,0.003,,,4789486,latency 4.15 to 4.41 ns at ss; 12088 hold buffers
+route-3,final,0.40,-4.940,-7567.0,-0.006,1902,0,4830340,repair on extracted wires; core-domain skew 0.619 ns at ss on route-2
+trial-gap0,global route,0.40,-2.569,-104.5,0.078,17563,,4608774,output-pair gap 110 um and a 30 um west channel; vector gaps 36 um overflowed
