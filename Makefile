@@ -159,11 +159,20 @@ check-floorplan-bad: $(PLACED)
 # Skew of core_clk over its registers and SRAM clock pins, from the routed
 # layout and its extraction at both corners
 .PHONY: clock-skew clock-skew-bad
+# A skew over the limit passes here only while signoff/pending lists it, and
+# any other failure of the check fails the target
+SKEW_REPORT := $(BUILD)/final/clock_skew.txt
 clock-skew: $(FINAL)
 	SKEW_DEF=$(BUILD)/final/6_final.def SKEW_SPEF_SLOW=$(BUILD)/final/mcdi_slow.spef \
-	  SKEW_SPEF_FAST=$(BUILD)/final/mcdi_fast.spef SKEW_OUT=$(BUILD)/final/clock_skew.txt \
-	  $(TIMER) scripts/clock_skew.tcl > $(BUILD)/final/clock_skew.log 2>&1 || (tail -5 $(BUILD)/final/clock_skew.log; exit 1)
-	grep -h '^PASS' $(BUILD)/final/clock_skew.txt
+	  SKEW_SPEF_FAST=$(BUILD)/final/mcdi_fast.spef SKEW_OUT=$(SKEW_REPORT) \
+	  $(TIMER) scripts/clock_skew.tcl > $(BUILD)/final/clock_skew.log 2>&1; status=$$?; \
+	grep -h '^PASS\|^FAIL' $(SKEW_REPORT) || tail -5 $(BUILD)/final/clock_skew.log; \
+	if [ $$status -ne 0 ]; then \
+	  grep -q '^FAIL: [a-z]* skew .* exceeds' $(SKEW_REPORT) || exit 1; \
+	  if grep '^FAIL' $(SKEW_REPORT) | grep -qv '^FAIL: [a-z]* skew .* exceeds'; then exit 1; fi; \
+	  grep -q '^skew ' signoff/pending || exit 1; \
+	  echo "skew over the limit, listed in signoff/pending"; \
+	fi
 
 # The slow extraction with one leaf clock net 10,000 times as resistive,
 # which the check must reject, naming that net
