@@ -51,11 +51,11 @@ No. Failing case                             Severity Fix                       
     reset gave a field-done event and raised          is masked.
     ``irq`` on a half-written frame.
 6   The AHB slave stayed in reset for two    serious  Each reset is used directly in its own   fabric_reset,
-    cycles after ``fabric_rst_n`` rose                domain and timed at its port, because    core_reset
-    (internal synchronizer), so a write in            the reset controller releases it
-    the first cycle after the reset was lost          synchronously. The other domain's reset
-    with an OKAY response. A COMMAND write            is seen through a reset synchronizer
-    in the first 40 ns of a core reset also           that asserts at once (see E).
+    cycles after ``fabric_rst_n`` rose                domain and timed at its port, because    core_reset, recovery
+    (internal synchronizer), so a write in            the reset controller releases it         and removal in
+    the first cycle after the reset was lost          synchronously. The other domain's reset  sign-off run
+    with an OKAY response. A COMMAND write            is seen through a reset synchronizer     signoff-2 (recovery
+    in the first 40 ns of a core reset also           that asserts at once (see E).            open)
     got OKAY.
 7   A fabric reset during the configuration  minor    A capture during which the fabric domain fabric_reset
     handshake could give the core a mixed             was seen in reset is discarded. The
@@ -68,13 +68,13 @@ No. Failing case                             Severity Fix                       
     slot against 6.
 9   The three-cycle loop carried about 2 to  serious  The estimator precomputes the address of three-cycle loop
     2.5 mm of wire in cycles 1 and 3, and             each bank for all six candidates one     assertion in the
-    most port-1 address pins lie on the               slot early, so cycle 1 carries only the  estimator, first
-    port-0 edge of the macros.                        3-bit winner index to a select at each   floorplan and global
-                                                      bank. The window row is mirrored so that route record
-                                                      port 0 faces the spine and serves the
+    most port-1 address pins lie on the               slot early, so cycle 1 carries only the  estimator; routed
+    port-0 edge of the macros.                        3-bit winner index to a select at each   setup met in
+                                                      bank. The window row is mirrored so that sign-off run
+                                                      port 0 faces the spine and serves the    signoff-2
                                                       loop.
-10  Port-1 address and read data lie on      serious  Each macro has its own orientation       first floorplan and
-    opposite faces of every macro, so the             (specification, section 9.3), and the    global route record
+10  Port-1 address and read data lie on      serious  Each macro has its own orientation       first routed layouts
+    opposite faces of every macro, so the             (specification, section 9.3), and the    record (route-3)
     first orientations sent 7 of 8 address            address routes run through the row gaps.
     bits the wrong way.
 11  A temporal vector buffer read from one   serious  The two temporal macros form a ring of   temporal
@@ -86,9 +86,9 @@ No. Failing case                             Severity Fix                       
     85,000 cells could pick one lane, which           is off 85,000 cells, the planned size is record, workload
     misses 249 Mpixel/s, or three, which add          corrected instead.
     no throughput.
-13  The 56% starting utilization and the 7   serious  The outline limit is kept and the macro  first floorplan and
-    mm2 outline limit cannot both hold. At            rows set the outline (61% at the         global route record
-    56%, 0.9 mm2 of cells and 3.24 mm2 of             estimate). Utilization stays open until
+13  The 56% starting utilization and the 7   serious  The outline limit is kept and the macro  utilization row of
+    mm2 outline limit cannot both hold. At            rows set the outline (61% at the         the open items, RTL
+    56%, 0.9 mm2 of cells and 3.24 mm2 of             estimate). Utilization stays open until  freeze record
     macros need 7.4 mm2.                              the cell area is measured.
 14  The current-field buffer was filled      minor    Luma and chroma are in separate macros   workload
     through one write port, 504 writes per            that each hold both halves, so a fill
@@ -99,10 +99,10 @@ No. Failing case                             Severity Fix                       
     as its left candidate, which tied the             edge of the field.
     PiP output to the vectors of the main
     field.
-16  One 60 um gap could not carry the 137    minor    The read data is split over the two gaps first floorplan and
-    wires of the AXI read channel beside the          beside the current-field pair, 64 bits   global route record
-    side pins of the macros.                          each, with a register stage in the
-                                                      spine.
+16  One 60 um gap could not carry the 137    minor    The read data is split over the two gaps first routed layouts
+    wires of the AXI read channel beside the          beside the current-field pair, 64 bits   record (route-3: no
+    side pins of the macros.                          each, with a register stage in the       overflow in the read
+                                                      spine.                                   data gaps)
 A   A core reset in mid-traffic is also the  serious  A core reset resets the whole AXI port,  core_reset
     ARESETn of the slave. Finishing write             outstanding counts included, holds every
     bursts with WVALID high during the reset          VALID low and starts with nothing

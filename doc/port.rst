@@ -83,13 +83,14 @@ IHP SG13G2 slow, 1.08 V, 125 C 124,383        25,939    15          2.172       
 5 Frame comparison
 ==================
 
-Both synthesized netlists were run through every case of the top-level
-testbench with ``scripts/netlist_bench.py compare``, using each kit's
-functional cell and SRAM models. A case passes when every ``check`` command of
-its script matches the expected data. At the end of each case a 64-bit digest
-of the whole 4 MB DRAM of the memory model is printed, and the two netlists
-must give the same digest with no unknown bits. This covers every byte that
-the design wrote, including bytes that no check reads.
+The routed sky130 netlist of run route-3 and the synthesized IHP reference
+netlist were run through every case of the top-level testbench with
+``scripts/netlist_bench.py compare`` (``make netlist-bench``), using each
+kit's functional cell and SRAM models. A case passes when every ``check``
+command of its script matches the expected data. At the end of each case a
+64-bit digest of the whole 4 MB DRAM of the memory model is printed, and the
+two netlists must give the same digest with no unknown bits. This covers
+every byte that the design wrote, including bytes that no check reads.
 
 The results are listed below. Every check passed on both netlists, and the
 digests were equal in every case, so the frames and vectors of the two
@@ -98,26 +99,28 @@ netlists are identical. The workload case measured 252.2 Mpixel/s on both.
 ============== ======= ================ ================ =================
 Case           Checks  sky130 time (s)  IHP time (s)     DRAM digests
 ============== ======= ================ ================ =================
-motion         108     18.0             20.9             equal
-film32         235     24.6             30.6             equal
-film22         145     14.6             15.7             equal
-size_change    67      8.1              9.3              equal
-axi_error      24      4.2              5.1              equal
-core_reset     45      5.6              8.5              equal
-fabric_reset   15      4.6              6.8              equal
-reset_parity   42      6.6              7.9              equal
-temporal       63      11.3             19.0             equal
-workload       204     64.4             70.1             equal
-registers      18      4.0              4.7              equal
-restart        57      8.6              11.4             equal
+motion         108     16.0             13.3             equal
+film32         235     18.0             19.2             equal
+film22         145     11.3             11.6             equal
+size_change    67      5.7              7.2              equal
+axi_error      24      2.6              4.0              equal
+core_reset     45      4.9              5.9              equal
+fabric_reset   15      3.0              4.6              equal
+reset_parity   42      6.0              6.3              equal
+temporal       63      11.4             10.0             equal
+workload       204     48.4             46.7             equal
+registers      18      2.7              3.1              equal
+restart        57      6.9              7.3              equal
 ============== ======= ================ ================ =================
 
 The times are wall-clock times of one case, compilation included, with two
-cases run side by side. The sky130 netlist compared is the synthesized one,
-because the layout flow ends at a global route and no routed netlist exists
-yet. Timing was not simulated, since both runs use zero-delay cell models.
+cases run side by side. The routed netlist holds the scan chains, the clock
+and buffer trees, the hold buffers, antenna diodes and fill cells of the
+layout, and runs with ``scan_en`` low. The synthesized sky130 netlist gave the
+same digests in the earlier comparison. Timing was not simulated, since both
+runs use zero-delay cell models.
 
-Both netlists also passed every case in Verilator (``--engine verilator``)
+Both synthesized netlists also passed every case in Verilator (``--engine verilator``)
 with the same digests, and one Verilator build took about 6 minutes. For
 Verilator the cells are built from the kits' Liberty functions, and the clock
 gates from a model that the driver writes, because the kits' own flop models

@@ -85,9 +85,29 @@ the clock tree, about 12,000 of them at the clock tree stage and the rest
 after the global route. Most sit on the shift paths between neighbouring
 flops, because the 5% derates on a 4 to 5 ns tree leave two flops on
 different branches up to 0.4 ns apart at the fast corner. The repair on
-estimated wires also reads them slower than sign-off does (section 5).
+estimated wires also reads them slower than sign-off does (section 4).
 
-4 Not done
+4 Sign-off timing against the flow's
+===================================
+
+The flow times the routed layout with the layout tool's aim at sign-off,
+which adds crosstalk on long wires and a margin on late data. The sign-off
+run extracts the layout again and reads it with OpenSTA, with 5% derates and
+no crosstalk. On route-3 the two differ by far:
+
+==================================== ================ ====================
+Figure                               Flow (route-3)   Sign-off (signoff-2)
+==================================== ================ ====================
+Setup, func, ss, data paths          -4.940 ns        met
+Recovery of ``core_rst_n``, ss       -4.92 ns         -1.027 ns
+Hold, func, ff                       -0.006 ns        met
+==================================== ================ ====================
+
+The flow's figures therefore overstate the misses, and its hold repair added
+buffers that sign-off does not need. The flow gate still judges the flow's
+own figures.
+
+5 Not done
 ==========
 
 No run changed the floorplan after route-1, so the overflow of the output-pair
