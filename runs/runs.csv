@@ -38,3 +38,6 @@ route-3,placement,0.40,-0.665,-2.4,0.120,,,4628146,trees on met3 and met4 at dou
 route-3,clock tree,0.40,-3.834,-2563.8,0.003,,,4789486,latency 4.15 to 4.41 ns at ss; 12088 hold buffers
 route-3,final,0.40,-4.940,-7567.0,-0.006,1902,0,4830340,repair on extracted wires; core-domain skew 0.619 ns at ss on route-2
 trial-gap0,global route,0.40,-2.569,-104.5,0.078,17563,,4608774,output-pair gap 110 um and a 30 um west channel; vector gaps 36 um overflowed
+signoff-1,sign-off,0.40,-0.896,,-2.682,,14,,whole run on route-2; final netlist unreadable (cell named like its net); SIGNOFF FAIL
+signoff-2,sign-off,0.40,-1.027,,-0.186,,3,,whole run of make signoff on route-3; recovery of core_rst_n worst; scan_shift hold at scan_in[4]; SIGNOFF OPEN with 25 checks passed
+route-4,sign-off slack,0.40,-2.913,,,1802,,,trial not kept: scan inputs timed in layout and and2_0 padded; reset trunk open to repair lost recovery; func setup -1.162 ns
