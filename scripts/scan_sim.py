@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# scan_sim.py: scan shift simulation of the placed netlist
+# scan_sim.py: scan shift simulation of the placed or routed netlist
 # ----------------------------------------------------------------------------
-"""Shifts a pattern through every scan chain of the placed mcdi and judges it.
+"""Shifts a pattern through every scan chain of the placed or routed mcdi and judges it.
 
 The exit status is 0 only when every chain of the chain list gives back the
 pattern delayed by exactly its length, scan_out is 0 while scan_en is low,
