@@ -50,7 +50,7 @@ frozen (`runs/rtl_freeze.rst`).
 | IHP frames equal to sky130 frames | bit-identical | identical DRAM images in all 12 cases, routed sky130 netlist | `make netlist-bench`, route-3 |
 | Control outputs known after reset | no X | pass | `make reset-sim` |
 | Shift through every scan chain of the routed netlist | 8 chains | pass | `make scan-sim`, route-3 |
-| Routed netlist equal to the RTL | proved | EQUIVALENT (eqcheck, two links); sign-off equiv and rtl pass | `make equiv-final`, signoff-2 |
+| Routed netlist equal to the RTL | proved | EQUIVALENT in two links (RTL to synthesized, synthesized to routed); sign-off equiv and rtl pass | `make equiv-final`, signoff-2 |
 
 ## What is closed and what is open
 
