@@ -797,7 +797,9 @@ centre.
 25,266 registers and the 30 SRAM clock pins, so the macros are balanced
 against the registers and not on a tree of their own. The five core clock
 gates are sinks of the same tree, and the tree builder balances each gated
-branch against the free ones. Leaves drive at most 40 sinks within 150 um,
+branch against the free ones as far as it can. In run route-3 the
+estimator's gated branch still spread over 0.8 ns at the slow corner, which
+is the open skew item. Leaves drive at most 40 sinks within 150 um,
 and wires longer than 600 um get repeaters. ``fabric_clk`` has its own tree
 for its 1,000 registers. Core-domain skew, over every register and SRAM clock
 pin of ``core_clk``, is at most 0.6 ns at every corner. The far ends of the
