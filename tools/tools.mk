@@ -18,7 +18,10 @@ EQUIV_SYNTH      = tools/equiv_synth.sh
 EQUIV_FINAL      = tools/equiv_final.sh
 
 # Layout stages, each a Tcl script of OpenROAD commands
-LAYOUT           = FLOW_HOOK=tools/hooks/layout_stage.tcl FLOW_ROUTED_HOOK=tools/hooks/routed_repair.tcl \
+LAYOUT_HOOK      = tools/hooks/layout_stage.tcl
+CLOCK_HOOK       = tools/hooks/clock_tree.tcl
+ROUTED_HOOK      = tools/hooks/routed_repair.tcl
+LAYOUT           = FLOW_HOOK=$(LAYOUT_HOOK) FLOW_CLOCK_HOOK=$(CLOCK_HOOK) FLOW_ROUTED_HOOK=$(ROUTED_HOOK) \
                    laypnr -threads $(THREADS) -exit
 
 # Layout pictures; the layout tool draws none, so OpenROAD reads the DEF
