@@ -77,7 +77,7 @@ $(PINS): $(call hashed,flow/pins.py) $(PLAN) $(NETLIST)
 	python3 flow/pins.py $(NETLIST) $(BUILD)/floorplan/floorplan.json $@
 
 floorplan: $(FLOORPLAN)
-$(FLOORPLAN): $(call hashed,flow/floorplan.tcl flow/scan.tcl $(SDC)) $(PLAN) $(PINS) $(NETLIST)
+$(FLOORPLAN): $(call hashed,flow/floorplan.tcl flow/scan.tcl $(SDC) $(LAYOUT_HOOK)) $(PLAN) $(PINS) $(NETLIST)
 	FLOW_OUT=$(BUILD)/floorplan FLOOR_PLAN=$(PLAN) PIN_PLAN=$(PINS) NETLIST=$(NETLIST) \
 	  $(LAYOUT) flow/floorplan.tcl > $(BUILD)/floorplan.log 2>&1 || (tail -20 $(BUILD)/floorplan.log; exit 1)
 
@@ -102,14 +102,14 @@ $(GROUTE): $(call hashed,flow/route_check.tcl) $(PLACED)
 	grep -h '^worst slack\|^tns\|overflow' $(BUILD)/groute.log | tail -5
 
 cts: $(CTS)
-$(CTS): $(call hashed,flow/cts.tcl) $(PLACED)
+$(CTS): $(call hashed,flow/cts.tcl $(CLOCK_HOOK)) $(PLACED)
 	mkdir -p $(BUILD)/cts
 	FLOW_IN=$(BUILD)/place FLOW_OUT=$(BUILD)/cts \
 	  $(LAYOUT) flow/cts.tcl > $(BUILD)/cts.log 2>&1 || (tail -20 $(BUILD)/cts.log; exit 1)
 	grep -h '^worst slack\|^tns' $(BUILD)/cts.log | tail -4
 
 route: $(ROUTED)
-$(ROUTED): $(call hashed,flow/route.tcl) $(CTS)
+$(ROUTED): $(call hashed,flow/route.tcl $(ROUTED_HOOK)) $(CTS)
 	mkdir -p $(BUILD)/route
 	FLOW_IN=$(BUILD)/cts FLOW_OUT=$(BUILD)/route \
 	  $(LAYOUT) flow/route.tcl > $(BUILD)/route.log 2>&1 || (tail -20 $(BUILD)/route.log; exit 1)
@@ -262,7 +262,7 @@ OWN_CHECKS := flow-gate check-floorplan reset-sim scan-sim clock-skew netlist-be
 signoff: final
 	status=0; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "own check $$check FAILED"; status=1; }; done; \
-	signoff run signoff/mcdi.toml || status=1; \
+	signoff run signoff/mcdi.toml --record || status=1; \
 	exit $$status
 
 ci: signoff-quick final flow-gate flow-gate-bad image early check-floorplan check-floorplan-bad \

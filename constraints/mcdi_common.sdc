@@ -38,9 +38,12 @@ set scan_outputs   [get_ports scan_out*]
 # Drivers and loads
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell $clock_driver -pin X $clock_ports
-foreach group [list $core_reset $fabric_reset $axi_inputs $ahb_inputs $strobe_inputs $scan_enable $scan_inputs] {
-  set_driving_cell -lib_cell $port_driver -pin X $group
+# A timing model takes no drivers, since the top would count them into every arc
+if {![info exists ::timing_model_view]} {
+  set_driving_cell -lib_cell $clock_driver -pin X $clock_ports
+  foreach group [list $core_reset $fabric_reset $axi_inputs $ahb_inputs $strobe_inputs $scan_enable $scan_inputs] {
+    set_driving_cell -lib_cell $port_driver -pin X $group
+  }
 }
 set_load 0.020 [all_outputs]
 

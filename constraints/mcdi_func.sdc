@@ -25,8 +25,11 @@ if {![info exists ::layout_scan_free]} {
 
 # The chip holds the scan inputs static in functional operation. Without
 # this the scan data pins, whose setup checks scan_en does not remove, would
-# be timed from the ports at the core rate.
-set_case_analysis 0 $scan_inputs
+# be timed from the ports at the core rate. The layout times them instead,
+# below, so that hold repair also pads the way into each chain's first flop.
+if {![info exists ::layout_scan_free]} {
+  set_case_analysis 0 $scan_inputs
+}
 
 # ----------------------------------------------------------------------------
 # Port budgets
@@ -59,6 +62,15 @@ set_output_delay {*}$fabric_outside -min 0.0 $ahb_outputs
 # Interrupt
 set_output_delay {*}$fabric_outside -max 4.5 $irq_output
 set_output_delay {*}$fabric_outside -min 0.0 $irq_output
+
+# Scan inputs in the layout, with no time outside the block. Chains 0 to 6
+# start on core_clk and chain 7 on fabric_clk.
+if {[info exists ::layout_scan_free]} {
+  set_input_delay {*}$core_outside -max 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+  set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+  set_input_delay {*}$fabric_outside -max 0.0 [get_ports {scan_in[7]}]
+  set_input_delay {*}$fabric_outside -min 0.0 [get_ports {scan_in[7]}]
+}
 
 # ----------------------------------------------------------------------------
 # Clock-domain crossings

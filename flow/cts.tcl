@@ -31,6 +31,16 @@ estimate_parasitics -placement
 report_clock_skew -digits 3
 report_worst_slack -max -digits 3
 
+# The tree builder balances the gated branches only coarsely, and the
+# estimator's gated branch set the core skew of run route-3 (0.80 ns at ss,
+# against the specification's 0.6 ns). The tree is evened out where the
+# layout tool offers a step for it.
+if {[info exists ::env(FLOW_CLOCK_HOOK)]} {
+  source $::env(FLOW_CLOCK_HOOK)
+  estimate_parasitics -placement
+  report_clock_skew -digits 3
+}
+
 # ----------------------------------------------------------------------------
 # Reset trees and repair
 # ----------------------------------------------------------------------------

@@ -63,8 +63,27 @@ detailed_placement
 # Repair and detailed placement
 # ----------------------------------------------------------------------------
 
-# Every port that switches gets its own buffer next to the pin
+# Every port that switches gets its own buffer next to the pin. The port
+# buffering leaves out inputs under case analysis, such as the scan inputs,
+# and left axi_arready without one in run route-3, so every input whose net
+# does not end at a single buffer gets one here.
 buffer_ports -inputs -outputs
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_port_names} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set master [[[[lindex $loads 0] getInst] getMaster] getName]
+  if {[llength $loads] == 1 && [regexp {__(buf|clkbuf)_\d+$} $master]} {
+    continue
+  }
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  insert_buffer -net [$net getName] -buffer_cell $port_buffer_cell -buffer_name ${name}_input -net_name ${name}_input
+}
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -19,13 +19,16 @@ set tap_cell      sky130_fd_sc_hd__tapvpwrvgnd_1
 set tie_cell      sky130_fd_sc_hd__conb_1
 
 # Kept out of every repair: power-domain and probe cells, latches and the
-# delay cells, which only hold repair may use.
+# delay cells, which only hold repair may use. The smallest and2 is kept out
+# too: resized into it, three cells broke npc.2 of the kit's DRC deck against
+# their neighbours in run route-3, where and2_1 of the same width is clean.
 set dont_use_cells {
   sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__probe* sky130_fd_sc_hd__probec*
   sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlr* sky130_fd_sc_hd__dlclkp_*
   sky130_fd_sc_hd__ebufn_* sky130_fd_sc_hd__einv*
   sky130_fd_sc_hd__dfrtn_* sky130_fd_sc_hd__dfbbn_* sky130_fd_sc_hd__dfbbp_*
   sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf*
+  sky130_fd_sc_hd__and2_0
 }
 
 # ----------------------------------------------------------------------------
@@ -130,6 +133,8 @@ set tree_layers            met3-met4
 # resets and scan_en were repaired as chains of repeaters, about 20 deep
 # across the die.
 set repair_max_fanout 24
+set port_buffer_cell  sky130_fd_sc_hd__buf_4
+set clock_port_names  {core_clk fabric_clk}
 set scan_chains       8
 set fabric_chains     1
 set tap_distance      14
@@ -150,12 +155,12 @@ set clock_cluster_diameter 150
 set clock_buffer_distance  600
 set clock_max_skew         0.3
 
-# Setup is repaired with a little in hand for the routes to come. The
-# timer's aim at sign-off already holds back what neighbouring wires take
-# from hold, so hold gets only 20 ps more. At 0.1 ns the repair added 4,689
-# hold buffers, 1,947 of them at ends that met hold.
+# Setup is repaired with a little in hand for the routes to come. Hold
+# gets 40 ps, about what the flow's timing and sign-off's have differed by.
+# At 0.1 ns the repair added 4,689 hold buffers, 1,947 of them at ends that
+# met hold.
 set setup_margin           0.05
-set hold_margin            0.02
+set hold_margin            0.04
 
 # ----------------------------------------------------------------------------
 # Global route
