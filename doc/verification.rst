@@ -75,9 +75,14 @@ Command                        Clock      Action
 ``wait_beats COUNT``           core       waits until the design has sent
                                           ``COUNT`` more W beats
 ``core_reset COUNT``           core       holds ``core_rst_n`` low for ``COUNT``
-                                          cycles; the memory model resets too
+                                          cycles; the memory model resets too;
+                                          0 gives a pulse between two rising
+                                          edges of ``core_clk``, placed where a
+                                          fabric edge falls before the next
+                                          core edge
 ``fabric_reset COUNT``         fabric     holds ``fabric_rst_n`` low for ``COUNT``
-                                          cycles
+                                          cycles; 0 gives a pulse between two
+                                          rising edges of ``fabric_clk``
 ``core_reset_assert``          core       lowers ``core_rst_n`` and holds it low
                                           until ``core_reset_release``; the memory
                                           model resets too

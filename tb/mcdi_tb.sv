@@ -268,6 +268,42 @@ module mcdi_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Reset pulses between clock edges
+  // --------------------------------------------------------------------------
+
+  // A reset of COUNT 0 is a pulse that no edge of its own clock sees, as an
+  // asynchronous assertion allows. The core pulse waits for a core edge that
+  // is followed by a fabric edge before the next core edge, so the fabric
+  // side samples the crossings while the core has not yet been clocked.
+  realtime fabric_rise_time = 0.0;
+
+  always @(posedge fabric_clk) begin
+    fabric_rise_time = $realtime;
+  end
+
+  task automatic core_reset_pulse();
+    realtime fabric_offset;
+    do begin
+      @(posedge core_clk);
+      fabric_offset = fabric_rise_time + 2.0 * (core_period_ns + FABRIC_SKEW_NS) - $realtime;
+    end while (fabric_offset < 0.4 * core_period_ns || fabric_offset > 0.95 * core_period_ns);
+    #(0.1 * core_period_ns);
+    core_rst_n = 1'b0;
+    #(0.2 * core_period_ns);
+    core_rst_n = 1'b1;
+    next_core_edge();
+  endtask
+
+  task automatic fabric_reset_pulse();
+    @(posedge fabric_clk);
+    #(0.1 * core_period_ns);
+    fabric_rst_n = 1'b0;
+    #(0.2 * core_period_ns);
+    fabric_rst_n = 1'b1;
+    next_fabric_edge();
+  endtask
+
+  // --------------------------------------------------------------------------
   // Register access
   // --------------------------------------------------------------------------
 
@@ -512,18 +548,28 @@ module mcdi_tb;
 
       "core_reset": begin
         if ($sscanf(line, "%s %d", word, count) != 2) bad_line(line);
-        align_core();
-        core_rst_n = 1'b0;
-        repeat (count) next_core_edge();
-        core_rst_n = 1'b1;
+        if (count == 0) begin
+          core_reset_pulse();
+        end
+        else begin
+          align_core();
+          core_rst_n = 1'b0;
+          repeat (count) next_core_edge();
+          core_rst_n = 1'b1;
+        end
       end
 
       "fabric_reset": begin
         if ($sscanf(line, "%s %d", word, count) != 2) bad_line(line);
-        align_fabric();
-        fabric_rst_n = 1'b0;
-        repeat (count) next_fabric_edge();
-        fabric_rst_n = 1'b1;
+        if (count == 0) begin
+          fabric_reset_pulse();
+        end
+        else begin
+          align_fabric();
+          fabric_rst_n = 1'b0;
+          repeat (count) next_fabric_edge();
+          fabric_rst_n = 1'b1;
+        end
         for (int i = 0; i < 1024; i++) begin
           shadow[i] = '0;
         end

@@ -764,6 +764,17 @@ def case_reset_parity(rng):
     case.cycles(SETTLE_GAP)
     setup()
     run(1, 1)
+    case.comment("core reset pulse between clock edges after one field of each input")
+    case.core_reset(0)
+    quiet()
+    run(1, 1)
+    case.comment("fabric reset pulse between clock edges after one field of each input")
+    case.fabric_reset(0)
+    case.write(REG_IRQ_ENABLE, 0x1F)
+    quiet()
+    case.cycles(SETTLE_GAP)
+    setup()
+    run(1, 1)
     return case
 
 
