@@ -4,12 +4,13 @@
 
 # Buffers and inverters that earlier steps put on the net are taken out
 # first, so that the tree reaches every sink. Sinks that took the inverse
-# get a tree of their own behind one inverter. The sinks are then split into four
-# groups along the longer side of their spread, again and again, until a
-# group fits one leaf buffer. Each buffer stands on the member nearest to
-# the middle of its group, and a wire longer than the repeater distance gets
-# repeaters along it. Returns {net kind} for every net of the tree, where kind
-# is leaf for the nets into the sinks and node for the others.
+# get a tree of their own behind one inverter. The sinks are then split into
+# as many groups as a node drives, by cutting across the longer side of their
+# spread, again and again, until a group fits one leaf buffer. Each buffer
+# stands on the member nearest to the middle of its group, and a wire longer
+# than the repeater distance gets repeaters along it.
+# Returns {net kind} for every net of the tree, where kind is leaf for the
+# nets into the sinks and node for the others.
 proc build_buffer_tree {block port leaf_master node_master inverter_master fanout distance_um} {
   set net [[$block findBTerm $port] getNet]
 
@@ -89,20 +90,10 @@ proc buffer_tree_group {block port leaf_master node_master fanout distance sinks
     return [list [$buffer findITerm A] {*}$location]
   }
 
-  # Four groups along the longer side
-  set xs [lmap sink $sinks {lindex $sink 1}]
-  set ys [lmap sink $sinks {lindex $sink 2}]
-  set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -integer -index [expr {$spread_x >= $spread_y ? 1 : 2}] $sinks]
-  set count [llength $sorted]
   set children {}
-  for {set part 0} {$part < 4} {incr part} {
-    set first [expr {$part * $count / 4}]
-    set last [expr {($part + 1) * $count / 4 - 1}]
-    if {$last >= $first} {
-      lappend children [buffer_tree_group $block $port $leaf_master $node_master $fanout $distance \
-        [lrange $sorted $first $last]]
+  foreach part [buffer_tree_split $sinks $::tree_branching] {
+    if {[llength $part]} {
+      lappend children [buffer_tree_group $block $port $leaf_master $node_master $fanout $distance $part]
     }
   }
 
@@ -113,6 +104,24 @@ proc buffer_tree_group {block port leaf_master node_master fanout distance sinks
     buffer_tree_wire $block $port $node_master $distance $out [$buffer getLocation] $child
   }
   return [list [$buffer findITerm A] {*}[$buffer getLocation]]
+}
+
+# Cuts a group in two across the longer side of its spread, in proportion to
+# the parts that each side gets, and each side again, until there are as
+# many parts as asked
+proc buffer_tree_split {sinks parts} {
+  if {$parts <= 1 || [llength $sinks] < 2} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$spread_x >= $spread_y ? 1 : 2}] $sinks]
+  set first_parts [expr {$parts / 2}]
+  set cut [expr {[llength $sorted] * $first_parts / $parts}]
+  return [concat [buffer_tree_split [lrange $sorted 0 [expr {$cut - 1}]] $first_parts] \
+                 [buffer_tree_split [lrange $sorted $cut end] [expr {$parts - $first_parts}]]]
 }
 
 # Joins a child to a driving net, with repeaters every distance or less

@@ -41,6 +41,28 @@ if {[info exists ::env(FLOW_CLOCK_HOOK)]} {
   report_clock_skew -digits 3
 }
 
+# The port buffering of the place stage takes the scan outputs for constants,
+# since scan_en is held at 0 there, and left seven of them driven by their
+# gates in run route-5. Each output driven by a logic cell alone gets a
+# buffer here, after the tree. With the same buffers inserted in the place
+# stage, the tree builder stopped on fabric_clk (CTS-0900, run route-6).
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getIoType] ne "OUTPUT"} {
+    continue
+  }
+  set pins [$net getITerms]
+  if {[llength $pins] != 1} {
+    continue
+  }
+  set master [[[[lindex $pins 0] getInst] getMaster] getName]
+  if {[regexp {__(buf|clkbuf)_\d+$|__conb_1$} $master]} {
+    continue
+  }
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  insert_buffer -net [$net getName] -buffer_cell $port_buffer_cell -buffer_name ${name}_output -net_name ${name}_output
+}
+
 # ----------------------------------------------------------------------------
 # Reset trees and repair
 # ----------------------------------------------------------------------------

@@ -65,8 +65,8 @@ detailed_placement
 
 # Every port that switches gets its own buffer next to the pin. The port
 # buffering leaves out inputs under case analysis, such as the scan inputs,
-# and left axi_arready without one in run route-3, so every input whose net
-# does not end at a single buffer gets one here.
+# and left axi_arready and scan_en without one in run route-3, so every input
+# whose net does not end at a single buffer gets one here.
 buffer_ports -inputs -outputs
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -84,6 +84,7 @@ foreach bterm [$block getBTerms] {
   set name [string map {[ _ ] {}} [$bterm getName]]
   insert_buffer -net [$net getName] -buffer_cell $port_buffer_cell -buffer_name ${name}_input -net_name ${name}_input
 }
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

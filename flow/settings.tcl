@@ -119,13 +119,18 @@ set strap_m5_offset   20.0
 set place_density     0.40
 
 # Reset and scan enable trees: leaves drive up to 24 reset pins or 64 scan
-# enable pins, and long wires get a repeater every 1000 um. At 400 um the
-# core reset passed 17 buffers on its way to the far registers and missed
-# recovery by 1.2 ns after placement. scan_en is timed at 25 MHz only.
+# enable pins, nodes drive 8 children, and long wires get a repeater every
+# 1000 um. At 400 um the core reset passed 17 buffers on its way to the far
+# registers and missed recovery by 1.2 ns after placement. With nodes of 4
+# children the core reset passed six node stages of 0.6 to 0.8 ns each at ss
+# and missed recovery by 0.21 ns at sign-off (run route-5); nodes of 8 gave
+# 0.42 ns more recovery slack after the clock tree. scan_en is timed at
+# 25 MHz only.
 set tree_leaf_cell         sky130_fd_sc_hd__buf_8
 set tree_node_cell         sky130_fd_sc_hd__buf_16
 set tree_inverter_cell     sky130_fd_sc_hd__inv_8
 set tree_fanout            {core_rst_n 24 fabric_rst_n 24 scan_en 64}
+set tree_branching         8
 set tree_repeater_distance 1000
 set tree_layers            met3-met4
 
