@@ -31,11 +31,11 @@ PICTURE_PNG := $(BUILD)/image/mcdi_final.png
 STAMPS    := $(BUILD)/stamps
 hashed     = $(patsubst %,$(STAMPS)/%.sha,$(1))
 
-.PHONY: all kit synth synth-ihp floorplan grid place route-check cts route final image readme-picture equiv-synth \
+.PHONY: all kit synth synth-ihp floorplan grid place route-check cts route final views image readme-picture equiv-synth \
         early check-floorplan check-floorplan-bad unit-cells signoff-quick signoff ci clean \
         reset-sim reset-sim-bad scan-sim scan-sim-bad netlist-bench mutants flow-gate flow-gate-bad
 
-all: final image
+all: final views image
 
 $(STAMPS)/%.sha: %
 	@mkdir -p $(dir $@)
@@ -88,7 +88,7 @@ $(GRID): $(call hashed,flow/grid.tcl) $(FLOORPLAN)
 	  $(LAYOUT) flow/grid.tcl > $(BUILD)/grid.log 2>&1 || (tail -20 $(BUILD)/grid.log; exit 1)
 
 place: $(PLACED)
-$(PLACED): $(call hashed,flow/place.tcl flow/scan.tcl flow/scan_chains.py) $(GRID)
+$(PLACED): $(call hashed,flow/place.tcl flow/scan.tcl flow/scan_chains.py flow/buffer_tree.tcl) $(GRID)
 	mkdir -p $(BUILD)/place
 	FLOW_IN=$(BUILD)/grid FLOW_OUT=$(BUILD)/place \
 	  $(LAYOUT) flow/place.tcl > $(BUILD)/place.log 2>&1 || (tail -20 $(BUILD)/place.log; exit 1)
@@ -121,6 +121,21 @@ $(FINAL): $(call hashed,flow/final.tcl) $(ROUTED)
 	FLOW_IN=$(BUILD)/route FLOW_OUT=$(BUILD)/final \
 	  $(LAYOUT) flow/final.tcl > $(BUILD)/final.log 2>&1 || (tail -20 $(BUILD)/final.log; exit 1)
 	grep -h '^worst slack\|^tns' $(BUILD)/final.log
+
+# Hand-off views of the routed block: its LEF abstract and a timing model at
+# each corner, each written in a session of its own
+VIEWS := $(BUILD)/views/mcdi.lef $(BUILD)/views/mcdi_slow.lib $(BUILD)/views/mcdi_fast.lib
+views: $(VIEWS)
+$(BUILD)/views/mcdi.lef: $(call hashed,flow/views.tcl) $(FINAL)
+	mkdir -p $(BUILD)/views
+	FLOW_IN=$(BUILD)/final FLOW_OUT=$(BUILD)/views VIEW_CORNER=lef \
+	  $(LAYOUT) flow/views.tcl > $(BUILD)/views_lef.log 2>&1 || (tail -20 $(BUILD)/views_lef.log; exit 1)
+
+$(BUILD)/views/mcdi_%.lib: $(call hashed,flow/views.tcl) $(FINAL)
+	mkdir -p $(BUILD)/views
+	FLOW_IN=$(BUILD)/final FLOW_OUT=$(BUILD)/views VIEW_CORNER=$* \
+	  $(LAYOUT) flow/views.tcl > $(BUILD)/views_$*.log 2>&1 || (tail -20 $(BUILD)/views_$*.log; exit 1)
+	grep -h '^worst slack' $(BUILD)/views_$*.log
 
 image: $(PICTURE_PNG)
 $(PICTURE_PNG): $(call hashed,flow/image.tcl) $(FINAL)
@@ -259,7 +274,7 @@ signoff-quick:
 # The project's own checks of the routed layout and then the whole sign-off
 # run. A failing check does not stop the others; the target fails at the end.
 OWN_CHECKS := flow-gate check-floorplan reset-sim scan-sim clock-skew netlist-bench
-signoff: final
+signoff: final views
 	status=0; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "own check $$check FAILED"; status=1; }; done; \
 	signoff run signoff/mcdi.toml --record || status=1; \

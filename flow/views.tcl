@@ -31,6 +31,8 @@ if {$view eq "lef"} {
 # Timing model
 # ----------------------------------------------------------------------------
 
+# The parasitics are read ahead of the constraints, because the port budgets
+# refer to the register nearest the mean clock arrival
 read_liberty $corner_lib
 read_liberty $kit_views/${sram_512}_TT_1p8V_25C.lib
 read_liberty $kit_views/${sram_256}_TT_1p8V_25C.lib
