@@ -4,13 +4,12 @@
 
 # Buffers and inverters that earlier steps put on the net are taken out
 # first, so that the tree reaches every sink. Sinks that took the inverse
-# get a tree of their own behind one inverter. The sinks are then split into
-# as many groups as a node drives, by cutting across the longer side of their
-# spread, again and again, until a group fits one leaf buffer. Each buffer
-# stands on the member nearest to the middle of its group, and a wire longer
-# than the repeater distance gets repeaters along it.
-# Returns {net kind} for every net of the tree, where kind is leaf for the
-# nets into the sinks and node for the others.
+# get a tree of their own behind one inverter. The sinks are then split
+# into as many groups as a node drives, by cutting across the longer side of
+# their spread, again and again, until a group fits one leaf buffer. Each
+# buffer stands on the member nearest to the middle of its group, and a wire
+# longer than the repeater distance gets repeaters along it. Returns {net kind} for every net of the tree, where kind is leaf for
+# the nets into the sinks and node for the others.
 proc build_buffer_tree {block port leaf_master node_master inverter_master fanout distance_um} {
   set net [[$block findBTerm $port] getNet]
 
@@ -61,12 +60,15 @@ proc build_buffer_tree {block port leaf_master node_master inverter_master fanou
   set distance [ord::microns_to_dbu $distance_um]
   set pin [[$block findBTerm $port] getBBox]
   set from [list [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+  set ::buffer_tree_leaves {}
+  set ::buffer_tree_parity 0
   if {[llength [dict get $sinks 0]]} {
     set top [buffer_tree_group $block $port $leaf_master $node_master $fanout $distance [dict get $sinks 0]]
     buffer_tree_wire $block $port $node_master $distance $net $from $top
   }
 
   # Sinks that want the inverse hang on an inverter beside their middle
+  set ::buffer_tree_parity 1
   if {[llength [dict get $sinks 1]]} {
     set place [buffer_tree_middle [dict get $sinks 1]]
     set inverter [buffer_tree_buffer $block $port $inverter_master $place node]
@@ -74,8 +76,9 @@ proc build_buffer_tree {block port leaf_master node_master inverter_master fanou
     buffer_tree_wire $block $port $node_master $distance [[$inverter findITerm Y] getNet] $place $top
     buffer_tree_wire $block $port $node_master $distance $net $from [list [$inverter findITerm A] {*}$place]
   }
-  puts [format "buffer tree %s: %d sinks, %d inverted, %d cells, %d removed" $port \
-    [llength [dict get $sinks 0]] [llength [dict get $sinks 1]] $::buffer_tree_count [llength $removed]]
+  set moved [buffer_tree_rehang $fanout [ord::microns_to_dbu $::tree_leaf_reach]]
+  puts [format "buffer tree %s: %d sinks, %d inverted, %d cells, %d removed, %d moved to a nearer leaf" $port \
+    [llength [dict get $sinks 0]] [llength [dict get $sinks 1]] $::buffer_tree_count [llength $removed] $moved]
   return $::buffer_tree_nets
 }
 
@@ -83,6 +86,7 @@ proc buffer_tree_group {block port leaf_master node_master fanout distance sinks
   if {[llength $sinks] <= $fanout} {
     set buffer [buffer_tree_buffer $block $port $leaf_master [buffer_tree_middle $sinks] leaf]
     set out [[$buffer findITerm X] getNet]
+    lappend ::buffer_tree_leaves [list $out $::buffer_tree_parity]
     foreach sink $sinks {
       [lindex $sink 0] connect $out
     }
@@ -96,7 +100,63 @@ proc buffer_tree_group {block port leaf_master node_master fanout distance sinks
       lappend children [buffer_tree_group $block $port $leaf_master $node_master $fanout $distance $part]
     }
   }
+  return [buffer_tree_node $block $port $node_master $distance $children]
+}
 
+# Equal-count cuts can leave a far member in a leaf, across a macro row from
+# its buffer: on run route-6 one such reset pin took four slew repair buffers
+# in series and missed recovery. A sink further than the reach from its leaf
+# buffer moves to the nearest leaf of the same polarity that has room.
+proc buffer_tree_rehang {fanout reach} {
+  set leaves {}
+  foreach leaf $::buffer_tree_leaves {
+    lassign $leaf net parity
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set place [[$iterm getInst] getLocation]
+      } else {
+        lappend loads $iterm
+      }
+    }
+    lappend leaves [list $net $parity {*}$place [llength $loads] $loads]
+  }
+
+  set moved 0
+  for {set index 0} {$index < [llength $leaves]} {incr index} {
+    lassign [lindex $leaves $index] net parity x y count loads
+    foreach iterm $loads {
+      lassign [[$iterm getInst] getLocation] sink_x sink_y
+      set best_distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+      if {$best_distance <= $reach} {
+        continue
+      }
+      set best -1
+      for {set other 0} {$other < [llength $leaves]} {incr other} {
+        lassign [lindex $leaves $other] other_net other_parity other_x other_y other_count
+        if {$other_parity != $parity || $other_count >= $fanout} {
+          continue
+        }
+        set distance [expr {abs($sink_x - $other_x) + abs($sink_y - $other_y)}]
+        if {$distance < $best_distance} {
+          set best $other
+          set best_distance $distance
+        }
+      }
+      if {$best < 0} {
+        continue
+      }
+      $iterm disconnect
+      $iterm connect [lindex $leaves $best 0]
+      lset leaves $best 4 [expr {[lindex $leaves $best 4] + 1}]
+      incr moved
+    }
+  }
+  return $moved
+}
+
+# A node on the member nearest to the middle of its children
+proc buffer_tree_node {block port node_master distance children} {
   set places [lmap child $children {list {} [lindex $child 1] [lindex $child 2]}]
   set buffer [buffer_tree_buffer $block $port $node_master [buffer_tree_middle $places] node]
   set out [[$buffer findITerm X] getNet]

@@ -124,13 +124,15 @@ set place_density     0.40
 # registers and missed recovery by 1.2 ns after placement. With nodes of 4
 # children the core reset passed six node stages of 0.6 to 0.8 ns each at ss
 # and missed recovery by 0.21 ns at sign-off (run route-5); nodes of 8 gave
-# 0.42 ns more recovery slack after the clock tree. scan_en is timed at
-# 25 MHz only.
+# 0.42 ns more recovery slack after the clock tree. A reset pin further than
+# 200 um from its leaf buffer moves to the nearest leaf with room. scan_en is
+# timed at 25 MHz only.
 set tree_leaf_cell         sky130_fd_sc_hd__buf_8
 set tree_node_cell         sky130_fd_sc_hd__buf_16
 set tree_inverter_cell     sky130_fd_sc_hd__inv_8
 set tree_fanout            {core_rst_n 24 fabric_rst_n 24 scan_en 64}
 set tree_branching         8
+set tree_leaf_reach        200
 set tree_repeater_distance 1000
 set tree_layers            met3-met4
 
