@@ -797,24 +797,29 @@ centre.
 25,266 registers and the 30 SRAM clock pins, so the macros are balanced
 against the registers and not on a tree of their own. The five core clock
 gates are sinks of the same tree, and the tree builder balances each gated
-branch against the free ones as far as it can. In run route-3 the
-estimator's gated branch still spread over 0.8 ns at the slow corner, which
-is the open skew item. Leaves drive at most 40 sinks within 150 um,
-and wires longer than 600 um get repeaters. ``fabric_clk`` has its own tree
-for its 1,000 registers. Core-domain skew, over every register and SRAM clock
-pin of ``core_clk``, is at most 0.6 ns at every corner. The far ends of the
+branch against the free ones as far as it can. Leaves drive at most 24
+sinks within 150 um, and wires longer than 600 um get repeaters. Routing
+spreads the arrivals further than the estimates show, mostly at the AXI port
+registers in the north strip, whose clock wires cross the northern macro row,
+so the tree is evened out again on the extracted wires after the detailed
+route. ``fabric_clk`` has its own tree for its 1,000 registers. Core-domain
+skew, over every register and SRAM clock pin of ``core_clk``, is at most
+0.6 ns at every corner. The far ends of the
 spine lie about 2.3 mm from the clock port, so the tree's latency is 4 to 5 ns
 at the slow corner, and the 5% derates take up to 0.5 ns of it from every path
 whose clock branches split early.
 
 The resets reach far fewer pins than the clocks: ``core_rst_n`` drives 1,843
 asynchronous reset pins and ``fabric_rst_n`` 663. Each gets a buffer tree that
-the flow builds after global placement. The sinks are split into four groups
-along the longer side of their spread, again and again, until a group fits one
-leaf buffer of 24 pins, and wires longer than 1 mm get repeaters. The trees
-are then held as they are, since repair by fanout and length alone made a
-chain of 23 buffers from the port to the far registers. Both resets are timed
-for recovery and removal at their registers.
+the flow builds after global placement. The sinks are split into eight
+groups by cutting across the longer side of their spread, again and again,
+until a group fits one leaf buffer of 24 pins, and wires longer than 1 mm get
+repeaters. A pin further than 200 um from its leaf buffer then moves to the
+nearest leaf with room, because equal-count cuts can leave a far pin across a
+macro row from its leaf. The trees are then held as they are, since repair by
+fanout and length alone made a chain of 23 buffers from the port to the far
+registers. Both resets are timed for recovery and removal at their
+registers.
 
 ``scan_en`` gets the same kind of tree for its 26,291 pins, with leaves of 64
 pins, since it is timed only in ``scan_shift``, at 25 MHz. The trunk nets of

@@ -41,3 +41,20 @@ trial-gap0,global route,0.40,-2.569,-104.5,0.078,17563,,4608774,output-pair gap 
 signoff-1,sign-off,0.40,-0.896,,-2.682,,14,,whole run on route-2; final netlist unreadable (cell named like its net); SIGNOFF FAIL
 signoff-2,sign-off,0.40,-1.027,,-0.186,,3,,whole run of make signoff on route-3; recovery of core_rst_n worst; scan_shift hold at scan_in[4]; SIGNOFF OPEN with 25 checks passed
 route-4,sign-off slack,0.40,-2.913,,,1802,,,trial not kept: scan inputs timed in layout and and2_0 padded; reset trunk open to repair lost recovery; func setup -1.162 ns
+route-5,placement,0.40,0.028,0.0,0.267,,,4569930,repairs aimed at table-based sign-off timing without crosstalk; scan inputs timed in layout
+route-5,clock tree,0.40,0.081,0.0,0.071,,,,960 hold buffers (12088 on route-3)
+route-5,final,0.40,-0.254,-0.254,0.056,1136,0,4652586,3623 hold buffers in all; core-domain skew 0.694 ns at ss and 0.229 ns at ff
+signoff-r5,sign-off slack,0.40,-0.210,,0.047,,,,slack electrical and clocks only on route-5; core_rst_n recovery on 6 of 2530 pins; port skew 0.58 ns; scan_shift hold met
+tree-8,clock tree,0.40,0.112,0.0,0.064,,,,trial: reset tree nodes of 8 children; core_rst_n recovery +0.665 ns (route-5 +0.247)
+tree-10,clock tree,0.40,0.137,0.0,0.065,,,,trial: nodes of 10 with full leaves; leaves spread 570 um took slew buffers in series
+tree-10-spread,clock tree,0.40,0.063,0.0,0.065,,,,trial: nodes of 10 with leaves within 200 um; recovery +0.181 ns through eleven stages
+route-6,placement,0.40,0.239,0.0,0.265,,,4559043,reset trees with nodes of 8; scan outputs buffered after the clock tree
+route-6,clock tree,0.40,0.071,0.0,0.064,,,,
+route-6,final,0.40,0.061,0.0,0.041,178,0,4638676,clock tree evened out on extracted wires; core-domain skew 0.584 ns at ss and 0.223 ns at ff
+route-7,clock tree,0.40,-1.172,-2.342,0.063,,,,trial not kept: top node's children one band each; a north strip leaf took eight slew buffers in series
+route-7b,final,0.40,-0.485,-2.238,0.062,294,0,,trial not kept: bands and leaves cut into 200 um pieces; 99 pins over slew or load limits
+route-8,final,0.40,-0.575,-0.575,0.088,,0,,trial not kept: route-6 with a 10% slew and load margin in the global route repair
+reach-200,final,0.40,0.006,0.0,0.016,,,,trial not kept: leaves cut into 200 um pieces
+route-9,placement,0.40,0.286,0.0,0.266,,,4558746,
+route-9,clock tree,0.40,0.088,0.0,0.068,,,,reset pins over 200 um from their leaf moved to the nearest leaf (14 of 1843)
+route-9,final,0.40,0.145,0.0,0.103,844,0,4655662,worst recovery +1.049 ns in the layout's timing

@@ -85,6 +85,7 @@ in `tools/README.rst`, which also says which tool runs each step.
 | `make synth` | sky130 netlist in `build/synth/`, with cell counts by unit |
 | `make synth-ihp` | IHP reference netlist in `build/synth_ihp/` |
 | `make final` | the layout to GDS: `build/final/` holds the database, DEF, netlist, SDC, SPEF at both corners and GDS |
+| `make views` | hand-off views in `build/views/`: LEF abstract, and a timing model at ss and at ff, each written in a session of its own |
 | `make route-check` | placement and a global route only, for floorplan work |
 | `make image` | picture of the routed layout |
 | `make early` | `signoff run --early` on the placed DEF |
