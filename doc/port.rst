@@ -83,7 +83,7 @@ IHP SG13G2 slow, 1.08 V, 125 C 124,383        25,939    15          2.172       
 5 Frame comparison
 ==================
 
-The routed sky130 netlist of run route-3 and the synthesized IHP reference
+The routed sky130 netlist of run route-9 and the synthesized IHP reference
 netlist were run through every case of the top-level testbench with
 ``scripts/netlist_bench.py compare`` (``make netlist-bench``), using each
 kit's functional cell and SRAM models. A case passes when every ``check``

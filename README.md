@@ -12,68 +12,75 @@ AHB-Lite slave. The block is implemented flat on sky130hd at 100 MHz with 15
 SRAM macros, and an IHP SG13G2 netlist of the same RTL is kept as the
 reference.
 
-![Routed layout, run route-3](runs/mcdi_final.png)
+![Routed layout, run route-9](runs/mcdi_final.png)
 
-The design is **not signed off**. The layout is routed to GDS, and the whole
-sign-off run signoff-2 (`make signoff` on run route-3) ended SIGNOFF OPEN
-with 25 checks passed. `signoff/pending` lists every open item with its
-figure.
+The design is **not signed off**. The layout is routed to GDS, and in the
+whole sign-off run signoff-3 (`make signoff` on run route-9) every timing
+check, DRC and LVS passed. Two items stay open, each listed in
+`signoff/pending` with its figure: the mutant score and a few slew and load
+limits. That run still ended SIGNOFF FAIL, because the open items list then
+held rows for slack and DRC, under which nothing failed any more. Those rows
+are removed, and the run record `runs/signoff_route9.rst` gives the verdict
+of the run that repeats it.
 
 ## Targets and results
 
 The table compares the specification's targets with the latest measured
 figures. Each figure names the run in `runs/runs.csv` or the check that gave
 it. Every figure comes from the RTL of commit 7acc5bb, at which the RTL is
-frozen (`runs/rtl_freeze.rst`).
+frozen (`runs/rtl_freeze.rst`). `runs/signoff.csv` holds the main figures of
+the last whole run, written by `signoff run --record`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, func, ss 1.60 V 100 C, with 5% OCV | slack at least 0 | met on every data path; the worst check is the recovery below | signoff-2 |
-| Setup, func, tt and ff | slack at least 0 | +1.894 ns at tt, +3.141 ns at ff | signoff-2 |
-| Recovery of `core_rst_n`, func, ss | slack at least 0 | -1.027 ns on 429 of 2,530 reset pins | signoff-2 |
-| Hold, func, ss and ff | slack at least 0 | +0.365 ns at ss, +0.064 ns at ff | signoff-2 |
-| Setup and hold, scan_shift at 25 MHz | slack at least 0 | setup +15.748 ns; hold -0.186 ns at one pin (scan_in[4] into chain 4) | signoff-2 |
-| Core-domain skew, every register and SRAM clock pin | at most 0.6 ns | 0.800 ns at ss, 0.341 ns at ff | `make clock-skew`, route-3 |
-| Clock latency and port skew (sign-off's own figures) | registers on port paths within 300 ps of the mean, 500 ps with macros | pass: latency 4.55 ns at ss, port skew 0.39 ns, clock slew 105 ps at typical | signoff-2 clocks check |
-| Global route overflow | 0 before detailed routing | 1,902 tracks, cleared by the detailed router | route-3 |
-| Router violations, antennas | none | 0 and 0 | route-3, signoff-2 |
-| DRC (KLayout deck) and LVS | clean | DRC: 3 npc.2 markers where and2_0 abuts a neighbour; LVS clean | signoff-2 |
-| Static IR drop, 12 mW per 512x32 and 7 mW per 256x32 macro | 3% per rail | 0.12% (2.2 mV), at 409 mW | signoff-2 |
-| Synthesized cells | 85,000 planned | 88,224 (IHP reference 125,359) | synthesis |
+| Setup, func, ss 1.60 V 100 C, with 5% OCV, recovery included | slack at least 0 | +0.236 ns | signoff-3 |
+| Setup, func, tt and ff | slack at least 0 | +2.129 ns at tt, +2.944 ns at ff | signoff-3 |
+| Hold and removal, func, ss, tt and ff | slack at least 0 | +0.468 ns at ss, +0.195 ns at tt, +0.091 ns at ff | signoff-3 |
+| Setup and hold, scan_shift at 25 MHz | slack at least 0 | setup +15.236 ns at ss; hold as in func | signoff-3 |
+| Core-domain skew, every register and SRAM clock pin | at most 0.6 ns | 0.441 ns at ss, 0.185 ns at ff | `make clock-skew`, route-9 |
+| Clock latency and port skew (sign-off's own figures) | registers on port paths within 300 ps of the mean, 500 ps with macros | pass: latency 5.26 ns at ss, port skew 0.298 ns, clock slew 117 ps at typical | signoff-3 clocks check |
+| Global route overflow | 0 before detailed routing | 844 tracks after repair, cleared by the detailed router | route-9 |
+| Router violations, antennas | none | 0 and 0 | route-9, signoff-3 |
+| DRC (KLayout deck) and LVS | clean | 0 markers; LVS clean | signoff-3 |
+| Slew and load limits | within Liberty's and the constraints' limits | 11 pins over the 1.5 ns slew limit at ss (worst 1.622 ns), 1 pin 2 fF over its load limit | signoff-3 |
+| Static IR drop, 12 mW per 512x32 and 7 mW per 256x32 macro | 3% per rail | 0.12% (2.2 mV), at 409 mW | signoff-3 |
+| Synthesized cells | 85,000 planned | 88,209 (IHP reference 125,359) | synthesis |
 | Die area | under 7 mm2 | 6.902 mm2 (4550 x 1517 um, 3:1) | floorplan |
-| Starting utilization | 56% | 68.3% after placement, 71.3% routed (cells and taps plus macros over the core); 42.6% and 48.8% of the area that macros and keep-outs leave | `make check-floorplan`, route-3 |
+| Starting utilization | 56% | 67.3% after placement (cells and taps plus macros over the core); 40.4% of the area that macros and keep-outs leave | `make check-floorplan`, route-9 |
 | Signal layers | met1 to met4, met5 supply only | met1 to met4 | sign-off routing check |
 | Sustained throughput, both inputs | at least 249 Mpixel/s | 252.2 Mpixel/s | sign-off bench, case workload |
 | Testbench runs | all pass | 12 of 12, on the RTL and on both netlists | sign-off bench and gatesim |
-| RTL coverage | 90% of lines and branches | 98.9% of lines, 98.0% of branches | signoff-2 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 23 of 30 (77%), 19 of 20 in control | signoff-2 |
-| IHP frames equal to sky130 frames | bit-identical | identical DRAM images in all 12 cases, routed sky130 netlist | `make netlist-bench`, route-3 |
+| RTL coverage | 90% of lines and branches | 98.9% of lines, 98.0% of branches | signoff-3 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 25 of 30 (83%), 19 of 20 in control | signoff-3 |
+| IHP frames equal to sky130 frames | bit-identical | identical DRAM images in all 12 cases, routed sky130 netlist | `make netlist-bench`, route-9 |
 | Control outputs known after reset | no X | pass | `make reset-sim` |
-| Shift through every scan chain of the routed netlist | 8 chains | pass | `make scan-sim`, route-3 |
-| Routed netlist equal to the RTL | proved | EQUIVALENT in two links (RTL to synthesized, synthesized to routed); sign-off equiv and rtl pass | `make equiv-final`, signoff-2 |
+| Shift through every scan chain of the routed netlist | 8 chains | pass | `make scan-sim`, route-9 |
+| Routed netlist equal to the RTL | proved | EQUIVALENT in two links (RTL to synthesized, synthesized to routed); sign-off equiv and rtl pass | `make equiv-final`, signoff-3 |
 
 ## What is closed and what is open
 
 The RTL is complete at `LANES` = 2 with all 15 macros and frozen. The layout
-runs in `flow/` from synthesis to GDS: floorplan and pins, power grid,
-placement with eight scan chains, buffer trees for both resets and
-`scan_en`, one inverter clock tree with the SRAM clock pins on it, repair at
-the slow and fast corners, global and detailed routing with antenna repair,
-decap and fill, extraction at both corners, and the hand-off netlist, SDC,
-SPEF and GDS. The whole sign-off run passes the bench, gate-level
-simulation, coverage, structure, crossings, equivalence with the RTL and
-with the synthesized netlist, placement, macros, grid, antennas, routing,
-LVS, power, IR drop, parasitics, corners, clocks, constraints and
-exceptions.
+runs in `flow/` from synthesis to GDS in about 10 minutes at 8 threads:
+floorplan and pins, power grid, placement with eight scan chains, buffer
+trees for both resets and `scan_en`, one inverter clock tree with the SRAM
+clock pins on it, repair at the slow and fast corners aimed at sign-off's own
+reading of timing, global and detailed routing with antenna repair, the clock
+tree evened out and timing repaired on extracted wires, decap and fill,
+extraction at both corners, and the hand-off netlist, SDC, SPEF and GDS.
+`make views` writes the LEF abstract and a timing model at each corner. The
+whole sign-off run passes the bench, gate-level simulation, coverage,
+structure, crossings, equivalence with the RTL and with the synthesized
+netlist, placement, macros, grid, antennas, routing, DRC, LVS, power, IR
+drop, parasitics, corners, clocks, slack, constraints and exceptions.
 
-Open, each in `signoff/pending` with its figure: recovery of the core reset
-at its far registers, a hold miss at the first flop of one scan chain, a few
-slew and load limits on long repaired nets and ten input ports without a
-buffer, three npc.2 markers of the DRC deck, the core-domain skew of the
-project's own check, the mutant score and the record of sign-off figures.
-The LEF abstract and the Liberty views of the block are not written yet.
-Flat timing across a hierarchy does not apply, because the block is a single
-level. The run records in `runs/` give the cause of each miss.
+Open, each in `signoff/pending` with its figure: the mutant score (25 of 30
+against 26), whose five survivors change no output that the interface
+defines or only the cycle at which work is done, and 12 slew and load limits
+that sign-off's extraction reads up to 8% over where the layout's own reads
+them within. The timing models carry no clock-crossing or reset bounds and
+take SRAM timing from typical-only views. Flat timing across a hierarchy
+does not apply, because the block is a single level. The run records in
+`runs/` give the cause of each miss.
 
 ## Building
 
