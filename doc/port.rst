@@ -128,3 +128,36 @@ do not run correctly there. The IHP flop models take their inputs from the
 delayed nets of the timing checks, which Verilator leaves undriven. With the
 sky130 cell models, all eight cases that finished in Verilator failed, most of
 them on a write burst at an unaligned address. The cause was not found.
+
+6 Hand-off views
+================
+
+``make views`` writes the views that the chip team integrates from the final
+database of the sky130 layout, each in a session of its own, so that no
+corner's delays leak into another's model. They are listed below.
+
+======================== ======================================================
+File                     Contents
+======================== ======================================================
+``mcdi.lef``             outline of 4550 x 1517 um, the 496 signal pins on met2
+                         at the north and south edges, VDD and VSS as the
+                         full-width met5 straps, every layer from li1 to met5
+                         blocked over the whole die
+``mcdi_slow.lib``        timing model at ss, 100 C, 1.60 V, from the extracted
+                         parasitics of that corner
+``mcdi_fast.lib``        timing model at ff, -40 C, 1.95 V, likewise
+``mcdi.v``, ``mcdi.sdc`` routed netlist and the constraints as the layout read
+                         them (``build/final``)
+``mcdi_slow.spef``,      parasitics of the routed layout at the slow and fast
+``mcdi_fast.spef``       corners (``build/final``)
+``mcdi.gds``             merged layout (``build/final``)
+======================== ======================================================
+
+The timing models are written in the functional mode, without the ports'
+driving cells, since the chip drives the ports itself. The scan ports have no
+arcs, because that mode holds ``scan_en`` and the scan inputs at 0. The models
+hold no clock-crossing bounds and no recovery or removal arcs for the resets,
+so the chip's constraints must bound ``core_rst_n`` and ``fabric_rst_n``
+themselves. The SRAM arcs come from the macros' typical views at both
+corners, so paths through a macro are estimates, and the models carry no
+on-chip variation derate.
