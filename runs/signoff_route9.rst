@@ -29,7 +29,11 @@ open items list still held rows for them:
 
 The rows were removed, and the same command (without the project's own
 checks, which had passed on the same layout) was started again as run
-signoff-4.
+signoff-4. When this record was written, 100 minutes into signoff-4, every
+check but the DRC deck had ended: slack now passes, mutants and electrical
+are open with the figures below, and all other checks pass as in signoff-3.
+The DRC deck of signoff-4 had not ended, so its verdict is not recorded
+here, and ``runs/signoff.csv`` holds the figures of signoff-3.
 
 2 Figures of signoff-3
 ======================

@@ -20,8 +20,9 @@ check, DRC and LVS passed. Two items stay open, each listed in
 `signoff/pending` with its figure: the mutant score and a few slew and load
 limits. That run still ended SIGNOFF FAIL, because the open items list then
 held rows for slack and DRC, under which nothing failed any more. Those rows
-are removed, and the run record `runs/signoff_route9.rst` gives the verdict
-of the run that repeats it.
+are removed. In the repeat run signoff-4 every check but the DRC deck had
+ended when this was written, slack passing and only mutants and electrical
+open; its DRC deck and verdict are not recorded (`runs/signoff_route9.rst`).
 
 ## Targets and results
 
