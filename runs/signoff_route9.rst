@@ -29,11 +29,15 @@ open items list still held rows for them:
 
 The rows were removed, and the same command (without the project's own
 checks, which had passed on the same layout) was started again as run
-signoff-4. When this record was written, 100 minutes into signoff-4, every
-check but the DRC deck had ended: slack now passes, mutants and electrical
-are open with the figures below, and all other checks pass as in signoff-3.
-The DRC deck of signoff-4 had not ended, so its verdict is not recorded
-here, and ``runs/signoff.csv`` holds the figures of signoff-3.
+signoff-4. It took 122 minutes, the DRC deck again ending last, and ended
+SIGNOFF OPEN with the same figures as signoff-3. Slack and DRC now pass, and
+only mutants and electrical stay open, as ``signoff/pending`` lists them.
+``runs/signoff.csv`` holds its figures.
+
+.. code-block:: text
+
+   SIGNOFF OPEN mcdi (not signed off): 27 passed; open: mutants, electrical;
+   not applicable: frozen, rebuilt, levels, faults, record
 
 2 Figures of signoff-3
 ======================

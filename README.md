@@ -14,15 +14,14 @@ reference.
 
 ![Routed layout, run route-9](runs/mcdi_final.png)
 
-The design is **not signed off**. The layout is routed to GDS, and in the
-whole sign-off run signoff-3 (`make signoff` on run route-9) every timing
-check, DRC and LVS passed. Two items stay open, each listed in
-`signoff/pending` with its figure: the mutant score and a few slew and load
-limits. That run still ended SIGNOFF FAIL, because the open items list then
-held rows for slack and DRC, under which nothing failed any more. Those rows
-are removed. In the repeat run signoff-4 every check but the DRC deck had
-ended when this was written, slack passing and only mutants and electrical
-open; its DRC deck and verdict are not recorded (`runs/signoff_route9.rst`).
+The design is **not signed off**. The layout is routed to GDS, and the whole
+sign-off run signoff-4 on run route-9 ended SIGNOFF OPEN with 27 checks
+passed, every timing check, DRC and LVS among them. Two items stay open,
+each listed in `signoff/pending` with its figure: the mutant score and a few
+slew and load limits. The run before it, signoff-3 (`make signoff`, with the
+project's own checks, on the same layout), gave the same figures but ended
+SIGNOFF FAIL, because the open items list still held rows for slack and DRC,
+under which nothing failed any more (`runs/signoff_route9.rst`).
 
 ## Targets and results
 
@@ -34,29 +33,29 @@ the last whole run, written by `signoff run --record`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, func, ss 1.60 V 100 C, with 5% OCV, recovery included | slack at least 0 | +0.236 ns | signoff-3 |
-| Setup, func, tt and ff | slack at least 0 | +2.129 ns at tt, +2.944 ns at ff | signoff-3 |
-| Hold and removal, func, ss, tt and ff | slack at least 0 | +0.468 ns at ss, +0.195 ns at tt, +0.091 ns at ff | signoff-3 |
-| Setup and hold, scan_shift at 25 MHz | slack at least 0 | setup +15.236 ns at ss; hold as in func | signoff-3 |
+| Setup, func, ss 1.60 V 100 C, with 5% OCV, recovery included | slack at least 0 | +0.236 ns | signoff-4 |
+| Setup, func, tt and ff | slack at least 0 | +2.129 ns at tt, +2.944 ns at ff | signoff-4 |
+| Hold and removal, func, ss, tt and ff | slack at least 0 | +0.468 ns at ss, +0.195 ns at tt, +0.091 ns at ff | signoff-4 |
+| Setup and hold, scan_shift at 25 MHz | slack at least 0 | setup +15.236 ns at ss; hold as in func | signoff-4 |
 | Core-domain skew, every register and SRAM clock pin | at most 0.6 ns | 0.441 ns at ss, 0.185 ns at ff | `make clock-skew`, route-9 |
-| Clock latency and port skew (sign-off's own figures) | registers on port paths within 300 ps of the mean, 500 ps with macros | pass: latency 5.26 ns at ss, port skew 0.298 ns, clock slew 117 ps at typical | signoff-3 clocks check |
+| Clock latency and port skew (sign-off's own figures) | registers on port paths within 300 ps of the mean, 500 ps with macros | pass: latency 5.26 ns at ss, port skew 0.298 ns, clock slew 117 ps at typical | signoff-4 clocks check |
 | Global route overflow | 0 before detailed routing | 844 tracks after repair, cleared by the detailed router | route-9 |
-| Router violations, antennas | none | 0 and 0 | route-9, signoff-3 |
-| DRC (KLayout deck) and LVS | clean | 0 markers; LVS clean | signoff-3 |
-| Slew and load limits | within Liberty's and the constraints' limits | 11 pins over the 1.5 ns slew limit at ss (worst 1.622 ns), 1 pin 2 fF over its load limit | signoff-3 |
-| Static IR drop, 12 mW per 512x32 and 7 mW per 256x32 macro | 3% per rail | 0.12% (2.2 mV), at 409 mW | signoff-3 |
+| Router violations, antennas | none | 0 and 0 | route-9, signoff-4 |
+| DRC (KLayout deck) and LVS | clean | 0 markers; LVS clean | signoff-4 |
+| Slew and load limits | within Liberty's and the constraints' limits | 11 pins over the 1.5 ns slew limit at ss (worst 1.622 ns), 1 pin 2 fF over its load limit | signoff-4 |
+| Static IR drop, 12 mW per 512x32 and 7 mW per 256x32 macro | 3% per rail | 0.12% (2.2 mV), at 409 mW | signoff-4 |
 | Synthesized cells | 85,000 planned | 88,209 (IHP reference 125,359) | synthesis |
 | Die area | under 7 mm2 | 6.902 mm2 (4550 x 1517 um, 3:1) | floorplan |
 | Starting utilization | 56% | 67.3% after placement (cells and taps plus macros over the core); 40.4% of the area that macros and keep-outs leave | `make check-floorplan`, route-9 |
 | Signal layers | met1 to met4, met5 supply only | met1 to met4 | sign-off routing check |
 | Sustained throughput, both inputs | at least 249 Mpixel/s | 252.2 Mpixel/s | sign-off bench, case workload |
 | Testbench runs | all pass | 12 of 12, on the RTL and on both netlists | sign-off bench and gatesim |
-| RTL coverage | 90% of lines and branches | 98.9% of lines, 98.0% of branches | signoff-3 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 25 of 30 (83%), 19 of 20 in control | signoff-3 |
+| RTL coverage | 90% of lines and branches | 98.9% of lines, 98.0% of branches | signoff-4 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 25 of 30 (83%), 19 of 20 in control | signoff-4 |
 | IHP frames equal to sky130 frames | bit-identical | identical DRAM images in all 12 cases, routed sky130 netlist | `make netlist-bench`, route-9 |
 | Control outputs known after reset | no X | pass | `make reset-sim` |
 | Shift through every scan chain of the routed netlist | 8 chains | pass | `make scan-sim`, route-9 |
-| Routed netlist equal to the RTL | proved | EQUIVALENT in two links (RTL to synthesized, synthesized to routed); sign-off equiv and rtl pass | `make equiv-final`, signoff-3 |
+| Routed netlist equal to the RTL | proved | EQUIVALENT in two links (RTL to synthesized, synthesized to routed); sign-off equiv and rtl pass | `make equiv-final`, signoff-4 |
 
 ## What is closed and what is open
 
