@@ -87,7 +87,9 @@ load_ff = 20.0
 macro_mw.sky130_sram_2kbyte_1rw1r_32x512_8 = 12.0
 macro_mw.sky130_sram_1kbyte_1rw1r_32x256_8 = 7.0
 
-# Outline limit. The outline from the starting utilization joins at RTL freeze.
+# Outline limit. At RTL freeze the starting utilization of 56% gives a core
+# of more than 7 mm2 at the measured cell and macro area, so the outline
+# limit itself is the goal.
 [[goal]]
 figure = "die_area_um2"
 max    = 7000000
