@@ -173,7 +173,7 @@ check-floorplan-bad: $(PLACED)
 
 # Skew of core_clk over its registers and SRAM clock pins, from the routed
 # layout and its extraction at both corners
-.PHONY: clock-skew clock-skew-bad
+.PHONY: clock-skew clock-skew-bad port-table port-table-bad
 # A skew over the limit passes here only while signoff/pending lists it, and
 # any other failure of the check fails the target
 SKEW_REPORT := $(BUILD)/final/clock_skew.txt
@@ -264,6 +264,18 @@ flow-gate-bad: $(FINAL)
 	grep -q '^FAIL router_drc  *1 router violations' $(BUILD)/flow_gate_bad/gate.log
 	grep -q '^FAIL unrouted  *3 nets without wire' $(BUILD)/flow_gate_bad/gate.log
 	grep -q '^FAIL slack  *setup -0.500 ns' $(BUILD)/flow_gate_bad/gate.log
+
+# Port table of the port note, from the synthesis reports of both kits
+PORT_TABLE_RUN ?= route-9
+port-table:
+	python3 scripts/port_table.py --build $(BUILD) --run $(PORT_TABLE_RUN) --output doc/port_table.rst
+
+# The same reports with the sky130 results cut before the area line, which
+# the table must refuse
+port-table-bad:
+	python3 tests/cases/port_table_bad/make_bad.py $(BUILD) $(BUILD)/port_table_bad
+	if python3 scripts/port_table.py --build $(BUILD)/port_table_bad --run $(PORT_TABLE_RUN) \
+	  --output $(BUILD)/port_table_bad/port_table.rst; then echo "the cut report was accepted"; exit 1; fi
 
 mutants:
 	signoff run signoff/mcdi.toml --only mutants --out $(BUILD)/signoff/mutants

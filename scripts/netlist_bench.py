@@ -131,10 +131,11 @@ endmodule
 """
 
 
-# The kit's flop models take their inputs from the delayed nets of timing
-# checks (IHP) or from sequential UDPs (sky130), which Verilator leaves
-# undriven or runs wrongly, so for Verilator the cells are rebuilt from the
-# Liberty functions.
+# For Verilator the cells are rebuilt from the Liberty functions, because the
+# kits' flop models do not run there. The IHP flops take their inputs from the
+# delayed nets of timing checks, which Verilator leaves undriven. Verilator
+# 5.046 turns the edge entries of the sky130 sequential UDPs into blocking
+# assignments, so a flop can load what another flop took on the same edge.
 def liberty_models(folder, liberty, clock_gate):
     models = folder / "models"
     models.mkdir(parents=True, exist_ok=True)

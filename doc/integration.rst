@@ -1,0 +1,338 @@
+===============================================================================
+mcdi: integration notes
+===============================================================================
+
+1 Block
+=======
+
+``mcdi`` is a flat sky130hd hard block with 15 SRAM macros. Its core clock
+runs at 100 MHz and its fabric clock at 50 MHz, and the two are asynchronous.
+The views below come from the routed layout of run route-9, and the figures
+from the whole sign-off run signoff-4 on that layout unless a row names
+another run. signoff-4 ended open on the mutant score and 12 slew and load
+limits, so the block is not signed off. Ports and registers are specified in
+the interface specification.
+
+2 Outline and pins
+==================
+
+The outline is 4550 x 1517 um (6.902 mm2) with its origin at the lower left.
+Every signal pin is a met2 rectangle 0.28 um wide, reaching 1.0 um into the
+outline from the north or south edge. The east and west edges carry no signal
+pin. The 496 pins are grouped as listed below, with the x positions of the pin
+centres (LEF of run route-9).
+
+=================================== ===== ===== ================== ==========
+Ports                               Edge  Pins  Centres, x (um)    Pitch (um)
+=================================== ===== ===== ================== ==========
+``axi_aw*``, ``axi_w*``, ``axi_b*`` north 201   31.51 to 1319.51   6.44
+``axi_rdata[63:0]``                 north 64    1398.63 to 1543.53 2.30
+``core_rst_n``                      north 1     2213.75
+``axi_rdata[127:64]``               north 64    2883.97 to 3028.87 2.30
+other ``axi_ar*`` and ``axi_r*``    north 55    3105.23 to 4521.11 26.22
+``ahb_*``                           south 86    1895.43 to 2481.93 6.90
+``core_clk``, ``fabric_clk``,       south 3     2488.83 to 2502.63 6.90
+``fabric_rst_n``
+``fs_*``, ``irq``, ``scan_*``       south 22    2509.53 to 2654.43 6.90
+=================================== ===== ===== ================== ==========
+
+In the GDS of run route-9 the signal pins lie on the met2 pin datatype
+(69/16), and the drawn met2 (69/20) covers between none and 42% of each pin
+shape, as read from that GDS. The pin shapes must be copied to 69/20 when the
+block is merged into the chip, or the chip wires must reach far enough into
+each pin to meet the wire of the block. A chip wire that stops at the outline
+is otherwise left open.
+
+3 Layers and keep-outs
+======================
+
+The LEF abstract obstructs li1 to met5, and both wells, over the whole
+outline. The chip can therefore route nothing over the block, and no
+feedthrough is provided. Inside the block signals use met1 to met4, with the
+clock nets and the reset and ``scan_en`` trunks set to met3 and met4. met5
+carries only the supply straps (no signal wire on met5 in signoff-4). The
+standard cells and macros of run route-9 stay at least 10 um inside the
+outline, and only the pins and the met5 straps reach the edge. The views set
+no halo, so the spacing rules of the chip apply at the boundary.
+
+4 Power
+=======
+
+4.1 Supply straps
+-----------------
+
+The supply pins are horizontal met5 straps across the full width, listed below
+as laid out in run route-9. They are set in the power grid stage with a width
+of 3.2 um, a pitch of 60 um and an offset of 20 um from the lower edge of the
+core, which lies at y = 10.88 um. Beneath them lie met4 straps of the same
+width and pitch over the standard cells, and met1 rails along the cell rows.
+The met4 supply pins of the macros join met5 through a grid of their own.
+
+===== ===== ============ ============================= ==========
+Net   Layer Width (um)   Centres, y (um)               Straps
+===== ===== ============ ============================= ==========
+VSS   met5  3.2          30.88 + 60 k, k = 0 to 24     25
+VDD   met5  3.2          60.88 + 60 k, k = 0 to 24     25
+===== ===== ============ ============================= ==========
+
+met5 is the top routing layer and is obstructed over the block, so the chip
+grid can join the straps only at the east and west edges. Each strap is a pin
+over its whole length and reaches both edges. The chip must continue every
+strap at both ends with met5 of the same width at the same height.
+
+4.2 Power and IR drop
+---------------------
+
+In signoff-4 the block drew 409 mW on the workload case at tt, 190 mW of it in
+the macros, whose figure comes from their typical Liberty and the sign-off
+configuration's 12 mW for each 512x32 and 7 mW for each 256x32 macro. The
+static IR drop limit is 3% per rail, 54 mV at 1.80 V. The grid inside the
+block took 0.12% (2.2 mV) of it on VDD and 0.09% (1.7 mV) on VSS, worst at the
+luma macro of the tile buffer.
+
+That analysis held each met5 strap at the ideal supply over its whole length,
+so the drop along the straps from the edges inward was not measured. An
+estimate follows from the kit's met5 sheet resistance of 0.0285 ohm per
+square. A strap of 4550 x 3.2 um is 1,422 squares (40.5 ohm), and the 25
+straps of one net in parallel give 1.62 ohm. At 409 mW the block draws 227 mA,
+and with that current spread evenly along the width and fed from both ends,
+the drop at the middle is 227 mA x 1.62 ohm / 8, about 46 mV (2.6%). The IR
+analysis of the chip must therefore include the block's straps fed from their
+ends only, because on this estimate they take most of the 3%.
+
+5 Clocks
+========
+
+5.1 Latency
+-----------
+
+The mean clock arrival at the registers of the block and the port skew (the
+largest distance of a register on a port path from that mean) in signoff-4 are
+listed below.
+
+=========== ======== ============ ============ ============ ==============
+Clock       Figure   ss (ns)      tt (ns)      ff (ns)      Limit (ns)
+=========== ======== ============ ============ ============ ==============
+core_clk    latency  5.26         2.99         2.03
+core_clk    skew     0.298        0.183        0.132        0.5
+fabric_clk  latency  2.68         1.52         1.03
+fabric_clk  skew     0.103        0.057        0.038        0.6
+=========== ======== ============ ============ ============ ==============
+
+The timing models give the latency on each clock pin as minimum and maximum
+clock tree path arcs. For ``core_clk`` these span 4.95 to 6.03 ns at ss and
+1.87 to 2.48 ns at ff over the range of input slew (models of run route-9).
+
+5.2 Rule for the chip clock tree
+--------------------------------
+
+Every input and output delay of the constraints counts from the mean clock
+arrival at the registers of the block, not from the clock pin. The chip clock
+tree must therefore reach each clock pin of the block earlier than the chip
+registers on that interface, by the block latency at every corner, so that
+both sides of each port see the same edge. Where the mean arrival in the block
+is later than at the chip registers by a time s, the chip paths into the block
+gain s of setup time and need s more hold margin, and the paths out of the
+block lose s of setup time. An earlier block clock does the opposite. The port
+budgets themselves are given in section 10.3 of the specification.
+
+6 Resets
+========
+
+Both resets are active low. Each is asserted asynchronously and must be
+released synchronously to its own clock by the reset controller of the chip,
+as AMBA requires of ARESETn and HRESETn. The block has no synchronizer on a
+reset in its own domain, so the release must meet the window listed below,
+counted after the clock edge at the registers (their mean arrival).
+
+================ ============== =================== ===================
+Reset            Clock          Latest release (ns) Earliest release (ns)
+================ ============== =================== ===================
+``core_rst_n``   ``core_clk``   4.0                 0.0
+``fabric_rst_n`` ``fabric_clk`` 9.0                 0.0
+================ ============== =================== ===================
+
+Inside the block these windows are checked as recovery and removal. In
+signoff-4 the worst recovery slack is +0.915 ns at ss, from ``core_rst_n``,
+and the worst removal slack is +0.213 ns at ff, on the output of a reset
+synchronizer. The timing models have no recovery or removal arcs. Each reset
+pin carries setup and hold arcs against both clocks instead, and those against
+the other clock come from the paths into that domain's reset synchronizers
+(section 7).
+
+``core_rst_n`` is also the ARESETn of the AXI interconnect port, which must be
+reset with it. Either reset may be asserted alone and in any order, with the
+effects given in section 3.4 of the interface specification. Both resets must
+be held high while the scan chains shift.
+
+7 Clock-domain crossings
+========================
+
+Every crossing between the two clocks lies inside the block, and the
+constraints bound it as listed below. The timing models leave these bounds
+out, because their writer drops exceptions given with ``-to``.
+
+==================================== ============ ========================
+Path                                 Bound (ns)   Hold
+==================================== ============ ========================
+``fabric_clk`` to ``core_clk``       10.0         not checked
+``core_clk`` to ``fabric_clk``       20.0         not checked
+``fabric_rst_n`` to ``core_clk``     19.0         not checked
+registers
+==================================== ============ ========================
+
+Each bound is a maximum delay with clock latency ignored, and the 19.0 ns of
+the fabric reset include its 9.0 ns input delay. The only port paths that
+cross are the two resets into the other domain's reset synchronizers, which
+take a reset at any phase. A reset released within its window of section 6
+also meets its crossing bound, since sign-off timed the bound with that input
+delay. The chip constraints should therefore treat the arcs of the reset pins
+against the other clock as false paths, and must not relate the two clocks
+synchronously.
+
+8 Test
+======
+
+8.1 Scan chains
+---------------
+
+Every flop of the block is in one of the eight chains listed below, which were
+stitched by location after the first global placement of run route-9. No chain
+mixes clocks, so there is no lock-up latch. Chain i runs from ``scan_in[i]``
+to ``scan_out[i]``, and each ``scan_out`` is the chain's last flop gated by
+``scan_en``, so it stays 0 in functional operation. The SRAMs are not in the
+chains, and their chip selects are held off while ``scan_en`` is high.
+
+===== ============== ===== =============== ================
+Chain Clock          Flops ``scan_in``     ``scan_out``
+===== ============== ===== =============== ================
+0     ``core_clk``   3,609 ``scan_in[0]``  ``scan_out[0]``
+1     ``core_clk``   3,610 ``scan_in[1]``  ``scan_out[1]``
+2     ``core_clk``   3,609 ``scan_in[2]``  ``scan_out[2]``
+3     ``core_clk``   3,610 ``scan_in[3]``  ``scan_out[3]``
+4     ``core_clk``   3,609 ``scan_in[4]``  ``scan_out[4]``
+5     ``core_clk``   3,610 ``scan_in[5]``  ``scan_out[5]``
+6     ``core_clk``   3,609 ``scan_in[6]``  ``scan_out[6]``
+7     ``fabric_clk`` 1,000 ``scan_in[7]``  ``scan_out[7]``
+===== ============== ===== =============== ================
+
+A shift through every chain of the routed netlist passed (``make scan-sim``,
+run route-9).
+
+8.2 Shift timing
+----------------
+
+Both clock ports carry the 25 MHz shift clock, with ``scan_en`` and both
+resets held high. Every port has a budget of 10.0 ns against the shift clock.
+The shift mode is timed from the netlist and parasitics only, because the
+timing models describe the functional mode and have no arcs on the scan ports.
+Its slack in signoff-4 is listed below.
+
+=================== ====== ==================
+Check               Corner Slack (ns)
+=================== ====== ==================
+setup               ss     +15.236
+hold                ss     +0.468
+hold                ff     +0.091
+port skew, core_clk ss     0.246 (limit 1.2)
+=================== ====== ==================
+
+The worst setup path of this mode starts at an SRAM read port.
+
+9 Throughput
+============
+
+With a 100 MHz core clock the block sustains 252.2 Mpixel/s on the workload
+case, against the goal of 249 Mpixel/s. The case processes main and PiP fields
+of 384 x 64 in turn with one field always pending. The figure was measured on
+the RTL by the sign-off bench of signoff-4, and on the routed sky130 and the
+IHP netlists by ``make netlist-bench`` (run route-9). It rests on the
+testbench's memory model, which returns read data 20 core cycles after the
+address at one beat per cycle, accepts every address and write beat at once,
+and answers a write 4 cycles after its last beat. A slower memory system was
+not simulated.
+
+10 SRAM views
+=============
+
+The sky130 SRAMs have typical Liberty views only (1.80 V, 25 C), which are
+used at every corner with a 10% derate. The figures of signoff-4 listed below
+rest on them and are therefore estimates.
+
+================================= ============================================
+Figure                            Why it depends on the SRAM views
+================================= ============================================
+Setup slack at ss, tt and ff      the worst path starts at an SRAM read port
+(+0.236, +2.129 and +2.944 ns)
+Shift setup slack (section 8.2)   the same SRAM read path
+Minimum period and pulse width of checks on the SRAM clock pins
+the macros (+8.044 and +3.968 ns
+at ss)
+Power and IR drop (section 4.2)   the macro power comes from the typical
+                                  views and the configured figures
+================================= ============================================
+
+The worst hold, recovery, removal and output paths start and end at no SRAM
+pin in any mode or corner. Every AXI, AHB, strobe and interrupt port is
+registered at the boundary, so no input or output arc of the timing models
+passes through a macro.
+
+11 Hand-off
+===========
+
+The files that the chip team integrates are listed below. ``make handoff``
+copies them, with a manifest, into ``build/handoff``.
+
+======================================== ======================================
+View                                     Source
+======================================== ======================================
+GDS                                      ``build/final/mcdi.gds`` (route-9)
+LEF abstract                             ``build/views/mcdi.lef`` (``make
+                                         views``, route-9)
+Liberty at ss (100 C, 1.60 V) and ff     ``build/views/mcdi_slow.lib``,
+(-40 C, 1.95 V)                          ``mcdi_fast.lib`` (``make views``,
+                                         route-9)
+Routed netlist                           ``build/final/mcdi.v`` (route-9)
+SPEF at ss and ff                        ``build/final/mcdi_slow.spef``,
+                                         ``mcdi_fast.spef`` (route-9)
+SDC of ``func`` and ``scan_shift``       ``constraints/``
+IHP SG13G2 reference netlist             ``build/synth_ihp/mcdi.v`` (compared
+                                         in route-9)
+======================================== ======================================
+
+The SDC files in ``constraints/`` call a procedure of the sign-off tool to find
+the register nearest the mean clock arrival, which the port budgets refer to.
+The layout writes the functional mode with those registers resolved
+(``build/final/mcdi.sdc``), and the scan_shift mode was not written in that
+form in run route-9.
+
+12 What the timing models leave out
+===================================
+
+Each model is written from the extracted parasitics of its corner in a session
+of its own, so that no corner's delays leak into another's model. The models
+describe the functional mode without the ports' driving cells, since the chip
+drives the ports itself. They leave out the items listed below.
+
+=========================================== ===================================
+Item                                        Note
+=========================================== ===================================
+arcs on the 17 scan ports                   ``func`` holds ``scan_en`` and
+                                            ``scan_in`` at 0 (shift timing in
+                                            section 8.2)
+arcs on 13 unread inputs and 8 constant     listed with their reasons in the
+outputs (``axi_rid``, ``axi_bid``,          sign-off configuration
+``axi_rresp[0]``, ``axi_bresp[0]``,
+``ahb_haddr[1:0]``, ``ahb_htrans[0]``,
+``axi_arid``, ``axi_awid``)
+recovery and removal arcs of the resets     section 6
+clock-crossing bounds                       section 7
+on-chip variation                           5% in the constraints, 10% on the
+                                            SRAMs. It was not checked whether
+                                            the model arcs include it.
+=========================================== ===================================
+
+The slow model of run route-9 states a minimum period of 10.055 ns for
+``core_clk``, above the 10 ns period, although signoff-4 measured +0.236 ns of
+setup slack at ss. The crossing paths, whose bounds the model drops, may be
+timed in it as single-cycle paths. The cause was not looked into further.
