@@ -173,7 +173,7 @@ check-floorplan-bad: $(PLACED)
 
 # Skew of core_clk over its registers and SRAM clock pins, from the routed
 # layout and its extraction at both corners
-.PHONY: clock-skew clock-skew-bad port-table port-table-bad
+.PHONY: clock-skew clock-skew-bad port-table port-table-bad gate-probes gate-probes-bad
 # A skew over the limit passes here only while signoff/pending lists it, and
 # any other failure of the check fails the target
 SKEW_REPORT := $(BUILD)/final/clock_skew.txt
@@ -277,6 +277,14 @@ port-table-bad:
 	if python3 scripts/port_table.py --build $(BUILD)/port_table_bad --run $(PORT_TABLE_RUN) \
 	  --output $(BUILD)/port_table_bad/port_table.rst; then echo "the cut report was accepted"; exit 1; fi
 
+# Clock gate and block start probes on the RTL, outside the sign-off bench,
+# and the faulty RTL that they and the port-level start check must reject
+gate-probes:
+	python3 scripts/gate_probes.py
+
+gate-probes-bad:
+	python3 tests/cases/probes_bad/run_bad.py
+
 mutants:
 	signoff run signoff/mcdi.toml --only mutants --out $(BUILD)/signoff/mutants
 
@@ -285,7 +293,7 @@ signoff-quick:
 
 # The project's own checks of the routed layout and then the whole sign-off
 # run. A failing check does not stop the others; the target fails at the end.
-OWN_CHECKS := flow-gate check-floorplan reset-sim scan-sim clock-skew netlist-bench
+OWN_CHECKS := flow-gate check-floorplan reset-sim scan-sim clock-skew netlist-bench gate-probes
 signoff: final views
 	status=0; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "own check $$check FAILED"; status=1; }; done; \
@@ -293,7 +301,8 @@ signoff: final views
 	exit $$status
 
 ci: signoff-quick final flow-gate flow-gate-bad image early check-floorplan check-floorplan-bad \
-    reset-sim reset-sim-bad scan-sim scan-sim-bad clock-skew clock-skew-bad equiv-final equiv-final-bad mutants
+    reset-sim reset-sim-bad scan-sim scan-sim-bad clock-skew clock-skew-bad equiv-final equiv-final-bad \
+    gate-probes gate-probes-bad mutants
 
 clean:
 	rm -rf $(BUILD)/kit $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/grid $(BUILD)/place $(BUILD)/groute $(BUILD)/image

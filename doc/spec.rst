@@ -443,9 +443,10 @@ Window line ``i`` holds reference field line ``clip(8 tile_row - 8 + i, 0, H
 7`` (``winfill_col`` a multiple of 8) of window line ``winfill_line``. F
 writes column ``c`` only while ``c < win_free + 160``, and raises
 ``win_filled`` to ``c`` only when every column below ``c`` is written for all
-24 lines. F fills only columns inside the field. C reads a block at ``x0``
-only when ``win_filled >= min(x0 + 32, W)``, and raises ``win_free`` to ``c``
-only when it will read no column below ``c`` in the row again. C drops
+24 lines. F fills only columns inside the field. C starts a block only once
+``win_filled`` has reached the column that section 5.4 gives for it, and
+raises ``win_free`` to ``c`` only when it will read no column below ``c`` in
+the row again. C drops
 ``win_row_idle`` when it takes the first tile command of a row.
 
 **Temporal vectors.** A ``vecfill`` word holds the previous field's vectors
@@ -470,6 +471,66 @@ registered at once), writes them to DRAM, and pulses ``outgrp_free`` with the
 slot when it has read the whole group. C writes a slot again only after that
 pulse. Four slots rather than two let the write-back of one group overlap the
 filling of the next two, which the sustained rate needs.
+
+5.4 Block start
+---------------
+
+C starts the blocks of a tile in column pairs, one block at the end of each
+16-cycle slot. Block (j, 0) of the pair at ``x = X0 + 8 j`` starts when the
+conditions below hold, and block (j, 1) follows at the end of the next slot.
+The candidates of a pair read window columns up to ``x + 31``, the 8 columns
+of the block and 24 columns of search reach. The pair therefore waits until
+the window holds the first ``min(x + 32, W)`` columns of the tile row. The
+fill reports columns in strips of 32, so the first pair of a tile row starts
+on the row's first strip and does not wait for the second.
+
+The conditions of a pair are listed below.
+
+=========== ==================================================================
+Condition   Holds when
+=========== ==================================================================
+Tile        the tile's command was taken at least 2 cycles before, and the
+            tile's previous pair has started
+Window      ``win_filled``, passed on once every beat below it is written, is
+            at least ``min(x + 32, W)``; an intra field has no window condition
+Vectors     the four-entry queue of vectors out has room for both blocks of
+            the pair (for one block in a tile with one block row)
+Group slot  the output group slot is free, where the pair opens a group
+            (``j`` a multiple of 4)
+Spacing     in a tile with one block row, no block started in the previous
+            slot
+=========== ==================================================================
+
+A pair never starts before all conditions hold. Once they do, it starts at
+the end of the current slot, or of the next one when they are met in the
+current slot's last cycle, which is at most 16 cycles later.
+
+Slots end at the 16th rising edge of ``core_clk`` after the release of
+``core_rst_n`` and at every 16th edge after that, so the window condition
+sets a latency that shows at the AXI ports. Group ``k`` of a tile row holds
+the pairs at ``x = 32 k`` to ``32 k + 24`` and writes frame lines ``16 t`` to
+``16 t + 15`` from pixel column ``32 k``. Its first pair needs window strip
+``k``, and the other three need strip ``k + 1`` (columns ``32 k + 32`` to
+``32 k + 63``). The edges of the latency are given in the table below.
+
+=========== ===================================================================
+Edge        Event
+=========== ===================================================================
+B           the last beat of strip ``k + 1`` (of its 24th window line) is
+            transferred on the read data channel
+E           the first slot end 11 or more edges after B; the pair at
+            ``x = 32 k + 8`` starts here
+E + 160     ``AWVALID`` is first sampled high with the group's first address
+            (frame line ``16 t``, column ``32 k``)
+=========== ===================================================================
+
+The latency holds for every group of four pairs with two block rows that
+does not open a tile (``k`` not a multiple of 3), whenever edge E + 160 comes
+160 or more cycles after the edge at which ``AWVALID`` first showed the
+previous group's first address. The pairs before the group and the
+write-back of the previous group then hold nothing back. A first pair that
+waited for strip ``k + 1`` as well would start at E and move the write to
+E + 192.
 
 6 Clocks, resets and crossings
 ==============================
@@ -650,6 +711,43 @@ Clock gates are instances of ``mcdi_clock_gate`` with their test enable on
 each lane and one each for the estimator, the fetch read path, the write-back
 path and the register block, which is the only one on ``fabric_clk``.
 Synthesis may infer more gates, with the same cell and the same test enable.
+
+Every enable is formed from flops of the gate's own clock domain, so it is
+settled before the rising edge that it passes or holds back. A gated clock runs only
+in the cycles listed below and is stopped in all others. A field is in
+progress from the cycle after the sequencer decides to process it, at the
+head of the queue, to the cycle in which it raises the field's done event,
+once every block and vector is written and the write engine is idle.
+
+================ ============== ==============================================
+Gate             Clock          Runs while
+================ ============== ==============================================
+Lane 0, lane 1   ``core_clk``   an input is offered to the lane, or one of
+                                the lane's 5 pipeline stages holds one
+Estimator        ``core_clk``   a block started, or was in its preparation,
+                                estimation or late slot, in the cycle before
+Fetch read path  ``core_clk``   a field is in progress, the read engine holds
+                                a fill, descriptor or beat, or a read burst is
+                                outstanding
+Write-back path  ``core_clk``   a field is in progress, or a write burst or
+                                response is outstanding
+Register block   ``fabric_clk`` the data phase of a register write other
+                                than COMMAND, with HSIZE 2, lasts
+================ ============== ==============================================
+
+The following rules follow from the table. They can be seen only at the gate
+cells, so they are checked by probes outside the sign-off runs (verification
+plan, section 4).
+
+* After a core reset no gated clock of ``core_clk`` runs until the block
+  takes a strobe.
+* The lane and estimator clocks run only while both fetch clocks run.
+* Both fetch clocks stop when a field ends and stay stopped until the next
+  field starts, so each done event follows a cycle in which both are
+  stopped.
+* The register block's clock gives exactly one rising edge for each register
+  write other than COMMAND, at the end of the write's data phase, and none
+  at any other time.
 
 8 Kit layer and the IHP reference
 =================================

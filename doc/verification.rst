@@ -116,3 +116,127 @@ beat per cycle. It takes write data at one beat per cycle and answers a write
 4 cycles after its last beat. It checks the AXI4 rules that the master must
 keep: stable payload while VALID is high without READY, WLAST on the last
 beat, no burst across 4 KB, no VALID during reset.
+
+4 Clock gate and block start checks
+===================================
+
+Two rules of the specification cannot be seen in the frames: the clock gate
+rules of section 7.3 and the block start rule of section 5.4. The sign-off
+bench may watch only the ports of ``dut``, and the sign-off's design check
+fails on every place where the bench reaches inside the design. Each rule is
+therefore checked either at the ports, in the sign-off bench, or by probes
+that run outside the sign-off.
+
+The sign-off bench times the block start rule at the AXI ports. Section 5.4
+gives the edge at which the first write address of an output group follows
+the read beat that completes window strip ``k + 1``, and ``tb/mcdi_tb.sv``
+checks that edge in every group where the relation applies. It places read
+bursts and write addresses with the registers as last written and prints how
+many groups it timed.
+
+The probes in ``tb/mcdi_tb_probes.sv`` are bound into the kit's clock gate
+cell and into ``mcdi_core``. They check the clock gate rules, and the start
+rule for every pair. They are compiled only with ``MCDI_TB_PROBES`` defined,
+which ``design.json`` does not do, so the sign-off bench leaves them out.
+``scripts/gate_probes.py`` (``make gate-probes``) runs the RTL testbench with
+the probes in the simulator on four cases. It passes only if every run ends
+in ``BENCH PASS``, both probes report what they checked, and the four cases
+together give field ends, register writes, pair starts, pairs held by the
+window and starts at exactly ``x + 32`` columns. ``make gate-probes-bad``
+runs the faulty RTL of ``tests/cases/probes_bad/``.
+
+The checks are listed below with the section that gives each rule, where the
+check runs, the faulty RTL that it must reject and the case that rejects it.
+
+========================================== ======= ======== ========================= ============
+Check                                      Section Runs in  Faulty RTL                Case
+========================================== ======= ======== ========================= ============
+No gated ``core_clk`` runs from a core     7.3     probes   ``estimator_gate_open``   axi_error
+reset until the first strobe
+Lane and estimator clocks run only while   7.3     probes   ``estimator_enable_held`` axi_error
+both fetch clocks run
+Both fetch clocks stop before every done   7.3     probes   ``read_gate_held``        registers
+event that the bench reads
+The register block clock gives one edge    7.3     probes   ``bank_gate_reads``       registers
+for each register write other than
+COMMAND, and no other
+No block pair starts before the window     5.4     probes   ``window_wait_24``        axi_error
+holds ``min(x + 32, W)`` columns
+A pair starts at most 16 cycles after its  5.4     probes   ``window_wait_36``        axi_error
+last condition is met
+A timed group's first write address comes  5.4     sign-off ``window_wait_36``        temporal
+at edge E + 160                                    bench
+========================================== ======= ======== ========================= ============
+
+The runs made for these checks and their results are listed below.
+
+=============================================== ==============================================
+Run                                             Result
+=============================================== ==============================================
+RTL, all 12 cases, bench as the sign-off builds all pass; 310 groups timed (workload 240,
+it, in Verilator 5.046 and in the simulator     temporal 24, motion 20, film32 19, size_change
+                                                4, restart 3) and none in the other six cases
+RTL with a wait of ``x + 36`` columns (sign-off motion, temporal, restart and workload fail
+mutant 3), all 12 cases, bench as the sign-off  at the group at column 64 of their first
+builds it, Verilator                            timed tile row, written 32 cycles late; the
+                                                other eight pass
+``scripts/gate_probes.py`` on the RTL           pass in 5 s; 50 field ends, 216 register
+                                                writes, 1,046 pair starts, 72 of them held by
+                                                the window and 36 at exactly ``x + 32``
+``scripts/gate_probes.py`` on the RTL of        fail; every case stops in core cycle 9 with
+mutant 30                                       the estimator clock running before a strobe
+``scripts/gate_probes.py`` on the RTL of        fail; axi_error, core_reset and film22 stop
+mutant 3                                        with the pair at x = 0 waiting 17 cycles
+``tests/cases/probes_bad/run_bad.py``           all 7 runs end in the expected failure
+Sign-off run probes-1 (bench, coverage and      bench 12 of 12 runs pass, 252.2 Mpixel/s;
+mutants, probes in the sign-off bench), and     mutants 26 of 30, mutant 30 caught and
+the design check alone                          mutant 3 survived; the design check failed
+                                                on the probes' two ``bind`` statements
+Sign-off run probes-2 (design, bench, coverage  design 14 of 14 items; bench 12 of 12 runs
+and mutants, 12.5 minutes at 4 jobs)            pass, 252.2 Mpixel/s; 98.9% of lines and
+                                                98.0% of branches; mutants 26 of 30 (86.7%)
+                                                and 19 of 20 in control
+=============================================== ==============================================
+
+In run probes-2 the mutant check itself failed on one item, the open item for
+the mutant score (``mcdi:mutants:all``), because nothing fails under it any
+more. The latency check has not been run on a gate-level netlist, and the
+probes were last run on the synthesized sky130 netlist before the latency
+check was added (axi_error, registers, film22 and motion passed with the six
+gate cells checked and the start rule not checked).
+
+The latency check catches mutant 3 in four of the 12 cases. The groups of
+film32 and size_change that the mutant delays come less than 160 cycles after
+the previous group's write, so they are not timed, and in the other six cases
+no group meets the conditions of section 5.4.
+
+5 Surviving mutants
+===================
+
+Run probes-2 caught 26 of the 30 mutants drawn over all modules and 19 of the
+20 drawn in control logic. Mutant 3, which the sign-off drew as bit 2 of the
+constant 32 inverted (a wait of ``x + 36`` columns), was caught by the
+restart case through the block start latency. The survivors are listed
+below. Mutant 30 breaks a clock gate rule of section 7.3, which only the
+gate cell shows. The others change no output that the specification defines.
+
+====== ================================= =============================================
+Mutant Change                            Reason it survives
+====== ================================= =============================================
+15     the main history's                a capture is discarded only when the fabric
+       ``stage_discard`` stuck at 0      domain was in reset during the handshake, and
+                                         that reset disables the input, whose history
+                                         is cleared before a field of it can be used
+23     a COMMAND write that finds the    the state that the mutant enters is not a
+       core in reset moves the fabric    state of the machine and leads to idle in the
+       side to state 3 in place of       same cycle as the close state would
+       ``FABRIC_CLOSE``
+24     bit 1 of the output buffer's      the output buffer's own rule keeps the
+       ``pending_group`` inverted        changed slot index from use
+30     the estimator's gate enable       the extra estimator clock edges change no
+       (``est_enable``) stuck at 1 at    port; the probe that sees them is kept out of
+       the gate cell                     the sign-off bench, and ``make gate-probes``
+                                         rejects this RTL
+101    reads taken on writes as well,    ``ahb_hrdata`` loads in a write's data phase,
+       drawn in control logic            where AHB-Lite ignores it
+====== ================================= =============================================

@@ -204,6 +204,24 @@ module mcdi_tb;
     .hresp  (ahb_hresp)
   );
 
+`ifdef MCDI_TB_PROBES
+  // Clock gate and start rule checks, bound into the design's cells and RTL
+  mcdi_tb_probe_check u_probes (
+    .core_clk      (core_clk),
+    .fabric_clk    (fabric_clk),
+    .core_rst_n    (core_rst_n),
+    .fabric_rst_n  (fabric_rst_n),
+    .fs_main       (fs_main),
+    .fs_pip        (fs_pip),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hreadyout (ahb_hreadyout)
+  );
+`endif
+
   // --------------------------------------------------------------------------
   // Failure and watchdog
   // --------------------------------------------------------------------------
@@ -388,6 +406,11 @@ module mcdi_tb;
     if (status[PIP_DONE]) begin
       done_count[1]++;
     end
+`ifdef MCDI_TB_PROBES
+    if (status[MAIN_DONE] || status[PIP_DONE]) begin
+      u_probes.field_done();
+    end
+`endif
   endtask
 
   // --------------------------------------------------------------------------
@@ -404,6 +427,221 @@ module mcdi_tb;
                          shadow[(registers + WIDTH) >> 2] & 32'h0000_07FF,
                          shadow[(registers + HEIGHT) >> 2] & 32'h0000_03FF);
   endtask
+
+  // --------------------------------------------------------------------------
+  // Window strips and group writes
+  // --------------------------------------------------------------------------
+
+  // Reads and writes are placed in the field and frame buffers from the
+  // registers as last written. In a field wider than 32 pixels only the
+  // window's reads lie inside one 64-byte strip of a field line, because
+  // every tile line spans a strip boundary. A line that crosses a 4 KB page comes as two bursts, and the
+  // second continues the first.
+  localparam logic [11:0] FIELD_BASE    = 12'h08;
+  localparam logic [11:0] FIELD_BUF     = 12'h0C;
+  localparam logic [11:0] IN_STRIDE     = 12'h10;
+  localparam int          STRIP_BYTES   = 64;
+  localparam int          STRIPS        = 64;
+  localparam int          WINDOW_LINES  = 24;
+  localparam int          GROUP_LINES   = 16;
+  localparam int          PAGE_BYTES    = 4096;
+  localparam int          SLOT_CYCLES   = 16;
+  localparam int          SLOT_AFTER    = 11;
+  localparam int          WRITE_AFTER   = 160;
+  localparam int          GROUP_GAP     = 160;
+
+  typedef struct {
+    logic [31:0] address;
+    int          beats;
+    int          strip;
+    logic        line_end;
+  } read_piece_t;
+
+  function automatic logic [31:0] input_register(input int unit, input logic [11:0] offset);
+    return shadow[((unit == 0 ? MAIN_REGISTERS : PIP_REGISTERS) + offset) >> 2];
+  endfunction
+
+  function automatic read_piece_t place_read(input logic [31:0] address, input int beats,
+                                             input read_piece_t previous);
+    read_piece_t piece;
+    piece = '{address: address, beats: beats, strip: -1, line_end: 1'b0};
+    for (int unit = 0; unit < 2; unit++) begin
+      longint base;
+      longint spacing;
+      longint stride;
+      longint line_bytes;
+      longint column;
+      longint strip_end;
+      int     strip;
+      base       = input_register(unit, FIELD_BASE) & 32'hFFFF_FFF0;
+      spacing    = input_register(unit, FIELD_BUF) & 32'hFFFF_FFF0;
+      stride     = input_register(unit, IN_STRIDE) & 32'h0000_FFF0;
+      line_bytes = 2 * (input_register(unit, WIDTH) & 32'h0000_07FF);
+      if (stride == 0 || spacing == 0 || longint'(address) < base
+          || longint'(address) >= base + 8 * spacing) begin
+        continue;
+      end
+      column    = ((longint'(address) - base) % spacing) % stride;
+      strip     = int'(column / STRIP_BYTES);
+      strip_end = (STRIP_BYTES * (strip + 1) < line_bytes) ? STRIP_BYTES * (strip + 1) : line_bytes;
+      if (strip >= STRIPS || column + 16 * beats > strip_end) begin
+        continue;
+      end
+      if (column % STRIP_BYTES == 0
+          || (previous.strip == strip && !previous.line_end && address % PAGE_BYTES == 0
+              && previous.address + 16 * previous.beats == address)) begin
+        piece.strip    = strip;
+        piece.line_end = column + 16 * beats == strip_end;
+        return piece;
+      end
+    end
+    return piece;
+  endfunction
+
+  // Slot ends are the 16th, 32nd and every further 16th rising edge after
+  // the release of core_rst_n
+  logic [3:0] slot_phase = '0;
+
+  always @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      slot_phase <= '0;
+    end else begin
+      slot_phase <= slot_phase + 4'd1;
+    end
+  end
+
+  // Strip completion: the last beat of the strip's 24th window line, and
+  // the first slot end at least SLOT_AFTER edges after it
+  read_piece_t read_pieces [$];
+  read_piece_t last_piece;
+  int          piece_beat = 0;
+  int          strip_lines [STRIPS];
+  logic [63:0] strip_slot  [STRIPS];
+  logic [63:0] strip_beat  [STRIPS];
+  logic        strip_seen  [STRIPS];
+
+  always @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      read_pieces.delete();
+      piece_beat = 0;
+      last_piece = '{address: '0, beats: 0, strip: -1, line_end: 1'b0};
+      for (int strip = 0; strip < STRIPS; strip++) begin
+        strip_lines[strip] = 0;
+        strip_seen[strip]  = 1'b0;
+      end
+    end else begin
+      if (axi_rvalid === 1'b1 && axi_rready === 1'b1 && read_pieces.size() != 0) begin
+        if (piece_beat + 1 == read_pieces[0].beats) begin
+          if (read_pieces[0].line_end) begin
+            int strip;
+            strip = read_pieces[0].strip;
+            strip_lines[strip]++;
+            if (strip_lines[strip] == WINDOW_LINES) begin
+              strip_lines[strip] = 0;
+              strip_beat[strip]  = core_cycle;
+              strip_slot[strip]  = core_cycle + 64'(SLOT_AFTER)
+                                   + 64'((2 * SLOT_CYCLES - 1 - SLOT_AFTER - int'(slot_phase)) % SLOT_CYCLES);
+              strip_seen[strip]  = 1'b1;
+            end
+          end
+          void'(read_pieces.pop_front());
+          piece_beat = 0;
+        end else begin
+          piece_beat++;
+        end
+      end
+      if (axi_arvalid === 1'b1 && axi_arready === 1'b1) begin
+        last_piece = place_read(axi_araddr, int'(axi_arlen) + 1, last_piece);
+        read_pieces.push_back(last_piece);
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Block start latency
+  // --------------------------------------------------------------------------
+
+  // The first write of group k (frame line 16 t, column 32 k) is timed from
+  // the edge at which AWVALID first shows its address, so that throttled
+  // AWREADY does not move it. Groups that open a tile are left out, because
+  // the tile command may hold their first pair. A group is timed only when
+  // its write is due GROUP_GAP cycles or more after the previous group's,
+  // so that neither the pairs before it nor the write-back can hold it.
+  logic        aw_waiting    = 1'b0;
+  logic [63:0] group_time [STRIPS];
+  longint      group_line [STRIPS];
+  int          group_unit [STRIPS];
+  logic        group_seen [STRIPS];
+  int          groups_timed  = 0;
+
+  task automatic time_group(input int unit, input longint line, input int group, input int width,
+                            input int height);
+    logic [63:0] expected;
+    if (group % 3 == 0 || !group_seen[group - 1] || group_line[group - 1] != line
+        || group_unit[group - 1] != unit || 32 * group + 32 >= width || line / 2 + 8 > height
+        || !strip_seen[group + 1]) begin
+      return;
+    end
+    expected = strip_slot[group + 1] + 64'(WRITE_AFTER);
+    if (expected < group_time[group - 1] + 64'(GROUP_GAP)) begin
+      return;
+    end
+    groups_timed++;
+    if (core_cycle > expected) begin
+      fail($sformatf("first write of frame line %0d at column %0d in core cycle %0d, %0d cycles late: window strip %0d ended in cycle %0d, which sets cycle %0d",
+                     line, 32 * group, core_cycle, core_cycle - expected, group + 1, strip_beat[group + 1], expected));
+    end else if (core_cycle < expected) begin
+      fail($sformatf("first write of frame line %0d at column %0d in core cycle %0d, %0d cycles early: window strip %0d ended in cycle %0d, which sets cycle %0d",
+                     line, 32 * group, core_cycle, expected - core_cycle, group + 1, strip_beat[group + 1], expected));
+    end
+  endtask
+
+  always @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      aw_waiting = 1'b0;
+      for (int group = 0; group < STRIPS; group++) begin
+        group_seen[group] = 1'b0;
+      end
+    end else if (axi_awvalid === 1'b1 && !aw_waiting) begin
+      aw_waiting = axi_awready !== 1'b1;
+      for (int unit = 0; unit < 2; unit++) begin
+        longint base;
+        longint spacing;
+        longint stride;
+        longint offset;
+        longint line;
+        longint column;
+        int     group;
+        int     width;
+        base    = input_register(unit, FRAME_BASE) & 32'hFFFF_FFF0;
+        spacing = input_register(unit, FRAME_BUF) & 32'hFFFF_FFF0;
+        stride  = input_register(unit, OUT_STRIDE) & 32'h0000_FFF0;
+        width   = int'(input_register(unit, WIDTH) & 32'h0000_07FF);
+        if (stride == 0 || spacing == 0 || longint'(axi_awaddr) < base
+            || longint'(axi_awaddr) >= base + 4 * spacing) begin
+          continue;
+        end
+        offset = (longint'(axi_awaddr) - base) % spacing;
+        line   = offset / stride;
+        column = offset % stride;
+        if (line % GROUP_LINES != 0 || column % STRIP_BYTES != 0 || column >= 2 * width) begin
+          continue;
+        end
+        group = int'(column / STRIP_BYTES);
+        if (group + 1 >= STRIPS) begin
+          continue;
+        end
+        time_group(unit, line, group, width, int'(input_register(unit, HEIGHT) & 32'h0000_03FF));
+        group_time[group] = core_cycle;
+        group_line[group] = line;
+        group_unit[group] = unit;
+        group_seen[group] = 1'b1;
+        break;
+      end
+    end else begin
+      aw_waiting = axi_awvalid === 1'b1 && axi_awready !== 1'b1;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Script
@@ -693,6 +931,10 @@ module mcdi_tb;
     if (!script_done) begin
       fail("the script ends without 'end'");
     end
+`ifdef MCDI_TB_PROBES
+    u_probes.finish();
+`endif
+    $display("NOTE block start latency: %0d groups timed", groups_timed);
     $display("BENCH PASS");
     $finish;
   end
