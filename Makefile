@@ -293,7 +293,7 @@ signoff-quick:
 
 # The project's own checks of the routed layout and then the whole sign-off
 # run. A failing check does not stop the others; the target fails at the end.
-OWN_CHECKS := flow-gate check-floorplan reset-sim scan-sim clock-skew netlist-bench gate-probes
+OWN_CHECKS := flow-gate check-floorplan reset-sim scan-sim clock-skew netlist-bench check-views gate-probes
 signoff: final views
 	status=0; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "own check $$check FAILED"; status=1; }; done; \
@@ -302,7 +302,8 @@ signoff: final views
 
 ci: signoff-quick final flow-gate flow-gate-bad image early check-floorplan check-floorplan-bad \
     reset-sim reset-sim-bad scan-sim scan-sim-bad clock-skew clock-skew-bad equiv-final equiv-final-bad \
-    gate-probes gate-probes-bad mutants
+    check-views handoff-check-bad gate-probes gate-probes-bad mutants
 
 clean:
 	rm -rf $(BUILD)/kit $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/grid $(BUILD)/place $(BUILD)/groute $(BUILD)/image
+include handoff.mk
