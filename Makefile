@@ -22,6 +22,7 @@ PLACED    := $(BUILD)/place/3_place.odb
 GROUTE    := $(BUILD)/groute/4_groute.odb
 CTS       := $(BUILD)/cts/4_cts.odb
 ROUTED    := $(BUILD)/route/5_route.odb
+ECO       := $(BUILD)/eco/5_eco.odb
 FINAL     := $(BUILD)/final/6_final.odb
 PICTURE_PNG := $(BUILD)/image/mcdi_final.png
 
@@ -31,7 +32,7 @@ PICTURE_PNG := $(BUILD)/image/mcdi_final.png
 STAMPS    := $(BUILD)/stamps
 hashed     = $(patsubst %,$(STAMPS)/%.sha,$(1))
 
-.PHONY: all kit synth synth-ihp floorplan grid place route-check cts route final views image readme-picture equiv-synth \
+.PHONY: all kit synth synth-ihp floorplan grid place route-check cts route eco final views image readme-picture equiv-synth \
         early check-floorplan check-floorplan-bad unit-cells signoff-quick signoff ci clean \
         reset-sim reset-sim-bad scan-sim scan-sim-bad netlist-bench mutants flow-gate flow-gate-bad
 
@@ -115,11 +116,25 @@ $(ROUTED): $(call hashed,flow/route.tcl $(ROUTED_HOOK)) $(CTS)
 	  $(LAYOUT) flow/route.tcl > $(BUILD)/route.log 2>&1 || (tail -20 $(BUILD)/route.log; exit 1)
 	grep -h 'GRT-9038\|DRT-.*violations' $(BUILD)/route.log | tail -3
 
+# Repeaters on the routed layout where sign-off's timer reads a slew or load
+# near its limit
+eco: $(ECO)
+$(ECO): $(call hashed,flow/eco.tcl flow/eco_judge.tcl flow/eco_wires.tcl) $(ROUTED)
+	mkdir -p $(BUILD)/eco
+	FLOW_IN=$(BUILD)/route FLOW_OUT=$(BUILD)/eco \
+	  $(LAYOUT) flow/eco.tcl > $(BUILD)/eco.log 2>&1 || (tail -20 $(BUILD)/eco.log; exit 1)
+	FLOW_IN=$(BUILD)/route FLOW_OUT=$(BUILD)/eco \
+	  $(TIMER) flow/eco_judge.tcl > $(BUILD)/eco_judge.log 2>&1 || (tail -20 $(BUILD)/eco_judge.log; exit 1)
+	FLOW_IN=$(BUILD)/route FLOW_OUT=$(BUILD)/eco \
+	  $(LAYOUT) flow/eco_wires.tcl > $(BUILD)/eco_wires.log 2>&1 || (tail -20 $(BUILD)/eco_wires.log; exit 1)
+	grep -h '^eco \|^worst slack' $(BUILD)/eco.log $(BUILD)/eco_judge.log $(BUILD)/eco_wires.log
+
 final: $(FINAL)
-$(FINAL): $(call hashed,flow/final.tcl) $(ROUTED)
+$(FINAL): $(call hashed,flow/final.tcl flow/gds_pins.py) $(ECO)
 	mkdir -p $(BUILD)/final
-	FLOW_IN=$(BUILD)/route FLOW_OUT=$(BUILD)/final \
+	FLOW_IN=$(BUILD)/eco FLOW_OUT=$(BUILD)/final \
 	  $(LAYOUT) flow/final.tcl > $(BUILD)/final.log 2>&1 || (tail -20 $(BUILD)/final.log; exit 1)
+	python3 flow/gds_pins.py $(BUILD)/final/mcdi.gds
 	grep -h '^worst slack\|^tns' $(BUILD)/final.log
 
 # Hand-off views of the routed block: its LEF abstract and a timing model at

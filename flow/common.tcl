@@ -41,6 +41,13 @@ proc load_constraints {} {
   }
 }
 
+# The kit's cut resistances, for the extractions of the routed layout
+proc use_kit_cut_resistance {} {
+  foreach {layer ohms} $::cut_resistance {
+    set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+  }
+}
+
 proc load_stage {directory name} {
   read_db $directory/$name.odb
   read_timing_views

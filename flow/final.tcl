@@ -5,7 +5,8 @@
 source flow/common.tcl
 set timing_corners {slow fast}
 set ::clock_tree_built 1
-load_stage $::env(FLOW_IN) 5_route
+load_stage $::env(FLOW_IN) 5_eco
+use_kit_cut_resistance
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 

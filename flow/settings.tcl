@@ -15,6 +15,7 @@ set kit_views     build/kit
 set sram_512      sky130_sram_2kbyte_1rw1r_32x512_8
 set sram_256      sky130_sram_1kbyte_1rw1r_32x256_8
 set site          unithd
+
 set tap_cell      sky130_fd_sc_hd__tapvpwrvgnd_1
 set tie_cell      sky130_fd_sc_hd__conb_1
 
@@ -178,6 +179,21 @@ set hold_margin            0.04
 set layer_adjustment  {met1 0.2 met2 0.2 met3 0.2 met4 0.2}
 
 # ----------------------------------------------------------------------------
+# Limit ECO on the routed layout
+# ----------------------------------------------------------------------------
+
+# Loads that sign-off's timer reads over the slew limit less this margin,
+# and drivers over their load limit less it, get a stronger driver and a
+# repeater halfway, the repeater only where the driver has eco_wire_slack of
+# setup slack (runs/electrical_eco.rst). Sign-off's extraction gave nets up to 13% more
+# capacitance than the layout's on run route-9.
+set max_slew          1.5
+set eco_wire_margin   15
+set eco_wire_buffer   sky130_fd_sc_hd__buf_8
+set eco_wire_slack    0.5
+set eco_wire_drive    12
+
+# ----------------------------------------------------------------------------
 # Antennas, detailed route and fill
 # ----------------------------------------------------------------------------
 
@@ -194,6 +210,15 @@ set fill_cells        {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd
 
 set extraction_max    $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 set extraction_min    $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+
+# Contact resistance of each cut layer in ohms, from the extraction section
+# of the kit's Magic technology file, for the ECO and final extractions. The
+# platform's values of 0.38 ohm for via3 and 6 mohm for via4 read long nets
+# up to 20% less resistive than sign-off's extraction on run route-9. Given
+# to every stage in run route-10, they moved the global router's layers and
+# left 133 pins over their slew limit after detailed routing, so placement
+# and routing keep the platform's values.
+set cut_resistance    {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
 set gds_cells         [list $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
                             $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$sram_512.gds \
                             $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$sram_256.gds]

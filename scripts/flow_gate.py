@@ -14,7 +14,7 @@ import re
 import sys
 from pathlib import Path
 
-STAGES = ["floorplan", "grid", "place", "cts", "route", "final"]
+STAGES = ["floorplan", "grid", "place", "cts", "route", "eco", "final"]
 NOT_FOUND = re.compile(r"\[WARNING (STA-\d+)\] (.* not found\.)")
 SLACK = re.compile(r"^worst slack (max|min) (-?[\d.]+)$", re.M)
 DRC_ENTRY = re.compile(r"^violation type:", re.M)

@@ -11,7 +11,7 @@ import shutil
 import sys
 from pathlib import Path
 
-STAGES = ["floorplan", "grid", "place", "cts", "route", "final"]
+STAGES = ["floorplan", "grid", "place", "cts", "route", "eco", "final"]
 REPORTS = ["check_setup.rpt", "connections.rpt", "check_wiring.rpt", "final_drc.rpt"]
 
 
