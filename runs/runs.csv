@@ -60,3 +60,20 @@ route-9,clock tree,0.40,0.088,0.0,0.068,,,,reset pins over 200 um from their lea
 route-9,final,0.40,0.145,0.0,0.103,844,0,4655662,worst recovery +1.049 ns in the layout's timing
 signoff-3,sign-off,0.40,0.236,,0.091,,0,,whole run of make signoff on route-9; every timing check and DRC pass; SIGNOFF FAIL only on pending rows for slack and drc that nothing failed under
 signoff-4,sign-off,0.40,0.236,,0.091,,0,,repeat of signoff-3 with the stale pending rows removed; SIGNOFF OPEN with 27 checks passed; mutants and electrical open
+vlt-1,gate-level bench,,,,,,,,Verilator 5.046 with the sky130 cell models: every case fails because edge entries of the flop primitives become blocking assignments; passes with those four primitives written with nonblocking assignments
+probes-2,sign-off partial,,,,,,,,"design, bench, coverage and mutants: design passes, bench 12 of 12 at 252.2 Mpixel/s, coverage 98.9/98.0%, mutants 26 of 30 and 19 of 20 in control; the block start latency at the AXI ports catches mutant 3"
+handoff-1,hand-off views,0.40,,,,,,,"route-9 views: view check passes; the models read up to 0.27 ns better than flat timing at ss setup and 0.11 ns at ff hold, and hold no crossing or reset bounds"
+route-10,final,0.40,-1.149,-2.475,0.054,1497,0,,kit cut resistances in every stage: 133 pins over their slew limit after detailed routing; not kept
+eco-1,ECO trial,0.40,-0.685,,0.102,,0,,"on route-9's routed database: repair_design with a 30% slew margin, one round, 233 buffers; 5 pins over in the layout's reading"
+eco-3,ECO trial,0.40,-0.578,,0.102,,0,,as eco-1 with a second round; 1 pin over in the layout's reading
+eco-4,ECO trial,0.40,0.213,,0.102,,0,,"20% slew margin, two rounds, 108 cells; none over in the layout's reading"
+route-11,final,0.40,0.172,0.0,0.102,844,0,,ECO of eco-4 in the whole flow
+partial-11,sign-off partial,0.40,0.010,,,,,,"slack, electrical, clocks on route-11: 3 pins over the slew limit on net48 (worst 1.626 ns); the margin repair's buffers cost the window bank 3 address path 0.23 ns"
+route-12,final,0.40,0.175,0.0,0.102,844,0,,route-11 and a repeater on each net that OpenSTA reads over 1.35 ns (2 nets)
+partial-12,sign-off partial,0.40,0.035,,0.091,,,,"slack, electrical, clocks on route-12: no pin over its slew or load limit"
+route-13,final,0.40,-0.060,-0.060,0.102,844,0,,repeaters alone on the nets that OpenSTA reads within 15% of a limit (38); one on the write data path cost 0.23 ns
+partial-13,sign-off partial,0.40,0.057,,0.091,,,,"slack, electrical, clocks on route-13: 3 repeater inputs over the slew limit (worst 1.562 ns), driven by buf_4 cells"
+eco-8,ECO trial,0.40,0.227,,0.102,,0,,"on route-13's routed database: 35 drivers made stronger, 37 repeaters, none where setup slack is under 0.5 ns"
+route-14,final,0.40,0.207,0.0,0.102,844,0,,"ECO of eco-8 in the whole flow: 35 drivers made stronger, 37 repeaters; pin shapes drawn as metal in the GDS"
+partial-14,sign-off partial,0.40,0.260,,0.091,,,,"slack, electrical, clocks on route-14: every pin within its slew and load limits, worst slew 1.424 ns"
+ci-route14,CI,,,,,,,,"make ci on a clean clone of bdc5093 with an empty HOME: exit 0 in 41 min 29 s, beside the whole sign-off run signoff-5"
