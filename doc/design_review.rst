@@ -54,7 +54,7 @@ No. Failing case                             Severity Fix                       
     cycles after ``fabric_rst_n`` rose                domain and timed at its port, because    core_reset, recovery
     (internal synchronizer), so a write in            the reset controller releases it         and removal in
     the first cycle after the reset was lost          synchronously. The other domain's reset  sign-off run
-    with an OKAY response. A COMMAND write            is seen through a reset synchronizer     signoff-4 (met at
+    with an OKAY response. A COMMAND write            is seen through a reset synchronizer     signoff-5 (met at
     in the first 40 ns of a core reset also           that asserts at once (see E).            every corner)
     got OKAY.
 7   A fabric reset during the configuration  minor    A capture during which the fabric domain fabric_reset
@@ -71,7 +71,7 @@ No. Failing case                             Severity Fix                       
     most port-1 address pins lie on the               slot early, so cycle 1 carries only the  estimator; routed
     port-0 edge of the macros.                        3-bit winner index to a select at each   setup met in
                                                       bank. The window row is mirrored so that sign-off run
-                                                      port 0 faces the spine and serves the    signoff-4
+                                                      port 0 faces the spine and serves the    signoff-5
                                                       loop.
 10  Port-1 address and read data lie on      serious  Each macro has its own orientation       first routed layouts
     opposite faces of every macro, so the             (specification, section 9.3), and the    record (route-3)

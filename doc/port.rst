@@ -37,7 +37,7 @@ other inputs                none                    A_DLY and B_DLY tied to 1, a
 ===================
 
 Both netlists were synthesized from the RTL frozen at commit 7acc5bb with the
-functional constraints, and are those that run route-9 used. Their figures are
+functional constraints, and are those that run route-14 used. Their figures are
 listed below. The estimate is the synthesis figure for the netlist after its
 own repair, with wires, clock tree and port buffers estimated. The ideal-clock
 slack is the figure of the synthesis report, with ideal clocks and fan-out
@@ -67,7 +67,7 @@ figures are listed in section 10 of the integration notes.
 4 Frame comparison
 ==================
 
-The routed sky130 netlist of run route-9 and the synthesized IHP netlist ran
+The routed sky130 netlist of run route-14 and the synthesized IHP netlist ran
 every case of the top-level testbench with the functional models of each kit's
 cells and SRAMs, without delays (``make netlist-bench``). The routed netlist
 holds the scan chains, trees, hold buffers, antenna diodes and fill of the

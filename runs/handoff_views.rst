@@ -132,11 +132,35 @@ the clocks, in its own constraints.
 
 The SRAM arcs come from the macros' typical views (1.80 V, 25 C) at both
 corners, so every port path through a macro is an estimate. The models carry
-no on-chip variation derate, as the port note states in section 6, and the
+no on-chip variation derate, as the integration notes state in section 12, and the
 input differences of section 3 agree with that. Whether the SRAMs' 10% derate
 is missing as well was not checked separately.
 
-5 Not checked
+5 Release views, run handoff-2
+==============================
+
+Run handoff-2 repeated ``make handoff`` and ``make model-timing`` on the
+layout of run route-14, in the clean clone of commit bdc5093 that built the
+release. The view check passed every item, and the manifest names that
+commit without local changes. The comparison of the models with flat timing
+is listed below, in ns, model minus flat.
+
+=============== ========== ========== ========== ========== ========== ==========
+Group           ss model   ss flat    ss diff    ff model   ff flat    ff diff
+=============== ========== ========== ========== ========== ========== ==========
+AXI inputs      +0.850     +0.660     +0.190     +0.232     +0.115     +0.117
+AXI outputs     +1.705     +1.437     +0.268     +0.325     +0.323     +0.002
+AHB inputs      +3.329     +3.059     +0.270     +0.159     +0.173     -0.014
+AHB outputs     +7.076     +7.050     +0.026     +0.419     +0.333     +0.086
+strobes         +2.140     +1.951     +0.189     +0.325     +0.208     +0.117
+interrupts      +13.599    +13.674    -0.075     +0.375     +0.291     +0.084
+resets          +1.274     +1.083     +0.191     +0.618     +0.500     +0.118
+=============== ========== ========== ========== ========== ========== ==========
+
+The differences are those of handoff-1 within 0.01 ns, so the margins of
+section 3 hold for the release views.
+
+6 Not checked
 =============
 
 The flat figures are those of OpenROAD's timer, not of sign-off's own.
