@@ -7,10 +7,9 @@ mcdi: integration notes
 
 ``mcdi`` is a flat sky130hd hard block with 15 SRAM macros. Its core clock
 runs at 100 MHz and its fabric clock at 50 MHz, and the two are asynchronous.
-The views below come from the routed layout of run route-9, and the figures
-from the whole sign-off run signoff-4 on that layout unless a row names
-another run. signoff-4 ended open on the mutant score and 12 slew and load
-limits, so the block is not signed off. Ports and registers are specified in
+The views below come from the routed layout of run route-14, and the figures
+from the whole sign-off run signoff-5 on that layout unless a row names
+another run. signoff-5 ended SIGNOFF PASS. Ports and registers are specified in
 the interface specification.
 
 2 Outline and pins
@@ -20,7 +19,7 @@ The outline is 4550 x 1517 um (6.902 mm2) with its origin at the lower left.
 Every signal pin is a met2 rectangle 0.28 um wide, reaching 1.0 um into the
 outline from the north or south edge. The east and west edges carry no signal
 pin. The 496 pins are grouped as listed below, with the x positions of the pin
-centres (LEF of run route-9).
+centres (LEF of run route-14).
 
 =================================== ===== ===== ================== ==========
 Ports                               Edge  Pins  Centres, x (um)    Pitch (um)
@@ -36,12 +35,10 @@ other ``axi_ar*`` and ``axi_r*``    north 55    3105.23 to 4521.11 26.22
 ``fs_*``, ``irq``, ``scan_*``       south 22    2509.53 to 2654.43 6.90
 =================================== ===== ===== ================== ==========
 
-In the GDS of run route-9 the signal pins lie on the met2 pin datatype
-(69/16), and the drawn met2 (69/20) covers between none and 42% of each pin
-shape, as read from that GDS. The pin shapes must be copied to 69/20 when the
-block is merged into the chip, or the chip wires must reach far enough into
-each pin to meet the wire of the block. A chip wire that stops at the outline
-is otherwise left open.
+In the GDS each pin is drawn on the met2 pin datatype (69/16) and, from run
+route-14 on, on drawn met2 (69/20) over the same shape, so that a chip wire
+that ends on the pin meets the block's metal. Before that run the drawn met2
+covered between none and 42% of each pin shape.
 
 3 Layers and keep-outs
 ======================
@@ -50,8 +47,8 @@ The LEF abstract obstructs li1 to met5, and both wells, over the whole
 outline. The chip can therefore route nothing over the block, and no
 feedthrough is provided. Inside the block signals use met1 to met4, with the
 clock nets and the reset and ``scan_en`` trunks set to met3 and met4. met5
-carries only the supply straps (no signal wire on met5 in signoff-4). The
-standard cells and macros of run route-9 stay at least 10 um inside the
+carries only the supply straps (no signal wire on met5 in signoff-5). The
+standard cells and macros of run route-14 stay at least 10 um inside the
 outline, and only the pins and the met5 straps reach the edge. The views set
 no halo, so the spacing rules of the chip apply at the boundary.
 
@@ -62,7 +59,7 @@ no halo, so the spacing rules of the chip apply at the boundary.
 -----------------
 
 The supply pins are horizontal met5 straps across the full width, listed below
-as laid out in run route-9. They are set in the power grid stage with a width
+as laid out in run route-14. They are set in the power grid stage with a width
 of 3.2 um, a pitch of 60 um and an offset of 20 um from the lower edge of the
 core, which lies at y = 10.88 um. Beneath them lie met4 straps of the same
 width and pitch over the standard cells, and met1 rails along the cell rows.
@@ -83,7 +80,7 @@ strap at both ends with met5 of the same width at the same height.
 4.2 Power and IR drop
 ---------------------
 
-In signoff-4 the block drew 409 mW on the workload case at tt, 190 mW of it in
+In signoff-5 the block drew 409 mW on the workload case at tt, 190 mW of it in
 the macros, whose figure comes from their typical Liberty and the sign-off
 configuration's 12 mW for each 512x32 and 7 mW for each 256x32 macro. The
 static IR drop limit is 3% per rail, 54 mV at 1.80 V. The grid inside the
@@ -107,21 +104,21 @@ ends only, because on this estimate they take most of the 3%.
 -----------
 
 The mean clock arrival at the registers of the block and the port skew (the
-largest distance of a register on a port path from that mean) in signoff-4 are
+largest distance of a register on a port path from that mean) in signoff-5 are
 listed below.
 
 =========== ======== ============ ============ ============ ==============
 Clock       Figure   ss (ns)      tt (ns)      ff (ns)      Limit (ns)
 =========== ======== ============ ============ ============ ==============
 core_clk    latency  5.26         2.99         2.03
-core_clk    skew     0.298        0.183        0.132        0.5
+core_clk    skew     0.292        0.183        0.131        0.5
 fabric_clk  latency  2.68         1.52         1.03
 fabric_clk  skew     0.103        0.057        0.038        0.6
 =========== ======== ============ ============ ============ ==============
 
 The timing models give the latency on each clock pin as minimum and maximum
-clock tree path arcs. For ``core_clk`` these span 4.95 to 6.03 ns at ss and
-1.87 to 2.48 ns at ff over the range of input slew (models of run route-9).
+clock tree path arcs. For ``core_clk`` these span 4.95 to 5.93 ns at ss and
+1.88 to 2.15 ns at ff over the range of input slew (models of run route-14).
 
 5.2 Rule for the chip clock tree
 --------------------------------
@@ -153,7 +150,7 @@ Reset            Clock          Latest release (ns) Earliest release (ns)
 ================ ============== =================== ===================
 
 Inside the block these windows are checked as recovery and removal. In
-signoff-4 the worst recovery slack is +0.915 ns at ss, from ``core_rst_n``,
+signoff-5 the worst recovery slack is +0.914 ns at ss, from ``core_rst_n``,
 and the worst removal slack is +0.213 ns at ff, on the output of a reset
 synchronizer. The timing models have no recovery or removal arcs. Each reset
 pin carries setup and hold arcs against both clocks instead, and those against
@@ -197,7 +194,7 @@ synchronously.
 ---------------
 
 Every flop of the block is in one of the eight chains listed below, which were
-stitched by location after the first global placement of run route-9. No chain
+stitched by location after the first global placement of run route-14. No chain
 mixes clocks, so there is no lock-up latch. Chain i runs from ``scan_in[i]``
 to ``scan_out[i]``, and each ``scan_out`` is the chain's last flop gated by
 ``scan_en``, so it stays 0 in functional operation. The SRAMs are not in the
@@ -217,7 +214,7 @@ Chain Clock          Flops ``scan_in``     ``scan_out``
 ===== ============== ===== =============== ================
 
 A shift through every chain of the routed netlist passed (``make scan-sim``,
-run route-9).
+run route-14).
 
 8.2 Shift timing
 ----------------
@@ -226,13 +223,13 @@ Both clock ports carry the 25 MHz shift clock, with ``scan_en`` and both
 resets held high. Every port has a budget of 10.0 ns against the shift clock.
 The shift mode is timed from the netlist and parasitics only, because the
 timing models describe the functional mode and have no arcs on the scan ports.
-Its slack in signoff-4 is listed below.
+Its slack in signoff-5 is listed below.
 
 =================== ====== ==================
 Check               Corner Slack (ns)
 =================== ====== ==================
-setup               ss     +15.236
-hold                ss     +0.468
+setup               ss     +15.476
+hold                ss     +0.469
 hold                ff     +0.091
 port skew, core_clk ss     0.246 (limit 1.2)
 =================== ====== ==================
@@ -245,8 +242,8 @@ The worst setup path of this mode starts at an SRAM read port.
 With a 100 MHz core clock the block sustains 252.2 Mpixel/s on the workload
 case, against the goal of 249 Mpixel/s. The case processes main and PiP fields
 of 384 x 64 in turn with one field always pending. The figure was measured on
-the RTL by the sign-off bench of signoff-4, and on the routed sky130 and the
-IHP netlists by ``make netlist-bench`` (run route-9). It rests on the
+the RTL by the sign-off bench of signoff-5, and on the routed sky130 and the
+IHP netlists by ``make netlist-bench`` (run route-14). It rests on the
 testbench's memory model, which returns read data 20 core cycles after the
 address at one beat per cycle, accepts every address and write beat at once,
 and answers a write 4 cycles after its last beat. A slower memory system was
@@ -256,14 +253,15 @@ not simulated.
 =============
 
 The sky130 SRAMs have typical Liberty views only (1.80 V, 25 C), which are
-used at every corner with a 10% derate. The figures of signoff-4 listed below
+used at every corner with a 10% derate. The figures of signoff-5 listed below
 rest on them and are therefore estimates.
 
 ================================= ============================================
 Figure                            Why it depends on the SRAM views
 ================================= ============================================
-Setup slack at ss, tt and ff      the worst path starts at an SRAM read port
-(+0.236, +2.129 and +2.944 ns)
+Setup slack at tt and ff (+2.218  the worst path starts at an SRAM read port;
+and +2.976 ns), and at ss the     at ss (+0.260 ns) the worst path does not,
+third worst path (+0.475 ns)      but the third does
 Shift setup slack (section 8.2)   the same SRAM read path
 Minimum period and pulse width of checks on the SRAM clock pins
 the macros (+8.044 and +3.968 ns
@@ -271,6 +269,12 @@ at ss)
 Power and IR drop (section 4.2)   the macro power comes from the typical
                                   views and the configured figures
 ================================= ============================================
+
+The views also give the address and mask pins a default slew limit of
+0.5 ns. In run route-14, 190 of these 308 pins see more at ss (worst
+1.311 ns, ``runs/electrical_eco.rst``), so their setup and hold are read from
+the views' tables beyond that default. Sign-off holds these pins to the
+constraints' 1.5 ns.
 
 The worst hold, recovery, removal and output paths start and end at no SRAM
 pin in any mode or corner. Every AXI, AHB, strobe and interrupt port is
@@ -281,30 +285,30 @@ passes through a macro.
 ===========
 
 The files that the chip team integrates are listed below. ``make handoff``
-copies them, with a manifest, into ``build/handoff``.
+writes them into ``build/handoff`` with a manifest that gives the size,
+SHA-256 checksum, writing target and project commit of each, and runs the
+view check on them.
 
 ======================================== ======================================
-View                                     Source
+View                                     File in ``build/handoff``
 ======================================== ======================================
-GDS                                      ``build/final/mcdi.gds`` (route-9)
-LEF abstract                             ``build/views/mcdi.lef`` (``make
-                                         views``, route-9)
-Liberty at ss (100 C, 1.60 V) and ff     ``build/views/mcdi_slow.lib``,
-(-40 C, 1.95 V)                          ``mcdi_fast.lib`` (``make views``,
-                                         route-9)
-Routed netlist                           ``build/final/mcdi.v`` (route-9)
-SPEF at ss and ff                        ``build/final/mcdi_slow.spef``,
-                                         ``mcdi_fast.spef`` (route-9)
-SDC of ``func`` and ``scan_shift``       ``constraints/``
-IHP SG13G2 reference netlist             ``build/synth_ihp/mcdi.v`` (compared
-                                         in route-9)
+GDS                                      ``mcdi.gds``
+LEF abstract                             ``mcdi.lef``
+Liberty at ss (100 C, 1.60 V) and ff     ``mcdi_slow.lib``, ``mcdi_fast.lib``
+(-40 C, 1.95 V)
+Routed netlist                           ``mcdi.v``
+SPEF at ss and ff                        ``mcdi_slow.spef``, ``mcdi_fast.spef``
+SDC of ``func`` and ``scan_shift``       ``mcdi_func.sdc``,
+                                         ``mcdi_scan_shift.sdc``, and their
+                                         sources in ``constraints/``
+IHP SG13G2 reference netlist             ``mcdi_ihp.v``
 ======================================== ======================================
 
-The SDC files in ``constraints/`` call a procedure of the sign-off tool to find
+The constraint sources call a procedure of the sign-off installation to find
 the register nearest the mean clock arrival, which the port budgets refer to.
-The layout writes the functional mode with those registers resolved
-(``build/final/mcdi.sdc``), and the scan_shift mode was not written in that
-form in run route-9.
+The two SDC files at the top of the folder were written by OpenSTA after it
+read the routed layout, and name that register's clock pin in every budget
+(``-reference_pin``), so they need only the routed netlist.
 
 12 What the timing models leave out
 ===================================
@@ -328,11 +332,17 @@ outputs (``axi_rid``, ``axi_bid``,          sign-off configuration
 recovery and removal arcs of the resets     section 6
 clock-crossing bounds                       section 7
 on-chip variation                           5% in the constraints, 10% on the
-                                            SRAMs. It was not checked whether
-                                            the model arcs include it.
+                                            SRAMs. The model arcs carry
+                                            neither (run handoff-2).
 =========================================== ===================================
 
-The slow model of run route-9 states a minimum period of 10.055 ns for
-``core_clk``, above the 10 ns period, although signoff-4 measured +0.236 ns of
-setup slack at ss. The crossing paths, whose bounds the model drops, may be
-timed in it as single-cycle paths. The cause was not looked into further.
+Timed under a small top with the port budgets of the constraints, the
+models of run route-14 read the port slack up to 0.27 ns better at ss setup
+and up to 0.12 ns better at ff hold than flat timing of the routed block
+(run handoff-2, ``make model-timing``). The chip constraints should
+therefore keep 0.3 ns of setup and 0.12 ns of hold margin at the block's
+ports, or time the block flat from its netlist and SPEF.
+
+The slow model of run route-14 states a minimum period of 9.925 ns for
+``core_clk``. The crossing paths, whose bounds the model drops, may still be
+timed in it as single-cycle paths, which was not looked into.

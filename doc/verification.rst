@@ -214,7 +214,8 @@ no group meets the conditions of section 5.4.
 ===================
 
 Run probes-2 caught 26 of the 30 mutants drawn over all modules and 19 of the
-20 drawn in control logic. Mutant 3, which the sign-off drew as bit 2 of the
+20 drawn in control logic, and the whole sign-off run signoff-5 on the same
+bench gave the same score with the same survivors. Mutant 3, which the sign-off drew as bit 2 of the
 constant 32 inverted (a wait of ``x + 36`` columns), was caught by the
 restart case through the block start latency. The survivors are listed
 below. Mutant 30 breaks a clock gate rule of section 7.3, which only the

@@ -78,3 +78,4 @@ route-14,final,0.40,0.207,0.0,0.102,844,0,,"ECO of eco-8 in the whole flow: 35 d
 partial-14,sign-off partial,0.40,0.260,,0.091,,,,"slack, electrical, clocks on route-14: every pin within its slew and load limits, worst slew 1.424 ns"
 ci-route14,CI,,,,,,,,"make ci on a clean clone of bdc5093 with an empty HOME: exit 0 in 41 min 29 s, beside the whole sign-off run signoff-5"
 handoff-2,hand-off views,0.40,,,,,,,"route-14 views in the release clone of bdc5093: view check passes; models up to 0.27 ns better than flat timing at ss setup and 0.12 ns at ff hold"
+signoff-5,sign-off,0.40,0.260,,0.091,,0,,"make signoff on a clean clone of bdc5093 (route-14): own checks pass; whole run SIGNOFF PASS with 29 checks passed, 152 minutes from synthesis on"

@@ -1,15 +1,15 @@
 name,figure,value
 mcdi,bench_mpixels_per_s,252.2
-mcdi,cell_area_um2,1.36483e+06
+mcdi,cell_area_um2,1.36573e+06
 mcdi,core_area_um2,6.77631e+06
 mcdi,die_area_um2,6.90235e+06
 mcdi,excepted_endpoints,1754
 mcdi,exceptions,12
-mcdi,hold_slack_ns,0.090997
+mcdi,hold_slack_ns,0.090999
 mcdi,max_delays_ns,49
 mcdi,period_ns,10
-mcdi,power_mw,408.556
-mcdi,setup_slack_ns,0.236216
+mcdi,power_mw,408.669
+mcdi,setup_slack_ns,0.259918
 mcdi,synth_cells,88209
 mcdi,timed_endpoints,109159
-mcdi,wire_length_um,9.52777e+06
+mcdi,wire_length_um,9.52754e+06
