@@ -200,10 +200,12 @@ and mutants, 12.5 minutes at 4 jobs)            pass, 252.2 Mpixel/s; 98.9% of l
 
 In run probes-2 the mutant check itself failed on one item, the open item for
 the mutant score (``mcdi:mutants:all``), because nothing fails under it any
-more. The latency check has not been run on a gate-level netlist, and the
-probes were last run on the synthesized sky130 netlist before the latency
-check was added (axi_error, registers, film22 and motion passed with the six
-gate cells checked and the start rule not checked).
+more. The latency check is part of the sign-off bench, so the gate-level
+runs of signoff-5 (the synthesized and the routed netlist, four starts each)
+ran it and passed. The probes were last run on the synthesized sky130
+netlist before the latency check was added (axi_error, registers, film22 and
+motion passed with the six gate cells checked and the start rule not
+checked).
 
 The latency check catches mutant 3 in four of the 12 cases. The groups of
 film32 and size_change that the mutant delays come less than 160 cycles after
