@@ -79,3 +79,4 @@ partial-14,sign-off partial,0.40,0.260,,0.091,,,,"slack, electrical, clocks on r
 ci-route14,CI,,,,,,,,"make ci on a clean clone of bdc5093 with an empty HOME: exit 0 in 41 min 29 s, beside the whole sign-off run signoff-5"
 handoff-2,hand-off views,0.40,,,,,,,"route-14 views in the release clone of bdc5093: view check passes; models up to 0.27 ns better than flat timing at ss setup and 0.12 ns at ff hold"
 signoff-5,sign-off,0.40,0.260,,0.091,,0,,"make signoff on a clean clone of bdc5093 (route-14): own checks pass; whole run SIGNOFF PASS with 29 checks passed, 152 minutes from synthesis on"
+ci-release,CI,,,,,,,,"make ci on a clean clone of b6cccd0 with an empty HOME: exit 0 in 44 min 34 s, beside the release run of signoff"
