@@ -2,11 +2,26 @@
 # handoff.mk: hand-off folder, view check and timing of the models
 # ----------------------------------------------------------------------------
 
-HANDOFF      := $(BUILD)/handoff
-IHP_NETLIST  := $(BUILD)/synth_ihp/mcdi.v
-MODEL_TIMING := $(BUILD)/model_timing
+# Routed layout and raw views to hand off, and the targets that write them.
+# Another stage's outputs are handed off by pointing these at its folders,
+# which must hold the files below under the same names.
+HANDOFF_LAYOUT        ?= $(BUILD)/final
+HANDOFF_VIEWS         ?= $(BUILD)/views
+HANDOFF_LAYOUT_TARGET ?= final
+HANDOFF_VIEWS_TARGET  ?= views
+HANDOFF               ?= $(BUILD)/handoff
 
-.PHONY: handoff check-views handoff-check-bad model-timing
+LAYOUT_FILES := $(addprefix $(HANDOFF_LAYOUT)/,6_final.def mcdi.v mcdi.gds mcdi_slow.spef mcdi_fast.spef)
+VIEW_FILES   := $(addprefix $(HANDOFF_VIEWS)/,mcdi.lef mcdi_slow.lib mcdi_fast.lib)
+IHP_NETLIST  := $(BUILD)/synth_ihp/mcdi.v
+MODEL_TIMING := $(BUILD)/model_timing/$(notdir $(HANDOFF_LAYOUT:%/=%))
+MODELS       := $(BUILD)/models
+MODELS_BAD   := $(BUILD)/models_bad
+
+.PHONY: handoff check-views handoff-check-bad model-timing model-timing-bad
+
+# The final stage writes its layout files beside its database
+$(addprefix $(BUILD)/final/,6_final.def mcdi.v mcdi.gds mcdi_slow.spef mcdi_fast.spef): $(FINAL)
 
 # ----------------------------------------------------------------------------
 # Hand-off folder
@@ -15,14 +30,15 @@ MODEL_TIMING := $(BUILD)/model_timing
 # File in the folder, its source and the make target that wrote the source.
 # The constraints are handed off as sign-off reads them, in a folder of
 # their own so that their source commands still find each other.
-HANDOFF_FILES := \
-  mcdi.gds:$(BUILD)/final/mcdi.gds:final \
-  mcdi.lef:$(BUILD)/views/mcdi.lef:views \
-  mcdi_slow.lib:$(BUILD)/views/mcdi_slow.lib:views \
-  mcdi_fast.lib:$(BUILD)/views/mcdi_fast.lib:views \
-  mcdi.v:$(BUILD)/final/mcdi.v:final \
-  mcdi_slow.spef:$(BUILD)/final/mcdi_slow.spef:final \
-  mcdi_fast.spef:$(BUILD)/final/mcdi_fast.spef:final \
+HANDOFF_FILES = \
+  mcdi.gds:$(HANDOFF_LAYOUT)/mcdi.gds:$(HANDOFF_LAYOUT_TARGET) \
+  mcdi.lef:$(HANDOFF_VIEWS)/mcdi.lef:$(HANDOFF_VIEWS_TARGET) \
+  mcdi_slow.lib:$(MODELS)/mcdi_slow.lib:model-timing \
+  mcdi_fast.lib:$(MODELS)/mcdi_fast.lib:model-timing \
+  model_timing.txt:$(MODEL_TIMING)/model_timing.txt:model-timing \
+  mcdi.v:$(HANDOFF_LAYOUT)/mcdi.v:$(HANDOFF_LAYOUT_TARGET) \
+  mcdi_slow.spef:$(HANDOFF_LAYOUT)/mcdi_slow.spef:$(HANDOFF_LAYOUT_TARGET) \
+  mcdi_fast.spef:$(HANDOFF_LAYOUT)/mcdi_fast.spef:$(HANDOFF_LAYOUT_TARGET) \
   constraints/mcdi_func.sdc:constraints/mcdi_func.sdc:handoff \
   constraints/mcdi_common.sdc:constraints/mcdi_common.sdc:handoff \
   constraints/mcdi_scan_shift.sdc:constraints/mcdi_scan_shift.sdc:handoff \
@@ -30,13 +46,13 @@ HANDOFF_FILES := \
   mcdi_func.sdc:$(HANDOFF)/mcdi_func.sdc:handoff \
   mcdi_scan_shift.sdc:$(HANDOFF)/mcdi_scan_shift.sdc:handoff
 
-# The folder is emptied first, except for the report of make model-timing.
-# The manifest is written last, and only once the view check has passed.
-handoff: $(FINAL) $(VIEWS) $(IHP_NETLIST)
-	if [ -d $(HANDOFF) ]; then find $(HANDOFF) -mindepth 1 ! -name model_timing.txt -delete; fi
+# The folder is emptied first. The manifest is written last, and only once
+# the padded models have passed their comparison and the view check.
+handoff: model-timing $(LAYOUT_FILES) $(VIEW_FILES) $(IHP_NETLIST)
+	if [ -d $(HANDOFF) ]; then find $(HANDOFF) -mindepth 1 -delete; fi
 	mkdir -p $(HANDOFF)/constraints
 	for mode in func scan_shift; do \
-	  HANDOFF_MODE=$$mode HANDOFF_DEF=$(BUILD)/final/6_final.def HANDOFF_SPEF=$(BUILD)/final/mcdi_slow.spef \
+	  HANDOFF_MODE=$$mode HANDOFF_DEF=$(HANDOFF_LAYOUT)/6_final.def HANDOFF_SPEF=$(HANDOFF_LAYOUT)/mcdi_slow.spef \
 	    HANDOFF_SDC=$(HANDOFF)/mcdi_$$mode.sdc $(TIMER) scripts/handoff_sdc.tcl > $(HANDOFF)/sdc_$$mode.log 2>&1 \
 	    || { tail -5 $(HANDOFF)/sdc_$$mode.log; exit 1; }; \
 	  rm $(HANDOFF)/sdc_$$mode.log; \
@@ -46,7 +62,7 @@ handoff: $(FINAL) $(VIEWS) $(IHP_NETLIST)
 	  if [ "$$2" != "$(HANDOFF)/$$1" ]; then cp $$2 $(HANDOFF)/$$1 || exit 1; fi; \
 	done
 	python3 scripts/check_views.py --lef $(HANDOFF)/mcdi.lef --slow $(HANDOFF)/mcdi_slow.lib \
-	  --fast $(HANDOFF)/mcdi_fast.lib --netlist $(HANDOFF)/mcdi.v --def $(BUILD)/final/6_final.def \
+	  --fast $(HANDOFF)/mcdi_fast.lib --netlist $(HANDOFF)/mcdi.v --def $(HANDOFF_LAYOUT)/6_final.def \
 	  > $(HANDOFF)/check_views.txt; status=$$?; cat $(HANDOFF)/check_views.txt; exit $$status
 	commit=$$(git rev-parse HEAD) || exit 1; \
 	if ! git diff --quiet HEAD -- || [ -n "$$(git ls-files --others --exclude-standard)" ]; then commit=$$commit-dirty; fi; \
@@ -57,15 +73,16 @@ handoff: $(FINAL) $(VIEWS) $(IHP_NETLIST)
 	  echo "# OpenSTA wrote them after reading the routed layout, with each port budget"; \
 	  echo "# counted from the clock pin of the register nearest the mean clock arrival."; \
 	  echo "# constraints/ holds their sources, which find that register with a helper"; \
-	  echo "# procedure of the sign-off installation. check_views.txt is the view check"; \
-	  echo "# of this folder. model_timing.txt, where present, comes from make"; \
-	  echo "# model-timing and is not listed."; \
+	  echo "# procedure of the sign-off installation. mcdi_slow.lib and mcdi_fast.lib"; \
+	  echo "# are the timing models with each pin's arcs padded until no pin reads"; \
+	  echo "# better than flat timing of the routed block, and model_timing.txt is that"; \
+	  echo "# comparison. check_views.txt is the view check of this folder."; \
 	  echo "#"; \
-	  printf '%-32s %12s  %-64s  %-10s %s\n' file bytes sha256 target commit; \
+	  printf '%-32s %12s  %-64s  %-12s %s\n' file bytes sha256 target commit; \
 	  for entry in $(HANDOFF_FILES) check_views.txt::handoff; do \
 	    set -- $$(echo $$entry | tr : ' '); \
 	    file=$$1; target=$$(echo $$entry | sed 's/.*://'); \
-	    printf '%-32s %12s  %-64s  %-10s %s\n' $$file $$(stat -c %s $$file) \
+	    printf '%-32s %12s  %-64s  %-12s %s\n' $$file $$(stat -c %s $$file) \
 	      $$(sha256sum $$file | cut -d' ' -f1) $$target $$commit; \
 	  done; } > MANIFEST.tmp && mv MANIFEST.tmp MANIFEST
 	cat $(HANDOFF)/MANIFEST
@@ -74,18 +91,18 @@ handoff: $(FINAL) $(VIEWS) $(IHP_NETLIST)
 # View check
 # ----------------------------------------------------------------------------
 
-check-views: $(FINAL) $(VIEWS)
-	python3 scripts/check_views.py --lef $(BUILD)/views/mcdi.lef --slow $(BUILD)/views/mcdi_slow.lib \
-	  --fast $(BUILD)/views/mcdi_fast.lib --netlist $(BUILD)/final/mcdi.v --def $(BUILD)/final/6_final.def
+check-views: $(LAYOUT_FILES) $(VIEW_FILES)
+	python3 scripts/check_views.py --lef $(HANDOFF_VIEWS)/mcdi.lef --slow $(HANDOFF_VIEWS)/mcdi_slow.lib \
+	  --fast $(HANDOFF_VIEWS)/mcdi_fast.lib --netlist $(HANDOFF_LAYOUT)/mcdi.v --def $(HANDOFF_LAYOUT)/6_final.def
 
 # The LEF and slow model with axi_bready removed, axi_awaddr[7] on the south
 # edge and the setup arc of fs_main removed, which the check must reject,
 # naming each fault
 VIEWS_BAD := $(BUILD)/views_bad
-handoff-check-bad: $(FINAL) $(VIEWS)
-	python3 tests/cases/views_bad/make_bad.py $(BUILD)/views/mcdi.lef $(BUILD)/views/mcdi_slow.lib $(VIEWS_BAD)
+handoff-check-bad: $(LAYOUT_FILES) $(VIEW_FILES)
+	python3 tests/cases/views_bad/make_bad.py $(HANDOFF_VIEWS)/mcdi.lef $(HANDOFF_VIEWS)/mcdi_slow.lib $(VIEWS_BAD)
 	if python3 scripts/check_views.py --lef $(VIEWS_BAD)/mcdi.lef --slow $(VIEWS_BAD)/mcdi_slow.lib \
-	  --fast $(BUILD)/views/mcdi_fast.lib --netlist $(BUILD)/final/mcdi.v --def $(BUILD)/final/6_final.def \
+	  --fast $(HANDOFF_VIEWS)/mcdi_fast.lib --netlist $(HANDOFF_LAYOUT)/mcdi.v --def $(HANDOFF_LAYOUT)/6_final.def \
 	  > $(VIEWS_BAD)/check.log; then echo "the faults were not found"; exit 1; fi
 	grep '^FAIL' $(VIEWS_BAD)/check.log
 	grep -q '^FAIL lef_pins .*missing from the LEF: axi_bready$$' $(VIEWS_BAD)/check.log
@@ -98,22 +115,65 @@ handoff-check-bad: $(FINAL) $(VIEWS)
 # Timing of the models
 # ----------------------------------------------------------------------------
 
-# Each model under a small top, and the flat routed block, one corner per
-# session, then the table of both
-model-timing: $(FINAL) $(VIEWS)
-	rm -rf $(MODEL_TIMING) && mkdir -p $(MODEL_TIMING) $(HANDOFF)
-	rm -f $(HANDOFF)/model_timing.txt
+# Both corners of one kind of timing at once, one timer for each. $(1) is
+# the kind, $(2) the prefix of the figures and logs, and $(3) the settings,
+# in which $$corner names the corner.
+define timer_corners
+	pids=; for corner in slow fast; do \
+	  TIMING_MODE=$(1) TIMING_CORNER=$$corner TIMING_OUT=$(2)_$$corner.txt $(3) \
+	    $(TIMER) scripts/model_timing.tcl > $(2)_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	if [ $$status -ne 0 ]; then tail -n 3 $(2)_slow.log $(2)_fast.log; exit 1; fi
+endef
+
+# Model timing settings
+MODEL_SETTINGS = TIMING_LEF=$(HANDOFF_VIEWS)/mcdi.lef TIMING_NETLIST=$(HANDOFF_LAYOUT)/mcdi.v \
+  TIMING_REFERENCE=$(MODEL_TIMING)/flat_$$corner.txt
+
+# The comparison of model sets with the flat figures, judged as $(1), into
+# $(2) and its log, for the sets named by their prefixes in $(3), with the
+# further settings of $(4)
+define timing_table
+	TIMING_MODE=table TIMING_FLAT=$(MODEL_TIMING)/flat TIMING_SETS="$(3)" TIMING_JUDGE=$(1) TIMING_OUT=$(2) \
+	  $(4) $(TIMER) scripts/model_timing.tcl > $(basename $(2)).log 2>&1
+endef
+
+# Flat timing of the routed block at both corners, kept for each layout
+# folder, since each corner reads the whole block with its SPEF
+FLAT_FIGURES := $(MODEL_TIMING)/flat_slow.txt $(MODEL_TIMING)/flat_fast.txt
+$(FLAT_FIGURES) &: $(call hashed,scripts/model_timing.tcl flow/settings.tcl $(SDC)) $(LAYOUT_FILES)
+	rm -f $(FLAT_FIGURES) && mkdir -p $(MODEL_TIMING)
+	$(call timer_corners,flat,$(MODEL_TIMING)/flat,TIMING_DEF=$(HANDOFF_LAYOUT)/6_final.def TIMING_SPEF=$(HANDOFF_LAYOUT)/mcdi_$$corner.spef)
+
+# Raw models, padding by each pin's own difference, and the padded models,
+# which must pass
+model-timing: $(FLAT_FIGURES) $(LAYOUT_FILES) $(VIEW_FILES)
+	rm -rf $(MODELS) $(MODEL_TIMING)/raw_* $(MODEL_TIMING)/padded_* $(MODEL_TIMING)/model_timing.*
+	mkdir -p $(MODELS)
+	$(call timer_corners,model,$(MODEL_TIMING)/raw,$(MODEL_SETTINGS) TIMING_LIB=$(HANDOFF_VIEWS)/mcdi_$$corner.lib)
+	$(call timing_table,coverage,$(MODEL_TIMING)/raw_table.txt,$(MODEL_TIMING)/raw,TIMING_DIFFERENCES=$(MODEL_TIMING)/raw_differences.txt) \
+	  || { grep '^FAIL' $(MODEL_TIMING)/raw_table.txt || tail -n 5 $(MODEL_TIMING)/raw_table.log; exit 1; }
 	for corner in slow fast; do \
-	  TIMING_MODE=model TIMING_CORNER=$$corner TIMING_LIB=$(BUILD)/views/mcdi_$$corner.lib \
-	    TIMING_LEF=$(BUILD)/views/mcdi.lef TIMING_NETLIST=$(BUILD)/final/mcdi.v \
-	    TIMING_OUT=$(MODEL_TIMING)/model_$$corner.txt \
-	    $(TIMER) scripts/model_timing.tcl > $(MODEL_TIMING)/model_$$corner.log 2>&1 \
-	    || { tail -5 $(MODEL_TIMING)/model_$$corner.log; exit 1; }; \
-	  TIMING_MODE=flat TIMING_CORNER=$$corner TIMING_DEF=$(BUILD)/final/6_final.def \
-	    TIMING_SPEF=$(BUILD)/final/mcdi_$$corner.spef TIMING_OUT=$(MODEL_TIMING)/flat_$$corner.txt \
-	    $(TIMER) scripts/model_timing.tcl > $(MODEL_TIMING)/flat_$$corner.log 2>&1 \
-	    || { tail -5 $(MODEL_TIMING)/flat_$$corner.log; exit 1; }; \
+	  python3 scripts/pad_models.py --corner $$corner --differences $(MODEL_TIMING)/raw_differences.txt \
+	    $(HANDOFF_VIEWS)/mcdi_$$corner.lib $(MODELS)/mcdi_$$corner.lib || exit 1; \
 	done
-	TIMING_MODE=table TIMING_FIGURES=$(MODEL_TIMING) TIMING_OUT=$(HANDOFF)/model_timing.txt \
-	  $(TIMER) scripts/model_timing.tcl > $(MODEL_TIMING)/table.log 2>&1; status=$$?; \
-	  cat $(HANDOFF)/model_timing.txt 2>/dev/null || tail -5 $(MODEL_TIMING)/table.log; exit $$status
+	$(call timer_corners,model,$(MODEL_TIMING)/padded,$(MODEL_SETTINGS) TIMING_LIB=$(MODELS)/mcdi_$$corner.lib)
+	$(call timing_table,bound,$(MODEL_TIMING)/model_timing.txt,$(MODEL_TIMING)/raw $(MODEL_TIMING)/padded); \
+	  status=$$?; table=$(MODEL_TIMING)/model_timing.txt; \
+	  if [ -f $$table ]; then sed '/^Every pin/,$$d' $$table; grep '^FAIL\|^PASS' $$table; \
+	  else tail -n 5 $(MODEL_TIMING)/model_timing.log; fi; exit $$status
+
+# The padded models with axi_rvalid 0.2 ns optimistic at ss setup and irq
+# 0.2 ns optimistic at ff hold, which the comparison must reject, naming
+# both pins and no other
+model-timing-bad: model-timing
+	rm -rf $(MODELS_BAD) && mkdir -p $(MODELS_BAD)
+	python3 tests/cases/models_bad/make_bad.py $(MODELS)/mcdi_slow.lib $(MODELS)/mcdi_fast.lib $(MODELS_BAD)
+	$(call timer_corners,model,$(MODELS_BAD)/bad,$(MODEL_SETTINGS) TIMING_LIB=$(MODELS_BAD)/mcdi_$$corner.lib)
+	if $(call timing_table,bound,$(MODELS_BAD)/model_timing.txt,$(MODELS_BAD)/bad); \
+	  then echo "the optimistic pins were not found"; exit 1; fi
+	grep '^FAIL' $(MODELS_BAD)/model_timing.txt
+	grep -q '^FAIL: axi_rvalid (core_clk) at ss setup: .* 0\.200 ns optimistic$$' $(MODELS_BAD)/model_timing.txt
+	grep -q '^FAIL: irq (fabric_clk) at ff hold: .* 0\.200 ns optimistic$$' $(MODELS_BAD)/model_timing.txt
+	test $$(grep -c '^FAIL' $(MODELS_BAD)/model_timing.txt) -eq 2
