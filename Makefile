@@ -24,6 +24,7 @@ CTS       := $(BUILD)/cts/4_cts.odb
 ROUTED    := $(BUILD)/route/5_route.odb
 ECO       := $(BUILD)/eco/5_eco.odb
 FINAL     := $(BUILD)/final/6_final.odb
+STRAPS    := $(BUILD)/straps/6_final.odb
 PICTURE_PNG := $(BUILD)/image/mcdi_final.png
 
 # Sources are seen through content stamps, so a stage is rebuilt when the
@@ -33,10 +34,12 @@ STAMPS    := $(BUILD)/stamps
 hashed     = $(patsubst %,$(STAMPS)/%.sha,$(1))
 
 .PHONY: all kit synth synth-ihp floorplan grid place route-check cts route eco final views image readme-picture equiv-synth \
+        straps straps-views flow-gate-straps clock-skew-straps check-views-release straps-config straps-config-bad \
+        supply-diff supply-diff-bad strap-feeds \
         early check-floorplan check-floorplan-bad unit-cells signoff-quick signoff ci clean \
         reset-sim reset-sim-bad scan-sim scan-sim-bad netlist-bench mutants flow-gate flow-gate-bad
 
-all: final views image
+all: final views image straps straps-views
 
 $(STAMPS)/%.sha: %
 	@mkdir -p $(dir $@)
@@ -151,6 +154,31 @@ $(BUILD)/views/mcdi_%.lib: $(call hashed,flow/views.tcl) $(FINAL)
 	FLOW_IN=$(BUILD)/final FLOW_OUT=$(BUILD)/views VIEW_CORNER=$* \
 	  $(LAYOUT) flow/views.tcl > $(BUILD)/views_$*.log 2>&1 || (tail -20 $(BUILD)/views_$*.log; exit 1)
 	grep -h '^worst slack' $(BUILD)/views_$*.log
+
+# Release 1.1: the met5 supply straps of the routed layout widened in place,
+# a metal-only ECO, with its own extraction, reports, GDS and views
+straps: $(STRAPS)
+$(STRAPS): $(call hashed,flow/straps.tcl flow/straps_settings.tcl flow/gds_pins.py) $(FINAL)
+	mkdir -p $(BUILD)/straps
+	FLOW_IN=$(BUILD)/final FLOW_OUT=$(BUILD)/straps \
+	  $(LAYOUT) flow/straps.tcl > $(BUILD)/straps.log 2>&1 || (tail -20 $(BUILD)/straps.log; exit 1)
+	python3 flow/gds_pins.py $(BUILD)/straps/mcdi.gds
+	grep -h '^straps \|^worst slack' $(BUILD)/straps.log
+
+$(addprefix $(BUILD)/straps/,6_final.def mcdi.v mcdi.gds mcdi_slow.spef mcdi_fast.spef): $(STRAPS)
+
+STRAPS_VIEWS := $(BUILD)/straps_views/mcdi.lef $(BUILD)/straps_views/mcdi_slow.lib $(BUILD)/straps_views/mcdi_fast.lib
+straps-views: $(STRAPS_VIEWS)
+$(BUILD)/straps_views/mcdi.lef: $(call hashed,flow/views.tcl) $(STRAPS)
+	mkdir -p $(BUILD)/straps_views
+	FLOW_IN=$(BUILD)/straps FLOW_OUT=$(BUILD)/straps_views VIEW_CORNER=lef \
+	  $(LAYOUT) flow/views.tcl > $(BUILD)/straps_views_lef.log 2>&1 || (tail -20 $(BUILD)/straps_views_lef.log; exit 1)
+
+$(BUILD)/straps_views/mcdi_%.lib: $(call hashed,flow/views.tcl) $(STRAPS)
+	mkdir -p $(BUILD)/straps_views
+	FLOW_IN=$(BUILD)/straps FLOW_OUT=$(BUILD)/straps_views VIEW_CORNER=$* \
+	  $(LAYOUT) flow/views.tcl > $(BUILD)/straps_views_$*.log 2>&1 || (tail -20 $(BUILD)/straps_views_$*.log; exit 1)
+	grep -h '^worst slack' $(BUILD)/straps_views_$*.log
 
 image: $(PICTURE_PNG)
 $(PICTURE_PNG): $(call hashed,flow/image.tcl) $(FINAL)
@@ -280,6 +308,58 @@ flow-gate-bad: $(FINAL)
 	grep -q '^FAIL unrouted  *3 nets without wire' $(BUILD)/flow_gate_bad/gate.log
 	grep -q '^FAIL slack  *setup -0.500 ns' $(BUILD)/flow_gate_bad/gate.log
 
+# The flow gate and core skew of the strap ECO
+flow-gate-straps: $(STRAPS)
+	python3 scripts/flow_gate.py --build $(BUILD) --stage straps
+
+clock-skew-straps: $(STRAPS)
+	SKEW_DEF=$(BUILD)/straps/6_final.def SKEW_SPEF_SLOW=$(BUILD)/straps/mcdi_slow.spef \
+	  SKEW_SPEF_FAST=$(BUILD)/straps/mcdi_fast.spef SKEW_OUT=$(BUILD)/straps/clock_skew.txt \
+	  $(TIMER) scripts/clock_skew.tcl > $(BUILD)/straps/clock_skew.log 2>&1; status=$$?; \
+	grep -h '^PASS\|^FAIL' $(BUILD)/straps/clock_skew.txt || tail -5 $(BUILD)/straps/clock_skew.log; \
+	exit $$status
+
+# make check-views judges the hand-off layout, which is the strap ECO's; this
+# is the same check of release 1.0's views
+check-views-release: $(FINAL) $(VIEWS)
+	python3 scripts/check_views.py --lef $(BUILD)/views/mcdi.lef --slow $(BUILD)/views/mcdi_slow.lib \
+	  --fast $(BUILD)/views/mcdi_fast.lib --netlist $(BUILD)/final/mcdi.v --def $(BUILD)/final/6_final.def
+
+# Feed points at both ends of every met5 strap for sign-off's IR analysis,
+# written into signoff/strap_feeds.toml
+strap-feeds: $(FINAL)
+	python3 scripts/strap_feeds.py $(BUILD)/final/6_final.def signoff/strap_feeds.toml
+
+# The ECO's supply wiring against release 1.0's, and a copy with one VSS
+# rail moved, which the comparison must reject
+SUPPLY_BAD := $(BUILD)/supply_diff_bad
+supply-diff: $(STRAPS)
+	python3 scripts/supply_diff.py $(BUILD)/final/6_final.def $(BUILD)/straps/6_final.def
+
+supply-diff-bad: $(STRAPS)
+	mkdir -p $(SUPPLY_BAD)
+	python3 tests/cases/supply_diff_bad/make_bad.py $(BUILD)/straps/6_final.def $(SUPPLY_BAD)/6_final.def
+	if python3 scripts/supply_diff.py $(BUILD)/final/6_final.def $(SUPPLY_BAD)/6_final.def > $(SUPPLY_BAD)/check.log; then \
+	  echo "the moved rail was not found"; exit 1; fi
+	cat $(SUPPLY_BAD)/check.log
+	grep -q '^FAIL VSS: 1 shapes below met5 removed, 1 added$$' $(SUPPLY_BAD)/check.log
+
+# The ECO's sign-off configuration repeats release 1.0's but for the layout's
+# files. The bad case changes one reason in a copy, which must be found.
+STRAPS_CONFIG := $(BUILD)/straps_config
+straps-config:
+	mkdir -p $(STRAPS_CONFIG)
+	python3 scripts/same_config.py signoff/mcdi.toml signoff/mcdi_straps.common.toml
+
+straps-config-bad:
+	mkdir -p $(STRAPS_CONFIG)
+	sed 's/the master uses one ID, 0, on both channels/the master uses one ID/' \
+	  signoff/mcdi_straps.common.toml > $(STRAPS_CONFIG)/bad.toml
+	if python3 scripts/same_config.py signoff/mcdi.toml $(STRAPS_CONFIG)/bad.toml > $(STRAPS_CONFIG)/bad.log; then \
+	  echo "the changed reason was not found"; exit 1; fi
+	cat $(STRAPS_CONFIG)/bad.log
+	grep -q '^FAIL .*the master uses one ID' $(STRAPS_CONFIG)/bad.log
+
 # Port table of the port note, from the synthesis reports of both kits
 PORT_TABLE_RUN ?= route-9
 port-table:
@@ -308,17 +388,35 @@ signoff-quick:
 
 # The project's own checks of the routed layout and then the whole sign-off
 # run. A failing check does not stop the others; the target fails at the end.
-OWN_CHECKS := flow-gate check-floorplan reset-sim scan-sim clock-skew netlist-bench check-views gate-probes
-signoff: final views
+# Release 1.0 and its strap ECO are judged side by side, each in its own
+# folder under build/signoff.
+OWN_CHECKS := flow-gate check-floorplan reset-sim scan-sim clock-skew netlist-bench check-views-release gate-probes
+STRAPS_CHECKS := flow-gate-straps clock-skew-straps check-views straps-config supply-diff
+SIGNOFF_THREADS ?= 8
+signoff: final views straps straps-views
 	status=0; \
-	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "own check $$check FAILED"; status=1; }; done; \
-	signoff run signoff/mcdi.toml --record || status=1; \
+	for check in $(OWN_CHECKS) $(STRAPS_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "own check $$check FAILED"; status=1; }; \
+	done; \
+	mkdir -p $(BUILD)/signoff; \
+	signoff run signoff/mcdi.toml -j $(SIGNOFF_THREADS) --record > $(BUILD)/signoff/mcdi.log 2>&1 & release=$$!; \
+	signoff run signoff/mcdi_straps.toml -j $(SIGNOFF_THREADS) --record > $(BUILD)/signoff/mcdi_straps.log 2>&1 & eco=$$!; \
+	wait $$release || status=1; \
+	wait $$eco || status=1; \
+	cat $(BUILD)/signoff/mcdi.log $(BUILD)/signoff/mcdi_straps.log; \
 	exit $$status
 
 ci: signoff-quick final flow-gate flow-gate-bad image early check-floorplan check-floorplan-bad \
     reset-sim reset-sim-bad scan-sim scan-sim-bad clock-skew clock-skew-bad equiv-final equiv-final-bad \
-    check-views handoff-check-bad gate-probes gate-probes-bad mutants
+    check-views-release check-views handoff-check-bad gate-probes gate-probes-bad mutants \
+    straps flow-gate-straps clock-skew-straps straps-config straps-config-bad \
+    supply-diff supply-diff-bad
 
 clean:
 	rm -rf $(BUILD)/kit $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/grid $(BUILD)/place $(BUILD)/groute $(BUILD)/image
+# Release 1.1 is handed off from the strap ECO
+HANDOFF_LAYOUT        ?= $(BUILD)/straps
+HANDOFF_VIEWS         ?= $(BUILD)/straps_views
+HANDOFF_LAYOUT_TARGET ?= straps
+HANDOFF_VIEWS_TARGET  ?= straps-views
 include handoff.mk

@@ -49,8 +49,11 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", type=Path, default=Path("build"))
     parser.add_argument("--pending", type=Path, default=Path("signoff/pending"))
+    parser.add_argument("--stage", default="final",
+                        help="the stage whose database is judged: final, or straps after the strap ECO")
     args = parser.parse_args()
-    final = args.build / "final"
+    final = args.build / args.stage
+    stages = STAGES + ([args.stage] if args.stage not in STAGES else [])
     gate = Gate()
 
     try:
@@ -58,11 +61,11 @@ def main():
 
         # Constraints that match nothing, in any stage
         misses = []
-        for stage in STAGES:
+        for stage in stages:
             for code, text in NOT_FOUND.findall(read(args.build / f"{stage}.log")):
                 misses.append(f"{stage}: {code} {text}")
         gate.result("constraints", not misses,
-                    misses[0] if misses else f"no unmatched name in {len(STAGES)} stage logs")
+                    misses[0] if misses else f"no unmatched name in {len(stages)} stage logs")
 
         # Unconstrained endpoints and other gaps of the constraints
         setup = read(final / "check_setup.rpt")
@@ -71,7 +74,7 @@ def main():
                     gaps[0] if gaps else "check_setup reports no unconstrained endpoint or other gap")
 
         # Legal placement and macros
-        log = read(args.build / "final.log")
+        log = read(args.build / f"{args.stage}.log")
         placement = re.findall(r"\[ERROR (DPL-\d+)\]|check_placement.*fail", log)
         gate.result("placement", not placement and "6_final.def" in log,
                     "check_placement clean on the final database" if not placement else f"{placement[0]}")
@@ -95,7 +98,7 @@ def main():
         # Slack of the final database at both corners
         slacks = dict(SLACK.findall(log))
         if set(slacks) != {"max", "min"}:
-            raise ValueError("final.log holds no worst slack for setup and hold")
+            raise ValueError(f"{args.stage}.log holds no worst slack for setup and hold")
         setup_slack = float(slacks["max"])
         hold_slack = float(slacks["min"])
         listed = "mcdi:slack" in pending
