@@ -410,7 +410,7 @@ ci: signoff-quick final flow-gate flow-gate-bad image early check-floorplan chec
     reset-sim reset-sim-bad scan-sim scan-sim-bad clock-skew clock-skew-bad equiv-final equiv-final-bad \
     check-views-release check-views handoff-check-bad gate-probes gate-probes-bad mutants \
     straps flow-gate-straps clock-skew-straps straps-config straps-config-bad \
-    supply-diff supply-diff-bad
+    supply-diff supply-diff-bad model-timing-bad
 
 clean:
 	rm -rf $(BUILD)/kit $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/grid $(BUILD)/place $(BUILD)/groute $(BUILD)/image
