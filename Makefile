@@ -400,7 +400,8 @@ signoff-quick:
 # The project's own checks of the routed layout and then the whole sign-off
 # run. A failing check does not stop the others; the target fails at the end.
 # Release 1.0 and its strap ECO are judged side by side, each in its own
-# folder under build/signoff.
+# folder under build/signoff. Each sign-off process holds up to 15 GB and its
+# DRC session about 5 GB more, so nothing else large may run beside them.
 OWN_CHECKS := flow-gate check-floorplan reset-sim scan-sim clock-skew netlist-bench check-views-release gate-probes
 STRAPS_CHECKS := flow-gate-straps clock-skew-straps check-views straps-config supply-diff
 SIGNOFF_THREADS ?= 8

@@ -128,3 +128,42 @@ E   The reset of the other domain, asserted  serious  Reset synchronizer outputs
                                                       only on the acknowledgement of the core, simulation cannot show
                                                       or with ERROR.                           metastability
 === ======================================== ======== ======================================== ======================
+
+3 Release 1.1
+=============
+
+The change of release 1.1 (wider supply straps by a metal-only ECO, and
+timing models that bound flat timing) was reviewed once more against its
+budgets and limits. The strap arithmetic, the kit's met5 and via4 rules and
+the absence of met5 in the macros held. The cases that failed the change as
+first planned are listed below with their fixes and the runs that cover
+them.
+
+=== ======================================== ======== ======================================== ======================
+No. Failing case                             Severity Fix                                      Covered by
+=== ======================================== ======== ======================================== ======================
+17  Derates read in the model-writing        serious  Each pin's setup or hold arcs are moved  ``make model-timing``,
+    session are set aside by the model                by its own measured difference from      runs handoff-3 (1.0
+    writer, so the models stayed up to                flat timing, so that no pin reads better layout) and handoff-4
+    0.27 ns optimistic at ss setup and                than flat timing at ss setup or ff hold. (ECO): no pin better
+    0.12 ns at ff hold.                               No derate goes on the block's cell at    than flat timing
+                                                      the top.
+18  The model comparison shifted the model's serious  Both sides take the flat timing's        ``make
+    budgets by its latency midpoint and the           reference register arrivals, late for    model-timing-bad``:
+    flat budgets by the reference register's          setup and early for hold, and each pin   a model with
+    arrival, so an exact model failed and an          is judged on its own.                    ``axi_rvalid`` and
+    optimistic one (``irq``, AHB outputs)                                                      ``irq`` made 0.2 ns
+    passed.                                                                                    optimistic is rejected
+19  A wider met5 strap adds capacitance to   minor    The width is the narrowest that meets    trial layouts
+    the met4 wires beneath it, with 5% of             the drop target with margin, chosen      straps-6, straps-8 and
+    slew margin left and no repair possible           after the widened layout was read for    straps-12 with partial
+    on the frozen netlist.                            slew, setup, hold and skew.              sign-off runs; whole
+                                                                                               runs signoff-6 and
+                                                                                               signoff-8
+20  A frozen table of netlist and pins alone minor    Netlist, placement, base layers, pins,   frozen check of
+    leaves the signal pins' order unchecked           pin order, outline and every layer from  signoff-6 and
+    and fails on the widened VDD and VSS              li1 to met4 are held. VDD and VSS are    signoff-8, and ``make
+    shapes.                                           excepted, because sign-off counts a via4 supply-diff`` for the
+                                                      array as a met4 change too.              supply shapes below
+                                                                                               met5
+=== ======================================== ======== ======================================== ======================

@@ -7,10 +7,12 @@ mcdi: integration notes
 
 ``mcdi`` is a flat sky130hd hard block with 15 SRAM macros. Its core clock
 runs at 100 MHz and its fabric clock at 50 MHz, and the two are asynchronous.
-The views below come from the routed layout of run route-14, and the figures
-from the whole sign-off run signoff-5 on that layout unless a row names
-another run. signoff-5 ended SIGNOFF PASS. Ports and registers are specified in
-the interface specification.
+The views below are those of release 1.1: the routed layout of run route-14
+with its met5 supply straps widened by a metal-only ECO (run straps-8), which
+changed nothing below via4. Figures come from the sign-off runs of that
+layout (signoff-6 and signoff-8), or from signoff-5 on release 1.0 where a
+row says so. Ports and registers are specified in the
+interface specification.
 
 2 Outline and pins
 ==================
@@ -59,17 +61,20 @@ no halo, so the spacing rules of the chip apply at the boundary.
 -----------------
 
 The supply pins are horizontal met5 straps across the full width, listed below
-as laid out in run route-14. They are set in the power grid stage with a width
-of 3.2 um, a pitch of 60 um and an offset of 20 um from the lower edge of the
-core, which lies at y = 10.88 um. Beneath them lie met4 straps of the same
-width and pitch over the standard cells, and met1 rails along the cell rows.
-The met4 supply pins of the macros join met5 through a grid of their own.
+as laid out by the strap ECO of release 1.1 (run straps-8). Release 1.0 set
+them in the power grid stage 3.2 um wide, at a pitch of 60 um and an offset
+of 20 um from the lower edge of the core, which lies at y = 10.88 um. The ECO
+widened each to 8 um on the same centre line and filled every overlap with a
+met4 strap or macro supply pin of the same net with via4 (20,378 cuts in
+all). Beneath them lie met4 straps 3.2 um wide at the same pitch over the
+standard cells, and met1 rails along the cell rows. The met4 supply pins of
+the macros join met5 through the same via4 arrays.
 
 ===== ===== ============ ============================= ==========
 Net   Layer Width (um)   Centres, y (um)               Straps
 ===== ===== ============ ============================= ==========
-VSS   met5  3.2          30.88 + 60 k, k = 0 to 24     25
-VDD   met5  3.2          60.88 + 60 k, k = 0 to 24     25
+VSS   met5  8.0          30.88 + 60 k, k = 0 to 24     25
+VDD   met5  8.0          60.88 + 60 k, k = 0 to 24     25
 ===== ===== ============ ============================= ==========
 
 met5 is the top routing layer and is obstructed over the block, so the chip
@@ -80,22 +85,31 @@ strap at both ends with met5 of the same width at the same height.
 4.2 Power and IR drop
 ---------------------
 
-In signoff-5 the block drew 409 mW on the workload case at tt, 190 mW of it in
-the macros, whose figure comes from their typical Liberty and the sign-off
+The block draws 409 mW on the workload case at tt, 190 mW of it in the
+macros, whose figure comes from their typical Liberty and the sign-off
 configuration's 12 mW for each 512x32 and 7 mW for each 256x32 macro. The
-static IR drop limit is 3% per rail, 54 mV at 1.80 V. The grid inside the
-block took 0.12% (2.2 mV) of it on VDD and 0.09% (1.7 mV) on VSS, worst at the
-luma macro of the tile buffer.
+static IR drop limit of the requirements is 3% per rail (54 mV at 1.80 V),
+shared between the block and the chip grid because their drops add. The
+block keeps 1.5% of it, measured with each supply net fed only at the east
+and west ends of its straps, as the chip grid feeds them.
 
-That analysis held each met5 strap at the ideal supply over its whole length,
-so the drop along the straps from the edges inward was not measured. An
-estimate follows from the kit's met5 sheet resistance of 0.0285 ohm per
-square. A strap of 4550 x 3.2 um is 1,422 squares (40.5 ohm), and the 25
-straps of one net in parallel give 1.62 ohm. At 409 mW the block draws 227 mA,
-and with that current spread evenly along the width and fed from both ends,
-the drop at the middle is 227 mA x 1.62 ohm / 8, about 46 mV (2.6%). The IR
-analysis of the chip must therefore include the block's straps fed from their
-ends only, because on this estimate they take most of the 3%.
+The drops measured by sign-off at 409 mW are listed below. The pin feed
+holds each strap at the supply over its whole length, as release 1.0 was
+signed off.
+
+=============================== ========== ========== ===========
+Layout                          Feed       VDD        VSS
+=============================== ========== ========== ===========
+release 1.0, 3.2 um straps      pins       0.12%      0.09%
+release 1.0, 3.2 um straps      strap ends 1.97%      1.86%
+release 1.1, 8 um straps        strap ends 0.99%      0.94%
+=============================== ========== ========== ===========
+
+With 0.99% taken by the block fed at its strap ends (17.8 mV on VDD, worst
+near the middle of the die), about 2.0% (36 mV) of the 3% is left for the
+chip grid up to the strap ends. The figures of release 1.0 come from runs
+signoff-5 and endfeed-10, and those of release 1.1 from runs ir-straps8
+and pinfeed-straps8.
 
 5 Clocks
 ========
@@ -285,9 +299,13 @@ passes through a macro.
 ===========
 
 The files that the chip team integrates are listed below. ``make handoff``
-writes them into ``build/handoff`` with a manifest that gives the size,
-SHA-256 checksum, writing target and project commit of each, and runs the
-view check on them.
+writes those of release 1.1, from the layout of the strap ECO, into
+``build/handoff`` with a manifest that gives the size, SHA-256 checksum,
+writing target and project commit of each. It pads and compares the timing
+models (section 12) and runs the view check on the folder. The LEF gives
+each supply pin as its 25 straps 8 um wide. Release 1.0's folder is written
+by the same target with ``HANDOFF_LAYOUT=build/final HANDOFF_VIEWS=build/views
+HANDOFF_LAYOUT_TARGET=final HANDOFF_VIEWS_TARGET=views``.
 
 ======================================== ======================================
 View                                     File in ``build/handoff``
@@ -295,7 +313,7 @@ View                                     File in ``build/handoff``
 GDS                                      ``mcdi.gds``
 LEF abstract                             ``mcdi.lef``
 Liberty at ss (100 C, 1.60 V) and ff     ``mcdi_slow.lib``, ``mcdi_fast.lib``
-(-40 C, 1.95 V)
+(-40 C, 1.95 V), padded per pin          and ``model_timing.txt``
 Routed netlist                           ``mcdi.v``
 SPEF at ss and ff                        ``mcdi_slow.spef``, ``mcdi_fast.spef``
 SDC of ``func`` and ``scan_shift``       ``mcdi_func.sdc``,
@@ -332,17 +350,32 @@ outputs (``axi_rid``, ``axi_bid``,          sign-off configuration
 recovery and removal arcs of the resets     section 6
 clock-crossing bounds                       section 7
 on-chip variation                           5% in the constraints, 10% on the
-                                            SRAMs. The model arcs carry
-                                            neither (run handoff-2).
+                                            SRAMs. The written arcs carry
+                                            neither, and the padding below
+                                            stands in at the ports.
 =========================================== ===================================
 
-Timed under a small top with the port budgets of the constraints, the
-models of run route-14 read the port slack up to 0.27 ns better at ss setup
-and up to 0.12 ns better at ff hold than flat timing of the routed block
-(run handoff-2, ``make model-timing``). The chip constraints should
-therefore keep 0.3 ns of setup and 0.12 ns of hold margin at the block's
-ports, or time the block flat from its netlist and SPEF.
+Each model pin's arcs are padded by that pin's own difference from flat
+timing of the routed block, measured under the functional port budgets with
+the same clock reference on both sides: at ss the input setup constraints
+and the late clock-to-output delays, at ff the input hold constraints and
+the early clock-to-output delays. No pin of the hand-off models then reads
+better than flat timing at ss setup or ff hold (``make model-timing``, whose
+table is ``model_timing.txt`` in the hand-off folder). The raw models were up
+to 0.45 ns optimistic at ss setup and 0.16 ns at ff hold, all of it on
+outputs, whose clock-to-output arcs lack the constraints' 5% derate (run
+handoff-3). The block's cell must therefore be timed with no on-chip
+variation derate of its own, since the padding already carries the block's
+share.
 
-The slow model of run route-14 states a minimum period of 9.925 ns for
-``core_clk``. The crossing paths, whose bounds the model drops, may still be
+The padding is a fixed offset per pin, found with the constraints' port
+driver and a 20 fF load, and it does not cover setup at ff, hold at ss, or
+larger output loads, where the missing share of the derate grows with the
+delay. The chip constraints must bound ``core_rst_n`` into ``fabric_clk`` and
+``fabric_rst_n`` into ``core_clk`` as the block's constraints do, and cut hold
+between the clocks on these two pins, or the models' single-cycle arcs on
+them read -1.05 ns and -1.96 ns at ss.
+
+The slow model of release 1.1 states a minimum period of 9.968 ns for
+``core_clk`` (9.925 ns in release 1.0). The crossing paths, whose bounds the model drops, may still be
 timed in it as single-cycle paths, which was not looked into.

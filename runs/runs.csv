@@ -23,7 +23,7 @@ place-4,placement,0.40,-1.258,-95.8,-0.024,,,4586059,87665 cells; a lane GST cha
 place-4,global route,0.40,-6.045,-480.3,-0.024,21898,,4586059,utilization 67.7%
 place-5,placement,0.40,0.133,0.0,0.039,,,4589814,commit 7acc5bb RTL (lane filter split); ideal clocks; 68% utilization
 place-5,global route,0.40,-35.616,-1335.4,0.022,32333,,4589814,detours around overflowing row N gaps and strips
-place-5-shift,placement,0.40,15.99,0.0,0.24,,,4589814,mode scan_shift at 40 ns, ideal clocks, same database as place-5
+place-5-shift,placement,0.40,15.99,0.0,0.24,,,4589814,"mode scan_shift at 40 ns, ideal clocks, same database as place-5"
 place-6,placement,0.40,-0.216,-0.4,0.042,,,4577631,strips held to 50% during global placement; row N gaps reweighted; core_rst_n recovery to axi_awvalid worst
 place-6,global route,0.40,-16.332,-178.5,-0.338,8032,,4577631,remaining overflow inside the output pair
 gr-low,global route,0.40,-4.178,-96.4,0.055,501,,4577631,placement of place-6; cuts 0.3 0.2 0.15 0.1
@@ -80,3 +80,16 @@ ci-route14,CI,,,,,,,,"make ci on a clean clone of bdc5093 with an empty HOME: ex
 handoff-2,hand-off views,0.40,,,,,,,"route-14 views in the release clone of bdc5093: view check passes; models up to 0.27 ns better than flat timing at ss setup and 0.12 ns at ff hold"
 signoff-5,sign-off,0.40,0.260,,0.091,,0,,"make signoff on a clean clone of bdc5093 (route-14): own checks pass; whole run SIGNOFF PASS with 29 checks passed, 152 minutes from synthesis on"
 ci-release,CI,,,,,,,,"make ci on a clean clone of b6cccd0 with an empty HOME: exit 0 in 44 min 34 s, beside the release run of signoff"
+handoff-3,hand-off views,0.40,,,,,,,"make model-timing on the route-14 views: per pin with one clock reference, raw models up to 0.451 ns optimistic at ss setup and 0.160 ns at ff hold (outputs); padded models none, largest pessimism left 0.002 ns at ss and 0.011 ns at ff"
+endfeed-10,sign-off partial,0.40,,,,,,,"power and ir on route-14 with each supply net fed only at its 50 strap ends (signoff/mcdi_endfeed.toml): 408.7 mW; drop 1.966% on VDD (35.4 mV), 1.861% on VSS"
+straps-6,strap ECO,0.40,0.196,,0.101,,,,"met5 straps widened to 6 um on route-14 (layout's own reading): 12,342 via4 cuts"
+straps-8,strap ECO,0.40,0.188,,0.101,,,,"met5 straps widened to 8 um on route-14 (layout's own reading): 20,378 via4 cuts; core skew 0.457 ns at ss, 0.201 ns at ff"
+straps-12,strap ECO,0.40,0.169,,0.100,,,,"met5 straps widened to 12 um on route-14 (layout's own reading): 28,532 via4 cuts"
+partial-straps8,sign-off partial,0.40,0.243,,0.090,,,,"slack and electrical on straps-8: worst slew 1.425 ns; hold at ss +0.465 ns; recovery +0.888 ns"
+partial-straps12,sign-off partial,0.40,0.232,,0.089,,,,"slack, electrical and frozen on straps-12: worst slew 1.427 ns; hold at ss +0.462 ns; recovery +0.853 ns; frozen with met5 and via4 held and VDD and VSS excepted passes but holds nothing below met5"
+ir-straps8,sign-off partial,0.40,,,,,,,"power and ir on straps-8 fed at the strap ends: 408.8 mW; drop 0.990% on VDD (17.8 mV), 0.940% on VSS"
+frozen-straps8,sign-off partial,0.40,,,,,,,"frozen on straps-8 with li1 to met4 held and no exception: fails on layer/met4 for VDD and VSS, whose via4 arrays count as met4 changes"
+handoff-4,hand-off views,0.40,,,,,,,"make handoff on straps-8 (uncommitted worktree): view check passes; raw models up to 0.453 ns optimistic at ss setup and 0.161 ns at ff hold, padded none; LEF supply pins 8 um"
+pinfeed-straps8,sign-off partial,0.40,,,,,,,"power and ir on straps-8 fed over its pins: drop 0.109% on VDD (1.96 mV), 0.075% on VSS"
+release-10,sign-off release,0.40,0.260,,0.091,,0,,"signoff run --release on the clean clone of bdc5093 with its make signoff build (route-14): SIGNOFF PASS, 30 checks passed, frozen, rebuilt, levels and faults not applicable; DRC notes that density was not checked"
+signoff-6,sign-off,0.40,0.243,,0.090,,,,"whole run of signoff/mcdi_straps.toml on straps-8 in the development build: 28 checks passed (frozen 16 items, ir with strap-end feed 0.990%, lvs, routing, slack, electrical); ended by the out-of-memory killer during drc, with goals and record not reached"
