@@ -93,3 +93,4 @@ handoff-4,hand-off views,0.40,,,,,,,"make handoff on straps-8 (uncommitted workt
 pinfeed-straps8,sign-off partial,0.40,,,,,,,"power and ir on straps-8 fed over its pins: drop 0.109% on VDD (1.96 mV), 0.075% on VSS"
 release-10,sign-off release,0.40,0.260,,0.091,,0,,"signoff run --release on the clean clone of bdc5093 with its make signoff build (route-14): SIGNOFF PASS, 30 checks passed, frozen, rebuilt, levels and faults not applicable; DRC notes that density was not checked"
 signoff-6,sign-off,0.40,0.243,,0.090,,,,"whole run of signoff/mcdi_straps.toml on straps-8 in the development build: 28 checks passed (frozen 16 items, ir with strap-end feed 0.990%, lvs, routing, slack, electrical); ended by the out-of-memory killer during drc, with goals and record not reached"
+ci-straps,CI,,,,,,,,"make ci on a clean clone of 3550fb5 with an empty HOME: exit 0 in 66 min 16 s, beside the release run release-10, the whole run signoff-6 and the flow of a second clone"

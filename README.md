@@ -185,7 +185,9 @@ what limits each, are in `runs/signoff_route14.rst`.
 The tools that the project needs are the `signoff` command and those listed
 in `tools/README.rst`, which also says which tool runs each step. The test
 command is `make ci`, which `.ci/run` calls. Its last run on a clean clone
-took 41 minutes, beside a whole sign-off run on the same machine.
+took 66 minutes, beside two whole sign-off runs and a second layout flow on
+the same machine (run ci-straps); the strap ECO, its views and the model
+comparison added to it since the run of 41 minutes before.
 
 | Command | Result |
 |---|---|
