@@ -399,22 +399,32 @@ signoff-quick:
 
 # The project's own checks of the routed layout and then the whole sign-off
 # run. A failing check does not stop the others; the target fails at the end.
-# Release 1.0 and its strap ECO are judged side by side, each in its own
-# folder under build/signoff. Each sign-off process holds up to 15 GB and its
-# DRC session about 5 GB more, so nothing else large may run beside them.
+# Release 1.0 and its strap ECO are judged in their own folders under
+# build/signoff. Each sign-off process holds up to 16 GB, and its timing and
+# DRC sessions several GB more: two whole runs side by side were ended by the
+# out-of-memory killer on a machine of 47 GB, so they run one after the other
+# unless SIGNOFF_SIDE_BY_SIDE is 1.
 OWN_CHECKS := flow-gate check-floorplan reset-sim scan-sim clock-skew netlist-bench check-views-release gate-probes
 STRAPS_CHECKS := flow-gate-straps clock-skew-straps check-views straps-config supply-diff
 SIGNOFF_THREADS ?= 8
+SIGNOFF_SIDE_BY_SIDE ?= 0
+RELEASE_RUN = signoff run signoff/mcdi.toml -j $(SIGNOFF_THREADS) --record > $(BUILD)/signoff/mcdi.log 2>&1
+ECO_RUN     = signoff run signoff/mcdi_straps.toml -j $(SIGNOFF_THREADS) --record > $(BUILD)/signoff/mcdi_straps.log 2>&1
 signoff: final views straps straps-views
 	status=0; \
 	for check in $(OWN_CHECKS) $(STRAPS_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "own check $$check FAILED"; status=1; }; \
 	done; \
 	mkdir -p $(BUILD)/signoff; \
-	signoff run signoff/mcdi.toml -j $(SIGNOFF_THREADS) --record > $(BUILD)/signoff/mcdi.log 2>&1 & release=$$!; \
-	signoff run signoff/mcdi_straps.toml -j $(SIGNOFF_THREADS) --record > $(BUILD)/signoff/mcdi_straps.log 2>&1 & eco=$$!; \
-	wait $$release || status=1; \
-	wait $$eco || status=1; \
+	if [ "$(SIGNOFF_SIDE_BY_SIDE)" = 1 ]; then \
+	  $(RELEASE_RUN) & release=$$!; \
+	  $(ECO_RUN) & eco=$$!; \
+	  wait $$release || status=1; \
+	  wait $$eco || status=1; \
+	else \
+	  $(RELEASE_RUN) || status=1; \
+	  $(ECO_RUN) || status=1; \
+	fi; \
 	cat $(BUILD)/signoff/mcdi.log $(BUILD)/signoff/mcdi_straps.log; \
 	exit $$status
 

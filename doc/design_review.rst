@@ -158,12 +158,10 @@ No. Failing case                             Severity Fix                       
     the met4 wires beneath it, with 5% of             the drop target with margin, chosen      straps-6, straps-8 and
     slew margin left and no repair possible           after the widened layout was read for    straps-12 with partial
     on the frozen netlist.                            slew, setup, hold and skew.              sign-off runs; whole
-                                                                                               runs signoff-6 and
-                                                                                               signoff-8
+                                                                                               run signoff-6
 20  A frozen table of netlist and pins alone minor    Netlist, placement, base layers, pins,   frozen check of
-    leaves the signal pins' order unchecked           pin order, outline and every layer from  signoff-6 and
-    and fails on the widened VDD and VSS              li1 to met4 are held. VDD and VSS are    signoff-8, and ``make
-    shapes.                                           excepted, because sign-off counts a via4 supply-diff`` for the
-                                                      array as a met4 change too.              supply shapes below
-                                                                                               met5
+    leaves the signal pins' order unchecked           pin order, outline and every layer from  signoff-6, and ``make
+    and fails on the widened VDD and VSS              li1 to met4 are held. VDD and VSS are    supply-diff`` for the
+    shapes.                                           excepted, because sign-off counts a via4 supply shapes below
+                                                      array as a met4 change too.              met5
 === ======================================== ======== ======================================== ======================

@@ -9,9 +9,9 @@ mcdi: integration notes
 runs at 100 MHz and its fabric clock at 50 MHz, and the two are asynchronous.
 The views below are those of release 1.1: the routed layout of run route-14
 with its met5 supply straps widened by a metal-only ECO (run straps-8), which
-changed nothing below via4. Figures come from the sign-off runs of that
-layout (signoff-6 and signoff-8), or from signoff-5 on release 1.0 where a
-row says so. Ports and registers are specified in the
+changed nothing below via4. Figures come from the sign-off run signoff-6 of
+that layout, which passed every check it reached but did not reach DRC, or
+from signoff-5 on release 1.0 where a row says so. Ports and registers are specified in the
 interface specification.
 
 2 Outline and pins

@@ -120,8 +120,11 @@ of a clean-checkout ``make signoff`` had started beside it and the release
 run of release 1.0 was still running. Its drc, goals and record checks
 therefore did not run. Each sign-off process held 11 to 15 GB, and four
 whole runs and their DRC sessions do not fit in the machine's 47 GB. The
-whole runs of record are those of ``make signoff`` on the clean checkout
-(section 8).
+clean-checkout ``make signoff`` of commit 79051a0 then ran the whole runs
+of both releases side by side alone (signoff-7 and signoff-8), and the
+out-of-memory killer ended signoff-8 about 35 minutes in, so ``make
+signoff`` now runs them one after the other. The DRC of the ECO has not run
+to its end.
 
 6 Before and after
 ==================
@@ -142,7 +145,7 @@ Hold at ss                         +0.469 ns          +0.465 ns
 Hold at ff                         +0.091 ns          +0.090 ns
 Recovery at ss                     +0.914 ns          +0.888 ns
 Core skew at ss / ff               0.458 / 0.201 ns   0.457 / 0.201 ns
-DRC markers                        0                  0
+DRC markers                        0                  not run to its end
 LVS                                clean              clean
 ================================== ================== ==================
 

@@ -14,24 +14,23 @@ reference.
 
 ![Routed layout, run route-14](runs/mcdi_final.png)
 
-The block is **signed off** in two releases. Release 1.0 is the layout of
-run route-14: `make signoff` on a clean checkout of commit bdc5093 with an
-empty `build/` built it from synthesis to GDS, passed every own check of the
+Release 1.0 of the block is **signed off**. It is the layout of run
+route-14: `make signoff` on a clean checkout of commit bdc5093 with an empty
+`build/` built it from synthesis to GDS, passed every own check of the
 project, and ended the whole sign-off run signoff-5 with SIGNOFF PASS, and
 the release run on the same build (`--release`, run release-10) ended
 SIGNOFF PASS too. Release 1.1 is the same layout with its met5 supply straps
 widened from 3.2 to 8 um by a metal-only ECO (run straps-8), so that the
 block's drop, fed only at the strap ends as the chip grid feeds it, stays
-within 1.5%; its timing models are padded per pin so that no pin reads
-better than flat timing. Its whole sign-off run in the development build
-(signoff-6) passed 28 checks, frozen and the 1.5% strap-end drop among
-them, and was ended by the out-of-memory killer during DRC; the whole runs
-of both releases by `make signoff` on a clean checkout of commit 79051a0
-(signoff-7 for release 1.0, signoff-8 for release 1.1) are the runs of
-record, and their verdicts are given under Release 1.1. The specification's starting utilization of 56%
-cannot hold inside the 7 mm2 outline at the measured cell and macro area,
-so that item of the project's own checks stays listed in `signoff/pending`
-with its figure, and the outline is kept.
+within 1.5%, and its timing models are padded per pin so that no pin reads
+better than flat timing. Release 1.1 is **not yet signed off**: its whole
+sign-off run in the development build (signoff-6) passed 28 checks, frozen
+and the strap-end drop among them, and was ended by the out-of-memory killer
+during DRC, so its DRC, goals and record checks have not run. The
+specification's starting utilization of 56% cannot hold inside the 7 mm2
+outline at the measured cell and macro area, so that item of the project's
+own checks stays listed in `signoff/pending` with its figure, and the
+outline is kept.
 
 ## Release 1.1
 
@@ -54,7 +53,8 @@ other than a via4 array changed. The width was chosen from trial layouts at
 
 The figures of both releases are listed below. Release 1.0 is signoff-5 and
 endfeed-10 (the release 1.0 layout with the strap-end feed), release 1.1 is
-signoff-6 and pinfeed-straps8, with DRC from signoff-8.
+signoff-6 and pinfeed-straps8. The DRC of release 1.1 has not been run to
+its end.
 
 | Figure | Release 1.0 | Release 1.1 |
 |---|---|---|
@@ -67,7 +67,7 @@ signoff-6 and pinfeed-straps8, with DRC from signoff-8.
 | Hold at ss and ff | +0.469 ns, +0.091 ns | +0.465 ns, +0.090 ns |
 | Recovery at ss | +0.914 ns | +0.888 ns |
 | Core skew at ss and ff (limit 0.6 ns) | 0.458 ns, 0.201 ns | 0.457 ns, 0.201 ns |
-| DRC and LVS | 0 markers, clean | DRC in signoff-8; LVS clean |
+| DRC and LVS | 0 markers, clean | DRC not run to its end; LVS clean |
 | Timing models, most optimistic pin against flat timing | +0.451 ns at ss setup, +0.160 ns at ff hold (raw, handoff-3) | none (padded, handoff-4) |
 
 `make handoff` now writes the release 1.1 folder from the ECO database: the
@@ -97,11 +97,16 @@ at the constraints' port loads (`doc/integration.rst`, section 12); the clock
 gate probes run outside the sign-off bench (`make gate-probes`).
 
 `make signoff` on a clean checkout of commit 79051a0 with an empty `build/`
-rebuilt release 1.0 and the ECO, passed every own check of both, and started
-the whole runs signoff-7 (release 1.0) and signoff-8 (release 1.1) side by
-side; they had not ended when this section was written. `make handoff` of
-release 1.1 on that checkout and the release run of the ECO's configuration
-follow them.
+rebuilt release 1.0 and the ECO and passed every own check of both (flow
+gates, floorplan, reset and scan simulations, both netlists through the
+testbench, core skew of both layouts, both view checks, the ECO's
+configuration and supply wiring). It then started the whole runs signoff-7
+(release 1.0) and signoff-8 (release 1.1) side by side, and the
+out-of-memory killer ended signoff-8 about 35 minutes in, with each sign-off
+process near 16 GB. `make signoff` now runs the two one after the other
+unless `SIGNOFF_SIDE_BY_SIDE=1`. Still to do for release 1.1: its whole
+sign-off run with DRC, `make handoff` on a clean checkout, and the release
+run of its configuration.
 
 ## Release 1.0
 
@@ -147,8 +152,7 @@ release 1.0. Each figure names the run in `runs/runs.csv` or the check that
 gave it. Every figure comes from the RTL of commit 7acc5bb, at which the RTL
 is frozen (`runs/rtl_freeze.rst`), and from the layout scripts of commit
 bdc5093. `runs/signoff.csv` holds the main figures of signoff-5 (name
-`mcdi`) and of signoff-8 (name `mcdi_straps`), written by `signoff run
---record`. Release 1.1 differs only in the figures of its own table above.
+`mcdi`), written by `signoff run --record`. Release 1.1 differs only in the figures of its own table above.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -186,8 +190,8 @@ The tools that the project needs are the `signoff` command and those listed
 in `tools/README.rst`, which also says which tool runs each step. The test
 command is `make ci`, which `.ci/run` calls. Its last run on a clean clone
 took 66 minutes, beside two whole sign-off runs and a second layout flow on
-the same machine (run ci-straps); the strap ECO, its views and the model
-comparison added to it since the run of 41 minutes before.
+the same machine (run ci-straps). It now also builds the strap ECO and its
+views and runs the model comparison and the ECO's checks.
 
 | Command | Result |
 |---|---|
@@ -214,7 +218,7 @@ comparison added to it since the run of 41 minutes before.
 | `make equiv-final` | the routed netlist proved equal to the RTL |
 | `make netlist-bench` | the routed sky130 and the IHP netlists through every testbench run, frames compared |
 | `make ci` | what CI runs (`.ci/run`); the test command |
-| `make signoff` | the project's own checks of both releases, then the whole sign-off runs of release 1.0 and of the ECO side by side (about 40 GB of memory: each sign-off process holds up to 15 GB, and each DRC session about 5 GB more) |
+| `make signoff` | the project's own checks of both releases, then the whole sign-off runs of release 1.0 and of the ECO, one after the other (side by side with `SIGNOFF_SIDE_BY_SIDE=1`, which needs more than 47 GB of memory) |
 
 The project's own checks (flow gate, floorplan, views, reset and scan
 simulations, probes, skew, equivalence, port table, model comparison, supply
