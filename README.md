@@ -104,9 +104,12 @@ configuration and supply wiring). It then started the whole runs signoff-7
 (release 1.0) and signoff-8 (release 1.1) side by side, and the
 out-of-memory killer ended signoff-8 about 35 minutes in, with each sign-off
 process near 16 GB. `make signoff` now runs the two one after the other
-unless `SIGNOFF_SIDE_BY_SIDE=1`. Still to do for release 1.1: its whole
-sign-off run with DRC, `make handoff` on a clean checkout, and the release
-run of its configuration.
+unless `SIGNOFF_SIDE_BY_SIDE=1`. `make handoff` on the same checkout wrote
+the release 1.1 folder (run handoff-5): the padded models passed their
+comparison (none of 456 pins better than flat timing at ss setup or ff
+hold), the view check passed, and the manifest names commit 79051a0 with no
+local change. Still to do for release 1.1: its whole sign-off run with DRC,
+and the release run of its configuration.
 
 ## Release 1.0
 
