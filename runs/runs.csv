@@ -96,3 +96,4 @@ signoff-6,sign-off,0.40,0.243,,0.090,,,,"whole run of signoff/mcdi_straps.toml o
 ci-straps,CI,,,,,,,,"make ci on a clean clone of 3550fb5 with an empty HOME: exit 0 in 66 min 16 s, beside the release run release-10, the whole run signoff-6 and the flow of a second clone"
 signoff-8,sign-off,0.40,,,,,,,"whole run of signoff/mcdi_straps.toml from make signoff on a clean clone of 79051a0, side by side with signoff-7: ended by the out-of-memory killer about 35 minutes in (sign-off process at 15.8 GB); every own check of both releases had passed before it"
 handoff-5,hand-off views,0.40,,,,,,,"make handoff on the clean clone of 79051a0 (strap ECO): padded models pass, none of 456 pins better than flat timing; view check passes; manifest commit 79051a0 with no local change; models equal those of handoff-4"
+signoff-7,sign-off,0.40,0.260,,0.091,,0,,"whole run of signoff/mcdi.toml from make signoff on a clean clone of 79051a0 (release 1.0 rebuilt), side by side with signoff-8 at first: SIGNOFF PASS, 29 checks passed, figures as signoff-5"

@@ -121,9 +121,10 @@ run of release 1.0 was still running. Its drc, goals and record checks
 therefore did not run. Each sign-off process held 11 to 15 GB, and four
 whole runs and their DRC sessions do not fit in the machine's 47 GB. The
 clean-checkout ``make signoff`` of commit 79051a0 then ran the whole runs
-of both releases side by side alone (signoff-7 and signoff-8), and the
-out-of-memory killer ended signoff-8 about 35 minutes in, so ``make
-signoff`` now runs them one after the other. The DRC of the ECO has not run
+of both releases side by side alone (signoff-7 and signoff-8). signoff-7,
+release 1.0 rebuilt, ended SIGNOFF PASS, and the out-of-memory killer ended
+signoff-8 about 35 minutes in, so ``make signoff`` now runs them one after
+the other. The DRC of the ECO has not run
 to its end.
 
 6 Before and after

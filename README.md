@@ -101,7 +101,8 @@ rebuilt release 1.0 and the ECO and passed every own check of both (flow
 gates, floorplan, reset and scan simulations, both netlists through the
 testbench, core skew of both layouts, both view checks, the ECO's
 configuration and supply wiring). It then started the whole runs signoff-7
-(release 1.0) and signoff-8 (release 1.1) side by side, and the
+(release 1.0) and signoff-8 (release 1.1) side by side. signoff-7 ended
+SIGNOFF PASS with the figures of signoff-5 (29 checks passed), and the
 out-of-memory killer ended signoff-8 about 35 minutes in, with each sign-off
 process near 16 GB. `make signoff` now runs the two one after the other
 unless `SIGNOFF_SIDE_BY_SIDE=1`. `make handoff` on the same checkout wrote
