@@ -11,6 +11,7 @@ RTL_IHP   := rtl/mcdi_pkg.sv $(filter-out rtl/mcdi_pkg.sv,$(wildcard rtl/*.sv)) 
 # sign-off
 SDC       := constraints/mcdi_func.sdc constraints/mcdi_common.sdc
 SETTINGS  := flow/settings.tcl flow/settings.py flow/common.tcl
+TECH_LEF  := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 
 KIT       := $(BUILD)/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 NETLIST   := $(BUILD)/synth/mcdi.v
@@ -35,7 +36,7 @@ hashed     = $(patsubst %,$(STAMPS)/%.sha,$(1))
 
 .PHONY: all kit synth synth-ihp floorplan grid place route-check cts route eco final views image image-straps readme-picture equiv-synth \
         straps straps-views flow-gate-straps clock-skew-straps check-views-release straps-config straps-config-bad \
-        supply-diff supply-diff-bad strap-feeds \
+        supply-diff supply-diff-bad strap-feeds strap-current strap-current-bad \
         early check-floorplan check-floorplan-bad unit-cells signoff-quick signoff ci clean \
         reset-sim reset-sim-bad scan-sim scan-sim-bad netlist-bench mutants flow-gate flow-gate-bad
 
@@ -355,6 +356,26 @@ supply-diff-bad: $(STRAPS)
 	cat $(SUPPLY_BAD)/check.log
 	grep -q '^FAIL VSS: 1 shapes below met5 removed, 1 added$$' $(SUPPLY_BAD)/check.log
 
+# Supply current of the strap ECO against the kit's DC average limits, read
+# from the sign-off run's solution with the strap-end feed. The bad case puts
+# 6 mA through a via4 array of two cuts, which must be rejected.
+STRAP_CURRENT_RUN ?= $(BUILD)/signoff/mcdi_straps
+STRAP_CURRENT_BAD := tests/cases/strap_current_bad
+strap-current: $(STRAPS)
+	python3 scripts/strap_current.py --def $(BUILD)/straps/6_final.def --tlef $(TECH_LEF) \
+	  --lef $(BUILD)/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef --lef $(BUILD)/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
+	  --current VDD=$(STRAP_CURRENT_RUN)/ir/VDD.current.csv --current VSS=$(STRAP_CURRENT_RUN)/ir/VSS.current.csv \
+	  --report $(STRAP_CURRENT_RUN)/strap_current.txt
+
+strap-current-bad:
+	mkdir -p $(BUILD)/strap_current_bad
+	if python3 scripts/strap_current.py --def $(STRAP_CURRENT_BAD)/bad.def --tlef $(TECH_LEF) \
+	  --current VDD=$(STRAP_CURRENT_BAD)/VDD.current.csv --report $(BUILD)/strap_current_bad/report.txt \
+	  > $(BUILD)/strap_current_bad/check.log; then echo "the overloaded via array was not found"; exit 1; fi
+	cat $(BUILD)/strap_current_bad/check.log
+	grep -q '^  1.205 VDD   via4   block     6.000    4.980 2 cuts' $(BUILD)/strap_current_bad/check.log
+	grep -q '^Current density: FAIL (1 over the limit)$$' $(BUILD)/strap_current_bad/check.log
+
 # The ECO's sign-off configuration repeats release 1.0's but for the layout's
 # files. The bad case changes one reason in a copy, which must be found.
 STRAPS_CONFIG := $(BUILD)/straps_config
@@ -425,6 +446,7 @@ signoff: final views straps straps-views
 	  $(RELEASE_RUN) || status=1; \
 	  $(ECO_RUN) || status=1; \
 	fi; \
+	$(MAKE) --no-print-directory strap-current || { echo "own check strap-current FAILED"; status=1; }; \
 	cat $(BUILD)/signoff/mcdi.log $(BUILD)/signoff/mcdi_straps.log; \
 	exit $$status
 
@@ -432,7 +454,7 @@ ci: signoff-quick final flow-gate flow-gate-bad image early check-floorplan chec
     reset-sim reset-sim-bad scan-sim scan-sim-bad clock-skew clock-skew-bad equiv-final equiv-final-bad \
     check-views-release check-views handoff-check-bad gate-probes gate-probes-bad mutants \
     straps flow-gate-straps clock-skew-straps straps-config straps-config-bad \
-    supply-diff supply-diff-bad model-timing-bad
+    supply-diff supply-diff-bad strap-current-bad model-timing-bad
 
 clean:
 	rm -rf $(BUILD)/kit $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/grid $(BUILD)/place $(BUILD)/groute $(BUILD)/image
