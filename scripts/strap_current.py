@@ -132,8 +132,7 @@ def read_def(path, nets, macros):
         if via is not None:
             if len(corners) != 1:
                 fail(f"via {via} with {len(corners)} points on {net}")
-            key = (corners[0][0], corners[0][1])
-            placements.setdefault(key, []).append(via)
+            placements.setdefault((net, corners[0][0], corners[0][1]), []).append(via)
         else:
             if len(corners) != 2:
                 fail(f"wire with {len(corners)} points on {net} {layer}")
@@ -261,31 +260,45 @@ def main():
             if below and above:
                 cut_between[(below[-1], above[0])] = layers[index]
 
-    # Via arrays by cut layer, in buckets of 20 um
+    # Via arrays by net and cut layer, in buckets of 20 um. The solver joins
+    # an array's layers at nearby mesh nodes, which can lie outside the array
+    # and can split one array into several parallel elements. An element
+    # belongs to the array nearest its midpoint, within half the distance
+    # between two arrays of that net and layer.
     bucket = 20 * units
     arrays = {}
-    reach = 0
-    for (x, y), names in placements.items():
+    for (net, x, y), names in placements.items():
         for name in names:
             if name not in via_cuts:
                 fail(f"via {name} is not defined in the DEF")
-            cut_layer, cuts, half_x, half_y = via_cuts[name]
-            reach = max(reach, half_x, half_y)
-            arrays.setdefault((cut_layer, x // bucket, y // bucket), []).append((x, y, cuts, half_x, half_y))
+            cut_layer, cuts = via_cuts[name][:2]
+            arrays.setdefault((net, cut_layer, x // bucket, y // bucket), []).append((x, y, cuts))
 
-    def via_array(cut_layer, ends):
-        middle = ((ends[0][0] + ends[1][0]) / 2, (ends[0][1] + ends[1][1]) / 2)
+    def nearest(net, cut_layer, point, limit, skip=None):
         best = None
-        for column in range(int((middle[0] - reach) // bucket) - 1, int((middle[0] + reach) // bucket) + 2):
-            for row in range(int((middle[1] - reach) // bucket) - 1, int((middle[1] + reach) // bucket) + 2):
-                for x, y, cuts, half_x, half_y in arrays.get((cut_layer, column, row), []):
-                    inside = any(abs(px - x) <= half_x and abs(py - y) <= half_y for px, py in ends)
-                    if not inside:
+        column = int(point[0] // bucket)
+        row = int(point[1] // bucket)
+        for near_column in (column - 1, column, column + 1):
+            for near_row in (row - 1, row, row + 1):
+                for x, y, cuts in arrays.get((net, cut_layer, near_column, near_row), []):
+                    if (x, y) == skip:
                         continue
-                    distance = math.hypot(middle[0] - x, middle[1] - y)
-                    if best is None or distance < best[0]:
+                    distance = math.hypot(point[0] - x, point[1] - y)
+                    if distance <= limit and (best is None or distance < best[0]):
                         best = (distance, cuts, x, y)
         return best
+
+    radius = {}
+    for (net, cut_layer, column, row), entries in arrays.items():
+        for x, y, cuts in entries:
+            neighbour = nearest(net, cut_layer, (x, y), bucket, skip=(x, y))
+            if neighbour is not None:
+                key = (net, cut_layer)
+                radius[key] = min(radius.get(key, bucket), neighbour[0] / 2)
+
+    def via_array(net, cut_layer, ends):
+        middle = ((ends[0][0] + ends[1][0]) / 2, (ends[0][1] + ends[1][1]) / 2)
+        return nearest(net, cut_layer, middle, radius.get((net, cut_layer), bucket) - 1)
 
     # Wires indexed by layer and direction, sorted by centre line
     index = {}
@@ -305,25 +318,30 @@ def main():
         widest[key] = max(entry[3] for entry in index[key])
     centres = {key: [entry[0] for entry in entries] for key, entries in index.items()}
 
-    def wire_width(net, layer, direction, line, low, high):
-        key = (net, layer, direction)
-        if key not in index:
-            return None
-        reach = widest[key] // 2
-        entries = index[key]
-        first = bisect.bisect_left(centres[key], line - reach)
+    def wire_width(net, layer, start, end):
         best = None
-        for entry in entries[first:]:
-            if entry[0] > line + reach:
-                break
-            half = entry[3] // 2
-            if abs(entry[0] - line) <= half and entry[1] - half <= low and high <= entry[2] + half:
-                if best is None or entry[3] > best[0]:
+        for direction, along, across in (("H", 0, 1), ("V", 1, 0)):
+            key = (net, layer, direction)
+            if key not in index:
+                continue
+            reach = widest[key] // 2
+            line_low = min(start[across], end[across])
+            line_high = max(start[across], end[across])
+            first = bisect.bisect_left(centres[key], line_high - reach)
+            for entry in index[key][first:]:
+                if entry[0] > line_low + reach:
+                    break
+                half = entry[3] // 2
+                inside = all(abs(point[across] - entry[0]) <= half
+                             and entry[1] - half <= point[along] <= entry[2] + half
+                             for point in (start, end))
+                if inside and (best is None or entry[3] > best[0]):
                     best = (entry[3], entry[4])
         return best
 
     results = []
     unjudged = {}
+    via_current = {}
     for net, path in currents.items():
         with open(path) as handle:
             reader = csv.reader(handle)
@@ -344,25 +362,18 @@ def main():
                     cut_layer = cut_between.get(pair)
                     if cut_layer is None:
                         fail(f"no cut layer between {pair}")
-                    found = via_array(cut_layer, ((x0, y0), (x1, y1)))
+                    found = via_array(net, cut_layer, ((x0, y0), (x1, y1)))
                     if found is None:
                         unjudged.setdefault(cut_layer, []).append(milliamps)
                         continue
-                    cuts, x0, y0 = found[1:]
-                    x1, y1 = x0, y0
                     if cut_layer not in limit:
                         fail(f"the technology LEF gives {cut_layer} no DC current limit")
-                    capacity = cuts * limit[cut_layer]
-                    detail = f"{cuts} cuts"
-                    judged_layer = cut_layer
-                    owner = "block"
+                    cuts, x, y = found[1:]
+                    key = (net, cut_layer, x, y, cuts)
+                    via_current[key] = via_current.get(key, 0.0) + milliamps
+                    continue
                 else:
-                    if y0 == y1:
-                        found = wire_width(net, layer0, "H", y0, min(x0, x1), max(x0, x1))
-                    elif x0 == x1:
-                        found = wire_width(net, layer0, "V", x0, min(y0, y1), max(y0, y1))
-                    else:
-                        fail(f"{path}: diagonal segment {row}")
+                    found = wire_width(net, layer0, (x0, y0), (x1, y1))
                     if found is None:
                         unjudged.setdefault(layer0, []).append(milliamps)
                         continue
@@ -376,6 +387,11 @@ def main():
                 if (x1, y1) != (x0, y0):
                     location += f"-({x1 / units:.2f}, {y1 / units:.2f})"
                 results.append((milliamps / capacity, net, judged_layer, location, milliamps, capacity, detail, owner))
+
+    for (net, cut_layer, x, y, cuts), milliamps in via_current.items():
+        capacity = cuts * limit[cut_layer]
+        location = f"({x / units:.2f}, {y / units:.2f})"
+        results.append((milliamps / capacity, net, cut_layer, location, milliamps, capacity, f"{cuts} cuts", "block"))
 
     if not results:
         fail("no segment was judged")
