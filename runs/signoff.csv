@@ -13,3 +13,17 @@ mcdi,setup_slack_ns,0.259918
 mcdi,synth_cells,88209
 mcdi,timed_endpoints,109159
 mcdi,wire_length_um,9.52754e+06
+mcdi_straps,bench_mpixels_per_s,252.2
+mcdi_straps,cell_area_um2,1.36573e+06
+mcdi_straps,core_area_um2,6.77631e+06
+mcdi_straps,die_area_um2,6.90235e+06
+mcdi_straps,excepted_endpoints,1754
+mcdi_straps,exceptions,12
+mcdi_straps,hold_slack_ns,0.089479
+mcdi_straps,max_delays_ns,49
+mcdi_straps,period_ns,10
+mcdi_straps,power_mw,408.923
+mcdi_straps,setup_slack_ns,0.239218
+mcdi_straps,synth_cells,88209
+mcdi_straps,timed_endpoints,109159
+mcdi_straps,wire_length_um,9.52754e+06
