@@ -97,3 +97,12 @@ ci-straps,CI,,,,,,,,"make ci on a clean clone of 3550fb5 with an empty HOME: exi
 signoff-8,sign-off,0.40,,,,,,,"whole run of signoff/mcdi_straps.toml from make signoff on a clean clone of 79051a0, side by side with signoff-7: ended by the out-of-memory killer about 35 minutes in (sign-off process at 15.8 GB); every own check of both releases had passed before it"
 handoff-5,hand-off views,0.40,,,,,,,"make handoff on the clean clone of 79051a0 (strap ECO): padded models pass, none of 456 pins better than flat timing; view check passes; manifest commit 79051a0 with no local change; models equal those of handoff-4"
 signoff-7,sign-off,0.40,0.260,,0.091,,0,,"whole run of signoff/mcdi.toml from make signoff on a clean clone of 79051a0 (release 1.0 rebuilt), side by side with signoff-8 at first: SIGNOFF PASS, 29 checks passed, figures as signoff-5"
+current-straps8,supply current,0.40,,,,,,,"make strap-current on the solver currents of ir-straps8 (8 um, strap-end feed): FAIL, one via4 array over the kit's DC limit, 12.72 mA on 5 cuts of 12.45 mA at (12.35 1230.88), where the top VSS strap meets an SRAM ring bar"
+current-endfeed10,supply current,0.40,,,,,,,"make strap-current on the solver currents of endfeed-10 (release 1.0, 3.2 um, strap-end feed): FAIL, 19 via4 arrays over the limit, worst 14.49 mA on 2 cuts of 4.98 mA (291%)"
+signoff-9,sign-off,0.40,,,,,,,"whole run of signoff/mcdi_straps.toml on the 8 um layout in a clean clone of 5e9f21b: stopped after 7 minutes without a verdict, when current-straps8 had found the over-limit array"
+straps-10,strap ECO,0.40,0.177,,0.100,,,,"met5 straps widened to 10 um on route-14 (layout's own reading): 24,498 via4 cuts; core skew 0.456 ns at ss, 0.201 ns at ff; flow gate, views, supply wiring and configuration checks pass"
+record-straps10,sign-off partial,0.40,0.239,,0.089,,,,"signoff/mcdi_straps.toml with --record on straps-10 in a clean clone of bbbb81e, every check but drc, mutants, coverage and gatesim: SIGNOFF PARTIAL, 26 passed; drop 0.811% VDD (14.6 mV), 0.767% VSS with the strap-end feed; hold at ss +0.463 ns; recovery +0.871 ns; slew 1.426 ns; load 23.4 fF; 408.9 mW; frozen 16 items and goals 3 pass; 60 minutes"
+current-straps10,supply current,0.40,,,,,,,"make strap-current on the solver currents of record-straps10: PASS, worst via4 array 14.06 mA on 6 cuts of 14.94 mA (94%), every other segment at most 61%; SRAM ring bars up to 14.66 mA, not judged"
+handoff-6,hand-off views,0.40,,,,,,,"make handoff on the clean clone of bbbb81e (10 um): raw models up to 0.454 ns optimistic at ss setup and 0.161 ns at ff hold, padded none, largest pessimism left 0.002 ns and 0.011 ns; view check passes; slow model minimum period of core_clk 9.989 ns"
+release-11,sign-off release,0.40,,,,,,,"signoff run --release of signoff/mcdi_straps.toml on straps-10 in a clean clone of 0440238: cut off when the machine was shut down, before any verdict"
+handoff-7,hand-off views,0.40,,,,,,,"make handoff on a clean clone of 281b4e3 after make final views straps straps-views from an empty build (10 um ECO): raw models up to 0.454 ns optimistic at ss setup and 0.161 ns at ff hold, padded none, pessimism left 0.002 ns and 0.011 ns; view check passes; manifest commit 281b4e3 with no local change; slow model minimum period of core_clk 9.989 ns"

@@ -1,5 +1,5 @@
 ===============================================================================
-Timing models bounded by flat timing per pin, run handoff-3
+Timing models bounded by flat timing per pin, runs handoff-3 and handoff-7
 ===============================================================================
 
 1 Run
@@ -153,7 +153,28 @@ Raising only the early group of ``irq`` made it 0.067 ns optimistic, not
 lowers the early group at ff and raises the late group at ss, which keeps
 the moved group the one that the check takes.
 
-6 Not checked
+6 Strap ECO layout
+==================
+
+Run handoff-7 was ``make handoff`` on a clean checkout of commit 281b4e3
+whose ``build/`` was made empty and then filled by ``make final views
+straps straps-views``, so the models are those of the 10 um strap ECO.
+The comparison gave the lines below, the same figures as handoff-6 on the
+same layout in the previous build.
+
+.. code-block:: text
+
+   Corner Models   Pins  Over  Most optimistic                    Most pessimistic
+   ss     raw       456   383  +0.454 axi_awlen[3]                -0.002 ahb_haddr[11]
+   ss     padded    456     0  +0.000 ahb_hwdata[23]              -0.002 ahb_haddr[11]
+   ff     raw       456   265  +0.161 axi_awaddr[18]              -0.011 ahb_htrans[1]
+   ff     padded    456     0  +0.000 ahb_hrdata[12]              -0.011 ahb_htrans[1]
+
+The wider straps moved the raw models by at most 3 ps against release 1.0
+(+0.451 and +0.160 ns), and the padded models pass. The view check passed
+and the manifest names commit 281b4e3 with no local change.
+
+7 Not checked
 =============
 
 The crossing and reset bounds stay out of the models. ``core_rst_n`` against
