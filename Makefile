@@ -463,4 +463,5 @@ HANDOFF_LAYOUT        ?= $(BUILD)/straps
 HANDOFF_VIEWS         ?= $(BUILD)/straps_views
 HANDOFF_LAYOUT_TARGET ?= straps
 HANDOFF_VIEWS_TARGET  ?= straps-views
+HANDOFF_RELEASE       ?= 1.1
 include handoff.mk

@@ -10,6 +10,8 @@ HANDOFF_VIEWS         ?= $(BUILD)/views
 HANDOFF_LAYOUT_TARGET ?= final
 HANDOFF_VIEWS_TARGET  ?= views
 HANDOFF               ?= $(BUILD)/handoff
+# Release that the manifest names
+HANDOFF_RELEASE       ?= 1.0
 
 LAYOUT_FILES := $(addprefix $(HANDOFF_LAYOUT)/,6_final.def mcdi.v mcdi.gds mcdi_slow.spef mcdi_fast.spef)
 VIEW_FILES   := $(addprefix $(HANDOFF_VIEWS)/,mcdi.lef mcdi_slow.lib mcdi_fast.lib)
@@ -68,6 +70,8 @@ handoff: model-timing $(LAYOUT_FILES) $(VIEW_FILES) $(IHP_NETLIST)
 	if ! git diff --quiet HEAD -- || [ -n "$$(git ls-files --others --exclude-standard)" ]; then commit=$$commit-dirty; fi; \
 	cd $(HANDOFF) && { \
 	  echo "# MANIFEST of the mcdi hand-off, written by make handoff"; \
+	  echo "#"; \
+	  echo "# Release $(HANDOFF_RELEASE) of mcdi, from the layout in $(HANDOFF_LAYOUT), commit $$commit"; \
 	  echo "#"; \
 	  echo "# mcdi_func.sdc and mcdi_scan_shift.sdc are the constraints of each mode as"; \
 	  echo "# OpenSTA wrote them after reading the routed layout, with each port budget"; \
