@@ -155,13 +155,17 @@ No. Failing case                             Severity Fix                       
     optimistic one (``irq``, AHB outputs)                                                      ``irq`` made 0.2 ns
     passed.                                                                                    optimistic is rejected
 19  A wider met5 strap adds capacitance to   minor    The width is the narrowest that meets    trial layouts
-    the met4 wires beneath it, with 5% of             the drop target with margin, chosen      straps-6, straps-8 and
-    slew margin left and no repair possible           after the widened layout was read for    straps-12 with partial
-    on the frozen netlist.                            slew, setup, hold and skew.              sign-off runs; whole
-                                                                                               run signoff-6
+    the met4 wires beneath it, with 5% of             the drop target with margin and keeps    straps-6, straps-8,
+    slew margin left and no repair possible           every via4 array of the block within     straps-10, straps-12
+    on the frozen netlist.                            the kit's DC current limit, chosen after with partial sign-off
+                                                      the widened layout was read for slew,    runs; ``make
+                                                      setup, hold, skew and supply current.    strap-current`` and
+                                                                                               run record-straps10;
+                                                                                               release run release-13
 20  A frozen table of netlist and pins alone minor    Netlist, placement, base layers, pins,   frozen check of
-    leaves the signal pins' order unchecked           pin order, outline and every layer from  signoff-6, and ``make
-    and fails on the widened VDD and VSS              li1 to met4 are held. VDD and VSS are    supply-diff`` for the
-    shapes.                                           excepted, because sign-off counts a via4 supply shapes below
-                                                      array as a met4 change too.              met5
+    leaves the signal pins' order unchecked           pin order, outline and every layer from  signoff-6 and
+    and fails on the widened VDD and VSS              li1 to met4 are held. VDD and VSS are    record-straps10, and
+    shapes.                                           excepted, because sign-off counts a via4 ``make supply-diff``
+                                                      array as a met4 change too.              for the supply shapes
+                                                                                               below met5
 === ======================================== ======== ======================================== ======================

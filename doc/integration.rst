@@ -8,10 +8,10 @@ mcdi: integration notes
 ``mcdi`` is a flat sky130hd hard block with 15 SRAM macros. Its core clock
 runs at 100 MHz and its fabric clock at 50 MHz, and the two are asynchronous.
 The views below are those of release 1.1: the routed layout of run route-14
-with its met5 supply straps widened by a metal-only ECO (run straps-8), which
-changed nothing below via4. Figures come from the sign-off run signoff-6 of
-that layout, which passed every check it reached but did not reach DRC, or
-from signoff-5 on release 1.0 where a row says so. Ports and registers are specified in the
+with its met5 supply straps widened by a metal-only ECO (run straps-10), which
+changed nothing below via4. Figures come from the release run release-13 and
+the recording run record-straps10 of that layout, or from signoff-5 on
+release 1.0 where a row says so. Ports and registers are specified in the
 interface specification.
 
 2 Outline and pins
@@ -61,11 +61,11 @@ no halo, so the spacing rules of the chip apply at the boundary.
 -----------------
 
 The supply pins are horizontal met5 straps across the full width, listed below
-as laid out by the strap ECO of release 1.1 (run straps-8). Release 1.0 set
+as laid out by the strap ECO of release 1.1 (run straps-10). Release 1.0 set
 them in the power grid stage 3.2 um wide, at a pitch of 60 um and an offset
 of 20 um from the lower edge of the core, which lies at y = 10.88 um. The ECO
-widened each to 8 um on the same centre line and filled every overlap with a
-met4 strap or macro supply pin of the same net with via4 (20,378 cuts in
+widened each to 10 um on the same centre line and filled every overlap with a
+met4 strap or macro supply pin of the same net with via4 (24,498 cuts in
 all). Beneath them lie met4 straps 3.2 um wide at the same pitch over the
 standard cells, and met1 rails along the cell rows. The met4 supply pins of
 the macros join met5 through the same via4 arrays.
@@ -73,8 +73,8 @@ the macros join met5 through the same via4 arrays.
 ===== ===== ============ ============================= ==========
 Net   Layer Width (um)   Centres, y (um)               Straps
 ===== ===== ============ ============================= ==========
-VSS   met5  8.0          30.88 + 60 k, k = 0 to 24     25
-VDD   met5  8.0          60.88 + 60 k, k = 0 to 24     25
+VSS   met5  10.0         30.88 + 60 k, k = 0 to 24     25
+VDD   met5  10.0         60.88 + 60 k, k = 0 to 24     25
 ===== ===== ============ ============================= ==========
 
 met5 is the top routing layer and is obstructed over the block, so the chip
@@ -102,14 +102,25 @@ Layout                          Feed       VDD        VSS
 =============================== ========== ========== ===========
 release 1.0, 3.2 um straps      pins       0.12%      0.09%
 release 1.0, 3.2 um straps      strap ends 1.97%      1.86%
-release 1.1, 8 um straps        strap ends 0.99%      0.94%
+release 1.1, 10 um straps       pins       0.10%      0.06%
+release 1.1, 10 um straps       strap ends 0.81%      0.77%
 =============================== ========== ========== ===========
 
-With 0.99% taken by the block fed at its strap ends (17.8 mV on VDD, worst
-near the middle of the die), about 2.0% (36 mV) of the 3% is left for the
+With 0.81% taken by the block fed at its strap ends (14.6 mV on VDD, worst
+near the middle of the die), about 2.2% (39 mV) of the 3% is left for the
 chip grid up to the strap ends. The figures of release 1.0 come from runs
-signoff-5 and endfeed-10, and those of release 1.1 from runs ir-straps8
-and pinfeed-straps8.
+signoff-5 and endfeed-10, and those of release 1.1 from runs record-straps10
+and pinfeed-straps10.
+
+With the strap-end feed, the largest current in the block's supply wiring is
+14.1 mA through the via4 array (six cuts) where the top VSS strap meets the
+west ring bar of the SRAM at the north-west corner, 94% of the kit's DC
+average limit of 14.9 mA at Tj = 90 C (``make strap-current``). Every other
+strap, rail and array carries at most 61% of its limit. The SRAM ring bars
+carry up to 14.7 mA in the IR solver, which draws each macro's current at the
+middle of its pin shapes, and the SRAM views give no current limit for them.
+The chip grid's own vias at the strap ends must carry the same currents, up to
+16.8 mA on one strap end.
 
 5 Clocks
 ========
@@ -300,12 +311,13 @@ passes through a macro.
 
 The files that the chip team integrates are listed below. ``make handoff``
 writes those of release 1.1, from the layout of the strap ECO, into
-``build/handoff`` with a manifest that gives the size, SHA-256 checksum,
-writing target and project commit of each. It pads and compares the timing
-models (section 12) and runs the view check on the folder. The LEF gives
-each supply pin as its 25 straps 8 um wide. Release 1.0's folder is written
-by the same target with ``HANDOFF_LAYOUT=build/final HANDOFF_VIEWS=build/views
-HANDOFF_LAYOUT_TARGET=final HANDOFF_VIEWS_TARGET=views``.
+``build/handoff`` with a manifest that names the release and gives the
+size, SHA-256 checksum, writing target and project commit of each file. It
+pads and compares the timing models (section 12) and runs the view check on
+the folder. The LEF gives each supply pin as its 25 straps 10 um wide.
+Release 1.0's folder is written by the same target with
+``HANDOFF_LAYOUT=build/final HANDOFF_VIEWS=build/views
+HANDOFF_LAYOUT_TARGET=final HANDOFF_VIEWS_TARGET=views HANDOFF_RELEASE=1.0``.
 
 ======================================== ======================================
 View                                     File in ``build/handoff``
@@ -376,6 +388,7 @@ delay. The chip constraints must bound ``core_rst_n`` into ``fabric_clk`` and
 between the clocks on these two pins, or the models' single-cycle arcs on
 them read -1.05 ns and -1.96 ns at ss.
 
-The slow model of release 1.1 states a minimum period of 9.968 ns for
-``core_clk`` (9.925 ns in release 1.0). The crossing paths, whose bounds the model drops, may still be
-timed in it as single-cycle paths, which was not looked into.
+The slow model of release 1.1 states a minimum period of 9.989 ns for
+``core_clk`` (run handoff-7; 9.925 ns in release 1.0). The crossing paths,
+whose bounds the model drops, may still be timed in it as single-cycle
+paths, which was not looked into.

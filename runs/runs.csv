@@ -106,3 +106,10 @@ current-straps10,supply current,0.40,,,,,,,"make strap-current on the solver cur
 handoff-6,hand-off views,0.40,,,,,,,"make handoff on the clean clone of bbbb81e (10 um): raw models up to 0.454 ns optimistic at ss setup and 0.161 ns at ff hold, padded none, largest pessimism left 0.002 ns and 0.011 ns; view check passes; slow model minimum period of core_clk 9.989 ns"
 release-11,sign-off release,0.40,,,,,,,"signoff run --release of signoff/mcdi_straps.toml on straps-10 in a clean clone of 0440238: cut off when the machine was shut down, before any verdict"
 handoff-7,hand-off views,0.40,,,,,,,"make handoff on a clean clone of 281b4e3 after make final views straps straps-views from an empty build (10 um ECO): raw models up to 0.454 ns optimistic at ss setup and 0.161 ns at ff hold, padded none, pessimism left 0.002 ns and 0.011 ns; view check passes; manifest commit 281b4e3 with no local change; slow model minimum period of core_clk 9.989 ns"
+release-12,sign-off release,0.40,,,,,,,"signoff run --release of signoff/mcdi_straps.toml on straps-10 in a clean clone of 281b4e3 after make final views straps straps-views from an empty build: lock, design, size, bench, structure, coverage, grid, placement, macros and corners had passed when the machine was shut down, 23 minutes in, before any verdict; a first start a minute earlier in a clone with no locked limits beside it was stopped at once"
+ci-straps10,CI,,,,,,,,"make ci on a clean clone of 07334f0 (10 um ECO) with an empty HOME: exit 0 in 53 min 50 s, beside the release run release-13"
+pinfeed-straps10,sign-off partial,0.40,,,,,,,"power and ir of signoff/mcdi_straps_pinfeed.toml on straps-10 in the clean clone of 07334f0: drop 0.104% on VDD (1.88 mV), 0.062% on VSS (1.11 mV), 408.9 mW"
+handoff-8,hand-off views,0.40,,,,,,,"make handoff on the clean clone of 07334f0 after make final views straps straps-views from an empty build, beside the release run release-13: 9 min 4 s; raw models up to 0.454 ns optimistic at ss setup (axi_awlen[3]) and 0.161 ns at ff hold (axi_awaddr[18]), padded none of 456 pins, pessimism left 0.002 ns and 0.011 ns; view check passes; manifest names 07334f0"
+release-13,sign-off release,0.40,0.239,,0.089,,0,,"signoff run --release of signoff/mcdi_straps.toml on straps-10 in a clean clone of 07334f0 after make final views straps straps-views from an empty build (17 min): SIGNOFF PASS, 31 passed, rebuilt, levels and faults not applicable, in 2 h 15 min; frozen 16 items, ir with the strap-end feed 0.811% on VDD (14.6 mV) and 0.767% on VSS, goals 3 (drop 0.811 of 1.5%), record 16 (figures equal runs/signoff.csv), lvs clean, drc 0 markers of 236 KLayout rules with density not checked"
+current-release13,supply current,0.40,,,,,,,"make strap-current on the solver currents of release-13: PASS, worst via4 array 14.06 mA on 6 cuts of 14.94 mA (94%), as current-straps10"
+own-straps10,own checks,0.40,0.177,,0.100,,,,"the 13 own checks of make signoff, each by its own make target, on the clean clone of 07334f0 beside release-13: every one passes in 13 min; flow gate +0.207/+0.102 ns on release 1.0 and +0.177/+0.100 ns on the ECO, core skew 0.458/0.201 ns and 0.456/0.201 ns, IHP frame comparison equal in all 12 cases, both view checks, configuration and supply wiring checks"

@@ -14,19 +14,19 @@ reference.
 
 ![Routed layout, run route-14](runs/mcdi_final.png)
 
-Release 1.0 of the block is **signed off**. It is the layout of run
-route-14: `make signoff` on a clean checkout of commit bdc5093 with an empty
-`build/` built it from synthesis to GDS, passed every own check of the
-project, and ended the whole sign-off run signoff-5 with SIGNOFF PASS, and
-the release run on the same build (`--release`, run release-10) ended
-SIGNOFF PASS too. Release 1.1 is the same layout with its met5 supply straps
-widened from 3.2 to 8 um by a metal-only ECO (run straps-8), so that the
-block's drop, fed only at the strap ends as the chip grid feeds it, stays
-within 1.5%, and its timing models are padded per pin so that no pin reads
-better than flat timing. Release 1.1 is **not yet signed off**: its whole
-sign-off run in the development build (signoff-6) passed 28 checks, frozen
-and the strap-end drop among them, and was ended by the out-of-memory killer
-during DRC, so its DRC, goals and record checks have not run. The
+Releases 1.0 and 1.1 of the block are **signed off**. Release 1.0 is the
+layout of run route-14: `make signoff` on a clean checkout of commit bdc5093
+with an empty `build/` built it from synthesis to GDS, passed every own
+check of the project, and ended the whole sign-off run signoff-5 with
+SIGNOFF PASS, and the release run on the same build (`--release`, run
+release-10) ended SIGNOFF PASS too. Release 1.1 is the same layout with its
+met5 supply straps widened from 3.2 to 10 um by a metal-only ECO (run
+straps-10), so that the block's drop, fed only at the strap ends as the chip
+grid feeds it, stays within 1.5% and every via4 array of the block stays
+within the kit's DC current limit, and its timing models are padded per pin
+so that no pin reads better than flat timing. Its release run on a clean
+checkout of commit 07334f0 (`signoff run signoff/mcdi_straps.toml
+--release`, run release-13) ended SIGNOFF PASS with 31 checks passed. The
 specification's starting utilization of 56% cannot hold inside the 7 mm2
 outline at the measured cell and macro area, so that item of the project's
 own checks stays listed in `signoff/pending` with its figure, and the
@@ -36,81 +36,100 @@ outline is kept.
 
 Release 1.1 is built by `make straps` from the routed release 1.0 database
 (`flow/straps.tcl`, width in `flow/straps_settings.tcl`). Every met5 strap
-keeps its centre line, net and ends and becomes 8 um wide, and every overlap
-of a strap with a met4 strap or macro supply pin of its net gets a via4 array
-that fills it. Nothing below via4 changes. Its sign-off configuration
-`signoff/mcdi_straps.toml` repeats release 1.0's (`make straps-config`
-compares them), feeds each supply net only at its 50 strap ends
-(`signoff/strap_feeds.toml`), sets a goal of 1.5% for the drop, and holds a
-frozen table against the release 1.0 DEF: netlist, placement, base layers,
-pins, pin order, outline and every layer from li1 to met4. VDD and VSS are
-excepted from that table, because sign-off counts a via4 array as a met4
-change too, and `make supply-diff` shows that no supply shape below met5
-other than a via4 array changed. The width was chosen from trial layouts at
-6, 8 and 12 um (`runs/supply_straps.rst`).
+keeps its centre line, net and ends and becomes 10 um wide, and every
+overlap of a strap with a met4 strap or macro supply pin of its net gets a
+via4 array that fills it (24,498 cuts in all). Nothing below via4 changes.
+Its sign-off configuration `signoff/mcdi_straps.toml` repeats release 1.0's
+(`make straps-config` compares them), feeds each supply net only at its 50
+strap ends (`signoff/strap_feeds.toml`), sets a goal of 1.5% for the drop,
+and holds a frozen table against the release 1.0 DEF: netlist, placement,
+base layers, pins, pin order, outline and every layer from li1 to met4. VDD
+and VSS are excepted from that table, because sign-off counts a via4 array
+as a met4 change too, and `make supply-diff` shows that no supply shape
+below met5 other than a via4 array changed. The width was chosen from trial
+layouts at 6, 8, 10 and 12 um (`runs/supply_straps.rst`): 8 um met the drop
+with a third of the share to spare, but `make strap-current`, which judges
+the IR solver's currents with the strap-end feed against the kit's limits,
+found the via4 array where the top VSS strap meets an SRAM ring bar at 102%
+of its limit, since a 1.74 um ring bar takes one column of cuts and 8 um
+only five rows. At 10 um that array has six rows and carries 94% of its
+limit, the worst in the block.
 
-![Supply straps of release 1.1 on met5, run straps-8](runs/mcdi_straps.png)
+![Supply straps of release 1.1 on met5, run straps-10](runs/mcdi_straps.png)
 
 The figures of both releases are listed below. Release 1.0 is signoff-5 and
-endfeed-10 (the release 1.0 layout with the strap-end feed), release 1.1 is
-signoff-6 and pinfeed-straps8. The DRC of release 1.1 has not been run to
-its end.
+endfeed-10 (the release 1.0 layout with the strap-end feed). Release 1.1 is
+the recording run record-straps10 (every check but DRC, mutants, coverage
+and gate simulation, with `--record`, SIGNOFF PARTIAL with 26 passed), the
+release run release-13 for DRC, LVS, the drop and the frozen check,
+pinfeed-straps10 for the pin feed, and straps-10 for skew.
 
 | Figure | Release 1.0 | Release 1.1 |
 |---|---|---|
-| Met5 supply straps | 25 + 25, 3.2 um, 8,266 via4 cuts | 25 + 25, 8 um, 20,378 via4 cuts |
-| IR drop, strap-end feed, VDD / VSS (limit 1.5%) | 1.966% / 1.861% (35.4 mV) | 0.990% / 0.940% (17.8 mV) |
-| IR drop, pin feed, VDD / VSS | 0.12% / 0.09% | 0.109% / 0.075% |
-| Worst slew at ss (limit 1.5 ns) | 1.424 ns | 1.425 ns |
+| Met5 supply straps | 25 + 25, 3.2 um, 8,266 via4 cuts | 25 + 25, 10 um, 24,498 via4 cuts |
+| IR drop, strap-end feed, VDD / VSS (limit 1.5%) | 1.966% / 1.861% (35.4 mV) | 0.811% / 0.767% (14.6 mV) |
+| IR drop, pin feed, VDD / VSS | 0.12% / 0.09% | 0.104% / 0.062% (1.88 mV) |
+| Worst via4 array current, strap-end feed, of the kit's limit | 291% (19 arrays over) | 94% (14.06 of 14.94 mA) |
+| Worst slew at ss (limit 1.5 ns) | 1.424 ns | 1.426 ns |
 | Worst load, SRAM output at ss (limit 27.56 fF) | 23.1 fF | 23.4 fF |
-| Setup at ss | +0.260 ns | +0.243 ns |
-| Hold at ss and ff | +0.469 ns, +0.091 ns | +0.465 ns, +0.090 ns |
-| Recovery at ss | +0.914 ns | +0.888 ns |
-| Core skew at ss and ff (limit 0.6 ns) | 0.458 ns, 0.201 ns | 0.457 ns, 0.201 ns |
-| DRC and LVS | 0 markers, clean | DRC not run to its end; LVS clean |
-| Timing models, most optimistic pin against flat timing | +0.451 ns at ss setup, +0.160 ns at ff hold (raw, handoff-3) | none (padded, handoff-4) |
+| Setup at ss | +0.260 ns | +0.239 ns |
+| Hold at ss and ff | +0.469 ns, +0.091 ns | +0.463 ns, +0.089 ns |
+| Recovery at ss | +0.914 ns | +0.871 ns |
+| Core skew at ss and ff (limit 0.6 ns) | 0.458 ns, 0.201 ns | 0.456 ns, 0.201 ns |
+| Power, sustained workload | 408.7 mW | 408.9 mW |
+| DRC and LVS | 0 markers, clean | 0 markers, clean (release-13) |
+| Timing models, most optimistic pin against flat timing | +0.451 ns at ss setup, +0.160 ns at ff hold (raw, handoff-3) | none (padded, handoff-7; raw +0.454 ns and +0.161 ns) |
 
-`make handoff` now writes the release 1.1 folder from the ECO database: the
-LEF gives each supply pin as 25 straps 8 um wide, and the timing models are
+`make handoff` writes the release 1.1 folder from the ECO database: the LEF
+gives each supply pin as 25 straps 10 um wide, and the timing models are
 padded per pin. `make model-timing` compares each pin of the models with
-flat timing of the routed block under one clock reference (the flat timing's
-reference register, late for setup and early for hold), pads every
-optimistic pin by its own difference, and fails if any padded pin still reads
-better than flat timing; `make model-timing-bad` shows that a model with
-`axi_rvalid` and `irq` made 0.2 ns optimistic is rejected. The raw models
-were optimistic on outputs by up to 0.451 ns at ss and 0.160 ns at ff, about
-the 5% derate that their clock-to-output arcs lack (`runs/timing_models.rst`),
-and the earlier comparison by port group had hidden this. The integration
-notes (`doc/integration.rst`, sections 4 and 12) give the strap width, the
-drops, the chip's remaining share of about 2.0%, and the rule that no derate
+flat timing of the routed block under one clock reference (the flat
+timing's reference register, late for setup and early for hold), pads every
+optimistic pin by its own difference, and fails if any padded pin still
+reads better than flat timing; `make model-timing-bad` shows that a model
+with `axi_rvalid` and `irq` made 0.2 ns optimistic is rejected. The raw
+models were optimistic on outputs by up to 0.454 ns at ss and 0.161 ns at
+ff, about the 5% derate that their clock-to-output arcs lack
+(`runs/timing_models.rst`), and the earlier comparison by port group had
+hidden this. After padding the largest pessimism left is 0.002 ns at ss and
+0.011 ns at ff. The integration notes (`doc/integration.rst`, sections 4
+and 12) give the strap width, the drops, the chip's remaining share of
+about 2.2%, the currents at the strap ends, and the rule that no derate
 goes on the block's cell.
 
 Closed in release 1.1: the drop along the straps with the feed the chip can
-give (1.97% measured on release 1.0, 0.99% now, against 1.5%), and models
-that bound flat timing per pin at ss setup and ff hold. Open, or known and
-not repaired: the utilization item above; 190 of the 308 SRAM address and
-mask pins see more than the 0.5 ns slew that the SRAMs' typical-only views
-default to (worst 1.311 ns), which sign-off holds to the constraints'
-1.5 ns; the models carry no crossing or reset bounds, which the chip
-constraints must add, and their padding covers ss setup and ff hold only,
-at the constraints' port loads (`doc/integration.rst`, section 12); the clock
-gate probes run outside the sign-off bench (`make gate-probes`).
+give (1.97% measured on release 1.0, 0.81% now, against 1.5%), the via4
+current with that feed, and models that bound flat timing per pin at ss
+setup and ff hold. Open, or known and not repaired: the utilization item
+above; 190 of the 308 SRAM address and mask pins see more than the 0.5 ns
+slew that the SRAMs' typical-only views default to (worst 1.311 ns), which
+sign-off holds to the constraints' 1.5 ns; the models carry no crossing or
+reset bounds, which the chip constraints must add, and their padding covers
+ss setup and ff hold only, at the constraints' port loads
+(`doc/integration.rst`, section 12); the SRAM supply ring bars carry up to
+14.7 mA with the strap-end feed and are not judged, since the SRAM views
+give no current limit, and the kit's limits hold at Tj = 90 C while the ss
+corner is at 100 C; the clock gate probes run outside the sign-off bench
+(`make gate-probes`).
 
-`make signoff` on a clean checkout of commit 79051a0 with an empty `build/`
-rebuilt release 1.0 and the ECO and passed every own check of both (flow
-gates, floorplan, reset and scan simulations, both netlists through the
-testbench, core skew of both layouts, both view checks, the ECO's
-configuration and supply wiring). It then started the whole runs signoff-7
-(release 1.0) and signoff-8 (release 1.1) side by side. signoff-7 ended
-SIGNOFF PASS with the figures of signoff-5 (29 checks passed), and the
-out-of-memory killer ended signoff-8 about 35 minutes in, with each sign-off
-process near 16 GB. `make signoff` now runs the two one after the other
-unless `SIGNOFF_SIDE_BY_SIDE=1`. `make handoff` on the same checkout wrote
-the release 1.1 folder (run handoff-5): the padded models passed their
-comparison (none of 456 pins better than flat timing at ss setup or ff
-hold), the view check passed, and the manifest names commit 79051a0 with no
-local change. Still to do for release 1.1: its whole sign-off run with DRC,
-and the release run of its configuration.
+Release 1.1 was rebuilt and checked on a clean clone of commit 07334f0 with
+an empty `build/` and an empty HOME. `make final views straps straps-views`
+built both layouts from synthesis in 17 minutes with the slack of straps-10.
+Every own check that `make signoff` runs passed there (run own-straps10),
+`make strap-current` passed on the release run's solver currents (run
+current-release13), `make handoff` wrote the 1.1 folder in 9 minutes with
+the padded models passing (run handoff-8), and the release run release-13
+ended SIGNOFF PASS. Its record check found every figure equal to
+`runs/signoff.csv`.
+
+`make signoff` runs the two whole sign-off runs one after the other, about
+five hours in all, because the two side by side were ended by the
+out-of-memory killer on a machine of 47 GB (run signoff-8), and
+`SIGNOFF_SIDE_BY_SIDE=1` restores side by side. The target was run as one
+command on a clean checkout of commit 79051a0, with the 8 um layout, where
+every own check passed and release 1.0's whole run signoff-7 ended SIGNOFF
+PASS. At 10 um it was not run as one command, and its steps were run one by
+one as above.
 
 ## Release 1.0
 
@@ -123,7 +142,7 @@ passed and frozen, rebuilt, levels and faults not applicable. Its DRC check
 notes that the deck's density rules were not checked. `make` still builds
 release 1.0 in `build/final` and `build/views`, and its hand-off folder is
 written by `make handoff HANDOFF_LAYOUT=build/final HANDOFF_VIEWS=build/views
-HANDOFF_LAYOUT_TARGET=final HANDOFF_VIEWS_TARGET=views`.
+HANDOFF_LAYOUT_TARGET=final HANDOFF_VIEWS_TARGET=views HANDOFF_RELEASE=1.0`.
 
 The hand-off folder `build/handoff` holds, for either release, the merged
 GDS, the LEF abstract, Liberty timing models at ss (1.60 V, 100 C) and ff
