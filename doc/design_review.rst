@@ -163,7 +163,7 @@ No. Failing case                             Severity Fix                       
                                                                                                run record-straps10;
                                                                                                release run release-13
 20  A frozen table of netlist and pins alone minor    Netlist, placement, base layers, pins,   frozen check of
-    leaves the signal pins' order unchecked           pin order, outline and every layer from  signoff-6 and
+    leaves the signal pins' order unchecked           pin order, outline and every layer from  release-13 and
     and fails on the widened VDD and VSS              li1 to met4 are held. VDD and VSS are    record-straps10, and
     shapes.                                           excepted, because sign-off counts a via4 ``make supply-diff``
                                                       array as a met4 change too.              for the supply shapes

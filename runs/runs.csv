@@ -113,3 +113,4 @@ handoff-8,hand-off views,0.40,,,,,,,"make handoff on the clean clone of 07334f0 
 release-13,sign-off release,0.40,0.239,,0.089,,0,,"signoff run --release of signoff/mcdi_straps.toml on straps-10 in a clean clone of 07334f0 after make final views straps straps-views from an empty build (17 min): SIGNOFF PASS, 31 passed, rebuilt, levels and faults not applicable, in 2 h 15 min; frozen 16 items, ir with the strap-end feed 0.811% on VDD (14.6 mV) and 0.767% on VSS, goals 3 (drop 0.811 of 1.5%), record 16 (figures equal runs/signoff.csv), lvs clean, drc 0 markers of 236 KLayout rules with density not checked"
 current-release13,supply current,0.40,,,,,,,"make strap-current on the solver currents of release-13: PASS, worst via4 array 14.06 mA on 6 cuts of 14.94 mA (94%), as current-straps10"
 own-straps10,own checks,0.40,0.177,,0.100,,,,"the 13 own checks of make signoff, each by its own make target, on the clean clone of 07334f0 beside release-13: every one passes in 13 min; flow gate +0.207/+0.102 ns on release 1.0 and +0.177/+0.100 ns on the ECO, core skew 0.458/0.201 ns and 0.456/0.201 ns, IHP frame comparison equal in all 12 cases, both view checks, configuration and supply wiring checks"
+handoff-9,hand-off views,0.40,,,,,,,"make final views straps straps-views (17 min) and make handoff (7 min 30 s) on a clean clone of ccd71fe with an empty build: manifest names release 1.1, build/straps and commit ccd71fe; padded models pass with the figures of handoff-8; models and LEF equal those of handoff-8 byte for byte, the GDS equal but for its date fields and the SDC but for its date line"
