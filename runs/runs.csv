@@ -114,3 +114,5 @@ release-13,sign-off release,0.40,0.239,,0.089,,0,,"signoff run --release of sign
 current-release13,supply current,0.40,,,,,,,"make strap-current on the solver currents of release-13: PASS, worst via4 array 14.06 mA on 6 cuts of 14.94 mA (94%), as current-straps10"
 own-straps10,own checks,0.40,0.177,,0.100,,,,"the 13 own checks of make signoff, each by its own make target, on the clean clone of 07334f0 beside release-13: every one passes in 13 min; flow gate +0.207/+0.102 ns on release 1.0 and +0.177/+0.100 ns on the ECO, core skew 0.458/0.201 ns and 0.456/0.201 ns, IHP frame comparison equal in all 12 cases, both view checks, configuration and supply wiring checks"
 handoff-9,hand-off views,0.40,,,,,,,"make final views straps straps-views (17 min) and make handoff (7 min 30 s) on a clean clone of ccd71fe with an empty build: manifest names release 1.1, build/straps and commit ccd71fe; padded models pass with the figures of handoff-8; models and LEF equal those of handoff-8 byte for byte, the GDS equal but for its date fields and the SDC but for its date line"
+ci-handoff9,CI,,,,,,,,"make ci on a clean clone of 956f027 with an empty HOME: exit 0 in 47 min 20 s, beside the whole run signoff-10"
+signoff-10,sign-off,0.40,0.260,,0.091,,0,,"whole run of signoff/mcdi.toml with --record, as make signoff runs it, on the clean clone of 07334f0 after release-13 (release 1.0 rebuilt): SIGNOFF PASS, 29 passed, in 2 h 3 min; runs/signoff.csv unchanged, figures as signoff-5"

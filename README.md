@@ -120,7 +120,9 @@ Every own check that `make signoff` runs passed there (run own-straps10),
 current-release13), `make handoff` wrote the 1.1 folder in 9 minutes with
 the padded models passing (run handoff-8), and the release run release-13
 ended SIGNOFF PASS. Its record check found every figure equal to
-`runs/signoff.csv`.
+`runs/signoff.csv`. Release 1.0's whole run on the same clone, with
+`--record` as `make signoff` runs it (run signoff-10), ended SIGNOFF PASS
+with 29 checks passed and left `runs/signoff.csv` unchanged.
 
 `make signoff` runs the two whole sign-off runs one after the other, about
 five hours in all, because the two side by side were ended by the
@@ -129,7 +131,7 @@ out-of-memory killer on a machine of 47 GB (run signoff-8), and
 command on a clean checkout of commit 79051a0, with the 8 um layout, where
 every own check passed and release 1.0's whole run signoff-7 ended SIGNOFF
 PASS. At 10 um it was not run as one command, and its steps were run one by
-one as above.
+one as above, with the ECO's whole run as the release run.
 
 ## Release 1.0
 
