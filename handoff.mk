@@ -76,8 +76,8 @@ handoff: model-timing $(LAYOUT_FILES) $(VIEW_FILES) $(IHP_NETLIST)
 	  echo "# mcdi_func.sdc and mcdi_scan_shift.sdc are the constraints of each mode as"; \
 	  echo "# OpenSTA wrote them after reading the routed layout, with each port budget"; \
 	  echo "# counted from the clock pin of the register nearest the mean clock arrival."; \
-	  echo "# constraints/ holds their sources, which find that register with a helper"; \
-	  echo "# procedure of the sign-off installation. mcdi_slow.lib and mcdi_fast.lib"; \
+	  echo "# constraints/ holds their sources, which find that register with a"; \
+	  echo "# Tcl procedure of the sign-off installation. mcdi_slow.lib and mcdi_fast.lib"; \
 	  echo "# are the timing models with each pin's arcs padded until no pin reads"; \
 	  echo "# better than flat timing of the routed block, and model_timing.txt is that"; \
 	  echo "# comparison. check_views.txt is the view check of this folder."; \

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 # The port budgets count from the register nearest the mean clock arrival,
-# which a helper procedure of the sign-off installation finds. The written
+# which a Tcl procedure of the sign-off installation finds. The written
 # file names that register's clock pin instead, so that the chip team needs
 # only the routed netlist to read it.
 source flow/settings.tcl
