@@ -1,0 +1,264 @@
+===============================================================================
+Releases: builds, sign-off runs and hand-off
+===============================================================================
+
+1 Release 1.0
+=============
+
+Release 1.0 is the layout of run route-14. Its figures come from the RTL of
+commit 7acc5bb, at which the RTL is frozen (*RTL freeze*), and from
+the layout scripts of commit bdc5093. ``make signoff`` on a clean checkout
+of bdc5093 with an empty ``build/`` built the layout from synthesis to GDS,
+passed the project's own checks and ended the whole sign-off run
+signoff-5 with SIGNOFF PASS. The release run on the same build (``signoff
+run signoff/mcdi.toml --release``, which allows nothing open, run
+release-10) ended SIGNOFF PASS with 30 checks passed and frozen, rebuilt,
+levels and faults not applicable. Its DRC check notes that the deck's
+density rules were not checked.
+
+``runs/signoff.csv`` holds the main figures of signoff-5 under the name
+``mcdi``, as written by ``signoff run --record``. The five worst setup paths
+at ss and hold paths at ff of signoff-5, with what limits each, are given in
+*Whole sign-off on run route-14*, section 3.
+
+``make`` still builds release 1.0 in ``build/final`` and ``build/views``.
+Its hand-off folder is written by the same target as that of release 1.1,
+with the layout named as below.
+
+.. code-block:: text
+
+   make handoff HANDOFF_LAYOUT=build/final HANDOFF_VIEWS=build/views \
+     HANDOFF_LAYOUT_TARGET=final HANDOFF_VIEWS_TARGET=views HANDOFF_RELEASE=1.0
+
+The sign-off runs of release 1.0 are listed below. signoff-7 and signoff-10
+rebuilt it on later commits from an empty ``build/``.
+
+=========== ========= ======================================== ================
+Run         Commit    Run made                                 Verdict
+=========== ========= ======================================== ================
+signoff-5   bdc5093   whole run of ``make signoff``, 152 min   SIGNOFF PASS,
+                      from synthesis on                        29 passed
+release-10  bdc5093   release run on the build of signoff-5    SIGNOFF PASS,
+                                                               30 passed
+signoff-7   79051a0   whole run of ``make signoff``, side by   SIGNOFF PASS,
+                      side with the ECO's run at first         29 passed
+signoff-10  07334f0   whole run with ``--record``, as          SIGNOFF PASS,
+                      ``make signoff`` runs it, 2 h 3 min      29 passed
+=========== ========= ======================================== ================
+
+signoff-7 and signoff-10 gave the figures of signoff-5, and signoff-10 left
+``runs/signoff.csv`` unchanged.
+
+Closed since the first full pass are every slew and load limit (a limit ECO
+stage on the routed database, *Slew and load limits: the layout's reading
+against sign-off's*), the mutant score (26 of 30, the block start latency
+checked at the AXI ports), the cause of the Verilator gate-level failures
+(*Gate-level runs in Verilator with the sky130 cell models*), the reading of
+reset recovery against sign-off's (*Reset recovery: the layout's reading
+against sign-off's*), the hand-off target with its view check, and the
+integration notes. The timing models of release 1.0 carry no on-chip
+variation, and the drop along its 3.2 um straps with the strap-end feed is
+over the block's share. Release 1.1 answers both.
+
+2 Release 1.1
+=============
+
+Release 1.1 is the layout of release 1.0 with its met5 supply straps
+widened from 3.2 to 10 um by a metal-only ECO (run straps-10), so that the
+block's drop, fed only at the strap ends as the chip grid feeds it, stays
+within 1.5% and every via4 array of the block stays within the kit's DC
+current limit. Its timing models are padded per pin so that no pin reads
+better than flat timing. The release commit is 07334f0.
+
+``make straps`` builds the ECO from the routed release 1.0 database
+(``flow/straps.tcl``, width in ``flow/straps_settings.tcl``). Every met5
+strap keeps its centre line, net and ends and becomes 10 um wide, and every
+overlap of a strap with a met4 strap or macro supply pin of its net gets a
+via4 array that fills it (24,498 cuts in all). Nothing below via4 changes.
+
+The sign-off configuration ``signoff/mcdi_straps.toml`` repeats release
+1.0's, which ``make straps-config`` checks. It feeds each supply net only at
+its 50 strap ends (``signoff/strap_feeds.toml``), sets a goal of 1.5% for
+the drop, and holds a frozen table against the release 1.0 DEF, with
+netlist, placement, base layers, pins, pin order, outline and every layer
+from li1 to met4. VDD and VSS are excepted from that table, because
+sign-off counts a via4 array as a met4 change too. ``make supply-diff``
+shows instead that no supply shape below met5 other than a via4 array
+changed.
+
+The width was chosen from trial layouts at 6, 8, 10 and 12 um (*Supply
+straps: drop with the strap-end feed and the 10 um ECO*, sections 3 and 4).
+8 um met the drop with a third of the share to spare. ``make
+strap-current``, which judges the IR solver's currents with the strap-end
+feed against the kit's limits, then found the via4 array where the top VSS
+strap meets an SRAM ring bar at 102% of its limit, since a 1.74 um ring bar
+takes one column of cuts and 8 um only five rows. At 10 um that array has
+six rows and carries 94% of its limit, the worst in the block.
+
+3 Figures of both releases
+==========================
+
+The figures of both releases are listed below. Release 1.0 is signoff-5 and
+endfeed-10 (the release 1.0 layout with the strap-end feed). Release 1.1 is
+the recording run record-straps10 (every check but DRC, mutants, coverage
+and gate simulation, with ``--record``, SIGNOFF PARTIAL with 26 passed), the
+release run release-13 for DRC, LVS, the drop and the frozen check,
+pinfeed-straps10 for the pin feed, and straps-10 for skew. The currents are
+those of current-endfeed10 and current-release13, and the models those of
+handoff-3 and handoff-7.
+
+====================================== ==================== ====================
+Figure                                 Release 1.0          Release 1.1
+====================================== ==================== ====================
+Met5 supply straps                     25 + 25, 3.2 um,     25 + 25, 10 um,
+                                       8,266 via4 cuts      24,498 via4 cuts
+Drop, strap-end feed, VDD / VSS        1.966% / 1.861%      0.811% / 0.767%
+(limit 1.5%)                           (35.4 mV)            (14.6 mV)
+Drop, pin feed, VDD / VSS              0.12% / 0.09%        0.104% / 0.062%
+                                       (2.2 mV)             (1.88 mV)
+Worst via4 array current, strap-end    291% (19 arrays      94% (14.06 of
+feed, of the kit's limit               over)                14.94 mA)
+Worst slew at ss (limit 1.5 ns)        1.424 ns             1.426 ns
+Worst SRAM output load at ss           23.1 fF              23.4 fF
+(limit 27.56 fF)
+Setup at ss                            +0.260 ns            +0.239 ns
+Hold at ss and ff                      +0.469 ns, +0.091 ns +0.463 ns, +0.089 ns
+Recovery at ss                         +0.914 ns            +0.871 ns
+Core skew at ss and ff (limit 0.6 ns)  0.458 ns, 0.201 ns   0.456 ns, 0.201 ns
+Power, sustained workload              408.7 mW             408.9 mW
+DRC and LVS                            0 markers, clean     0 markers, clean
+Models, most optimistic pin against    +0.451 ns at ss      none (padded), raw
+flat timing                            setup, +0.160 ns at  +0.454 ns and
+                                       ff hold (raw)        +0.161 ns
+====================================== ==================== ====================
+
+``runs/signoff.csv`` holds the main figures of record-straps10 under the
+name ``mcdi_straps``. The figures of release 1.1 at tt, its setup at ff and
+its scan_shift timing were not recorded, and release 1.0's figures stand
+for them in the project's table of targets.
+
+4 Timing models of release 1.1
+==============================
+
+``make handoff`` writes the release 1.1 folder from the ECO database. The
+LEF gives each supply pin as 25 straps 10 um wide, and the timing models
+are padded per pin. ``make model-timing`` compares each pin of the models
+with flat timing of the routed block under one clock reference, which is
+the flat timing's reference register, late for setup and early for hold.
+It pads every optimistic pin by its own difference and fails if any padded
+pin still reads better than flat timing. ``make model-timing-bad`` shows
+that a model with ``axi_rvalid`` and ``irq`` made 0.2 ns optimistic is
+rejected.
+
+The raw models were optimistic on outputs by up to 0.454 ns at ss and
+0.161 ns at ff, about the 5% derate that their clock-to-output arcs lack
+(*Timing models bounded by flat timing per pin, runs handoff-3 and
+handoff-7*, sections 3 and 6). The earlier comparison by port group had
+hidden this. After padding the largest pessimism left is 0.002 ns at ss and
+0.011 ns at ff. Sections 4 and 12 of *mcdi: integration notes* give the
+strap width, the drops, the chip's remaining share of about 2.2%, the
+currents at the strap ends, and the rule that no derate goes on the block's
+cell.
+
+5 Rebuild and check of release 1.1
+==================================
+
+Release 1.1 was rebuilt and checked on a clean clone of commit 07334f0 with
+an empty ``build/`` and an empty HOME. ``make final views straps
+straps-views`` built both layouts from synthesis in 17 minutes with the
+slack of straps-10. The own checks that ``make signoff`` runs were then
+run each by its own target. The runs on that clone are listed below.
+
+================== ============================================ ===============
+Run                Run made                                     Result
+================== ============================================ ===============
+own-straps10       the 13 own checks of ``make signoff``,       all pass
+                   13 min
+current-release13  ``make strap-current`` on the solver         PASS, 94%
+                   currents of release-13
+handoff-8          ``make handoff``, 9 min 4 s                  padded models
+                                                                and view check
+                                                                pass
+release-13         ``signoff run signoff/mcdi_straps.toml       SIGNOFF PASS,
+                   --release``, 2 h 15 min                      31 passed
+signoff-10         release 1.0's whole run with ``--record``,   SIGNOFF PASS,
+                   2 h 3 min                                    29 passed
+ci-straps10        ``make ci`` with an empty HOME, 53 min 50 s  exit 0
+================== ============================================ ===============
+
+The record check of release-13 found every figure equal to
+``runs/signoff.csv``, and signoff-10 left that file unchanged. The release
+runs release-11 and release-12 of the same layout were cut off when the
+machine was shut down, before any verdict. Later, on a clean clone of
+commit ccd71fe, hand-off run handoff-9 wrote a manifest that names release
+1.1, with models and LEF equal to those of handoff-8.
+
+6 Whole runs of make signoff
+============================
+
+``make signoff`` runs the two whole sign-off runs one after the other,
+about five hours in all. The two side by side were ended by the
+out-of-memory killer on a machine of 47 GB (run signoff-8), and
+``SIGNOFF_SIDE_BY_SIDE=1`` restores side by side. The target was run as one
+command on a clean checkout of commit 79051a0 with the 8 um layout, where
+every own check passed and release 1.0's whole run signoff-7 ended SIGNOFF
+PASS. At 10 um it was not run as one command. Its steps were run one by one
+as in section 5, with the ECO's whole run made as the release run
+release-13.
+
+7 Hand-off folder
+=================
+
+The hand-off folder ``build/handoff`` holds, for either release, the merged
+GDS, the LEF abstract, Liberty timing models at ss (1.60 V, 100 C) and ff
+(1.95 V, -40 C) with their comparison against flat timing, the routed
+netlist, SPEF at both corners, the SDC of ``func`` and ``scan_shift`` with
+every port budget resolved to its reference register, and the IHP SG13G2
+reference netlist synthesized at slow, 1.08 V, 125 C. Its manifest gives
+sizes, checksums, targets and the commit. The chip team integrates from
+*mcdi: integration notes*, beside *mcdi: port note*.
+
+8 Test command
+==============
+
+``make ci`` is the test command, which ``.ci/run`` calls. Its runs on clean
+clones with an empty HOME are listed below, each beside other work on the
+same machine.
+
+=========== ========= =============== =========================================
+Run         Commit    Time            Beside it
+=========== ========= =============== =========================================
+ci-route14  bdc5093   41 min 29 s     whole run signoff-5
+ci-release  b6cccd0   44 min 34 s     a release run of sign-off
+ci-straps   3550fb5   66 min 16 s     release-10, signoff-6 and the flow of a
+                                      second clone
+ci-straps10 07334f0   53 min 50 s     release-13
+ci-handoff9 956f027   47 min 20 s     whole run signoff-10
+=========== ========= =============== =========================================
+
+All five ended with exit 0. From ci-straps on, the target also builds the
+strap ECO and its views and runs the model comparison and the ECO's checks.
+
+9 Not checked
+=============
+
+The specification's starting utilization of 56% cannot hold inside the
+7 mm2 outline at the measured cell and macro area, so that item of the
+project's own checks stays listed in ``signoff/pending`` with its figure,
+and the outline is kept.
+
+190 of the 308 SRAM address and mask pins see more than the 0.5 ns slew
+that the SRAMs' typical-only views default to (worst 1.311 ns), which
+sign-off holds to the constraints' 1.5 ns.
+
+The models carry no crossing or reset bounds, which the chip constraints
+must add. Their padding covers ss setup and ff hold only, at the
+constraints' port loads (*mcdi: integration notes*, section 12).
+
+The SRAM supply ring bars carry up to 14.7 mA with the strap-end feed and
+are not judged, since the SRAM views give no current limit. The kit's
+limits hold at Tj = 90 C while the ss corner is at 100 C.
+
+The DRC deck's density rules were not checked in either release. The clock
+gate probes reach inside the design and therefore run outside the sign-off
+bench (``make gate-probes``).
