@@ -388,7 +388,46 @@ delay. The chip constraints must bound ``core_rst_n`` into ``fabric_clk`` and
 between the clocks on these two pins, or the models' single-cycle arcs on
 them read -1.05 ns and -1.96 ns at ss.
 
-The slow model of release 1.1 states a minimum period of 9.989 ns for
-``core_clk`` (run handoff-7; 9.925 ns in release 1.0). The crossing paths,
-whose bounds the model drops, may still be timed in it as single-cycle
-paths, which was not looked into.
+The slow models state a minimum period for each clock, the period at which
+the worst path between that clock's registers inside the block would just
+meet setup. The model writer finds it with the clock pin at its largest slew
+in the model (1.5 ns). The crossing bounds, which it drops, play no part in
+it, and it keeps the derates and the setup uncertainty. The paths that set
+the figures of release 1.1 are listed below, with release 1.0's figures in
+parentheses.
+
+============== ============ ====================================== ==========
+Clock          Minimum      Path                                   Slack (ns)
+               period (ns)
+============== ============ ====================================== ==========
+``core_clk``   9.989        from the read port of                  +0.005 of
+               (9.925)      ``u_core.u_outbuf.u_luma.u_macro`` on  a 5.0 half
+                            the falling edge to                    period
+                            ``u_fetch.u_write.data_luma[8]`` on
+                            the next rising edge
+``fabric_clk`` 10.624       from ``u_regs.write_word[4]`` to       +9.376 of
+               (10.601)     ``u_regs.u_pip_input.frame_base[30]``  20.0
+============== ============ ====================================== ==========
+
+The SRAMs give read data after the falling edge (section 10.5 of the
+specification), so the ``core_clk`` figure comes from a half-cycle path, whose
+slack counts twice in a period. A 1.5 ns transition on ``core_clk`` delays the
+falling edge at the macro by 0.165 ns more than the rising edge at the capture
+register, which leaves the path 0.005 ns of the 0.171 ns it has with a sharp
+edge. The path then needs 4.995 ns of the low phase (6.113 ns of clock to the
+macro and 3.716 ns of read and wire, less 4.834 ns of capture clock after
+uncertainty and setup), and twice that is 9.989 ns. The model writer times the
+path from the layout tool's own extraction and gives it no clock reconvergence
+credit between the two edges. Sign-off reads the same path at +0.460 ns with
+the constraints' clock driver. The worst full-cycle path of ``core_clk`` would
+give 9.82 ns in the model writer and 9.761 ns at sign-off (+0.239 ns).
+
+The ``core_clk`` figure is therefore no failure at 100 MHz, and its 11 ps
+margin holds for a 1.5 ns clock transition. A chip timer compares only the
+period with it. It does not check the duty cycle, on which the half-cycle
+read paths depend, and the model's pulse-width arcs ask at most 1.73 ns of
+low phase. The low phase of ``core_clk`` at the block pin must be at
+least 4.56 ns at ss with a sharp edge (worst half-cycle path +0.443 ns at
+sign-off, to ``u_fetch.u_write.data_luma[0]``), and 4.995 ns with a 1.5 ns
+transition as the model writer reads it. ``fabric_clk`` leaves 9.4 ns of its
+20 ns period.
