@@ -1026,8 +1026,16 @@ address edge. The data therefore has about half a cycle to its capture
 register, which is placed next to the macro with no logic before it.
 
 The macros' Liberty sets a 0.04 ns maximum slew on the address and mask pins,
-which no cell meets. These pins are held to the constraints' own slew limit
-instead.
+which no cell meets, and a default limit of 0.5 ns that the timer applies to
+output pins only. Their setup and hold tables are flat over an input slew
+index that ends at 0.04 ns, while each input is captured by a register inside
+the macro whose setup grows with the edge. Every data and control input of
+every macro (``addr0``, ``addr1``, ``wmask0``, ``din0``, ``csb0``, ``csb1``
+and ``web0``, 833 pins, the clocks excluded) must therefore see at most
+0.5 ns of slew at ss and ff in ``func`` and ``scan_shift``, the limit that the
+SRAM library gives by default. Sign-off holds the address and mask pins to
+the constraints' 1.5 ns, and the project's own SRAM input slew check holds
+all 833 pins to 0.5 ns.
 
 10.6 Dependent-candidate loop
 -----------------------------
