@@ -13,6 +13,20 @@ mcdi,setup_slack_ns,0.259918
 mcdi,synth_cells,88209
 mcdi,timed_endpoints,109159
 mcdi,wire_length_um,9.52754e+06
+mcdi_sramslew,bench_mpixels_per_s,252.2
+mcdi_sramslew,cell_area_um2,1.37458e+06
+mcdi_sramslew,core_area_um2,6.77631e+06
+mcdi_sramslew,die_area_um2,6.90235e+06
+mcdi_sramslew,excepted_endpoints,1754
+mcdi_sramslew,exceptions,12
+mcdi_sramslew,hold_slack_ns,0.08944
+mcdi_sramslew,max_delays_ns,49
+mcdi_sramslew,period_ns,10
+mcdi_sramslew,power_mw,409.753
+mcdi_sramslew,setup_slack_ns,0.160986
+mcdi_sramslew,synth_cells,88209
+mcdi_sramslew,timed_endpoints,109159
+mcdi_sramslew,wire_length_um,9.55435e+06
 mcdi_straps,bench_mpixels_per_s,252.2
 mcdi_straps,cell_area_um2,1.36573e+06
 mcdi_straps,core_area_um2,6.77631e+06
