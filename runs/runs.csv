@@ -116,3 +116,18 @@ own-straps10,own checks,0.40,0.177,,0.100,,,,"the 13 own checks of make signoff,
 handoff-9,hand-off views,0.40,,,,,,,"make final views straps straps-views (17 min) and make handoff (7 min 30 s) on a clean clone of ccd71fe with an empty build: manifest names release 1.1, build/straps and commit ccd71fe; padded models pass with the figures of handoff-8; models and LEF equal those of handoff-8 byte for byte, the GDS equal but for its date fields and the SDC but for its date line"
 ci-handoff9,CI,,,,,,,,"make ci on a clean clone of 956f027 with an empty HOME: exit 0 in 47 min 20 s, beside the whole run signoff-10"
 signoff-10,sign-off,0.40,0.260,,0.091,,0,,"whole run of signoff/mcdi.toml with --record, as make signoff runs it, on the clean clone of 07334f0 after release-13 (release 1.0 rebuilt): SIGNOFF PASS, 29 passed, in 2 h 3 min; runs/signoff.csv unchanged, figures as signoff-5"
+sramslew-measure,SRAM input slews,0.40,0.239,,0.089,,,,"scripts/sram_slew.tcl on release 1.1 (build/straps) with sign-off's own SPEF of signoff run --only parasitics,electrical (12 min, both pass): 538 of 833 SRAM data and control inputs over 0.5 ns at ss in func and scan_shift (worst u_temporal0 addr0[3] 1.314 ns), 22 at ff (0.590 ns); 190 of 308 address and mask pins, 348 of 525 data and control pins; scripts/extract.tcl gave the same ss SPEF but for its date line"
+sramslew-1,slew ECO trial,0.40,-0.242,,,,0,,"one round by hand on release 1.1, a buf_8 every 350 um on the bend from driver to pins: 765 buffers, 56 drivers upsized, detailed route clean in 12 s; 2 inputs over 0.5 ns (0.590 ns), but setup at SRAM pins -0.242 ns (u_bank1 addr0[4], 4 repeaters) and -0.241 ns, each repeater about 0.24 ns at ss"
+sramslew-2,slew ECO trial,0.40,0.188,,,,,,"make sramslew rounds, last repeater 375 um short of the pins and one every 900 um before, on the bend: round 1 530 buffers, 38 inputs over, worst 4.961 ns on u_outbuf.u_chroma addr0[7], a west face against the die edge routed round the macro; least setup at SRAM pins +0.188 ns; stopped in round 2"
+sramslew-3,slew ECO trial,0.40,-0.008,,,,,,"as sramslew-2 with every repeater on the old route: round 1 557 buffers, 19 inputs over (worst 0.741 ns), u_bank2 addr0[0] -0.008 ns through three repeaters on its 2177 um detour; stopped in round 2"
+sramslew-4,slew ECO trial,0.40,0.159,,,,,,"the bend on runs over 750 um, the old route for faces against the die edge, buf_8 splits: round 1 552 buffers, 11 inputs over (worst 0.654 ns), least setup at SRAM pins +0.159 ns; round 2 planned a repeater on that 0.159 ns path, so the setup guard was added and the run stopped"
+sramslew-5,slew ECO,0.40,0.177,,0.100,,0,,"make sramslew as committed (9205b2d), from release 1.1: round 1 552 buffers and 56 drivers upsized on 576 nets, 2 inputs over (0.545 ns); round 2 9 buffers and 2 upsized, 0 over, worst 0.400 ns at ss and 0.173 ns at ff; round 3 not needed; flow gate +0.177/+0.100 ns, core skew 0.455/0.200 ns, scan shift pass; 14 min 47 s"
+record-sramslew,sign-off partial,0.40,0.161,,0.089,,0,,"signoff/mcdi_sramslew.toml with --record on the layout of sramslew-5, every check but drc, mutants, coverage and gatesim: SIGNOFF PARTIAL, 26 passed; frozen 8 of 8 (582 cells added, 58 resized, none moved or removed); drop 0.812% VDD (14.6 mV), 0.769% VSS with the strap-end feed; hold at ss +0.464 ns; recovery +0.864 ns; slew 1.427 ns; load 23.4 fF; 409.8 mW; LVS clean; rtl with 454 of 80,500 points on random cycles; 53 min"
+sramslew-check,SRAM input slews,0.40,0.161,,,,,,"scripts/sram_slew_measure.sh and scripts/sram_slew.py check, as make sram-slew runs them, on the layout of sramslew-5 with record-sramslew's SPEF: PASS, 833 inputs, worst 0.400 ns at ss (u_bank6 din0[6]) and 0.173 ns at ff; least setup at an SRAM input +0.161 ns, least hold +0.153 ns"
+current-sramslew,supply current,0.40,,,,,,,"make strap-current's script on the layout of sramslew-5 with record-sramslew's solver currents: PASS, worst via4 array 14.07 mA on 6 cuts of 14.94 mA (94%); SRAM ring bars up to 14.67 mA, not judged"
+handoff-10,hand-off views,0.40,,,,,,,"make final views straps straps-views sramslew sramslew-views on a clean clone of 9205b2d with an empty build and HOME (30 min 43 s, the 1.2 DEF and netlist equal to sramslew-5's, make release-checksums passing), then make handoff (7 min 8 s): manifest names release 1.2, build/sramslew and commit 9205b2d; raw models +0.454 ns ss setup and +0.161 ns ff hold optimistic, padded 0 of 456, pessimism 0.002 and 0.011 ns; view check PASS"
+own-sramslew,own checks,0.40,0.177,,0.100,,,,"the 20 own checks that make signoff runs for the three releases, each by its own make target, on the clone of handoff-10 beside release-14 and a CI run: every one passes in 21 min 13 s; flow gate +0.207/+0.102 ns on release 1.0 and +0.177/+0.100 ns on both ECOs; core skew 0.458/0.201, 0.456/0.201 and 0.455/0.200 ns; make equiv-sramslew EQUIVALENT in both links (80 s); scan shift through the 1.2 netlist; IHP frame comparison equal in all 12 cases; release checksums of 1.0 and 1.1 equal"
+ci-sramslew,CI,,,,,,,,"make ci on a clean clone of d1ad78f with an empty HOME: exit 0 in 72 min 21 s, beside the release run release-14 and the own checks of own-sramslew; it now builds the slew ECO and runs its checks and make sram-slew-bad, which rejects release 1.1 with 538 inputs over 0.5 ns and a cut table"
+pinfeed-sramslew,IR drop,0.40,,,,,,,"signoff/mcdi_straps_pinfeed.toml with -D layout=sramslew_t5 (the layout of sramslew-5), --only power,ir: drop 0.104% VDD (1.88 mV), 0.062% VSS fed over the pin shapes, at 409.8 mW; 17 min"
+sramslew-release14,SRAM input slews,0.40,,,,,,,"make sram-slew and make strap-current-sramslew on the clone of handoff-10, reading release-14's own extraction and solver currents: PASS, 833 inputs, worst 0.400 ns at ss (u_bank6 din0[6]) and 0.173 ns at ff in both modes; worst via4 array 14.07 mA on 6 cuts of 14.94 mA (94%), PASS; 2 min 27 s"
+release-14,release run,0.40,0.161,,0.089,,0,,"signoff run signoff/mcdi_sramslew.toml --release on the clone of handoff-10 (clean clone of 9205b2d, fast-forwarded to d1ad78f, which adds only the recorded figures): SIGNOFF PASS, 31 passed, rebuilt, levels and faults N/A; frozen 8 of 8; drop 0.812% VDD with the strap-end feed, goals 3 of 3; DRC 0 markers of 236 KLayout rules, density not checked; LVS clean; record 16 of 16; 2 h 4 min, beside ci-sramslew and own-sramslew"
