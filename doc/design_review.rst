@@ -169,3 +169,46 @@ No. Failing case                             Severity Fix                       
                                                       array as a met4 change too.              for the supply shapes
                                                                                                below met5
 === ======================================== ======== ======================================== ======================
+
+4 Release 1.2
+=============
+
+The change of release 1.2 (every SRAM data and control input held to
+0.5 ns by an ECO on the release 1.1 database) was reviewed against its
+budgets, limits, frozen table and floorplan. The pin counts, the SRAM pin
+load, the end of the views' slew index, hold, the untouched drop and via4
+current, equivalence and the scan chains held. The cases that failed the
+change as first planned are listed below with their fixes and the runs that
+cover them.
+
+=== ======================================== ======== ======================================== ======================
+No. Failing case                             Severity Fix                                      Covered by
+=== ======================================== ======== ======================================== ======================
+21  A buffer at the far end of a 1.3 ns      serious  The repair is chosen per net from its    measurement and
+    wire still sees the slow edge and costs           class and slack: repeaters on the run    classes of run
+    about 0.8 ns at ss with the late derate,          with the last one 375 um short of the    sramslew-5
+    and the flat SRAM setup table gives               pins, a buffer beside the driver for     (``runs/sram_slew_nets.tsv``);
+    nothing back, so any buffered path with           short runs and shared nets, upsizing     setup at ss in the
+    less than 0.8 ns of slack fails setup.            where the driver is close and the row    ECO's sign-off runs
+                                                      has room. No far-end buffer is used.
+22  A target in the layout's own timer does  serious  Nets are selected and judged with        ``make sram-slew`` on
+    not hold in sign-off's, which reads long          sign-off's timer on sign-off's own       the ECO's sign-off
+    wires up to 1.41 times slower.                    extraction (the ECO's extraction is      run, and each ECO
+                                                      the same, equal but for its date).       round's reading
+23  The default limit reaches output pins    serious  All 833 inputs were measured on the      run sramslew-measure:
+    only, so 525 data and control inputs              release 1.1 database before the ECO was  538 of 833 over
+    were never read against 0.5 ns, and the           sized, and the specification and the     0.5 ns; ``make
+    190 of 308 was read before the wider              integration notes state the limit for    sram-slew-bad``
+    met5.                                             every input.                             rejects release 1.1
+24  In the filled layout a new buffer needs  minor    Fill and decap are removed only under    frozen check of the
+    fill removed, and an upsized driver in a          each new or widened cell; a driver is    ECO's sign-off runs
+    full row moves.                                   upsized only where the wider cell        (no start cell moved
+                                                      covers fill alone, else it is split.     or removed)
+25  The orientation explains at most 102 of  minor    Every net is classified by driver        classes in
+    the 190 address pins; the rest are long           distance, routed path and other loads    ``runs/sram_slew_nets.tsv``
+    runs along the rows.                              before its repair is chosen.             and the run record
+26  The three-release chain was said to      rejected The project's flow built 1.0 and 1.1     the build step of
+    build in about 20 minutes, against about          from synthesis in 17 minutes on a clean  ``make signoff``,
+    2.4 hours by the open flow's run times.           clone; the slew stage adds its rounds.   timed in the release
+                                                                                               record
+=== ======================================== ======== ======================================== ======================

@@ -7,12 +7,14 @@ mcdi: integration notes
 
 ``mcdi`` is a flat sky130hd hard block with 15 SRAM macros. Its core clock
 runs at 100 MHz and its fabric clock at 50 MHz, and the two are asynchronous.
-The views below are those of release 1.1: the routed layout of run route-14
-with its met5 supply straps widened by a metal-only ECO (run straps-10), which
-changed nothing below via4. Figures come from the release run release-13 and
-the recording run record-straps10 of that layout, or from signoff-5 on
-release 1.0 where a row says so. Ports and registers are specified in the
-interface specification.
+The views below are those of release 1.2: the routed layout of run route-14
+with its met5 supply straps widened by a metal-only ECO (run straps-10,
+release 1.1), and then 561 buffers added and 58 drivers upsized on the SRAM
+inputs by a second ECO (run sramslew-5), which left placement, clock tree,
+pins, met5 and via4 as they were. Figures come from the release run
+release-14 and the recording run record-sramslew of that layout, from
+record-straps10 on release 1.1, or from signoff-5 on release 1.0 where a row
+says so. Ports and registers are specified in the interface specification.
 
 2 Outline and pins
 ==================
@@ -104,16 +106,19 @@ release 1.0, 3.2 um straps      pins       0.12%      0.09%
 release 1.0, 3.2 um straps      strap ends 1.97%      1.86%
 release 1.1, 10 um straps       pins       0.10%      0.06%
 release 1.1, 10 um straps       strap ends 0.81%      0.77%
+release 1.2                     pins       0.10%      0.06%
+release 1.2                     strap ends 0.81%      0.77%
 =============================== ========== ========== ===========
 
 With 0.81% taken by the block fed at its strap ends (14.6 mV on VDD, worst
 near the middle of the die), about 2.2% (39 mV) of the 3% is left for the
 chip grid up to the strap ends. The figures of release 1.0 come from runs
 signoff-5 and endfeed-10, and those of release 1.1 from runs record-straps10
-and pinfeed-straps10.
+and pinfeed-straps10, and those of release 1.2 from runs record-sramslew
+and pinfeed-sramslew.
 
 With the strap-end feed, the largest current in the block's supply wiring is
-14.1 mA through the via4 array (six cuts) where the top VSS strap meets the
+14.1 mA (runs current-release13 and current-sramslew) through the via4 array (six cuts) where the top VSS strap meets the
 west ring bar of the SRAM at the north-west corner, 94% of the kit's DC
 average limit of 14.9 mA at Tj = 90 C (``make strap-current``). Every other
 strap, rail and array carries at most 61% of its limit. The SRAM ring bars
@@ -295,11 +300,18 @@ Power and IR drop (section 4.2)   the macro power comes from the typical
                                   views and the configured figures
 ================================= ============================================
 
-The views also give the address and mask pins a default slew limit of
-0.5 ns. In run route-14, 190 of these 308 pins see more at ss (worst
-1.311 ns, ``runs/electrical_eco.rst``), so their setup and hold are read from
-the views' tables beyond that default. Sign-off holds these pins to the
-constraints' 1.5 ns.
+The views' setup and hold tables for the SRAM inputs are flat over an input
+slew index that ends at 0.04 ns, and the views give the address and mask
+pins a 0.04 ns limit that no cell meets. The SRAM library's default limit of
+0.5 ns applies to output pins only, so the views themselves hold no data or
+control input to it. Release 1.2 keeps every data and control input of the
+15 macros (833 pins, the clocks excluded) within 0.5 ns at ss and ff in both
+modes, as ``make sram-slew`` reads it with sign-off's timer on sign-off's
+extraction (worst 0.400 ns at ss, run sramslew-check). In release 1.1, 538 of them were
+over (worst 1.314 ns, run sramslew-measure). Sign-off itself holds the
+address and mask pins to the constraints' 1.5 ns and lists them under its
+macro pin cases. A chip timer that reads the views as shipped must drop the
+0.04 ns in the same way, and can hold the inputs to 0.5 ns.
 
 The worst hold, recovery, removal and output paths start and end at no SRAM
 pin in any mode or corner. Every AXI, AHB, strobe and interrupt port is
@@ -310,14 +322,16 @@ passes through a macro.
 ===========
 
 The files that the chip team integrates are listed below. ``make handoff``
-writes those of release 1.1, from the layout of the strap ECO, into
-``build/handoff`` with a manifest that names the release and gives the
+writes those of release 1.2, from the layout of the SRAM input slew ECO,
+into ``build/handoff`` with a manifest that names the release and gives the
 size, SHA-256 checksum, writing target and project commit of each file. It
 pads and compares the timing models (section 12) and runs the view check on
 the folder. The LEF gives each supply pin as its 25 straps 10 um wide.
-Release 1.0's folder is written by the same target with
-``HANDOFF_LAYOUT=build/final HANDOFF_VIEWS=build/views
-HANDOFF_LAYOUT_TARGET=final HANDOFF_VIEWS_TARGET=views HANDOFF_RELEASE=1.0``.
+The folders of the earlier releases are written by the same target with
+``HANDOFF_LAYOUT=build/straps HANDOFF_VIEWS=build/straps_views
+HANDOFF_LAYOUT_TARGET=straps HANDOFF_VIEWS_TARGET=straps-views
+HANDOFF_RELEASE=1.1``, and with ``build/final``, ``build/views``, ``final``,
+``views`` and ``1.0`` for release 1.0.
 
 ======================================== ======================================
 View                                     File in ``build/handoff``
@@ -394,7 +408,9 @@ meet setup. The model writer finds it with the clock pin at its largest slew
 in the model (1.5 ns). The crossing bounds, which it drops, play no part in
 it, and it keeps the derates and the setup uncertainty. The paths that set
 the figures of release 1.1 are listed below, with release 1.0's figures in
-parentheses.
+parentheses. The slow model of release 1.2 states 9.991 ns for ``core_clk``
+and 10.626 ns for ``fabric_clk`` (views of sramslew-5). Its paths were not
+traced again, since the ECO changed only nets into SRAM inputs.
 
 ============== ============ ====================================== ==========
 Clock          Minimum      Path                                   Slack (ns)
@@ -420,7 +436,10 @@ uncertainty and setup), and twice that is 9.989 ns. The model writer times the
 path from the layout tool's own extraction and gives it no clock reconvergence
 credit between the two edges. Sign-off reads the same path at +0.460 ns with
 the constraints' clock driver. The worst full-cycle path of ``core_clk`` would
-give 9.82 ns in the model writer and 9.761 ns at sign-off (+0.239 ns).
+give 9.82 ns in the model writer and 9.761 ns at sign-off (+0.239 ns) in
+release 1.1. In release 1.2 the worst setup path at sign-off is the
+window address path to ``u_core.u_window.u_bank1.u_macro/addr0[0]``
+(+0.161 ns, run record-sramslew).
 
 The ``core_clk`` figure is therefore no failure at 100 MHz, and its 11 ps
 margin holds for a 1.5 ns clock transition. A chip timer compares only the
