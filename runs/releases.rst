@@ -196,15 +196,18 @@ commit ccd71fe, hand-off run handoff-9 wrote a manifest that names release
 6 Whole runs of make signoff
 ============================
 
-``make signoff`` runs the two whole sign-off runs one after the other,
-about five hours in all. The two side by side were ended by the
+Up to release 1.1, ``make signoff`` ran the whole runs of releases 1.0 and
+1.1 one after the other, about five hours in all. The two side by side were ended by the
 out-of-memory killer on a machine of 47 GB (run signoff-8), and
 ``SIGNOFF_SIDE_BY_SIDE=1`` restores side by side. The target was run as one
 command on a clean checkout of commit 79051a0 with the 8 um layout, where
 every own check passed and release 1.0's whole run signoff-7 ended SIGNOFF
 PASS. At 10 um it was not run as one command. Its steps were run one by one
 as in section 5, with the ECO's whole run made as the release run
-release-13.
+release-13. From release 1.2 on, the target builds all three releases,
+runs the own checks of each, compares the rebuilt layouts of 1.0 and 1.1
+with their checksums, and makes the whole run of the newest release only
+(``SIGNOFF_RELEASES`` names more).
 
 7 Hand-off folder
 =================
@@ -234,22 +237,55 @@ ci-straps   3550fb5   66 min 16 s     release-10, signoff-6 and the flow of a
                                       second clone
 ci-straps10 07334f0   53 min 50 s     release-13
 ci-handoff9 956f027   47 min 20 s     whole run signoff-10
+ci-sramslew d1ad78f   72 min 21 s     release-14 and the own checks of
+                                      own-sramslew
 =========== ========= =============== =========================================
 
-All five ended with exit 0. From ci-straps on, the target also builds the
-strap ECO and its views and runs the model comparison and the ECO's checks.
+All six ended with exit 0. From ci-straps on, the target also builds the
+strap ECO and its views and runs the model comparison and the ECO's checks,
+and from ci-sramslew on the slew ECO, its checks and the SRAM input slew
+check's bad case on release 1.1.
 
-9 Not checked
+9 Release 1.2
 =============
+
+Release 1.2 holds every SRAM data and control input within 0.5 ns by an
+ECO on the routed release 1.1 database (``make sramslew``). Its cause,
+repair and figures are given in *SRAM input slew: measurement and the
+release 1.2 ECO*. Its runs are listed below.
+
+================ ========= ================================================ =========================
+Run              Commit    Run made                                         Verdict
+================ ========= ================================================ =========================
+sramslew-5       9205b2d   the ECO stage, two rounds, 14 min 47 s           833 inputs within 0.5 ns
+record-sramslew  9205b2d   every check but drc, mutants, coverage and       SIGNOFF PARTIAL,
+                           gatesim, with ``--record``, 53 min               26 passed
+handoff-10       9205b2d   the three releases rebuilt on a clean clone in   padded models and view
+                           31 min, then ``make handoff``                    check pass
+release-14       d1ad78f   release run on the build of handoff-10, 2 h 4    SIGNOFF PASS,
+                           min                                              31 passed
+================ ========= ================================================ =========================
+
+The clone of handoff-10 was made at 9205b2d and fast-forwarded to d1ad78f,
+which adds only the recorded figures of record-sramslew, before the release
+run. ``make signoff`` was not run as one command for release 1.2. Its
+steps were run one by one on that clone: the build (31 min), the own checks
+(own-sramslew, 21 min), the whole run as the release run release-14, and
+``make sram-slew`` with the supply current check on its outputs
+(sramslew-release14, 2 min 27 s). Release 1.0's and release 1.1's whole runs
+were not made again, and their rebuilt layouts were compared with their
+checksums (``make release-checksums``), which matched.
+
+10 Not checked
+==============
 
 The specification's starting utilization of 56% cannot hold inside the
 7 mm2 outline at the measured cell and macro area, so that item of the
 project's own checks stays listed in ``signoff/pending`` with its figure,
 and the outline is kept.
 
-190 of the 308 SRAM address and mask pins see more than the 0.5 ns slew
-that the SRAMs' typical-only views default to (worst 1.311 ns), which
-sign-off holds to the constraints' 1.5 ns.
+Up to release 1.1, 538 of the 833 SRAM data and control inputs saw more
+than 0.5 ns of slew (worst 1.314 ns), which release 1.2 repairs.
 
 The models carry no crossing or reset bounds, which the chip constraints
 must add. Their padding covers ss setup and ff hold only, at the
