@@ -197,17 +197,17 @@ commit ccd71fe, hand-off run handoff-9 wrote a manifest that names release
 ============================
 
 Up to release 1.1, ``make signoff`` ran the whole runs of releases 1.0 and
-1.1 one after the other, about five hours in all. The two side by side were ended by the
-out-of-memory killer on a machine of 47 GB (run signoff-8), and
-``SIGNOFF_SIDE_BY_SIDE=1`` restores side by side. The target was run as one
-command on a clean checkout of commit 79051a0 with the 8 um layout, where
-every own check passed and release 1.0's whole run signoff-7 ended SIGNOFF
-PASS. At 10 um it was not run as one command. Its steps were run one by one
-as in section 5, with the ECO's whole run made as the release run
-release-13. From release 1.2 on, the target builds all three releases,
-runs the own checks of each, compares the rebuilt layouts of 1.0 and 1.1
-with their checksums, and makes the whole run of the newest release only
-(``SIGNOFF_RELEASES`` names more).
+1.1 one after the other, about five hours in all. The two side by side were
+ended by the out-of-memory killer on a machine of 47 GB (run signoff-8),
+and ``SIGNOFF_SIDE_BY_SIDE=1`` put them side by side until release 1.2. The
+target was run as one command on a clean checkout of commit 79051a0 with
+the 8 um layout, where every own check passed and release 1.0's whole run
+signoff-7 ended SIGNOFF PASS. At 10 um it was not run as one command. Its
+steps were run one by one as in section 5, with the ECO's whole run made as
+the release run release-13. From release 1.2 on, the target builds all
+three releases, runs the own checks of each, compares the rebuilt layouts
+of 1.0 and 1.1 with their checksums, and makes the whole run of the newest
+release only (``SIGNOFF_RELEASES`` names more, run one after the other).
 
 7 Hand-off folder
 =================
