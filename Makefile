@@ -605,3 +605,4 @@ HANDOFF_LAYOUT_TARGET ?= sramslew
 HANDOFF_VIEWS_TARGET  ?= sramslew-views
 HANDOFF_RELEASE       ?= 1.2
 include handoff.mk
+include grade.mk

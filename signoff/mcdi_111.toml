@@ -1,0 +1,142 @@
+# ----------------------------------------------------------------------------
+# mcdi_111.toml: sign-off of the 111 MHz grade of mcdi
+# ----------------------------------------------------------------------------
+
+# The grade is built in its own tree under build/grade (grade.mk). Supply
+# feeds are the strap ends of release 1.1, and the block keeps 1.5% of the
+# chip's 3% drop share per rail.
+include = ["signoff/mcdi_111.limits.toml", "signoff/strap_feeds.toml"]
+
+design  = "design_111.json"
+
+# A flat block of about 90,000 cells and 15 macros
+patience = 4
+
+[vars]
+layout = "sramslew"
+
+[files]
+synth = "build/grade/build/synth/mcdi.v"
+def   = "build/grade/build/$layout/6_final.def"
+gds   = "build/grade/build/$layout/mcdi.gds"
+
+[[goal]]
+figure = "ir_drop_pct"
+max    = 1.5
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# Run-time copies, made by flow/kit_views.py: the LEF gives every input pin
+# an antenna gate area, and the Liberty drops the 0.04 ns slew limit.
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef  = "build/grade/build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lib  = "build/grade/build/kit/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef  = "build/grade/build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lib  = "build/grade/build/kit/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["grade/constraints/mcdi_func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc  = ["constraints/mcdi_scan_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Timing cases
+# ----------------------------------------------------------------------------
+
+[[timing.macro_pin]]
+name   = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
+reason = "the SRAM views ask 0.04 ns of slew on these pins, which no cell of the library meets at the slow corner; they are held to the constraints' limit instead"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_arid", "axi_awid"]
+reason = "the master uses one ID, 0, on both channels"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_rid", "axi_bid"]
+reason = "with one ID outstanding the returned IDs carry nothing"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_rresp[0]", "axi_bresp[0]"]
+reason = "SLVERR and DECERR both set bit 1, and no exclusive access is made, so bit 0 is not needed"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_haddr[0]", "ahb_haddr[1]"]
+reason = "registers are 32-bit words and only 32-bit transfers are supported"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "IDLE and BUSY are answered alike, so bit 1 alone tells a transfer"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+# Each reset is timed as synchronous to its own clock at the port, and
+# enters the other domain only through mcdi_reset_sync.
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "fabric_rst_n"]
+to     = ["u_cdc.u_fabric_core_reset.*", "u_cdc.u_fabric_cross_reset.*", "u_cdc.u_core_fabric_reset.*", "u_cdc.u_core_cross_reset.*"]
+modes  = ["func"]
+reason = "each reset reaches the other clock only through the mcdi_reset_sync instances of u_cdc"
+
+# Inside its own domain each reset is released synchronously by the chip's
+# reset controller, as AMBA asks of ARESETn and HRESETn, and timed at the
+# port for recovery and removal. The placed netlist showed every other
+# register that a reset reaches on that reset's own clock.
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n"]
+modes  = ["func"]
+reason = "released synchronously to core_clk and timed at the port; the remaining registers are all on core_clk"
+
+[[crossing]]
+scheme = "other"
+from   = ["fabric_rst_n"]
+modes  = ["func"]
+reason = "released synchronously to fabric_clk and timed at the port; the remaining registers are all on fabric_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.main_en", "u_regs.pip_en", "u_cdc.event_toggle",
+          "u_cdc.u_capture.core_request", "u_cdc.u_capture.fabric_ack",
+          "u_cdc.u_command.fabric_request", "u_cdc.u_command.core_ack",
+          "u_cdc.status_request", "u_cdc.fabric_status_ack"]
+reason = "enables, event toggles, and the requests and acknowledges of the capture, command and status handshakes, each through mcdi_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cdc.u_capture.fabric_hold", "u_cdc.u_capture.core_pip", "u_cdc.u_command.fabric_bits", "u_cdc.status_snapshot"]
+reason = "configuration, input choice, command bits and status are held stable by their handshakes while the synchronized request or acknowledge loads them"
+
+# ----------------------------------------------------------------------------
+# Inserted test logic
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops, chains and the scan_out gates are added after the floorplan and after global placement"
