@@ -513,14 +513,14 @@ sramslew-config-bad:
 	cat $(STRAPS_CONFIG)/sramslew_bad.log
 	grep -q '^FAIL goal\[0\].max: 1.5 in .*, 1.6 in ' $(STRAPS_CONFIG)/sramslew_bad.log
 
-# The rebuilt layouts of releases 1.0 and 1.1 against the checksums of their
+# The rebuilt layouts of releases 1.0 to 1.2 against the checksums of their
 # DEF and netlist in runs/release_checksums.txt; the GDS carries a date
-release-checksums: $(FINAL) $(STRAPS)
+release-checksums: $(FINAL) $(STRAPS) $(SRAMSLEW)
 	grep -v '^#' runs/release_checksums.txt | sha256sum --check --strict
 
 # The same list with the first digit of release 1.1's DEF changed, which the
 # comparison must reject
-release-checksums-bad: $(FINAL) $(STRAPS)
+release-checksums-bad: $(FINAL) $(STRAPS) $(SRAMSLEW)
 	mkdir -p $(BUILD)/release_checksums_bad
 	grep -v '^#' runs/release_checksums.txt \
 	  | awk '$$2 == "build/straps/6_final.def" { $$1 = ($$1 ~ /^0/ ? "1" : "0") substr($$1, 2) } { print $$1 "  " $$2 }' \
@@ -556,30 +556,49 @@ mutants:
 signoff-quick:
 	signoff run signoff/mcdi.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/quick
 
-# The project's own checks of every release, the rebuilt layouts of releases
-# 1.0 and 1.1 against their checksums, and then the whole sign-off run of
-# each release in SIGNOFF_RELEASES, the newest by default. A failing check
-# does not stop the others; the target fails at the end. Each sign-off
-# process holds up to 16 GB, and its timing and DRC sessions several GB
-# more: two whole runs side by side were ended by the out-of-memory killer
-# on a machine of 47 GB, so the runs follow one another.
+# The grade's layout and its own checks, the rebuilt layouts of releases 1.0
+# to 1.2 against their checksums with the bad cases that need those layouts,
+# and the whole sign-off run of the grade. SIGNOFF_RELEASES adds the whole
+# runs of the 1.x releases, each after its own checks. A failing check does
+# not stop the others; the target fails at the end. Each sign-off process
+# holds up to 16 GB, and its timing and DRC sessions several GB more: two
+# whole runs side by side were ended by the out-of-memory killer on a
+# machine of 47 GB, so the runs follow one another.
+GRADE_CHECKS    := flow-gate flow-gate-sramslew check-floorplan reset-sim scan-sim-sramslew clock-skew-sramslew \
+                   equiv-sramslew check-views handoff-check-bad model-timing-bad netlist-bench gate-probes
+RELEASE_CHECKS  := release-checksums release-checksums-bad sram-slew-bad
 OWN_CHECKS      := flow-gate check-floorplan reset-sim scan-sim clock-skew netlist-bench check-views-release gate-probes
 STRAPS_CHECKS   := flow-gate-straps clock-skew-straps check-views-straps straps-config supply-diff
-SRAMSLEW_CHECKS := flow-gate-sramslew clock-skew-sramslew equiv-sramslew check-views scan-sim-sramslew sramslew-config release-checksums
+SRAMSLEW_CHECKS := flow-gate-sramslew clock-skew-sramslew equiv-sramslew check-views scan-sim-sramslew sramslew-config
 SIGNOFF_THREADS  ?= 8
-SIGNOFF_RELEASES ?= 1.2
+SIGNOFF_RELEASES ?=
 signoff_config.1.0 := mcdi
 signoff_config.1.1 := mcdi_straps
 signoff_config.1.2 := mcdi_sramslew
+signoff_checks.1.0 := $(OWN_CHECKS)
+signoff_checks.1.1 := $(STRAPS_CHECKS)
+signoff_checks.1.2 := $(SRAMSLEW_CHECKS)
 signoff_after.1.1  := strap-current
 signoff_after.1.2  := sram-slew strap-current-sramslew
-signoff: final views straps straps-views sramslew sramslew-views
+GRADE_RUN          := $(CURDIR)/$(BUILD)/signoff/mcdi_111
+signoff: final straps sramslew grade-sramslew grade-sramslew-views $(if $(SIGNOFF_RELEASES),views straps-views sramslew-views)
 	status=0; \
-	for check in $(OWN_CHECKS) $(STRAPS_CHECKS) $(SRAMSLEW_CHECKS); do \
+	for check in $(RELEASE_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "own check $$check FAILED"; status=1; }; \
 	done; \
+	for check in $(GRADE_CHECKS); do \
+	  $(MAKE) --no-print-directory grade-$$check || { echo "own check grade-$$check FAILED"; status=1; }; \
+	done; \
 	mkdir -p $(BUILD)/signoff; \
+	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_THREADS) --record > $(BUILD)/signoff/mcdi_111.log 2>&1 || status=1; \
+	tail -n 1 $(BUILD)/signoff/mcdi_111.log; \
+	for check in sram-slew strap-current-sramslew; do \
+	  $(MAKE) --no-print-directory grade-$$check SRAM_SLEW_RUN=$(GRADE_RUN) || { echo "own check grade-$$check FAILED"; status=1; }; \
+	done; \
 	$(foreach release,$(SIGNOFF_RELEASES), \
+	  for check in $(signoff_checks.$(release)); do \
+	    $(MAKE) --no-print-directory $$check || { echo "own check $$check FAILED"; status=1; }; \
+	  done; \
 	  signoff run signoff/$(signoff_config.$(release)).toml -j $(SIGNOFF_THREADS) --record \
 	    > $(BUILD)/signoff/$(signoff_config.$(release)).log 2>&1 || status=1; \
 	  tail -n 1 $(BUILD)/signoff/$(signoff_config.$(release)).log; \
@@ -588,13 +607,13 @@ signoff: final views straps straps-views sramslew sramslew-views
 	  done;) \
 	exit $$status
 
-ci: signoff-quick final flow-gate flow-gate-bad image early check-floorplan check-floorplan-bad \
-    reset-sim reset-sim-bad scan-sim scan-sim-bad clock-skew clock-skew-bad equiv-final equiv-final-bad \
-    check-views-release check-views handoff-check-bad gate-probes gate-probes-bad mutants \
-    straps flow-gate-straps clock-skew-straps straps-config straps-config-bad \
-    supply-diff supply-diff-bad strap-current-bad model-timing-bad \
-    check-views-straps sram-slew-bad sramslew-config sramslew-config-bad release-checksums release-checksums-bad \
-    flow-gate-sramslew clock-skew-sramslew equiv-sramslew scan-sim-sramslew
+# The grade through detailed routing with its gate and early check, and the
+# checks that need no more than that layout; releases 1.0 to 1.2 are rebuilt
+# by make signoff, since no landing may change their sources
+ci: grade-signoff-quick grade-final grade-flow-gate grade-flow-gate-bad grade-image grade-early \
+    grade-check-floorplan grade-check-floorplan-bad grade-reset-sim grade-reset-sim-bad \
+    grade-scan-sim grade-scan-sim-bad grade-clock-skew grade-clock-skew-bad grade-equiv-final grade-equiv-final-bad \
+    grade-gate-probes grade-gate-probes-bad grade-mutants strap-current-bad latency-curve-bad
 
 clean:
 	rm -rf $(BUILD)/kit $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/grid $(BUILD)/place $(BUILD)/groute $(BUILD)/image

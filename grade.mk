@@ -11,8 +11,14 @@
 
 ifndef GRADE_TREE
 
-GRADE       := $(BUILD)/grade
-GRADE_MAKE   = $(MAKE) --no-print-directory -C $(GRADE) GRADE_TREE=1 THREADS=$(THREADS)
+GRADE        := $(BUILD)/grade
+GRADE_CONFIG := signoff/mcdi_111.toml
+GRADE_RTL    := $(GRADE)/rtl
+
+# Git commands in the tree, such as the hand-off manifest's, read this
+# repository
+GRADE_MAKE    = GIT_DIR=$(CURDIR)/.git GIT_WORK_TREE=$(CURDIR) \
+                $(MAKE) --no-print-directory -C $(GRADE) GRADE_TREE=1 THREADS=$(THREADS) HANDOFF_RELEASE=2.0
 
 .PHONY: grade-tree
 grade-tree:
@@ -24,5 +30,27 @@ grade-tree:
 # make grade-flow-gate, and so on
 grade-%: grade-tree
 	$(GRADE_MAKE) $*
+
+# Sign-off runs of the grade's configuration, from this folder
+.PHONY: grade-early grade-signoff-quick grade-mutants
+grade-early: grade-place
+	signoff run $(GRADE_CONFIG) --early $(GRADE)/build/place/3_place.def --out $(BUILD)/signoff/early_111
+
+grade-signoff-quick:
+	signoff run $(GRADE_CONFIG) --only lock,design,bench,coverage --out $(BUILD)/signoff/quick_111
+
+grade-mutants:
+	signoff run $(GRADE_CONFIG) --only mutants --out $(BUILD)/signoff/mutants_111
+
+# Workload throughput against the memory's read latency, at both core
+# periods, on the bench copied with the memory model's latency changed; the
+# bad case is a copy whose latency line cannot be found
+.PHONY: latency-curve latency-curve-bad
+latency-curve: grade-tree
+	python3 scripts/latency_curve.py --rtl $(GRADE_RTL) --period 10 --period 9.0 --jobs 4 \
+	  --build $(BUILD)/latency_curve --report $(BUILD)/latency_curve/report.txt
+
+latency-curve-bad:
+	python3 scripts/latency_curve.py --self-test --build $(BUILD)/latency_curve_bad
 
 endif
