@@ -243,3 +243,48 @@ Mutant Change                            Reason it survives
 101    reads taken on writes as well,    ``ahb_hrdata`` loads in a write's data phase,
        drawn in control logic            where AHB-Lite ignores it
 ====== ================================= =============================================
+
+6 The 111 MHz grade
+===================
+
+Release 2.0 runs ``core_clk`` at 9.0 ns and is judged by the same bench and
+the same twelve cases as the 1.x releases. The bench takes the core period
+from ``+period_ns`` and sets ``fabric_clk`` to twice that period plus 26 ps,
+so at 9.0 ns the fabric clock runs at 18.03 ns. The grade's design file
+states both periods as the bench applies them, while the constraints and
+the limits keep ``fabric_clk`` at 20 ns. The bench's 18.03 ns therefore
+exercises the crossings at a faster fabric clock than the chip gives it, and
+no run of the bench uses 20 ns on the grade.
+
+The read latency of the memory model is fixed in the bench at 20 core cycles
+with a write response of 4 cycles. ``scripts/latency_curve.py`` (``make
+latency-curve``) builds the bench from a copy in the build folder with those
+two figures changed, and runs the workload case at each latency and core
+period. The committed bench is not changed. In the copy, a block start miss
+is printed and the run carries on, while every other check still ends the
+run, so a run that ends in ``BENCH PASS`` has correct frames. ``make
+latency-curve-bad`` shows that a copy whose latency line is missing or
+doubled is refused.
+
+The block start check of section 5.4 fails from 24 cycles of read latency
+on, while the frames stay correct. The failing groups of run latency-1 are
+listed below, counted over the workload case. They are the same at 10 and
+9.0 ns, in the same core cycles. The rule of section 5.4 leaves out a case
+that only these latencies reach, and it stays a known weakness of the
+specification and the bench until they are unlocked. The bench as committed
+passes, since it runs at 20 cycles.
+
+==================== ====================== ============================================
+Read latency, cycles Groups that missed     Misses
+==================== ====================== ============================================
+24                   1 of 240               group 5, 16 cycles early
+28                   10 of 240              groups 2, 5 and 8, each 16 cycles early
+32                   5 of 240               group 8, 16 cycles early
+40                   10 of 241              group 8, 16 cycles early
+60                   19 of 400              11 early by 16 (groups 1, 2, 4, 5, 7), 5 late
+                                            by 16, 2 late by 32 and 1 late by 48 (group
+                                            10)
+==================== ====================== ============================================
+
+Up to 40 cycles every miss is one 16-cycle slot early. At 60 cycles three
+misses are two or three slots late, so the miss is not always one slot.

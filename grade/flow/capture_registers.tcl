@@ -112,3 +112,122 @@ proc place_capture_registers {block halo_um} {
   puts "capture registers: $registers beside $macros macros, $on_way cells on their way, $skipped dout pins left"
   return $moved
 }
+
+# After global placement: repeaters between a dout pin and its capture
+# register are taken out where they do not invert, and a register or select
+# further than the reach from its pin is pulled along the line to the pin
+# until it is within reach. The edge at the pins stays free for the address
+# and data wires.
+proc pull_capture_registers {block reach_um} {
+  set reach [ord::microns_to_dbu $reach_um]
+  set pulled 0
+  set removed 0
+  set registers 0
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      lappend macros $inst
+    }
+  }
+  foreach inst $macros {
+    foreach iterm [$inst getITerms] {
+      if {![regexp {^dout[01]\[} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      set cells [capture_cells $net {} 1]
+      if {![llength $cells]} {
+        continue
+      }
+      lassign [pin_center $iterm] pin_x pin_y
+      set repeaters {}
+      foreach group $cells {
+        incr registers
+        set kept {}
+        set inverters 0
+        foreach cell $group {
+          set master [[$cell getMaster] getName]
+          if {[regexp {__(buf|clkbuf|inv|clkinv)_\d+$} $master all kind]} {
+            lappend repeaters $cell
+            incr inverters [expr {$kind in {inv clkinv}}]
+          } else {
+            lappend kept $cell
+          }
+        }
+
+        # The first kept cell takes the pin's net directly
+        if {$inverters % 2 == 0 && [llength $kept] < [llength $group]} {
+          set first [lindex $kept 0]
+          foreach input [$first getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL" && [is_repeater_output [$input getNet]]} {
+              $input disconnect
+              $input connect $net
+            }
+          }
+        }
+
+        foreach cell $kept {
+          lassign [$cell getLocation] x y
+          set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+          if {$distance <= $reach} {
+            continue
+          }
+          set scale [expr {double($reach) / $distance}]
+          $cell setLocation [expr {round($pin_x + ($x - $pin_x) * $scale)}] [expr {round($pin_y + ($y - $pin_y) * $scale)}]
+          incr pulled
+        }
+      }
+
+      # Repeaters that no longer drive anything
+      set changed 1
+      while {$changed} {
+        set changed 0
+        foreach cell [lsort -unique $repeaters] {
+          if {[catch {$cell getName}]} {
+            continue
+          }
+          set output {}
+          foreach pin [$cell getITerms] {
+            if {[$pin isOutputSignal]} {
+              set output [$pin getNet]
+            }
+          }
+          if {$output eq "" || $output eq "NULL" || [llength [loads_of $output]] == 0} {
+            odb::dbInst_destroy $cell
+            if {$output ne "" && $output ne "NULL"} {
+              odb::dbNet_destroy $output
+            }
+            set repeaters [lsearch -all -inline -not -exact $repeaters $cell]
+            incr removed
+            set changed 1
+            break
+          }
+        }
+      }
+    }
+  }
+  puts "capture registers: $registers within [format %.0f $reach_um] um of their pins, $pulled cells pulled, $removed repeaters removed"
+}
+
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc loads_of {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc is_repeater_output {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  return [regexp {__(buf|clkbuf|inv|clkinv)_\d+$} [[[$driver getInst] getMaster] getName]]
+}

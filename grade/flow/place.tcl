@@ -14,12 +14,13 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 # SRAM read capture registers
 # ----------------------------------------------------------------------------
 
-# Read data has half a cycle from the falling edge to its register, so every
-# capture register stands beside its dout pin. They are held there while the
-# rest is placed around them, and legalized with the rest afterwards.
+# Read data has half a cycle from the falling edge to its register. The
+# capture registers can be held beside their dout pins while the rest is
+# placed around them, or pulled within reach of the pins afterwards; the
+# settings say which, and why neither is used.
 source flow/capture_registers.tcl
 set capture_cells {}
-if {$capture_placement} {
+if {$capture_placement eq "pin"} {
   set capture_cells [place_capture_registers $block $macro_halo]
 }
 foreach cell $capture_cells {
@@ -33,6 +34,9 @@ foreach cell $capture_cells {
 global_placement -timing_driven -routability_driven -density $place_density
 foreach cell $capture_cells {
   $cell setPlacementStatus PLACED
+}
+if {$capture_reach > 0} {
+  pull_capture_registers $block $capture_reach
 }
 
 # Remove the strips' partial blockages once global placement is done. The

@@ -119,12 +119,16 @@ set strap_m5_offset   20.0
 # times as much as at 0.40, which spreads the cells over every free row
 set place_density     0.40
 
-# SRAM read capture registers held beside their dout pins through global
-# placement (flow/capture_registers.tcl). On run grade-capture-2 the routed
-# layout then missed setup by up to 2.0 ns on reset, AXI4 port and candidate
-# address paths that the same flow without the move closed (grade-tree-2),
-# so the registers are left where the placer puts them.
-set capture_placement 0
+# SRAM read capture registers (flow/capture_registers.tcl), either held
+# beside their dout pins through global placement (capture_placement pin)
+# or pulled within capture_reach um of them afterwards. Each routed worse
+# than the flow without the move, which closed (run grade-tree-2): held at
+# the pins, setup missed by up to 2.0 ns on reset, AXI4 port and candidate
+# address paths (grade-capture-2); pulled within 100 um, by up to 1.57 ns on
+# window bank addresses and 1.27 ns of core reset recovery (grade-capture-3).
+# The registers are left where the placer puts them.
+set capture_placement none
+set capture_reach     0
 
 # Reset and scan enable trees: leaves drive up to 24 reset pins or 64 scan
 # enable pins, nodes drive 8 children, and long wires get a repeater every
