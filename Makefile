@@ -563,7 +563,8 @@ signoff-quick:
 # not stop the others; the target fails at the end. Each sign-off process
 # holds up to 16 GB, and its timing and DRC sessions several GB more: two
 # whole runs side by side were ended by the out-of-memory killer on a
-# machine of 47 GB, so the runs follow one another.
+# machine of 47 GB, so the runs follow one another. With make -j 2 the 1.x
+# layouts and the grade's are built side by side.
 GRADE_CHECKS    := flow-gate flow-gate-sramslew check-floorplan reset-sim scan-sim-sramslew clock-skew-sramslew \
                    equiv-sramslew check-views handoff-check-bad model-timing-bad netlist-bench gate-probes
 RELEASE_CHECKS  := release-checksums release-checksums-bad sram-slew-bad
@@ -581,7 +582,7 @@ signoff_checks.1.2 := $(SRAMSLEW_CHECKS)
 signoff_after.1.1  := strap-current
 signoff_after.1.2  := sram-slew strap-current-sramslew
 GRADE_RUN          := $(CURDIR)/$(BUILD)/signoff/mcdi_111
-signoff: final straps sramslew grade-sramslew grade-sramslew-views $(if $(SIGNOFF_RELEASES),views straps-views sramslew-views)
+signoff: final straps sramslew grade-build $(if $(SIGNOFF_RELEASES),views straps-views sramslew-views)
 	status=0; \
 	for check in $(RELEASE_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "own check $$check FAILED"; status=1; }; \

@@ -31,6 +31,12 @@ grade-tree:
 grade-%: grade-tree
 	$(GRADE_MAKE) $*
 
+# The grade's layout, its views and picture, in one make of the tree, so
+# that a parallel make never runs two makes in it at once
+.PHONY: grade-build
+grade-build: grade-tree
+	$(GRADE_MAKE) sramslew sramslew-views image-sramslew
+
 # Sign-off runs of the grade's configuration, from this folder
 .PHONY: grade-early grade-signoff-quick grade-mutants
 grade-early: grade-place
