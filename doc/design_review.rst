@@ -212,3 +212,44 @@ No. Failing case                             Severity Fix                       
     2.4 hours by the open flow's run times.           clone; the slew stage adds its rounds.   timed in the release
                                                                                                record
 === ======================================== ======== ======================================== ======================
+
+The plan of release 2.0 (``core_clk`` at 9.0 ns, a new layout of the same
+level) was reviewed against its budgets, its limits and the block's operation
+at limits and mode changes. The throughput arithmetic, the macro power at the
+new clock, the shortfalls expected at 9.0 ns, the via4 current and drop at the
+grade's power, the bench's fabric clock, hold, and the use of a 9.0 ns layout
+at 100 MHz held. The cases that failed the plan as first written are listed
+below with their fixes and the runs that cover them.
+
+=== ======================================== ======== ======================================== ======================
+No. Failing case                             Severity Fix                                      Covered by
+=== ======================================== ======== ======================================== ======================
+27  The bench counts memory latency in core  serious, The workload case was run at read        ``make latency-curve``
+    cycles, so at 9.0 ns its 20 cycles are   in part  latencies of 10 to 60 cycles at both     (run latency-1), in
+    180 ns; bound by outstanding reads, a    rejected periods: the block is bound by its own   section 9 of the
+    200 ns fabric would give about 256                cycles up to about 24 cycles, so the     integration notes;
+    Mpixel/s, under the 274 goal.                     grade carries 249 Mpixel/s up to about   the throughput goal of
+                                                      358 ns of read latency instead of 259.   the grade's sign-off
+28  Copies of the winner register by each    serious  The compare-to-copy path is budgeted     setup at ss of the
+    bank move the 1.2 mm broadcast onto the           with the class. The class met at 9.0 ns  grade's sign-off runs;
+    compare path that loads them, which               without copies (+0.062 ns in run         the estimator's
+    would keep only 0.11 ns at 9.0 ns.                grade-measure), so no copy was made.     three-cycle assertion
+29  Failing ends counted at global route     minor    Long-wire classes are sized on a routed  run grade-measure,
+    with the layout's timer undercount the            run with sign-off's extraction and       read with sign-off's
+    long-wire classes, which that timer               timer; placement ideas are still judged  SPEF and timer
+    reads up to 1.41 times faster.                    at global route.
+30  With a fourth layout CI would pass 90    minor    CI builds the grade only; the 1.x        clean-clone CI time
+    minutes against the 30-minute aim.                rebuilds and their checksums move to     in the run table
+                                                      ``make signoff``.                        (run ci-grade)
+31  The 1.1 slow model stated 9.989 ns for   minor    The grade's slow model must state at     the grade's views and
+    ``core_clk``; a grade closed with less            most 9.0 ns, or the integration notes    model comparison
+    than about 0.23 ns of slack would ship            show the paths that set its figure.
+    a model stating more than 9.0 ns.
+32  Cells grow by more than copied registers minor    Cells are counted again at the grade's   the grade's synthesis
+    and repeaters at the tighter clock.               synthesis against the 170,000 ceiling.   and sign-off's size
+                                                                                               check
+33  From 24 cycles of read latency on, the   minor    Listed as a known weakness of the        run latency-1,
+    bench's block start check fails by one            specification and the bench while the    failing groups in the
+    or more 16-cycle slots in 1 to 19                 bench is locked; the rule is corrected   verification plan
+    groups while the frames stay correct.             after the grade.
+=== ======================================== ======== ======================================== ======================

@@ -276,8 +276,30 @@ the RTL by the sign-off bench of signoff-5, and on the routed sky130 and the
 IHP netlists by ``make netlist-bench`` (run route-14). It rests on the
 testbench's memory model, which returns read data 20 core cycles after the
 address at one beat per cycle, accepts every address and write beat at once,
-and answers a write 4 cycles after its last beat. A slower memory system was
-not simulated.
+and answers a write 4 cycles after its last beat.
+
+The read latency of the chip's memory fabric sets how long the block keeps
+that rate. The workload case was run with the memory model's read latency
+changed in a copy of the testbench (``make latency-curve``, run latency-1),
+at both core periods of the two grades. The figures below are in Mpixel/s,
+with a write response of 4 cycles unless stated.
+
+========================== ======= ======= ======= ======= ======= ======= ======= ================
+Read latency (core cycles) 10      20      24      28      32      40      60      20, write
+                                                                                   response 40
+========================== ======= ======= ======= ======= ======= ======= ======= ================
+``core_clk`` at 10 ns      253.9   252.2   251.5   246.3   239.2   223.8   181.9   251.7
+``core_clk`` at 9.0 ns     282.1   280.3   279.4   273.7   265.8   248.6   202.1   279.7
+========================== ======= ======= ======= ======= ======= ======= ======= ================
+
+The block is bound by its own cycles up to about 24 cycles of read latency
+and by the latency beyond. At 100 MHz it carries both 1080i60 inputs
+(249 Mpixel/s) while the fabric returns read data within 25.9 cycles, or
+259 ns, and at 111 MHz within 39.8 cycles, or 358 ns, each figure found by
+linear interpolation between the points above. The write response hardly
+matters. From 24 cycles on, the testbench's block start check reports
+groups that start one or more 16-cycle slots early or late, while the frames
+stay correct; the verification plan lists them.
 
 10 SRAM views
 =============
