@@ -1,0 +1,114 @@
+# ----------------------------------------------------------------------------
+# timing_eco.tcl: limit, setup and hold repair of the filled layout
+# ----------------------------------------------------------------------------
+
+source flow/common.tcl
+set timing_corners {slow fast}
+set ::clock_tree_built 1
+load_stage $::env(FLOW_IN) 6_final
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set fill_masters [concat $decap_cells $fill_cells]
+
+# ----------------------------------------------------------------------------
+# Extracted wires
+# ----------------------------------------------------------------------------
+
+use_kit_cut_resistance
+foreach {corner rules} [list slow $extraction_max fast $extraction_min] {
+  extract_parasitics -ext_model_file $rules
+  write_spef $out_dir/timing_$corner.spef
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $out_dir/timing_$corner.spef
+}
+puts "timing eco before"
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Fill and decap make way for new and wider cells and are placed again after
+set masters [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master in $fill_masters} {
+    odb::dbInst_destroy $inst
+    continue
+  }
+  dict set masters [$inst getName] $master
+}
+
+# Sign-off's extraction read core reset recovery 0.12 ns worse than this
+# one on run grade-1, so setup is repaired with 0.2 ns in hand. The limit
+# repair goes first: on grade-1 a repeater of the rounds drove 536 fF.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.2
+repair_timing -hold -hold_margin $hold_margin
+
+# Only new and resized cells may move; the rest are held while the
+# legalizer runs
+set held {}
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+puts "timing eco: [llength $changed] cells added or resized"
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set nets {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_connect
+global_route -end_incremental
+detailed_route -output_drc $out_dir/route_drc_timing.rpt -droute_end_iter 64 -verbose 1
+check_antennas -report_file $out_dir/antenna_timing.rpt
+
+filler_placement -prefix TIMING_ECO_FILL_ $fill_masters
+global_connect
+check_placement -verbose
+
+foreach {corner rules} [list slow $extraction_max fast $extraction_min] {
+  extract_parasitics -ext_model_file $rules
+  write_spef $out_dir/timing_$corner.spef
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $out_dir/timing_$corner.spef
+}
+puts "timing eco after"
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+file delete $out_dir/timing_slow.spef $out_dir/timing_fast.spef
+save_stage 6_final
