@@ -1023,7 +1023,13 @@ to this depth in the RTL from the start.
 
 The sky130 macros give read data after the falling edge that follows the
 address edge. The data therefore has about half a cycle to its capture
-register, which is placed next to the macro with no logic before it.
+register, which takes the ``dout`` pin with at most an enable select before
+it. The layouts leave these registers where placement puts them, and the
+half-cycle paths are closed by timing. In releases 1.0 to 1.2 the output
+buffer's read path to ``u_fetch.u_write.data_luma`` has up to 3.7 ns of read,
+wire, buffers and the enable select. In release 2.0 the layout's placement
+step can hold the 784 capture registers beside their pins, but each way of
+doing so routed worse than leaving them, so it is off.
 
 The macros' Liberty sets a 0.04 ns maximum slew on the address and mask pins,
 which no cell meets, and a default limit of 0.5 ns that the timer applies to
@@ -1053,8 +1059,8 @@ Cycle Work                                           Place
 ===== ============================================== ==========================
 1     the 3-bit winner index selects the precomputed select next to each bank
       address at each bank's port-0 pins
-2     SRAM read, data captured by a register with no register next to the macro
-      logic before it
+2     SRAM read, data captured by a register with the bank, and the register
+      no logic before it                             where placement puts it
 3     transport to the estimator's capture register  spine
 ===== ============================================== ==========================
 

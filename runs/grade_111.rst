@@ -1,0 +1,114 @@
+===============================================================================
+The 111 MHz grade: measurement, fixes and sign-off
+===============================================================================
+
+1 Measurement at 9.0 ns
+=======================
+
+Run grade-measure took the flow of release 1.0, unchanged but for
+``core_clk`` at 9.0 ns and the crossing bounds that follow it, from
+synthesis to the routed and filled layout. Synthesis at 9.0 ns gave 88,875
+cells, 26,266 of them registers, against 88,224 at 10 ns, and restructured
+the paths that the timing plan expected to fail. Ends were read with
+``scripts/endpoint_slack.tcl`` and grouped by ``scripts/endpoint_classes.py``
+at each stage, the routed layout with sign-off's own SPEF and timer
+(``signoff run signoff/mcdi_111.toml --only parasitics,slack``).
+
+The table below gives the setup and recovery ends below 0 ns at ss in
+``func`` by class, with the worst slack in ns. Placement and global route
+are read by the layout tool with ideal clocks, the routed layout by
+sign-off's timer after the flow's own routed repair.
+
+=============================================== ================ ================ ==========================
+Class                                           Placement        Global route     Routed, sign-off
+=============================================== ================ ================ ==========================
+``core_rst_n`` recovery                         5, -0.338        none             73, -0.534
+``u_fetch.u_write`` write FIFO and AXI4 data    none             34, -2.538       5, -0.195
+AXI4 ports (5.0 ns inside the block)            none             17, -3.236       none below 0 (+0.000 out,
+                                                                                  +0.116 in)
+SRAM input pins                                 none             21, -2.851       none
+Half-cycle SRAM reads                           none             5, -1.618        none (+0.167)
+Window bank addresses                           none             1, -1.150        none (+0.062)
+Candidate address sum                           none             35, -0.825       none (over +0.3)
+Other                                           none             23, up to -1.708 none
+=============================================== ================ ================ ==========================
+
+The global route figures come from detours round an overflow of 4,851 tracks
+(``-allow_congestion``), which the detailed router and the routed repair
+remove, and say little about the classes. The routed layout with sign-off's
+extraction is the reading that sized the fixes, as planned. Only two classes
+failed there: core reset recovery, by 0.534 ns over 73 of 2,530 ends, and
+five ends of the write FIFO inside ``u_fetch.u_write`` by up to 0.195 ns. The
+project's script reads the recovery ends 0.09 ns better than sign-off does
+(-0.441 ns); the setup figures agree.
+
+2 Fixes
+=======
+
+2.1 Reset trees
+---------------
+
+The reset and scan enable trees split a group by the node branching of 8
+until a part fits one leaf. With 1,831 core reset pins that made four node
+levels over 512 leaves of three or four pins (589 cells), and the top nodes
+drove eight long wires each at 0.6 to 0.8 ns a stage. The grade's tree gives
+each child as many sinks as the levels below it can hold: two children at
+the root, then five, then leaves. Leaves are planned at three quarters of
+the fanout. With full leaves (run grade-tree-1) no far pin could move to a
+nearer leaf, and repair led one core reset pin through nine buffers
+(-0.713 ns). At three quarters (grade-tree-2) the core reset tree has 135
+cells, and recovery met after the clock tree and after routing.
+
+2.2 SRAM read capture registers
+-------------------------------
+
+The plan places every read capture register beside its macro's ``dout``
+pins. ``flow/capture_registers.tcl`` finds them by query: registers whose D
+input is a ``dout`` pin, directly or through one select gate, with the
+buffers that placement put on the way. There are 784 of them at the 15
+macros, 64 behind an enable select. Three placements were tried, each routed
+and read with the layout tool's extraction.
+
+================= ============================================ ========================================
+Run               Placement of the capture registers           Routed result
+================= ============================================ ========================================
+grade-capture-1   moved to their pins after global placement,  139 ends miss, worst -0.866 ns
+                  with 1,291 buffers on the way
+grade-capture-2   held at their pins through global placement  24 ends miss, worst -2.0 ns (reset,
+                                                               AXI4 output, candidate address)
+grade-capture-3   pulled within 100 um of their pins after     57 ends miss, worst -1.573 ns (window
+                  global placement, 1,227 buffers removed      bank address, core reset -1.266 ns)
+grade-tree-2      left where the placer puts them              no end misses
+================= ============================================ ========================================
+
+Every placement beside the pins crowded the macro edges where the address,
+data and select wires also end, and the routed layout lost more than the
+half-cycle reads gained. Without the move the half-cycle reads met at 9.0 ns
+(+0.167 ns at sign-off on grade-measure). Both options stay in the flow,
+off, and the specification's section 10.5 now says where the capture
+registers stand.
+
+2.3 Candidate address sum and window bank addresses
+---------------------------------------------------
+
+Both classes met at 9.0 ns without a change (candidate address sum over
++0.3 ns and window bank addresses +0.062 ns at sign-off on grade-measure),
+since synthesis at 9.0 ns built the sum faster than at 10 ns. The RTL was
+not changed, so no winner copies were made and the grade's RTL is the RTL of
+releases 1.0 to 1.2.
+
+2.4 Supply straps, SRAM input slews and timing repair
+-----------------------------------------------------
+
+The strap and slew ECOs of releases 1.1 and 1.2 run as stages of the grade's
+flow, the straps at 12 um for seven rows of via4 cuts at the grade's current.
+On run grade-1 the slew rounds found 624 inputs over 0.5 ns (worst 1.708 ns)
+and brought all 833 within 0.5 ns in three rounds (622, 19 and 1 buffers),
+but the repeaters cost setup on SRAM input paths with little slack, and one
+of them drove 536 fF. Sign-off's timer then read setup at -0.499 ns over 7
+ends and recovery at -0.124 ns over 13 ends. A timing repair of the filled
+layout now ends the stage (``flow/timing_eco.tcl``): limit repair, setup
+repair with 0.2 ns in hand and hold repair, with only new and resized cells
+legalized. Its first trial, setup only with 0.05 ns in hand, took the layout
+tool's worst setup from -0.529 to -0.018 ns, and the 833 inputs stayed
+within 0.5 ns (worst 0.476 ns at ss).
