@@ -131,3 +131,13 @@ ci-sramslew,CI,,,,,,,,"make ci on a clean clone of d1ad78f with an empty HOME: e
 pinfeed-sramslew,IR drop,0.40,,,,,,,"signoff/mcdi_straps_pinfeed.toml with -D layout=sramslew_t5 (the layout of sramslew-5), --only power,ir: drop 0.104% VDD (1.88 mV), 0.062% VSS fed over the pin shapes, at 409.8 mW; 17 min"
 sramslew-release14,SRAM input slews,0.40,,,,,,,"make sram-slew and make strap-current-sramslew on the clone of handoff-10, reading release-14's own extraction and solver currents: PASS, 833 inputs, worst 0.400 ns at ss (u_bank6 din0[6]) and 0.173 ns at ff in both modes; worst via4 array 14.07 mA on 6 cuts of 14.94 mA (94%), PASS; 2 min 27 s"
 release-14,release run,0.40,0.161,,0.089,,0,,"signoff run signoff/mcdi_sramslew.toml --release on the clone of handoff-10 (clean clone of 9205b2d, fast-forwarded to d1ad78f, which adds only the recorded figures): SIGNOFF PASS, 31 passed, rebuilt, levels and faults N/A; frozen 8 of 8; drop 0.812% VDD with the strap-end feed, goals 3 of 3; DRC 0 markers of 236 KLayout rules, density not checked; LVS clean; record 16 of 16; 2 h 4 min, beside ci-sramslew and own-sramslew"
+latency-1,throughput,,,,,,,,"scripts/latency_curve.py on the RTL of releases 1.0 to 1.2 (the grade's RTL) at 10 and 9.0 ns, read latency 10 to 60 cycles and a 40-cycle write response at 20: 253.9/252.2/251.5/246.3/239.2/223.8/181.9 and 251.7 Mpixel/s at 10 ns, 282.1/280.3/279.4/273.7/265.8/248.6/202.1 and 279.7 at 9.0 ns; 249 Mpixel/s up to 25.9 cycles (259 ns) and 39.8 cycles (358 ns); block start misses from 24 cycles on (1, 10, 5, 10 and 19 groups), frames correct; 16 runs in about 28 s, 4 side by side"
+grade-measure,measurement,0.40,-0.534,,0.080,4851,,,"flow of release 1.0 with core_clk at 9.0 ns: synthesis 88,875 cells; placement 5 core reset recovery ends below 0 (-0.338); global route 144 ends, mostly detours round the overflow; routed and read by signoff --only parasitics,slack: recovery -0.534 ns over 73 of 2,530 ends, setup -0.195 ns over 5 ends of u_fetch.u_write, hold +0.080 ns; window bank address +0.062, half-cycle read +0.167, candidate address sum over +0.3"
+grade-capture-1,placement trial,0.40,-0.866,,,7754,,,"capture registers moved to their dout pins after global placement (784 registers, 1,291 buffers on the way), tree of release 1.0: routed with the layout tool's timer 139 ends miss, worst -0.866 ns"
+grade-tree-1,placement trial,0.40,-2.051,,0.096,7233,,,"as grade-capture-1 with the reset trees split by capacity and full leaves: recovery met after the clock tree (+0.081), routed 37 ends miss at the layout tool's extraction, window bank address -2.051, a core reset pin behind nine repair buffers -0.713"
+grade-capture-2,placement trial,0.40,-2.002,,0.069,,,,"capture registers held at their pins through global placement, trees with leaves at three quarters of the fanout: routed 24 ends miss, core reset -1.950, AXI4 output -1.715, candidate address sum -1.333"
+grade-tree-2,placement trial,0.40,0.059,0.000,0.048,,,,"trees with leaves at three quarters of the fanout (core reset 135 cells), capture registers left where the placer puts them: placement +0.005, clock tree +0.231, routed no end below 0 at the layout tool's extraction"
+grade-capture-3,placement trial,0.40,-1.573,,0.040,,,,"as grade-tree-2 with the capture registers pulled within 100 um of their pins after global placement (694 cells pulled, 1,227 buffers removed): routed 57 ends miss, window bank address -1.573, core reset -1.266"
+grade-1,layout,0.40,-0.499,,0.064,3341,,,"make grade-sramslew with the settings of grade-tree-2 at 8 threads: final +0.038 (layout tool), 12 um straps 13,950 and 14,582 via4 cuts, slew rounds 624 inputs over 0.5 ns to none in three rounds (622, 19, 1 buffers) but the layout tool's worst setup -0.529; signoff --only parasitics,slack,electrical,clocks: setup -0.499 over 7 ends into SRAM inputs, recovery -0.124 over 13 ends, a rounds' repeater driving 536 fF (slew 3.8 ns)"
+grade-timing-1,timing repair trial,0.40,-0.018,-0.028,0.086,,,,"flow/timing_eco.tcl, setup repair only with 0.05 ns in hand, on the layout of grade-1: 722 cells added or resized, layout tool's worst setup -0.529 to -0.018 ns, 833 SRAM inputs within 0.5 ns (worst 0.476 ns at ss)"
+grade-timing-2,timing repair trial,0.40,-0.755,-0.907,0.086,,,,"flow/timing_eco.tcl with limit repair and setup repair with 0.2 ns in hand on the layout of grade-1: limit repair fixed 7 slew and 5 capacitance violations (8 resized, 4 buffers), setup repair inserted 789 buffers and resized 895 cells, and after rerouting the layout tool's worst setup was -0.755 ns; the margin went back to the flow's 0.05 ns"
