@@ -141,3 +141,4 @@ grade-capture-3,placement trial,0.40,-1.573,,0.040,,,,"as grade-tree-2 with the 
 grade-1,layout,0.40,-0.499,,0.064,3341,,,"make grade-sramslew with the settings of grade-tree-2 at 8 threads: final +0.038 (layout tool), 12 um straps 13,950 and 14,582 via4 cuts, slew rounds 624 inputs over 0.5 ns to none in three rounds (622, 19, 1 buffers) but the layout tool's worst setup -0.529; signoff --only parasitics,slack,electrical,clocks: setup -0.499 over 7 ends into SRAM inputs, recovery -0.124 over 13 ends, a rounds' repeater driving 536 fF (slew 3.8 ns)"
 grade-timing-1,timing repair trial,0.40,-0.018,-0.028,0.086,,,,"flow/timing_eco.tcl, setup repair only with 0.05 ns in hand, on the layout of grade-1: 722 cells added or resized, layout tool's worst setup -0.529 to -0.018 ns, 833 SRAM inputs within 0.5 ns (worst 0.476 ns at ss)"
 grade-timing-2,timing repair trial,0.40,-0.755,-0.907,0.086,,,,"flow/timing_eco.tcl with limit repair and setup repair with 0.2 ns in hand on the layout of grade-1: limit repair fixed 7 slew and 5 capacitance violations (8 resized, 4 buffers), setup repair inserted 789 buffers and resized 895 cells, and after rerouting the layout tool's worst setup was -0.755 ns; the margin went back to the flow's 0.05 ns"
+ci-grade-1,CI,0.40,0.038,,0.066,,0,,"make ci on a clean clone of 19da372 with an empty HOME: exit 0 in 38 min 27 s, beside other runs; the grade built through detailed routing (flow gate setup +0.038, hold +0.066 ns, as in grade-1), early check, lock, design, bench, coverage and mutants of signoff/mcdi_111.toml, core skew 0.585/0.228 ns, equivalence of the routed netlist, and every bad case of that layout rejected"
