@@ -23,6 +23,11 @@ foreach {corner rules} [list slow $extraction_max fast $extraction_min] {
 foreach corner {slow fast} {
   read_spef -corner $corner $out_dir/timing_$corner.spef
 }
+# Sign-off's extraction reads the long core reset nets slower than this one,
+# and its recovery slack was 0.12 ns below this session's on run grade-1.
+# Recovery alone is repaired against a core reset budget that much later.
+set_input_delay [expr {4.0 + 0.15}] -max -clock core_clk \
+  -reference_pin [lindex [dict get [at_mean_arrival core_clk] -reference_pin] 0] [get_ports core_rst_n]
 puts "timing eco before"
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
