@@ -48,11 +48,45 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] $master
 }
 
+global_route -start_incremental
+
+# Every input meets only buffers, inverters, delay cells and antenna diodes.
+# The routed repair of run grade-1 left ahb_hwdata[16] driving two gates.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_port_names} {
+    continue
+  }
+  set logic 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {__(buf|clkbuf|clkdlybuf[0-9a-z]*|dlygate[0-9a-z]*|inv|clkinv|diode)_\d+$} [[[$iterm getInst] getMaster] getName]]} {
+      incr logic
+    }
+  }
+  if {!$logic} {
+    continue
+  }
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  insert_buffer -net [$net getName] -buffer_cell $port_buffer_cell -buffer_name ${name}_eco_input -net_name ${name}_eco_input
+  puts "timing eco: buffer added at port [$bterm getName]"
+}
+
+# Port buffers and port nets are kept as they stand
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set_dont_touch [get_nets [$net getName]]
+  foreach iterm [$net getITerms] {
+    set_dont_touch [get_cells [[$iterm getInst] getName]]
+  }
+}
+
 # The limit repair goes first: on run grade-1 a repeater of the rounds drove
 # 536 fF. With 0.2 ns in hand, setup repair inserted 789 buffers and resized
 # 895 cells, and the rerouted layout ended at -0.755 ns (grade-timing-2), so
 # it keeps the flow's margin.
-global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
