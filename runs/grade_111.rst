@@ -107,8 +107,25 @@ and brought all 833 within 0.5 ns in three rounds (622, 19 and 1 buffers),
 but the repeaters cost setup on SRAM input paths with little slack, and one
 of them drove 536 fF. Sign-off's timer then read setup at -0.499 ns over 7
 ends and recovery at -0.124 ns over 13 ends. A timing repair of the filled
-layout now ends the stage (``flow/timing_eco.tcl``): limit repair, setup
-repair with 0.2 ns in hand and hold repair, with only new and resized cells
-legalized. Its first trial, setup only with 0.05 ns in hand, took the layout
-tool's worst setup from -0.529 to -0.018 ns, and the 833 inputs stayed
-within 0.5 ns (worst 0.476 ns at ss).
+layout now ends the stage (``flow/timing_eco.tcl``). The trials of that
+repair on the layout of grade-1 are listed below, each read by sign-off's
+timer (``--only parasitics,slack,electrical,clocks``).
+
+================ ===================================================== =============== ===============
+Run              Repair                                                Setup at ss     Recovery at ss
+================ ===================================================== =============== ===============
+grade-1          none                                                  -0.499 (7)      -0.124 (13)
+grade-timing-1   setup, 0.05 ns in hand (layout tool's reading only)   -0.018 layout   not read
+grade-timing-2   limits, setup with 0.2 ns in hand: 789 buffers        -0.755 layout   not read
+grade-timing-3   limits, setup with 0.05 ns in hand                    -0.085 (1)      -0.130 (29)
+grade-timing-4   as grade-timing-3, recovery judged 0.15 ns later      -0.045 (2)      -0.110 (11)
+================ ===================================================== =============== ===============
+
+The repair could change little on recovery, since the reset trees' nets are
+kept from it. The recovery path of grade-1 ran through a leaf that the
+flow's repair had taken down to ``buf_2`` (0.72 ns with a 0.47 ns edge)
+where the layout's timer saw recovery met. The tree cells are therefore kept
+from resizing from placement on. Sign-off also found that the flow's routed
+repair had left ``ahb_hwdata[16]`` driving two gates without its port buffer,
+so the timing repair first puts a buffer at any input that meets logic
+directly, then holds the port buffers and port nets.

@@ -142,3 +142,5 @@ grade-1,layout,0.40,-0.499,,0.064,3341,,,"make grade-sramslew with the settings 
 grade-timing-1,timing repair trial,0.40,-0.018,-0.028,0.086,,,,"flow/timing_eco.tcl, setup repair only with 0.05 ns in hand, on the layout of grade-1: 722 cells added or resized, layout tool's worst setup -0.529 to -0.018 ns, 833 SRAM inputs within 0.5 ns (worst 0.476 ns at ss)"
 grade-timing-2,timing repair trial,0.40,-0.755,-0.907,0.086,,,,"flow/timing_eco.tcl with limit repair and setup repair with 0.2 ns in hand on the layout of grade-1: limit repair fixed 7 slew and 5 capacitance violations (8 resized, 4 buffers), setup repair inserted 789 buffers and resized 895 cells, and after rerouting the layout tool's worst setup was -0.755 ns; the margin went back to the flow's 0.05 ns"
 ci-grade-1,CI,0.40,0.038,,0.066,,0,,"make ci on a clean clone of 19da372 with an empty HOME: exit 0 in 38 min 27 s, beside other runs; the grade built through detailed routing (flow gate setup +0.038, hold +0.066 ns, as in grade-1), early check, lock, design, bench, coverage and mutants of signoff/mcdi_111.toml, core skew 0.585/0.228 ns, equivalence of the routed netlist, and every bad case of that layout rejected"
+grade-timing-3,timing repair trial,0.40,-0.130,,,,,,"flow/timing_eco.tcl with limit repair and the flow's 0.05 ns setup margin on the layout of grade-1 (730 cells added or resized, layout tool -0.030 ns), read by signoff --only parasitics,slack,electrical,clocks: setup -0.085 ns on one window bank address, recovery -0.130 ns over 29 ends, limits met but ahb_hwdata[16] meeting logic without a port buffer, as on grade-1"
+grade-timing-4,timing repair trial,0.40,-0.110,,,,,,"as grade-timing-3 with core reset recovery repaired against a budget 0.15 ns later (722 cells): setup -0.045 ns over 2 ends into bank 0, recovery -0.110 ns over 11 ends, the same port without a buffer; the dont_touch tree nets leave the repair little to change on recovery"
