@@ -77,10 +77,6 @@ foreach {port fanout} $tree_fanout {
       set_net_routing -layers $tree_layers [get_nets $name]
       assign_ndr -ndr tree_spacing -net $name
     }
-
-    # Repair took a core reset leaf down to buf_2 where the layout's timer
-    # saw recovery met, and sign-off read it 0.72 ns slow (run grade-1)
-    set_dont_touch [get_cells [[[[$block findNet $name] getFirstOutput] getInst] getName]]
   }
 }
 global_connect

@@ -84,11 +84,12 @@ foreach bterm [$block getBTerms] {
 }
 
 # The limit repair goes first: on run grade-1 a repeater of the rounds drove
-# 536 fF. With 0.2 ns in hand, setup repair inserted 789 buffers and resized
-# 895 cells, and the rerouted layout ended at -0.755 ns (grade-timing-2), so
-# it keeps the flow's margin.
+# 536 fF. Sign-off read setup 0.04 ns better with 0.1 ns in hand than with the
+# flow's 0.05 ns (grade-timing-6 and grade-timing-5). With 0.2 ns, setup repair
+# inserted 789 buffers and resized 895 cells, and the rerouted layout ended at
+# -0.755 ns (grade-timing-2).
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin $hold_margin
 
 # Only new and resized cells may move; the rest are held while the
