@@ -144,3 +144,6 @@ grade-timing-2,timing repair trial,0.40,-0.755,-0.907,0.086,,,,"flow/timing_eco.
 ci-grade-1,CI,0.40,0.038,,0.066,,0,,"make ci on a clean clone of 19da372 with an empty HOME: exit 0 in 38 min 27 s, beside other runs; the grade built through detailed routing (flow gate setup +0.038, hold +0.066 ns, as in grade-1), early check, lock, design, bench, coverage and mutants of signoff/mcdi_111.toml, core skew 0.585/0.228 ns, equivalence of the routed netlist, and every bad case of that layout rejected"
 grade-timing-3,timing repair trial,0.40,-0.130,,,,,,"flow/timing_eco.tcl with limit repair and the flow's 0.05 ns setup margin on the layout of grade-1 (730 cells added or resized, layout tool -0.030 ns), read by signoff --only parasitics,slack,electrical,clocks: setup -0.085 ns on one window bank address, recovery -0.130 ns over 29 ends, limits met but ahb_hwdata[16] meeting logic without a port buffer, as on grade-1"
 grade-timing-4,timing repair trial,0.40,-0.110,,,,,,"as grade-timing-3 with core reset recovery repaired against a budget 0.15 ns later (722 cells): setup -0.045 ns over 2 ends into bank 0, recovery -0.110 ns over 11 ends, the same port without a buffer; the dont_touch tree nets leave the repair little to change on recovery"
+grade-timing-5,timing repair trial,0.40,-0.081,,,,,,"as grade-timing-4 with a buffer put at every input that meets logic directly (a first version also counted delay cells and diodes as logic and added 104): signoff --only parasitics,slack,electrical,clocks: setup -0.081 ns on one window bank address, recovery -0.056 ns over 3 ends, port buffers met, slew 1.643 ns at two pins in scan_shift at ss (rebuffer23199/A, antload384/A, over 1.5 since the final stage)"
+grade-timing-6,timing repair trial,0.40,-0.038,,,,,,"as grade-timing-5 with setup repaired with 0.1 ns in hand (865 cells): setup -0.038 ns on the same window bank address, recovery -0.056 ns over 3 ends, the same two slew pins at 1.641 ns"
+grade-2,layout,0.40,-0.874,-23.860,0.053,,,,"make -j 2 signoff on a clean clone of 23d75fd (fast-forwarded to ca88cba before the slew stage), with the tree cells kept from resizing: routed 82 ends miss at the layout tool's timer, final -0.874 ns on AXI4 recovery and setup in u_fetch.u_axi; stopped during the slew stage, and the change was taken back"
