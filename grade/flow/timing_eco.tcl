@@ -71,10 +71,11 @@ foreach bterm [$block getBTerms] {
   puts "timing eco: buffer added at port [$bterm getName]"
 }
 
-# Port buffers and port nets are kept as they stand
+# Port buffers and port nets are kept as they stand. Supply nets are left
+# out, since global_connect skips a net under dont_touch.
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {$net eq "NULL"} {
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
     continue
   }
   set_dont_touch [get_nets [$net getName]]
