@@ -71,11 +71,13 @@ foreach bterm [$block getBTerms] {
   puts "timing eco: buffer added at port [$bterm getName]"
 }
 
-# Port buffers and port nets are kept as they stand. Supply nets are left
-# out, since global_connect skips a net under dont_touch.
+# Port buffers and port nets are kept as they stand. The supply nets are
+# held too while the repairs run: without them, the repairs changed 2,625
+# cells and the layout ended at -0.904 ns (run grade-timing-7), against 764
+# cells and -0.091 ns with them.
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+  if {$net eq "NULL"} {
     continue
   }
   set_dont_touch [get_nets [$net getName]]
@@ -131,6 +133,13 @@ foreach inst $changed {
 dict for {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+
+# global_connect skips a net under dont_touch
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    unset_dont_touch [get_nets [$net getName]]
+  }
 }
 global_connect
 global_route -end_incremental
