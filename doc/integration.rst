@@ -472,3 +472,9 @@ least 4.56 ns at ss with a sharp edge (worst half-cycle path +0.443 ns at
 sign-off, to ``u_fetch.u_write.data_luma[0]``), and 4.995 ns with a 1.5 ns
 transition as the model writer reads it. ``fabric_clk`` leaves 9.4 ns of its
 20 ns period.
+
+The 111 MHz grade is not signed off. The slow model written from its layout
+of run grade-1, which missed setup at 9.0 ns by 0.499 ns at sign-off, states
+9.526 ns for ``core_clk`` and 11.287 ns for ``fabric_clk``. Views of the
+grade's later layout were not written, and the paths that set these figures
+were not traced, so no model of the grade may yet be used at 9.0 ns.
