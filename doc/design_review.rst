@@ -240,7 +240,7 @@ No. Failing case                             Severity Fix                       
     reads up to 1.41 times faster.                    at global route.
 30  With a fourth layout CI would pass 90    minor    CI builds the grade only; the 1.x        clean-clone CI time
     minutes against the 30-minute aim.                rebuilds and their checksums move to     in the run table
-                                                      ``make signoff``.                        (run ci-grade)
+                                                      ``make signoff``.                        (run ci-grade-1)
 31  The 1.1 slow model stated 9.989 ns for   minor    The grade's slow model must state at     the grade's views and
     ``core_clk``; a grade closed with less            most 9.0 ns, or the integration notes    model comparison
     than about 0.23 ns of slack would ship            show the paths that set its figure.
