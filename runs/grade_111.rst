@@ -119,13 +119,32 @@ grade-timing-1   setup, 0.05 ns in hand (layout tool's reading only)   -0.018 la
 grade-timing-2   limits, setup with 0.2 ns in hand: 789 buffers        -0.755 layout   not read
 grade-timing-3   limits, setup with 0.05 ns in hand                    -0.085 (1)      -0.130 (29)
 grade-timing-4   as grade-timing-3, recovery judged 0.15 ns later      -0.045 (2)      -0.110 (11)
+grade-timing-5   as grade-timing-4, with a buffer at any input that    -0.081 (1)      -0.056 (3)
+                 meets logic directly
+grade-timing-6   as grade-timing-5, setup with 0.1 ns in hand          -0.038 (1)      -0.056 (3)
+grade-timing-7   as grade-timing-6, supply nets not held during the    -0.904 layout   not read
+                 repairs: 2,625 cells changed
 ================ ===================================================== =============== ===============
 
 The repair could change little on recovery, since the reset trees' nets are
 kept from it. The recovery path of grade-1 ran through a leaf that the
 flow's repair had taken down to ``buf_2`` (0.72 ns with a 0.47 ns edge)
-where the layout's timer saw recovery met. The tree cells are therefore kept
-from resizing from placement on. Sign-off also found that the flow's routed
-repair had left ``ahb_hwdata[16]`` driving two gates without its port buffer,
-so the timing repair first puts a buffer at any input that meets logic
-directly, then holds the port buffers and port nets.
+where the layout's timer saw recovery met. Keeping the tree cells from
+resizing from placement on was tried on a clean clone (run grade-2), but
+that routed layout ended at -0.874 ns on the AXI4 port registers'
+recovery and setup, so the change was taken back. Sign-off also found that
+the flow's routed repair had left ``ahb_hwdata[16]`` driving two gates
+without its port buffer, so the timing repair first puts a buffer at any
+input that meets logic directly, then holds the port buffers and port nets.
+The first version also held the supply nets, which left 873,772 supply pins
+of the refilled rows unconnected. Releasing them for the repairs changed
+2,625 cells in place of 764 and ended worse (grade-timing-7), so they are
+held during the repairs and released before the rows are connected.
+
+Run grade-3 is the layout of grade-1 taken on from its third slew round with
+the timing repair as committed: 764 cells added or resized, every SRAM input
+within 0.5 ns (worst 0.476 ns at ss), flow gate passed with setup +0.054 ns
+and hold +0.086 ns at the layout tool, the routed netlist EQUIVALENT to the
+RTL in three links, and shift through every chain. Its core skew at ss is
+0.607 ns, over the 0.6 ns limit by 7 ps on ``u_fetch.u_axi.axi_araddr[2]``,
+against 0.585 ns before the repair (ci-grade-1).
