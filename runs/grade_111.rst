@@ -119,8 +119,8 @@ grade-timing-1   setup, 0.05 ns in hand (layout tool's reading only)   -0.018 la
 grade-timing-2   limits, setup with 0.2 ns in hand: 789 buffers        -0.755 layout   not read
 grade-timing-3   limits, setup with 0.05 ns in hand                    -0.085 (1)      -0.130 (29)
 grade-timing-4   as grade-timing-3, recovery judged 0.15 ns later      -0.045 (2)      -0.110 (11)
-grade-timing-5   as grade-timing-4, with a buffer at any input that    -0.081 (1)      -0.056 (3)
-                 meets logic directly
+grade-timing-5   as grade-timing-4, with a buffer at 104 inputs (delay -0.081 (1)      -0.056 (3)
+                 cells then counted as logic)
 grade-timing-6   as grade-timing-5, setup with 0.1 ns in hand          -0.038 (1)      -0.056 (3)
 grade-timing-7   as grade-timing-6, supply nets not held during the    -0.904 layout   not read
                  repairs: 2,625 cells changed
