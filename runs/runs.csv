@@ -148,3 +148,4 @@ grade-timing-5,timing repair trial,0.40,-0.081,,,,,,"as grade-timing-4 with a bu
 grade-timing-6,timing repair trial,0.40,-0.038,,,,,,"as grade-timing-5 with setup repaired with 0.1 ns in hand (865 cells): setup -0.038 ns on the same window bank address, recovery -0.056 ns over 3 ends, the same two slew pins at 1.641 ns"
 grade-2,layout,0.40,-0.874,-23.860,0.053,,,,"make -j 2 signoff on a clean clone of 23d75fd (fast-forwarded to ca88cba before the slew stage), with the tree cells kept from resizing: routed 82 ends miss at the layout tool's timer, final -0.874 ns on AXI4 recovery and setup in u_fetch.u_axi; stopped during the slew stage, and the change was taken back"
 grade-timing-7,timing repair trial,0.40,-0.904,-1.753,0.086,,,,"flow/timing_eco.tcl with the supply nets left out of the nets held during the repairs: 2,625 cells added or resized and the layout tool's worst setup -0.904 ns, against 764 cells and -0.091 ns with them held (the repair of grade-3, after which the supply nets are released before the rows are connected)"
+ci-grade-2,CI,0.40,0.038,,0.066,,0,,"make ci on a clean clone of 062dbc9 with an empty HOME: exit 0 in 36 min 48 s, beside the timing repair trials and the whole run of grade-3; later commits change the grade's timing repair after the slew rounds, which CI does not reach, and documents"
