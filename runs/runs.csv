@@ -149,3 +149,4 @@ grade-timing-6,timing repair trial,0.40,-0.038,,,,,,"as grade-timing-5 with setu
 grade-2,layout,0.40,-0.874,-23.860,0.053,,,,"make -j 2 signoff on a clean clone of 23d75fd (fast-forwarded to ca88cba before the slew stage), with the tree cells kept from resizing: routed 82 ends miss at the layout tool's timer, final -0.874 ns on AXI4 recovery and setup in u_fetch.u_axi; stopped during the slew stage, and the change was taken back"
 grade-timing-7,timing repair trial,0.40,-0.904,-1.753,0.086,,,,"flow/timing_eco.tcl with the supply nets left out of the nets held during the repairs: 2,625 cells added or resized and the layout tool's worst setup -0.904 ns, against 764 cells and -0.091 ns with them held (the repair of grade-3, after which the supply nets are released before the rows are connected)"
 ci-grade-2,CI,0.40,0.038,,0.066,,0,,"make ci on a clean clone of 062dbc9 with an empty HOME: exit 0 in 36 min 48 s, beside the timing repair trials and the whole run of grade-3; later commits change the grade's timing repair after the slew rounds, which CI does not reach, and documents"
+grade-timing-8,timing repair trial,0.40,-0.057,,,,,,"a second round of the timing repair on the layout of grade-3, with recovery judged 0.25 ns late and the limit repair aimed at 1.35 ns (102 cells): sign-off read recovery -0.057 ns over 2 ends and setup -0.039 ns on one window bank address as before, and one diode pin at 1.579 ns of slew in place of the two at 1.643 ns; not kept"
