@@ -474,7 +474,9 @@ transition as the model writer reads it. ``fabric_clk`` leaves 9.4 ns of its
 20 ns period.
 
 The 111 MHz grade is not signed off. The slow model written from its layout
-of run grade-1, which missed setup at 9.0 ns by 0.499 ns at sign-off, states
-9.526 ns for ``core_clk`` and 11.287 ns for ``fabric_clk``. Views of the
-grade's later layout were not written, and the paths that set these figures
-were not traced, so no model of the grade may yet be used at 9.0 ns.
+of run grade-3, which sign-off read at -0.038 ns of setup and -0.057 ns of
+recovery at 9.0 ns, states 9.103 ns for ``core_clk`` and 11.297 ns for
+``fabric_clk`` (9.526 ns and 11.287 ns on the layout of grade-1, at
+-0.499 ns). The paths that set these figures were not traced, and no
+hand-off folder of the grade was written, so no model of the grade may yet
+be used at 9.0 ns.
