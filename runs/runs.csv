@@ -152,3 +152,5 @@ ci-grade-2,CI,0.40,0.038,,0.066,,0,,"make ci on a clean clone of 062dbc9 with an
 grade-timing-8,timing repair trial,0.40,-0.057,,,,,,"a second round of the timing repair on the layout of grade-3, with recovery judged 0.25 ns late and the limit repair aimed at 1.35 ns (102 cells): sign-off read recovery -0.057 ns over 2 ends and setup -0.039 ns on one window bank address as before, and one diode pin at 1.579 ns of slew in place of the two at 1.643 ns; not kept"
 grade-3,layout,0.40,0.054,0.000,0.086,,0,,"the layout of grade-1 from its third slew round on with the timing repair of cd21224 (764 cells added or resized, a buffer at ahb_hwdata[16]), 8 threads: every SRAM input within 0.5 ns (worst 0.476 ns at ss), final setup +0.054 and hold +0.086 ns at the layout tool, 0 unconnected supply pins; slow model of flow/views.tcl states 9.103 ns for core_clk and 11.297 ns for fabric_clk"
 own-grade-3,own checks,0.40,0.054,,0.086,,0,,"on the layout of grade-3 in the grade's tree: flow gate PASS (setup +0.054, hold +0.086 ns), core skew FAIL 0.607 ns at ss over 0.6 ns on u_fetch.u_axi.axi_araddr[2] (0.585 ns before the timing repair), routed netlist EQUIVALENT to the RTL in three links, scan shift PASS through all 8 chains"
+sramslew-grade3,SRAM input slews,0.40,,,,,,,"scripts/sram_slew_measure.sh and scripts/sram_slew.py check (as make sram-slew does) on the layout of grade-3 with the extraction of signoff-grade-3: PASS, 833 inputs, worst 0.476 ns at ss and 0.201 ns at ff in both modes (u_temporal1 addr1[0])"
+ci-grade-3,CI,0.40,0.038,,0.066,,0,,"make ci on a clean clone of 7991ec6 with an empty HOME: exit 0 in 27 min 11 s, beside the whole run signoff-grade-3; the grade's open items in signoff/pending left the CI's sign-off runs passing"
