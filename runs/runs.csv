@@ -155,3 +155,4 @@ own-grade-3,own checks,0.40,0.054,,0.086,,0,,"on the layout of grade-3 in the gr
 sramslew-grade3,SRAM input slews,0.40,,,,,,,"scripts/sram_slew_measure.sh and scripts/sram_slew.py check (as make sram-slew does) on the layout of grade-3 with the extraction of signoff-grade-3: PASS, 833 inputs, worst 0.476 ns at ss and 0.201 ns at ff in both modes (u_temporal1 addr1[0])"
 ci-grade-3,CI,0.40,0.038,,0.066,,0,,"make ci on a clean clone of 7991ec6 with an empty HOME: exit 0 in 27 min 11 s, beside the whole run signoff-grade-3; the grade's open items in signoff/pending left the CI's sign-off runs passing"
 checksums-grade,release checksums,,,,,,,,"make release-checksums in the working build after the grade's changes: no 1.x stage was out of date with its sources, and the DEF and netlist of releases 1.0, 1.1 and 1.2 matched all six checksums of runs/release_checksums.txt"
+power-grade3,power trial,0.40,,,,,,,"signoff --only bench,power,ir on the layout of grade-3 with a generated copy of the bench whose fabric period follows +fabric_period_ns, given as an extra bench and named as power.workload: refused (power.workload is plusargs or one of the main bench's runs), so the grade's power, drop and via4 currents stay unknown while the bench is locked; the copy and its generator were not kept"
