@@ -148,3 +148,58 @@ and hold +0.086 ns at the layout tool, the routed netlist EQUIVALENT to the
 RTL in three links, and shift through every chain. Its core skew at ss is
 0.607 ns, over the 0.6 ns limit by 7 ps on ``u_fetch.u_axi.axi_araddr[2]``,
 against 0.585 ns before the repair (ci-grade-1).
+
+3 Sign-off of run grade-3
+=========================
+
+The whole run signoff-grade-3 (``signoff run signoff/mcdi_111.toml -D
+layout=sramslew2 --record``, 1 h 40 min) ended SIGNOFF FAIL, 23 checks passed, failed power, ir, slack, clocks, electrical and goals. The items that failed
+are listed below, each with its row in ``signoff/pending``.
+
+=============================================== =================================================
+Item                                            Figure and cause
+=============================================== =================================================
+recovery, func, ss                              -0.057 ns over 2 of 2,530 ends, core reset to
+                                                ``u_fetch.u_axi.axi_araddr[3]``
+setup, func, ss                                 -0.038 ns on one end, window bank address to
+                                                ``u_bank0`` ``addr0[7]``
+slew, func and scan_shift, ss                   1.643 ns at two pins of one net, over 1.5 ns
+port skew of ``core_clk``, func, ss             0.522 ns on ``u_fetch.u_axi.axi_araddr[2]``,
+                                                over 0.5 ns, a clock delay of the timing repair
+power and IR drop                               not run: the locked bench runs ``fabric_clk`` at
+                                                18.03 ns with ``core_clk`` at 9.0 ns, faster than
+                                                the 20 ns that sign-off holds the workload to; a
+                                                copy with a free fabric period was refused as
+                                                the workload (power-grade3)
+drop goal of 1.5%                               no figure, since ir did not run
+=============================================== =================================================
+
+The other 23 checks passed, among them DRC with 0 markers (density not
+checked), LVS, antennas, equivalence, the rtl check (454 of 80,500 points
+on random cycles), gatesim, coverage (98.9% of lines, 98.0% of branches),
+mutants (26 of 30, 19 of 20 in control) and the throughput goal (280.3
+Mpixel/s against 274). Hold is +0.419 ns at ss and +0.082 ns at ff. The
+record check wrote 13 figures to ``runs/signoff.csv`` under ``mcdi_111``.
+
+The recovery class has had three attempts (the capacity-split trees, the
+timing repair with a later recovery budget, and the tree cells held), and
+stays open with its best figure. The worst recovery path passes three
+buffers that repair put on the port net (0.76 ns), the tree's root stage,
+which drives seven long branches (519 fF, 0.76 ns), two repeaters, a node
+stage and four repair buffers on a long leaf net (0.84 ns). The window bank
+address class missed by 0.038 ns after two margins of the timing repair; the
+plan's copies of the winner register by bank were not tried. Without the
+grade's power, the 12 um straps were chosen from the plan's estimate (94% of
+the via4 limit at 100 MHz, about 104% at 9.0 ns, seven rows of cuts in place
+of six) and not checked with ``make strap-current``.
+
+4 Not checked
+=============
+
+Only the slow model of the layout of grade-3 was written, which states a
+minimum period of 9.103 ns for ``core_clk`` (``flow/views.tcl`` in the
+grade's tree); the paths that set it were not traced, and the LEF, the fast
+model, the padded models and the hand-off folder were not written. ``make signoff``, ``make handoff`` and the release run were not
+run on a clean clone of the last flow, and the IHP frame comparison was not
+repeated, since the RTL is unchanged. The DRC deck's density rules were not
+checked.

@@ -298,3 +298,33 @@ limits hold at Tj = 90 C while the ss corner is at 100 C.
 The DRC deck's density rules were not checked in either release. The clock
 gate probes reach inside the design and therefore run outside the sign-off
 bench (``make gate-probes``).
+
+11 Release 2.0
+==============
+
+Release 2.0 is a 111 MHz grade of the same level, a new layout from the same
+RTL with ``core_clk`` at 9.0 ns. Its measurement, fixes and trials are
+given in *The 111 MHz grade: measurement, fixes and sign-off*. Its runs of
+record are listed below.
+
+================ ========= ================================================ =========================
+Run              Commit    Run made                                         Verdict
+================ ========= ================================================ =========================
+grade-1          4a8141b   ``make grade-sramslew grade-sramslew-views`` in  layout, setup -0.499 ns
+                           the working build, 8 threads                     at sign-off
+ci-grade-1       19da372   ``make ci`` on a clean clone, 38 min 27 s        passed
+grade-2          23d75fd   ``make -j 2 signoff`` on a clean clone, stopped  -0.874 ns at the layout
+                           in the slew stage                                tool, change taken back
+ci-grade-2       062dbc9   ``make ci`` on a clean clone, 36 min 48 s        passed
+grade-3          cd21224   the layout of grade-1 from its third slew round  flow gate passed
+                           on, with the committed timing repair
+signoff-grade-3  cd21224   whole run of ``signoff/mcdi_111.toml`` with      SIGNOFF FAIL, 23 checks passed, failed power, ir, slack, clocks, electrical and goals
+                           ``-D layout=sramslew2 --record``, 1 h 40 min
+================ ========= ================================================ =========================
+
+The layout of grade-3 was not rebuilt from its commit. The grade's flow at
+cd21224 makes the same floorplan-to-round steps as at 4a8141b, which gave
+the same flow gate figures on the clean clone of ci-grade-1 as on grade-1,
+and ends the slew stage with the timing repair that grade-3 applied. ``make
+signoff``, ``make handoff`` and the release run of the grade were not run on
+a clean clone of the last flow.

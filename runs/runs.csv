@@ -156,3 +156,4 @@ sramslew-grade3,SRAM input slews,0.40,,,,,,,"scripts/sram_slew_measure.sh and sc
 ci-grade-3,CI,0.40,0.038,,0.066,,0,,"make ci on a clean clone of 7991ec6 with an empty HOME: exit 0 in 27 min 11 s, beside the whole run signoff-grade-3; the grade's open items in signoff/pending left the CI's sign-off runs passing"
 checksums-grade,release checksums,,,,,,,,"make release-checksums in the working build after the grade's changes: no 1.x stage was out of date with its sources, and the DEF and netlist of releases 1.0, 1.1 and 1.2 matched all six checksums of runs/release_checksums.txt"
 power-grade3,power trial,0.40,,,,,,,"signoff --only bench,power,ir on the layout of grade-3 with a generated copy of the bench whose fabric period follows +fabric_period_ns, given as an extra bench and named as power.workload: refused (power.workload is plusargs or one of the main bench's runs), so the grade's power, drop and via4 currents stay unknown while the bench is locked; the copy and its generator were not kept"
+signoff-grade-3,whole run,0.40,-0.057,,0.082,,0,,"signoff run signoff/mcdi_111.toml -D layout=sramslew2 -j 8 --record on the layout of grade-3, 1 h 40 min, beside CI: SIGNOFF FAIL, 23 passed; failed slack (recovery -0.057 ns over 2 ends, setup -0.038 ns on one window bank address), electrical (two pins at 1.643 ns), clocks (port skew 0.522 ns), power and ir (the locked bench's fabric clock at 18.03 ns), goals (no drop figure); DRC 0 markers, LVS clean, hold +0.419/+0.082 ns, 280.3 Mpixel/s; 13 figures recorded under mcdi_111"

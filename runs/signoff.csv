@@ -13,6 +13,19 @@ mcdi,setup_slack_ns,0.259918
 mcdi,synth_cells,88209
 mcdi,timed_endpoints,109159
 mcdi,wire_length_um,9.52754e+06
+mcdi_111,bench_mpixels_per_s,280.3
+mcdi_111,cell_area_um2,1.36207e+06
+mcdi_111,core_area_um2,6.77631e+06
+mcdi_111,die_area_um2,6.90235e+06
+mcdi_111,excepted_endpoints,1754
+mcdi_111,exceptions,12
+mcdi_111,hold_slack_ns,0.081533
+mcdi_111,max_delays_ns,47
+mcdi_111,period_ns,9
+mcdi_111,setup_slack_ns,-0.057115
+mcdi_111,synth_cells,88860
+mcdi_111,timed_endpoints,109159
+mcdi_111,wire_length_um,9.60199e+06
 mcdi_sramslew,bench_mpixels_per_s,252.2
 mcdi_sramslew,cell_area_um2,1.37458e+06
 mcdi_sramslew,core_area_um2,6.77631e+06

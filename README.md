@@ -10,46 +10,54 @@ edge-directed intra interpolator takes over where the match fails. 3:2 and
 2:2 film is detected and woven. Software controls the block through a
 32-bit AHB-Lite slave. The block is implemented flat on sky130hd at 100 MHz
 with 15 SRAM macros, and an IHP SG13G2 netlist of the same RTL is kept as
-the reference.
+the reference. Release 1.2 is the product. Release 2.0, a 111 MHz grade of
+the same level (`core_clk` at 9.0 ns), is built and judged but not signed
+off.
 
 ![Routed layout of release 1.2, run sramslew-5](runs/mcdi_sramslew.png)
+
+![Routed layout of the 111 MHz grade, run grade-3](runs/mcdi_111.png)
 
 ## Targets and results
 
 The specification's targets are compared below with the figures of release
-1.2, each with its run in `runs/runs.csv`. A row that names a release 1.0
-run gives that release's figure, which the two ECOs did not change.
+1.2 and of the 111 MHz grade, each with its run in `runs/runs.csv`. A row
+that names a release 1.0 run gives that release's figure, which the two ECOs
+did not change. The grade's limits are those of release 1.2 but for
+`core_clk` at 9.0 ns, the macro power at that clock and a throughput goal of
+274 Mpixel/s.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Setup, func, ss 1.60 V 100 C, 5% OCV, recovery included | slack at least 0 | +0.161 ns (recovery +0.864 ns) | record-sramslew |
-| Hold and removal, func, ss and ff | slack at least 0 | +0.464 ns at ss, +0.089 ns at ff | record-sramslew |
-| Setup at tt and ff, hold and removal at tt, func | slack at least 0 | setup +2.205 ns at tt and +2.969 ns at ff, hold +0.191 ns at tt | record-sramslew |
-| Setup and hold, scan_shift at 25 MHz | slack at least 0 | setup +15.431 ns at ss, hold as in func | record-sramslew |
-| SRAM data and control inputs, 833 pins, ss and ff, both modes | at most 0.5 ns of slew | all within, worst 0.400 ns at ss (538 over in release 1.1, worst 1.314 ns) | sramslew-release14 |
-| Core-domain skew, every register and SRAM clock pin | at most 0.6 ns | 0.455 ns at ss, 0.200 ns at ff | sramslew-5, own-sramslew |
-| Clock latency and port skew (sign-off's own figures) | registers on port paths within 300 ps of the mean, 500 ps with macros | pass, latency 5.30 ns at ss, port skew 0.301 ns, clock slew 117 ps at typical | record-sramslew |
-| Global route overflow | 0 before detailed routing | 844 tracks after repair, cleared by the detailed router | route-14 |
-| Router violations, antennas | none | 0 and 0 | record-sramslew |
-| Signal layers | met1 to met4, met5 supply only | met1 to met4 | record-sramslew |
-| DRC (KLayout deck) and LVS | clean | 0 markers of 236 rules, density not checked, LVS clean | release-14 |
-| Slew and load limits | within Liberty's and the constraints' limits | all met, worst slew 1.427 ns at ss (limit 1.5 ns), worst SRAM output load 23.4 fF (limit 27.56 fF) | record-sramslew |
-| Static IR drop, pin feed, 12 mW per 512x32 and 7 mW per 256x32 macro | 3% per rail | 0.104% on VDD (1.88 mV), 0.062% on VSS, at 409.8 mW | pinfeed-sramslew |
-| Static IR drop, strap-end feed | 1.5% per rail (the block's share) | 0.812% on VDD (14.6 mV), 0.769% on VSS, at 409.8 mW | record-sramslew |
-| Via4 array current, strap-end feed | the kit's DC average limit | worst 94% (14.07 of 14.94 mA) | sramslew-release14 |
-| Synthesized cells | 85,000 planned | 88,209 (IHP reference 125,344 cells and 15 macros) | route-14 |
-| Die area | under 7 mm2 | 6.902 mm2 (4550 x 1517 um, 3:1) | route-14 |
-| Starting utilization | 56% | 67.3% after placement (cells and taps plus macros over the core), 40.4% of the area that macros and keep-outs leave | route-14 |
-| Sustained throughput, both inputs | at least 249 Mpixel/s | 252.2 Mpixel/s (sign-off bench, case workload) | record-sramslew |
-| Testbench runs | all pass | 12 of 12, on the RTL and on the synthesized and routed netlists from four starts | release-14 |
-| RTL coverage | 90% of lines and branches | 98.9% of lines, 98.0% of branches | release-14 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 (87%), 19 of 20 in control | release-14 |
-| IHP frames equal to sky130 frames | bit-identical | identical DRAM images in all 12 cases, routed sky130 netlist of release 1.0 (`make netlist-bench`) | route-14 |
-| Control outputs known after reset | no X | pass (`make reset-sim`) | signoff-5 |
-| Shift through every scan chain of the routed netlist | 8 chains | pass (`make scan-sim-sramslew`) | own-sramslew |
-| Routed netlist equal to the RTL | proved | sign-off's equiv passes, and its rtl check passes with 454 of 80,500 points on random cycles; `make equiv-sramslew` EQUIVALENT in two links | record-sramslew, own-sramslew |
-| Hand-off views | pins, edges, layers and arcs as the netlist and floorplan give | pass (`make check-views`) | handoff-10 |
-| Timing models against flat timing, per pin at ss setup and ff hold | no pin better than flat timing | none after padding (raw models +0.454 ns and +0.161 ns) | handoff-10 |
+| Target | Limit | Release 1.2 | Run | Release 2.0, 9.0 ns | Run |
+|---|---|---|---|---|---|
+| Setup, func, ss 1.60 V 100 C, 5% OCV, recovery included | slack at least 0 | +0.161 ns (recovery +0.864 ns) | record-sramslew | -0.038 ns (recovery -0.057 ns over 2 ends), open | signoff-grade-3 |
+| Hold and removal, func, ss and ff | slack at least 0 | +0.464 ns at ss, +0.089 ns at ff | record-sramslew | +0.419 ns at ss, +0.082 ns at ff (removal) | signoff-grade-3 |
+| Setup at tt and ff, hold and removal at tt, func | slack at least 0 | setup +2.205 ns at tt and +2.969 ns at ff, hold +0.191 ns at tt | record-sramslew | setup +1.870 ns at tt and +2.578 ns at ff, hold +0.134 ns at tt | signoff-grade-3 |
+| Setup and hold, scan_shift at 25 MHz | slack at least 0 | setup +15.431 ns at ss, hold as in func | record-sramslew | setup +15.750 ns at ss, hold as in func | signoff-grade-3 |
+| SRAM data and control inputs, 833 pins, ss and ff, both modes | at most 0.5 ns of slew | all within, worst 0.400 ns at ss (538 over in release 1.1, worst 1.314 ns) | sramslew-release14 | all within, worst 0.476 ns at ss, 0.201 ns at ff (624 over before the slew rounds, worst 1.708 ns) | sramslew-grade3 |
+| Core-domain skew, every register and SRAM clock pin | at most 0.6 ns | 0.455 ns at ss, 0.200 ns at ff | sramslew-5, own-sramslew | 0.607 ns at ss, over the limit, and 0.234 ns at ff | own-grade-3 |
+| Clock latency and port skew (sign-off's own figures) | registers on port paths within 300 ps of the mean, 500 ps with macros | pass, latency 5.30 ns at ss, port skew 0.301 ns, clock slew 117 ps at typical | record-sramslew | port skew 0.522 ns on one register, over 0.5 ns, open | signoff-grade-3 |
+| Global route overflow | 0 before detailed routing | 844 tracks after repair, cleared by the detailed router | route-14 | 3,341 tracks after repair, cleared by the detailed router | grade-1 |
+| Router violations, antennas | none | 0 and 0 | record-sramslew | 0 and 0 | signoff-grade-3 |
+| Signal layers | met1 to met4, met5 supply only | met1 to met4 | record-sramslew | met1 to met4 | signoff-grade-3 |
+| DRC (KLayout deck) and LVS | clean | 0 markers of 236 rules, density not checked, LVS clean | release-14 | 0 markers, density not checked, LVS clean | signoff-grade-3 |
+| Slew and load limits | within Liberty's and the constraints' limits | all met, worst slew 1.427 ns at ss (limit 1.5 ns), worst SRAM output load 23.4 fF (limit 27.56 fF) | record-sramslew | two pins of one net at 1.643 ns, over 1.5 ns, open | signoff-grade-3 |
+| Static IR drop, pin feed, 12 mW per 512x32 and 7 mW per 256x32 macro | 3% per rail | 0.104% on VDD (1.88 mV), 0.062% on VSS, at 409.8 mW | pinfeed-sramslew | not run for the grade | none |
+| Static IR drop, strap-end feed | 1.5% per rail (the block's share) | 0.812% on VDD (14.6 mV), 0.769% on VSS, at 409.8 mW | record-sramslew | not run: the locked bench runs fabric_clk faster than the signed-off 20 ns, open | signoff-grade-3 |
+| Via4 array current, strap-end feed | the kit's DC average limit | worst 94% (14.07 of 14.94 mA) | sramslew-release14 | not known without the grade's power; straps widened to 12 um for seven rows of cuts | none |
+| Synthesized cells | 85,000 planned | 88,209 (IHP reference 125,344 cells and 15 macros) | route-14 | 88,875 (ceiling 170,000) | grade-measure |
+| Die area | under 7 mm2 | 6.902 mm2 (4550 x 1517 um, 3:1) | route-14 | 6.902 mm2, the same outline | grade-3 |
+| Starting utilization | 56% | 67.3% after placement (cells and taps plus macros over the core), 40.4% of the area that macros and keep-outs leave | route-14 | 67.5% after placement | grade-1 |
+| Sustained throughput, both inputs | at least 249 Mpixel/s | 252.2 Mpixel/s (sign-off bench, case workload) | record-sramslew | 280.3 Mpixel/s, against the grade's goal of 274 | signoff-grade-3 |
+| Testbench runs | all pass | 12 of 12, on the RTL and on the synthesized and routed netlists from four starts | release-14 | 12 of 12 on the RTL, and on both netlists from four starts | signoff-grade-3 |
+| RTL coverage | 90% of lines and branches | 98.9% of lines, 98.0% of branches | release-14 | 98.9% of lines, 98.0% of branches | signoff-grade-3 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 (87%), 19 of 20 in control | release-14 | 26 of 30 (87%), 19 of 20 in control | signoff-grade-3 |
+| IHP frames equal to sky130 frames | bit-identical | identical DRAM images in all 12 cases, routed sky130 netlist of release 1.0 (`make netlist-bench`) | route-14 | not repeated; the RTL and the IHP reference are those of 1.2 | none |
+| Control outputs known after reset | no X | pass (`make reset-sim`) | signoff-5 | pass on the same RTL (`make grade-reset-sim`) | ci-grade-1 |
+| Shift through every scan chain of the routed netlist | 8 chains | pass (`make scan-sim-sramslew`) | own-sramslew | pass (8 chains) | own-grade-3 |
+| Routed netlist equal to the RTL | proved | sign-off's equiv passes, and its rtl check passes with 454 of 80,500 points on random cycles; `make equiv-sramslew` EQUIVALENT in two links | record-sramslew, own-sramslew | sign-off's equiv and rtl checks pass; EQUIVALENT in three links | signoff-grade-3, own-grade-3 |
+| Hand-off views | pins, edges, layers and arcs as the netlist and floorplan give | pass (`make check-views`) | handoff-10 | not built for the layout of grade-3 | none |
+| Timing models against flat timing, per pin at ss setup and ff hold | no pin better than flat timing | none after padding (raw models +0.454 ns and +0.161 ns) | handoff-10 | not built for the layout of grade-3 | none |
+| Slow model's minimum period of `core_clk` | at most the period, or its paths shown | 9.991 ns at 10 ns, paths shown in the integration notes | handoff-10 | 9.103 ns at 9.0 ns, paths not traced | grade-3 |
 
 ## Closed and open
 
@@ -82,6 +90,28 @@ Open, or known and not repaired:
 - `make signoff` for release 1.2 was run step by step, not as one command
   ([SRAM input slew](runs/sram_slew.rst), section 5)
 
+Release 2.0, the 111 MHz grade, is open ([The 111 MHz grade](runs/grade_111.rst)):
+
+- the sign-off items of the grade's layout grade-3, each in `signoff/pending`
+  with its figure and cause: recovery -0.057 ns, setup -0.038 ns on one
+  window bank address, two pins at 1.643 ns of slew, `core_clk` port skew of
+  0.522 ns, and power and IR drop, which the locked bench cannot give at the
+  grade's clock periods; and the own core skew of 0.607 ns
+- the SRAM read capture registers are not placed beside their macros: three
+  placements that did so routed worse than leaving them
+- the grade's hand-off folder and padded models were not written for its
+  last layout, whose slow model states a minimum period of 9.103 ns for
+  `core_clk`, over 9.0 ns, with its paths not traced
+- `make signoff` and the release run of the grade were not run on a clean
+  clone of the last flow
+- from 24 cycles of memory read latency on, the bench's block start check
+  fails by one or more 16-cycle slots in 1 to 19 groups while the frames stay
+  correct, a weakness of the rule of section 5.4 of the specification that
+  stays while the bench is locked ([verification plan](doc/verification.rst),
+  section 6)
+- the router's antenna repair leaves load gates with open outputs; the kit's
+  diode cell alone was not tried
+
 ## Releases
 
 Release 1.0 is the layout of run route-14, from the RTL of commit 7acc5bb
@@ -104,18 +134,37 @@ sramslew-5's, `make handoff` wrote the 1.2 folder (handoff-10), and the
 release run release-14 ended SIGNOFF PASS with 31 checks, its frozen check
 (8 of 8) and its record check (16 of 16) among them.
 
+Release 2.0 runs `core_clk` at 9.0 ns (111 MHz), which keeps 249 Mpixel/s
+up to about 358 ns of memory read latency instead of 259 ns at 100 MHz
+(run latency-1). It is a new layout of the same level from the same RTL,
+built by the grade's flow in `grade/`. The figures above come from its layout
+of run grade-3 (commit cd21224) and the whole run signoff-grade-3, which
+ended SIGNOFF FAIL with 23 checks passed. It is not signed off, and release 1.2 stays the product.
+The best period reached is about 9.06 ns, 9.0 ns less the worst slack of -0.057 ns (core reset recovery); the slow model of that layout states 9.103 ns.
+
 The builds, runs and figures of the releases are given in the run records
-[Releases: builds, sign-off runs and hand-off](runs/releases.rst) and
-[SRAM input slew](runs/sram_slew.rst).
+[Releases: builds, sign-off runs and hand-off](runs/releases.rst),
+[SRAM input slew](runs/sram_slew.rst) and
+[The 111 MHz grade](runs/grade_111.rst).
 
 ## Building
 
 The tools that the project needs are the `signoff` command and those listed
 in [tools: the team's tools and how the flow calls them](tools/README.rst),
 which also says which tool runs each step. The test command is `make ci`,
-which `.ci/run` calls. Besides release 1.0's layout and checks, it builds
-both ECOs and their views and runs the model comparison, the ECOs' checks
-and the SRAM input slew check's bad case on release 1.1.
+which `.ci/run` calls. It builds the 111 MHz grade through detailed routing
+and runs its flow gate, early check, the sign-off groups that need only the
+sources, mutants, and the checks and bad cases that need no more than that
+layout. The 1.x layouts are no longer rebuilt in CI; `make signoff` rebuilds
+them and compares their checksums.
+
+The grade stands apart from the 1.x sources, since releases 1.0 to 1.2 must
+rebuild to their released checksums and so nothing that their builds read
+may change. Its files lie in `grade/` at the paths of the files that they
+replace, and `make grade-TARGET` makes any target in a copy of the
+repository under `build/grade` with `grade/` laid over it
+([grade: files of the 111 MHz grade](grade/README.rst)). The grade's RTL is
+the RTL of the 1.x releases, since no RTL change was needed at 9.0 ns.
 
 | Command | Result |
 |---|---|
@@ -129,7 +178,7 @@ and the SRAM input slew check's bad case on release 1.1.
 | `make model-timing` | each pin of the timing models against flat timing of the routed block, the padded models in `build/models`, and their comparison |
 | `make strap-feeds`, `make strap-current` | `signoff/strap_feeds.toml`, the strap-end feed points of sign-off's IR analysis, and the solver's supply currents with that feed against the kit's DC limits |
 | `make supply-diff`, `make straps-config`, `make sramslew-config` | the strap ECO's supply wiring below met5, and each ECO's sign-off configuration against the release before it |
-| `make release-checksums` | the rebuilt DEF and netlist of releases 1.0 and 1.1 against `runs/release_checksums.txt` |
+| `make release-checksums` | the rebuilt DEF and netlist of releases 1.0 to 1.2 against `runs/release_checksums.txt` |
 | `make port-table` | the port table of the port note from both kits' synthesis reports |
 | `make route-check`, `make early` | placement and a global route only, for floorplan work, and `signoff run --early` on the placed DEF |
 | `make image` | picture of the routed layout |
@@ -141,14 +190,23 @@ and the SRAM input slew check's bad case on release 1.1.
 | `make clock-skew` | core-domain skew of the routed layout at both corners |
 | `make equiv-final`, `make equiv-sramslew` | the routed netlist of release 1.0 or 1.2 proved equal to the RTL |
 | `make netlist-bench` | the routed sky130 and the IHP netlists through every testbench run, frames compared |
+| `make grade-build`, `make grade-TARGET` | the grade's layout, views and picture in `build/grade/build/`, and any other target in the grade's tree |
+| `make grade-early`, `make grade-signoff-quick`, `make grade-mutants` | sign-off runs of the grade's configuration `signoff/mcdi_111.toml` |
+| `make grade-handoff` | the grade's hand-off folder in `build/grade/build/handoff`, its manifest naming release 2.0 (not yet run) |
+| `make latency-curve` | workload throughput against the memory's read latency at 10 and 9.0 ns, on a copy of the bench |
 | `make ci` | what CI runs (`.ci/run`), the test command |
-| `make signoff` | builds the three releases, runs the own checks of each and the release checksums, then the whole sign-off run of release 1.2 with `make sram-slew` and its supply current check after it; `SIGNOFF_RELEASES="1.0 1.1 1.2"` runs the earlier releases' whole runs too, one after the other |
+| `make signoff` | builds the grade and the three 1.x releases (side by side with `make -j 2`), compares the 1.x DEF and netlist with their checksums, runs the grade's own checks and its whole sign-off run with `make sram-slew` and the supply current check after it; `SIGNOFF_RELEASES="1.0 1.1 1.2"` adds the 1.x releases' own checks and whole runs, one after the other |
 
-The steps of `make signoff` took 31 minutes for the build of all three
-releases (handoff-10), 21 minutes for the own checks (own-sramslew), beside
-other runs, 2 hours 4 minutes for the whole run of release 1.2 (release-14), and
-2 minutes 27 seconds for `make sram-slew` and the supply current check
-after it (sramslew-release14).
+For release 1.2 the steps of `make signoff` took 31 minutes for the build of
+all three releases (handoff-10), 21 minutes for the own checks
+(own-sramslew), beside other runs, 2 hours 4 minutes for the whole run
+(release-14), and 2 minutes 27 seconds for `make sram-slew` and the supply
+current check after it (sramslew-release14). `make signoff` in its present
+form, which builds and signs off the grade, has not yet been run as one
+command: its run on a clean clone (grade-2) was stopped in the slew stage
+when the flow changed. The grade's build to detailed routing takes about
+20 minutes of CI's 27 to 38 (ci-grade-1 to ci-grade-3), and the whole run of
+the grade took 1 h 40 min (signoff-grade-3).
 
 The project's own checks (flow gate, floorplan, views, reset and scan
 simulations, probes, skew, equivalence, port table, model comparison,
