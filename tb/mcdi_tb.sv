@@ -361,6 +361,23 @@ module mcdi_tb;
     end
   endtask
 
+  // Two writes with no idle cycle between them, both to be answered OKAY
+  task automatic ahb_write_pair(input logic [11:0] first_address, input logic [31:0] first_data,
+                                input logic [11:0] second_address, input logic [31:0] second_data);
+    logic first_error;
+    logic second_error;
+    align_fabric();
+    u_ahb.write_pair(first_address, first_data, second_address, second_data, first_error, second_error);
+    fabric_edge_time = $realtime;
+    if (first_error !== 1'b0 || second_error !== 1'b0) begin
+      fail($sformatf("writes of %08x to 0x%03x and %08x to 0x%03x back to back answered %s and %s",
+                     first_data, first_address, second_data, second_address,
+                     response_name(first_error), response_name(second_error)));
+    end
+    shadow[first_address[11:2]]  = first_data;
+    shadow[second_address[11:2]] = second_data;
+  endtask
+
   task automatic ahb_read(input logic [11:0] address, output logic [31:0] data);
     logic error;
     int   wait_states;
@@ -844,6 +861,21 @@ module mcdi_tb;
       "aw_throttle": begin
         if ($sscanf(line, "%s %d", word, count) != 2 || count < 1) bad_line(line);
         u_memory.throttle_addresses(count);
+      end
+
+      "aw_after_data": begin
+        if ($sscanf(line, "%s %d", word, count) != 2 || count < 0 || count > 1) bad_line(line);
+        u_memory.address_after_data(count == 1);
+      end
+
+      "write_response": begin
+        if ($sscanf(line, "%s %d", word, count) != 2 || count < 1) bad_line(line);
+        u_memory.set_write_response(count);
+      end
+
+      "write_pair": begin
+        if ($sscanf(line, "%s %h %h %h %h", word, address, data, mask, value) != 5) bad_line(line);
+        ahb_write_pair(address[11:0], data, mask[11:0], value);
       end
 
       "irq": begin

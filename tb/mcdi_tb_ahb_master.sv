@@ -86,4 +86,48 @@ module mcdi_tb_ahb_master (
     @(negedge clk);
   endtask
 
+  // Two writes as a pipelined master issues them: the second address phase
+  // lies in the first transfer's data phase and is taken in its last cycle.
+  // Both must be answered OKAY.
+  task automatic write_pair(input logic [11:0] first_address, input logic [31:0] first_data,
+                            input logic [11:0] second_address, input logic [31:0] second_data,
+                            output logic first_error, output logic second_error);
+    // Address phase of the first
+    hsel   = 1'b1;
+    haddr  = first_address;
+    htrans = TRANS_NONSEQ;
+    hwrite = 1'b1;
+    hsize  = SIZE_WORD;
+    while (hready !== 1'b1) begin
+      @(negedge clk);
+    end
+    @(negedge clk);
+
+    // Data phase of the first and address phase of the second
+    haddr  = second_address;
+    hwdata = first_data;
+    while (hready !== 1'b1) begin
+      if (hresp !== 1'b0) begin
+        fail($sformatf("HRESP is %b while the write to 0x%03x waits", hresp, first_address));
+      end
+      @(negedge clk);
+    end
+    first_error = hresp;
+    @(negedge clk);
+
+    // Data phase of the second
+    hsel   = 1'b0;
+    htrans = TRANS_IDLE;
+    hwrite = 1'b0;
+    hwdata = second_data;
+    while (hready !== 1'b1) begin
+      if (hresp !== 1'b0) begin
+        fail($sformatf("HRESP is %b while the write to 0x%03x waits", hresp, second_address));
+      end
+      @(negedge clk);
+    end
+    second_error = hresp;
+    @(negedge clk);
+  endtask
+
 endmodule

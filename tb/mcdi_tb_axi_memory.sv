@@ -175,6 +175,22 @@ module mcdi_tb_axi_memory (
     aw_phase  = 0;
   endtask
 
+  // A slave may wait for write data before it takes the address (AXI4
+  // write transaction dependencies), so AWREADY can be held back until a
+  // beat waits for its address
+  bit aw_after_data = 1'b0;
+
+  task automatic address_after_data(input bit on);
+    aw_after_data = on;
+  endtask
+
+  // Cycles from the last beat of a write to its response
+  int unsigned write_response = WRITE_RESPONSE;
+
+  task automatic set_write_response(input int unsigned cycles);
+    write_response = (cycles == 0) ? 1 : cycles;
+  endtask
+
   // --------------------------------------------------------------------------
   // Channel state
   // --------------------------------------------------------------------------
@@ -198,10 +214,17 @@ module mcdi_tb_axi_memory (
     logic         last;
   } write_beat_t;
 
+  typedef struct packed {
+    logic [63:0] due;
+    logic [31:0] first_word;
+    logic [7:0]  length;
+  } response_t;
+
   read_burst_t  read_queue[$];
   write_burst_t write_queue[$];
   write_beat_t  beat_queue[$];
-  logic [63:0]  response_queue[$];
+  response_t    response_queue[$];
+  int unsigned  unanswered[int unsigned];
   logic [7:0]   read_beat        = '0;
   logic [63:0]  cycle            = '0;
   logic [63:0]  frame_byte_count = '0;
@@ -265,6 +288,40 @@ module mcdi_tb_axi_memory (
     if (frame_word[address[21:4]]) begin
       frame_byte_count = frame_byte_count + 64'($countones(beat.strobes));
     end
+    if (unanswered.exists(int'(address[21:4]))) begin
+      unanswered[int'(address[21:4])]++;
+    end
+    else begin
+      unanswered[int'(address[21:4])] = 1;
+    end
+  endtask
+
+  // AXI orders no read after an unanswered write, so data that the design
+  // wrote may be read back only once its write response has been given
+  task automatic check_read_after_write(input logic [31:0] address, input logic [7:0] length);
+    for (int unsigned beat = 0; beat <= length; beat++) begin
+      int unsigned word;
+      word = int'(address[21:4]) + beat;
+      if (unanswered.exists(word)) begin
+        fail($sformatf("read burst at 0x%08x reads 0x%08x before the response to its write",
+                       address, 16 * word));
+      end
+    end
+  endtask
+
+  task automatic answer(input response_t response);
+    for (int unsigned beat = 0; beat <= response.length; beat++) begin
+      int unsigned word;
+      word = response.first_word + beat;
+      if (unanswered.exists(word)) begin
+        if (unanswered[word] <= 1) begin
+          unanswered.delete(word);
+        end
+        else begin
+          unanswered[word]--;
+        end
+      end
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -278,6 +335,7 @@ module mcdi_tb_axi_memory (
       write_queue.delete();
       beat_queue.delete();
       response_queue.delete();
+      unanswered.delete();
       read_beat = '0;
       rvalid   <= 1'b0;
       rlast    <= 1'b0;
@@ -301,6 +359,7 @@ module mcdi_tb_axi_memory (
       // Read addresses
       if (arvalid === 1'b1) begin
         check_burst("read", arid, araddr, arlen);
+        check_read_after_write(araddr, arlen);
         read_queue.push_back('{address: araddr, length: arlen, due: cycle + READ_LATENCY, error_first: error_next_read});
         error_next_read = 1'b0;
       end
@@ -321,7 +380,7 @@ module mcdi_tb_axi_memory (
 
       // Write responses
       if (bvalid && bready) begin
-        void'(response_queue.pop_front());
+        answer(response_queue.pop_front());
       end
 
       // Write addresses and data
@@ -330,7 +389,6 @@ module mcdi_tb_axi_memory (
         write_queue.push_back('{address: awaddr, length: awlen, beat: 8'd0});
       end
       aw_phase = (aw_phase + 1 >= aw_period) ? 0 : aw_phase + 1;
-      aw_open <= (aw_phase == 0);
 
       if (wvalid === 1'b1) begin
         beat_queue.push_back('{data: wdata, strobes: wstrb, last: wlast});
@@ -342,15 +400,18 @@ module mcdi_tb_axi_memory (
         store_beat(write_queue[0], beat_queue[0]);
         void'(beat_queue.pop_front());
         if (write_queue[0].beat == write_queue[0].length) begin
+          response_queue.push_back('{due: cycle + write_response,
+                                     first_word: 32'(write_queue[0].address[21:4]),
+                                     length: write_queue[0].length});
           void'(write_queue.pop_front());
-          response_queue.push_back(cycle + WRITE_RESPONSE);
         end
         else begin
           write_queue[0].beat = write_queue[0].beat + 1;
         end
       end
 
-      bvalid      <= response_queue.size() != 0 && response_queue[0] <= cycle + 1;
+      aw_open     <= (aw_phase == 0) && (!aw_after_data || beat_queue.size() != 0);
+      bvalid      <= response_queue.size() != 0 && response_queue[0].due <= cycle + 1;
       frame_bytes <= frame_byte_count;
     end
   end
