@@ -2,12 +2,12 @@
 # grade.mk: the 111 MHz grade (release 2.0), built in a tree of its own
 # ----------------------------------------------------------------------------
 #
-# Releases 1.0 to 1.2 must rebuild to their released checksums, so nothing
-# that their builds read may change. The grade's changes therefore stand
-# apart, in grade/, as files at the same paths as the ones they replace. The
-# grade is built in $(GRADE): a copy of this tree with grade/ laid over it,
-# where the same Makefile, flow and checks run with the grade's files. Inside
-# that tree GRADE_TREE is set, and these targets are not defined.
+# The grade is deferred, and neither make signoff nor CI builds it. Its
+# changes stand apart, in grade/, as files at the same paths as the ones they
+# replace. The grade is built in $(GRADE): a copy of this tree with grade/
+# laid over it, where the same Makefile, flow and checks run with the grade's
+# files. Inside that tree GRADE_TREE is set, and these targets are not
+# defined.
 
 ifndef GRADE_TREE
 
@@ -47,16 +47,5 @@ grade-signoff-quick:
 
 grade-mutants:
 	signoff run $(GRADE_CONFIG) --only mutants --out $(BUILD)/signoff/mutants_111
-
-# Workload throughput against the memory's read latency, at both core
-# periods, on the bench copied with the memory model's latency changed; the
-# bad case is a copy whose latency line cannot be found
-.PHONY: latency-curve latency-curve-bad
-latency-curve: grade-tree
-	python3 scripts/latency_curve.py --rtl $(GRADE_RTL) --period 10 --period 9.0 --jobs 4 \
-	  --build $(BUILD)/latency_curve --report $(BUILD)/latency_curve/report.txt
-
-latency-curve-bad:
-	python3 scripts/latency_curve.py --self-test --build $(BUILD)/latency_curve_bad
 
 endif
