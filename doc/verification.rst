@@ -97,6 +97,16 @@ Command                        Clock      Action
 ``aw_throttle PERIOD``         none       the memory model raises AWREADY in one
                                           core cycle of every ``PERIOD``; 1 restores
                                           the default
+``aw_after_data ON``           none       with ``ON`` 1 the memory model raises
+                                          AWREADY only while a write beat waits
+                                          for its address; 0 restores the default
+``write_response COUNT``       none       the memory model answers a write
+                                          ``COUNT`` core cycles after its last
+                                          beat; 4 restores the default
+``write_pair ADDR DATA ADDR``  fabric     two AHB writes back to back, the second
+``DATA``                                  address phase taken in the last cycle of
+                                          the first data phase; expects OKAY for
+                                          both
 ``measure_start``              core       starts counting frame pixels written
 ``measure_stop``               core       prints ``FIGURE mpixels_per_s N``: frame
                                           pixels written per microsecond since
@@ -110,12 +120,15 @@ Command                        Clock      Action
 ============================== ========== ===========================================
 
 The memory model accepts one address per cycle on each channel (write
-addresses as ``aw_throttle`` allows), returns read data in order with a
-latency of 20 core cycles from the address to the first beat, and then one
-beat per cycle. It takes write data at one beat per cycle and answers a write
-4 cycles after its last beat. It checks the AXI4 rules that the master must
-keep: stable payload while VALID is high without READY, WLAST on the last
-beat, no burst across 4 KB, no VALID during reset.
+addresses as ``aw_throttle`` and ``aw_after_data`` allow), returns read data
+in order with a latency of 20 core cycles from the address to the first beat,
+and then one beat per cycle. It takes write data at one beat per cycle, also
+ahead of its address, and answers a write 4 cycles after its last beat unless
+``write_response`` sets another delay. It checks the AXI4 rules that the
+master must keep: stable payload while VALID is high without READY, WLAST on
+the last beat, no burst across 4 KB, no VALID during reset. Because AXI4
+orders no read after an unanswered write, a read burst that reads a word
+whose write has not been answered fails the run.
 
 4 Clock gate and block start checks
 ===================================

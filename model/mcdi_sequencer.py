@@ -102,6 +102,7 @@ FABRIC_ACCESS_MIN = 4
 FABRIC_ACCESS_MAX = 10
 EVENT_SETTLE = 64
 COMMAND_MAX = 60
+WRITE_RESPONSE = 4
 
 
 class ModelError(Exception):
@@ -301,6 +302,8 @@ class Sequencer:
         self.reset_bit_known = True
         self.status_held = 0
         self.aw_period = 1
+        self.aw_after_data = False
+        self.write_response = WRITE_RESPONSE
         self.read_error_pending = False
         self.entries = []
         self.processed = []
@@ -395,8 +398,8 @@ class Sequencer:
             if self.capture_pending(name):
                 raise ModelError(f"{what} while the {name} capture may still be pending")
 
-    def write(self, addr, data):
-        self.advance(FABRIC_ACCESS_MIN, FABRIC_ACCESS_MAX)
+    def write(self, addr, data, least=FABRIC_ACCESS_MIN):
+        self.advance(least, FABRIC_ACCESS_MAX)
         if addr == REG_CTRL:
             self.write_ctrl(data)
         elif addr == REG_COMMAND:
@@ -414,6 +417,12 @@ class Sequencer:
                 if offset in INPUT_MASK:
                     self.require_no_capture([name], f"write to {addr:03x}")
                     self.regs[addr] = data & INPUT_MASK[offset]
+
+    # The second address phase overlaps the first data phase, which saves
+    # one fabric cycle
+    def write_pair(self, first_addr, first_data, second_addr, second_data):
+        self.write(first_addr, first_data)
+        self.write(second_addr, second_data, FABRIC_ACCESS_MIN // 2)
 
     def write_ctrl(self, data):
         old = self.regs[REG_CTRL]
@@ -801,8 +810,10 @@ class Sequencer:
             raise ModelError("fabric reset with queued fields that may or may not run")
         if len(self.queue) > 1:
             raise ModelError("fabric reset with more than one field queued")
-        if self.started is not None and self.aw_period > 1:
-            raise ModelError("fabric reset timed against a field whose writes are throttled")
+        if self.started is not None and (self.aw_period > 1 or self.aw_after_data
+                                         or self.write_response > WRITE_RESPONSE):
+            raise ModelError("fabric reset timed against a field whose writes are throttled "
+                             "or answered late")
 
         for name in INPUTS:
             state = self.inputs[name]
@@ -879,6 +890,18 @@ class Sequencer:
                 raise ModelError(f"irq expects {args[0]}, model has {self.irq_level()}")
         elif name == "aw_throttle":
             self.aw_period = int(args[0])
+        elif name == "aw_after_data":
+            if args[0] not in ("0", "1"):
+                raise ModelError(f"aw_after_data takes 0 or 1, not {args[0]}")
+            self.aw_after_data = args[0] == "1"
+        elif name == "write_response":
+            if int(args[0]) < 1:
+                raise ModelError("write_response needs a count of 1 or more")
+            self.write_response = int(args[0])
+        elif name == "write_pair":
+            if len(args) != 4:
+                raise ModelError("write_pair takes two addresses and two data words")
+            self.write_pair(*hexes(args))
         elif name == "read":
             addr, data, mask = hexes(args)
             if (addr == REG_STATUS and not self.reset_bit_known

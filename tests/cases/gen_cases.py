@@ -280,6 +280,19 @@ class Case:
         self.model.execute(f"aw_throttle {period}")
         self.emit(f"aw_throttle {period}")
 
+    def aw_after_data(self, on):
+        self.model.execute(f"aw_after_data {int(on)}")
+        self.emit(f"aw_after_data {int(on)}")
+
+    def write_response(self, count):
+        self.model.execute(f"write_response {count}")
+        self.emit(f"write_response {count}")
+
+    def write_pair(self, first_addr, first_data, second_addr, second_data):
+        line = f"write_pair {first_addr:03x} {first_data:x} {second_addr:03x} {second_data:x}"
+        self.model.execute(line)
+        self.emit(line)
+
     def read_error_next(self):
         self.model.read_error_next()
         self.emit("read_error_next")
@@ -1058,6 +1071,72 @@ def case_restart(rng):
     return case
 
 
+def run_fields(case, layout, scene, first, count, name="main"):
+    """Strobes count fields from the input's number first and waits for those that finish."""
+    for number in range(first, first + count):
+        case.load_field(layout, number, *scene.field(number, number % 2))
+        case.strobe(name, number % 2)
+        if number >= first + 2:
+            case.wait_done(name)
+        else:
+            case.cycles(STROBE_GAP)
+
+
+def case_late_address(rng):
+    case = Case("late_address", "AWREADY held until a write beat waits for its address.")
+    main = case.layout("main", 64, 16)
+    scene = Scene(rng, 64, 16, (2, 1), (-3, 0), (16, 4, 40, 20))
+    case.start()
+    case.program_input("main", main)
+    case.enable(True, False)
+    case.aw_after_data(True)
+    run_fields(case, main, scene, 0, 4)
+    case.aw_after_data(False)
+    case.events(EVENT_MAIN_DONE)
+    return case
+
+
+def case_command_pair(rng):
+    case = Case("command_pair", "COMMAND writes back to back with each other and with "
+                "register writes.")
+    main = case.layout("main", 64, 8)
+    scene = Scene(rng, 64, 8, (-2, 1), (3, 1), (8, 0, 32, 12))
+    case.start()
+    case.program_input("main", main)
+    case.enable(True, False)
+    run_fields(case, main, scene, 0, 3)
+    case.events(EVENT_MAIN_DONE)
+
+    case.comment("a main restart and an empty command back to back, numbering from 0")
+    case.write_pair(REG_COMMAND, 0x1, REG_COMMAND, 0x0)
+    case.cycles(STROBE_GAP)
+    run_fields(case, main, scene, 0, 3)
+    case.events(EVENT_MAIN_DONE)
+
+    case.comment("a COMMAND write behind a register write and ahead of one")
+    case.write_pair(REG_IRQ_ENABLE, 0x1F, REG_COMMAND, 0x1)
+    case.write_pair(REG_COMMAND, 0x1, REG_IRQ_ENABLE, 0x1F)
+    case.cycles(STROBE_GAP)
+    run_fields(case, main, scene, 0, 3)
+    case.events(EVENT_MAIN_DONE)
+    return case
+
+
+def case_late_response(rng):
+    case = Case("late_response", "Writes answered 400 cycles after their last beat, "
+                "vectors read back by the next field.")
+    main = case.layout("main", 64, 16)
+    scene = Scene(rng, 64, 16, (3, 1), (-2, 1), (12, 2, 44, 22))
+    case.start()
+    case.program_input("main", main)
+    case.enable(True, False)
+    case.write_response(400)
+    run_fields(case, main, scene, 0, 7)
+    case.write_response(4)
+    case.events(EVENT_MAIN_DONE)
+    return case
+
+
 CASES = {
     "motion": case_motion,
     "film32": case_film32,
@@ -1071,6 +1150,9 @@ CASES = {
     "workload": case_workload,
     "registers": case_registers,
     "restart": case_restart,
+    "late_address": case_late_address,
+    "command_pair": case_command_pair,
+    "late_response": case_late_response,
 }
 
 
