@@ -56,7 +56,10 @@
       "+test=temporal",
       "+test=workload",
       "+test=registers",
-      "+test=restart"
+      "+test=restart",
+      "+test=late_address",
+      "+test=command_pair",
+      "+test=late_response"
     ]
   },
   "spec": "doc/spec.rst",
