@@ -256,15 +256,15 @@ module mcdi_axi (
   // Write data channel
   // --------------------------------------------------------------------------
 
-  // A burst's first beat waits until its address has been taken, so the
-  // slave never sees data ahead of its address.
+  // A burst's first beat waits until its address has entered the address
+  // stage, which keeps beats behind their addresses in order. It must not
+  // wait for AWREADY, because a slave may hold AWREADY until it sees WVALID.
   logic         w_push;
   logic         w_load;
   logic         w_allowed;
   logic         w_first_sent;
   logic         w_in_burst;
   logic [4:0]   aw_credit;
-  logic         aw_taken;
   logic         w_skid_valid;
   logic [127:0] w_skid_data;
   logic [15:0]  w_skid_strb;
@@ -274,7 +274,6 @@ module mcdi_axi (
   assign w_load    = !axi_wvalid || axi_wready;
   assign w_allowed = w_in_burst || (aw_credit != 5'd0);
   assign wr_ready  = !w_skid_valid;
-  assign aw_taken  = axi_awvalid && axi_awready;
 
   always_comb begin
     w_first_sent = 1'b0;
@@ -292,7 +291,7 @@ module mcdi_axi (
       w_skid_valid <= 1'b0;
       w_skid_last  <= 1'b0;
     end else begin
-      aw_credit <= aw_credit + {4'd0, aw_taken} - {4'd0, w_first_sent};
+      aw_credit <= aw_credit + {4'd0, aw_push} - {4'd0, w_first_sent};
 
       if (w_load && w_allowed && w_skid_valid) begin
         axi_wvalid   <= 1'b1;
@@ -332,6 +331,13 @@ module mcdi_axi (
       w_skid_strb <= wr_strb;
     end
   end
+
+  // The write unit issues a line's addresses only once the previous line's
+  // beats are in its four-beat FIFO, so fewer than eight credits are ever
+  // open
+  credit_room : assert property (
+    @(posedge clk) disable iff (!rst_n) aw_push |-> aw_credit < 5'd8
+  );
 
   // --------------------------------------------------------------------------
   // Write response channel
