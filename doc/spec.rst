@@ -634,11 +634,14 @@ capture is discarded (section 4.1).
 **Commands.** A write to COMMAND raises the request with the command bits and
 holds HREADYOUT low. The core carries the command out and raises its
 acknowledge. The write completes with OKAY when the acknowledge reaches the
-fabric logic, and with ERROR when that logic sees the core reset first. Note
-that a command which the core acknowledged just before a core reset can
-complete with ERROR, because the reset clears the acknowledge's synchronizer.
-Nothing is lost, since the core reset clears the history and numbering of both
-inputs.
+fabric logic, and with ERROR when that logic sees the core reset first. The
+fabric logic takes a new command once the acknowledge has fallen and the
+register block has dropped the previous command at least once. A pipelined
+COMMAND write drops it for a single cycle, while the acknowledge is still
+high. Note that a command which the core acknowledged just before a core reset
+can complete with ERROR, because the reset clears the acknowledge's
+synchronizer. Nothing is lost, since the core reset clears the history and
+numbering of both inputs.
 
 **Events.** Each core event flips its toggle, and the fabric domain sets the
 IRQ_STATUS bit on each change of the synchronized toggle. A toggle flips at

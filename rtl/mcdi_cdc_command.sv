@@ -31,6 +31,7 @@ module mcdi_cdc_command (
   } fabric_state_t;
 
   fabric_state_t fabric_state;
+  logic          fabric_released;
   logic          fabric_request;
   logic [1:0]    fabric_bits;
   logic          fabric_ack;
@@ -48,11 +49,13 @@ module mcdi_cdc_command (
   always_ff @(posedge fabric_clk or negedge fabric_rst_n) begin
     if (!fabric_rst_n) begin
       fabric_state    <= FABRIC_IDLE;
+      fabric_released <= 1'b0;
       f_command_done  <= 1'b0;
       f_command_error <= 1'b0;
     end else begin
       f_command_done  <= 1'b0;
       f_command_error <= 1'b0;
+      fabric_released <= (fabric_state == FABRIC_CLOSE) && (fabric_released || !f_command_valid);
       case (fabric_state)
         FABRIC_IDLE: begin
           if (f_command_valid) begin
@@ -73,8 +76,10 @@ module mcdi_cdc_command (
             f_command_error <= 1'b1;
           end
         end
+        // A pipelined COMMAND write drops the valid for a single cycle,
+        // while the acknowledge may still be high, so the drop is kept
         FABRIC_CLOSE: begin
-          if (!f_command_valid && !fabric_ack) begin
+          if ((fabric_released || !f_command_valid) && !fabric_ack) begin
             fabric_state <= FABRIC_IDLE;
           end
         end
