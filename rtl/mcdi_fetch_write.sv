@@ -54,6 +54,7 @@ module mcdi_fetch_write (
 );
 
   localparam int WFIFO_DEPTH = 4;
+  localparam int MAX_WRITES  = 255;
 
   logic [7:0] width_beats;
 
@@ -172,12 +173,17 @@ module mcdi_fetch_write (
   logic        vector_aw_second;
   logic [8:0]  vector_room;
   logic        vector_push;
-  logic [4:0]  outstanding;
+  logic [7:0]  outstanding;
+  logic [7:0]  outstanding_next;
+  logic        write_slots;
+  logic        aw_ready;
+  logic        aw_request;
   logic        aw_push;
 
   assign vector_pending = |chunk_pending;
   assign next_side      = chunk_pending[0] ? 1'b0 : 1'b1;
   assign outgrp_ready   = (state == S_IDLE) && !vector_pending;
+  assign aw_ready       = wr_req_ready && write_slots;
 
   // First burst of a line stops at a 4 KB page. The burst address of a line
   // is kept in place of the line address, and the next line's is summed
@@ -189,7 +195,7 @@ module mcdi_fetch_write (
 
   // Even words reserve a beat in the write FIFO
   assign read_even_ok = (reserved < 3'(WFIFO_DEPTH));
-  assign aw_clear     = aw_pending && wr_req_ready && !(line_split && !aw_second);
+  assign aw_clear     = aw_pending && aw_ready && !(line_split && !aw_second);
   assign read_go      = (state == S_LINE) && (word[0] || read_even_ok)
                      && (!aw_pending || aw_clear || (word != word_last));
   assign line_done    = read_go && (word == word_last);
@@ -267,7 +273,7 @@ module mcdi_fetch_write (
         S_LINE: begin
           if (aw_clear) begin
             aw_pending <= 1'b0;
-          end else if (aw_pending && wr_req_ready) begin
+          end else if (aw_pending && aw_ready) begin
             aw_second <= 1'b1;
           end
           if (read_go) begin
@@ -306,7 +312,7 @@ module mcdi_fetch_write (
         S_VECTOR: begin
           if (vector_aw_clear) begin
             vector_aw_pending <= 1'b0;
-          end else if (vector_aw_pending && wr_req_ready) begin
+          end else if (vector_aw_pending && aw_ready) begin
             vector_aw_second <= 1'b1;
           end
           if (vector_push) begin
@@ -324,7 +330,7 @@ module mcdi_fetch_write (
     end
   end
 
-  assign vector_aw_clear   = vector_aw_pending && wr_req_ready
+  assign vector_aw_clear   = vector_aw_pending && aw_ready
                           && ((vector_first == vector_beats) || vector_aw_second);
   assign vector_beats_done = (vector_beat == vector_beats);
   assign flush_done        = (state == S_VECTOR) && vector_beats_done
@@ -347,20 +353,19 @@ module mcdi_fetch_write (
   // --------------------------------------------------------------------------
 
   always_comb begin
-    aw_push      = 1'b0;
-    wr_req_valid = 1'b0;
-    wr_req_addr  = burst_addr;
-    wr_req_len   = {1'b0, first_beats} - 4'd1;
+    aw_request  = 1'b0;
+    wr_req_addr = burst_addr;
+    wr_req_len  = {1'b0, first_beats} - 4'd1;
     // A second burst exists only when the first stopped at a page, so it
     // starts at the next page
     if ((state == S_LINE) && aw_pending) begin
-      wr_req_valid = 1'b1;
+      aw_request = 1'b1;
       if (aw_second) begin
         wr_req_addr = {burst_addr[27:8] + 20'd1, 8'd0};
         wr_req_len  = {1'b0, group_blocks - first_beats} - 4'd1;
       end
     end else if ((state == S_VECTOR) && vector_aw_pending) begin
-      wr_req_valid = 1'b1;
+      aw_request = 1'b1;
       if (vector_aw_second) begin
         wr_req_addr = {vector_burst_addr[27:8] + 20'd1, 8'd0};
         wr_req_len  = {1'b0, vector_beats - vector_first} - 4'd1;
@@ -369,8 +374,10 @@ module mcdi_fetch_write (
         wr_req_len  = {1'b0, vector_first} - 4'd1;
       end
     end
-    aw_push = wr_req_valid && wr_req_ready;
   end
+
+  assign wr_req_valid = aw_request && write_slots;
+  assign aw_push      = wr_req_valid && wr_req_ready;
 
   // --------------------------------------------------------------------------
   // Output buffer reads
@@ -507,15 +514,21 @@ module mcdi_fetch_write (
   // Responses
   // --------------------------------------------------------------------------
 
+  // Bursts between address and response. Addresses stop while the count
+  // is full, so it never wraps however late the slave answers.
+  assign outstanding_next = outstanding + {7'd0, aw_push} - {7'd0, wr_resp};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       outstanding <= '0;
+      write_slots <= 1'b1;
     end else begin
-      outstanding <= outstanding + {4'd0, aw_push} - {4'd0, wr_resp};
+      outstanding <= outstanding_next;
+      write_slots <= outstanding_next < 8'(MAX_WRITES);
     end
   end
 
-  assign idle = (state == S_IDLE) && !vector_pending && (outstanding == 5'd0)
+  assign idle = (state == S_IDLE) && !vector_pending && (outstanding == 8'd0)
              && (wfifo_count == 3'd0) && !pipe_busy;
 
 endmodule
