@@ -208,10 +208,13 @@ A strobe while the input is disabled           ignored, no event
 3.2 AXI4
 --------
 
-The master keeps up to 8 read bursts outstanding and issues bursts of 4 to
-16 beats, except where a line ends or a 4 KB boundary falls. Write data
-follows its address in order. Read data returned with SLVERR or DECERR is
-used as returned, and the field completes normally. The error raises
+The master keeps up to 8 read bursts and 255 write bursts outstanding and
+issues bursts of 4 to 16 beats, except where a line ends or a 4 KB boundary
+falls. Write bursts carry their data in the order of their addresses. No
+write beat waits for AWREADY, so a slave may hold AWREADY until it sees
+WVALID, and a burst's first beat can come before its address. Read data
+returned with SLVERR or DECERR is used as returned, and the field completes
+normally. The error raises
 AXI_ERROR once for each erroneous beat or response that arrives in a cycle
 (events that arrive together raise it once).
 
@@ -228,8 +231,10 @@ except a write to COMMAND. Such a write holds HREADYOUT low until the core
 domain has carried out the command, then completes with OKAY. If the core
 domain is in reset when the write is taken, or enters reset before it
 acknowledges, the write completes with ERROR and the command is not carried
-out. A command acknowledged by the core is carried out even if the core reset
-follows at once. If the fabric domain sees that reset before the
+out. A COMMAND write may follow any transfer back to back, another COMMAND
+write included, and is served in the same way. A command acknowledged by the
+core is carried out even if the core reset follows at once. If the fabric
+domain sees that reset before the
 acknowledgement, the write still ends with ERROR. This is harmless, because a
 core reset clears everything that a restart command clears.
 
