@@ -56,10 +56,7 @@
       "+test=temporal",
       "+test=workload",
       "+test=registers",
-      "+test=restart",
-      "+test=late_address",
-      "+test=command_pair",
-      "+test=late_response"
+      "+test=restart"
     ]
   },
   "spec": "doc/spec.rst",

@@ -593,7 +593,8 @@ def case_size_change(rng):
 
 
 def case_axi_error(rng):
-    case = Case("axi_error", "A read burst answered with SLVERR, frames unchanged.")
+    case = Case("axi_error", "A read burst answered with SLVERR, frames unchanged; AWREADY held "
+                "until a write beat waits; writes answered 400 cycles late.")
     main = case.layout("main", 96, 16)
     pip = case.layout("pip", 64, 8)
     main_scene = Scene(rng, 96, 16, (1, 2), (-2, 1), (30, 6, 60, 24))
@@ -620,6 +621,32 @@ def case_axi_error(rng):
         else:
             case.cycles(STROBE_GAP)
     case.events(EVENT_MAIN_DONE | EVENT_PIP_DONE)
+
+    case.comment("main fields 3 to 5 with AWREADY held until a write beat waits for its address")
+    case.aw_after_data(True)
+    for number in range(5, 8):
+        case.load_field(main, number, *main_scene.field(number, number % 2))
+        case.strobe("main", number % 2)
+        case.wait_done("main")
+    case.aw_after_data(False)
+    case.events(EVENT_MAIN_DONE)
+
+    # Two fields stay queued, so each starts reading the vectors of the one
+    # before as soon as its done event is raised
+    case.comment("main fields 6 to 11 with writes answered 400 cycles after their last beat")
+    case.write_response(400)
+    for number in range(8, 10):
+        case.load_field(main, number, *main_scene.field(number, number % 2))
+        case.strobe("main", number % 2)
+        case.cycles(STROBE_GAP)
+    for number in range(10, 14):
+        case.wait_done("main")
+        case.load_field(main, number, *main_scene.field(number, number % 2))
+        case.strobe("main", number % 2)
+        case.cycles(STROBE_GAP)
+    case.wait_done("main", case.model.inputs["main"].done_count + 2)
+    case.write_response(4)
+    case.events(EVENT_MAIN_DONE)
     return case
 
 
@@ -885,8 +912,8 @@ def case_workload(rng):
 
 
 def case_registers(rng):
-    case = Case("registers", "Register fields, unlisted addresses, wrong sizes, interrupt masking "
-                "and COMMAND writes while the core is held in reset.")
+    case = Case("registers", "Register fields, unlisted addresses, wrong sizes, interrupt masking, "
+                "COMMAND writes while the core is held in reset and COMMAND writes back to back.")
     main = case.layout("main", 40, 8)
     pip = case.layout("pip", 40, 8)
     main_scene = Scene(rng, 40, 8, (2, 1), (-1, 0), (8, 2, 24, 12))
@@ -996,6 +1023,23 @@ def case_registers(rng):
         case.cycles(STROBE_GAP)
     case.wait_done("main")
     case.events(EVENT_MAIN_DONE)
+
+    # New pictures after each restart, so that a restart not carried out
+    # writes a frame buffer that the checks do not expect
+    pairs = [
+        [(REG_COMMAND, 0x1, REG_COMMAND, 0x0)],
+        [(REG_IRQ_ENABLE, 0x1F, REG_COMMAND, 0x1), (REG_COMMAND, 0x1, REG_IRQ_ENABLE, 0x1F)],
+    ]
+    for step, writes in enumerate(pairs):
+        case.comment("COMMAND writes back to back, main numbering from 0 after them")
+        for pair in writes:
+            case.write_pair(*pair)
+        for number in range(3):
+            case.load_field(main, number, *main_scene.field(10 * step + 10 + number, number % 2))
+            case.strobe("main", number % 2)
+            case.cycles(STROBE_GAP)
+        case.wait_done("main")
+        case.events(EVENT_MAIN_DONE)
     return case
 
 
@@ -1071,72 +1115,6 @@ def case_restart(rng):
     return case
 
 
-def run_fields(case, layout, scene, first, count, name="main"):
-    """Strobes count fields from the input's number first and waits for those that finish."""
-    for number in range(first, first + count):
-        case.load_field(layout, number, *scene.field(number, number % 2))
-        case.strobe(name, number % 2)
-        if number >= first + 2:
-            case.wait_done(name)
-        else:
-            case.cycles(STROBE_GAP)
-
-
-def case_late_address(rng):
-    case = Case("late_address", "AWREADY held until a write beat waits for its address.")
-    main = case.layout("main", 64, 16)
-    scene = Scene(rng, 64, 16, (2, 1), (-3, 0), (16, 4, 40, 20))
-    case.start()
-    case.program_input("main", main)
-    case.enable(True, False)
-    case.aw_after_data(True)
-    run_fields(case, main, scene, 0, 4)
-    case.aw_after_data(False)
-    case.events(EVENT_MAIN_DONE)
-    return case
-
-
-def case_command_pair(rng):
-    case = Case("command_pair", "COMMAND writes back to back with each other and with "
-                "register writes.")
-    main = case.layout("main", 64, 8)
-    scene = Scene(rng, 64, 8, (-2, 1), (3, 1), (8, 0, 32, 12))
-    case.start()
-    case.program_input("main", main)
-    case.enable(True, False)
-    run_fields(case, main, scene, 0, 3)
-    case.events(EVENT_MAIN_DONE)
-
-    case.comment("a main restart and an empty command back to back, numbering from 0")
-    case.write_pair(REG_COMMAND, 0x1, REG_COMMAND, 0x0)
-    case.cycles(STROBE_GAP)
-    run_fields(case, main, scene, 0, 3)
-    case.events(EVENT_MAIN_DONE)
-
-    case.comment("a COMMAND write behind a register write and ahead of one")
-    case.write_pair(REG_IRQ_ENABLE, 0x1F, REG_COMMAND, 0x1)
-    case.write_pair(REG_COMMAND, 0x1, REG_IRQ_ENABLE, 0x1F)
-    case.cycles(STROBE_GAP)
-    run_fields(case, main, scene, 0, 3)
-    case.events(EVENT_MAIN_DONE)
-    return case
-
-
-def case_late_response(rng):
-    case = Case("late_response", "Writes answered 400 cycles after their last beat, "
-                "vectors read back by the next field.")
-    main = case.layout("main", 64, 16)
-    scene = Scene(rng, 64, 16, (3, 1), (-2, 1), (12, 2, 44, 22))
-    case.start()
-    case.program_input("main", main)
-    case.enable(True, False)
-    case.write_response(400)
-    run_fields(case, main, scene, 0, 7)
-    case.write_response(4)
-    case.events(EVENT_MAIN_DONE)
-    return case
-
-
 CASES = {
     "motion": case_motion,
     "film32": case_film32,
@@ -1150,9 +1128,6 @@ CASES = {
     "workload": case_workload,
     "registers": case_registers,
     "restart": case_restart,
-    "late_address": case_late_address,
-    "command_pair": case_command_pair,
-    "late_response": case_late_response,
 }
 
 
