@@ -280,6 +280,19 @@ class Case:
         self.model.execute(f"aw_throttle {period}")
         self.emit(f"aw_throttle {period}")
 
+    def aw_after_data(self, on):
+        self.model.execute(f"aw_after_data {int(on)}")
+        self.emit(f"aw_after_data {int(on)}")
+
+    def write_response(self, count):
+        self.model.execute(f"write_response {count}")
+        self.emit(f"write_response {count}")
+
+    def write_pair(self, first_addr, first_data, second_addr, second_data):
+        line = f"write_pair {first_addr:03x} {first_data:x} {second_addr:03x} {second_data:x}"
+        self.model.execute(line)
+        self.emit(line)
+
     def read_error_next(self):
         self.model.read_error_next()
         self.emit("read_error_next")
@@ -580,7 +593,8 @@ def case_size_change(rng):
 
 
 def case_axi_error(rng):
-    case = Case("axi_error", "A read burst answered with SLVERR, frames unchanged.")
+    case = Case("axi_error", "A read burst answered with SLVERR, frames unchanged; AWREADY held "
+                "until a write beat waits; writes answered 400 cycles late.")
     main = case.layout("main", 96, 16)
     pip = case.layout("pip", 64, 8)
     main_scene = Scene(rng, 96, 16, (1, 2), (-2, 1), (30, 6, 60, 24))
@@ -607,6 +621,32 @@ def case_axi_error(rng):
         else:
             case.cycles(STROBE_GAP)
     case.events(EVENT_MAIN_DONE | EVENT_PIP_DONE)
+
+    case.comment("main fields 3 to 5 with AWREADY held until a write beat waits for its address")
+    case.aw_after_data(True)
+    for number in range(5, 8):
+        case.load_field(main, number, *main_scene.field(number, number % 2))
+        case.strobe("main", number % 2)
+        case.wait_done("main")
+    case.aw_after_data(False)
+    case.events(EVENT_MAIN_DONE)
+
+    # Two fields stay queued, so each starts reading the vectors of the one
+    # before as soon as its done event is raised
+    case.comment("main fields 6 to 11 with writes answered 400 cycles after their last beat")
+    case.write_response(400)
+    for number in range(8, 10):
+        case.load_field(main, number, *main_scene.field(number, number % 2))
+        case.strobe("main", number % 2)
+        case.cycles(STROBE_GAP)
+    for number in range(10, 14):
+        case.wait_done("main")
+        case.load_field(main, number, *main_scene.field(number, number % 2))
+        case.strobe("main", number % 2)
+        case.cycles(STROBE_GAP)
+    case.wait_done("main", case.model.inputs["main"].done_count + 2)
+    case.write_response(4)
+    case.events(EVENT_MAIN_DONE)
     return case
 
 
@@ -872,8 +912,8 @@ def case_workload(rng):
 
 
 def case_registers(rng):
-    case = Case("registers", "Register fields, unlisted addresses, wrong sizes, interrupt masking "
-                "and COMMAND writes while the core is held in reset.")
+    case = Case("registers", "Register fields, unlisted addresses, wrong sizes, interrupt masking, "
+                "COMMAND writes while the core is held in reset and COMMAND writes back to back.")
     main = case.layout("main", 40, 8)
     pip = case.layout("pip", 40, 8)
     main_scene = Scene(rng, 40, 8, (2, 1), (-1, 0), (8, 2, 24, 12))
@@ -983,6 +1023,23 @@ def case_registers(rng):
         case.cycles(STROBE_GAP)
     case.wait_done("main")
     case.events(EVENT_MAIN_DONE)
+
+    # New pictures after each restart, so that a restart not carried out
+    # writes a frame buffer that the checks do not expect
+    pairs = [
+        [(REG_COMMAND, 0x1, REG_COMMAND, 0x0)],
+        [(REG_IRQ_ENABLE, 0x1F, REG_COMMAND, 0x1), (REG_COMMAND, 0x1, REG_IRQ_ENABLE, 0x1F)],
+    ]
+    for step, writes in enumerate(pairs):
+        case.comment("COMMAND writes back to back, main numbering from 0 after them")
+        for pair in writes:
+            case.write_pair(*pair)
+        for number in range(3):
+            case.load_field(main, number, *main_scene.field(10 * step + 10 + number, number % 2))
+            case.strobe("main", number % 2)
+            case.cycles(STROBE_GAP)
+        case.wait_done("main")
+        case.events(EVENT_MAIN_DONE)
     return case
 
 
