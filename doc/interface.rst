@@ -128,7 +128,8 @@ Offset Name          Access Reset      Fields
                                        FIELD_DROPPED, bit 3 AXI_ERROR, bit 4
                                        STROBE_OVERRUN
 0x010  IRQ_ENABLE    RW     0          same bits as IRQ_STATUS
-0x014  COMMAND       WO     0          bit 0 MAIN_RESTART, bit 1 PIP_RESTART
+0x014  COMMAND       WO     0          bit 0 MAIN_RESTART, bit 1 PIP_RESTART,
+                                       reads as 0
 0x018  SAD_THRESH    RW     0x0400     bits 15:0
 0x01C  VC_THRESH     RW     0x10       bits 7:0
 0x020  CAD_THRESH    RW     0x001000   bits 23:0
@@ -138,6 +139,14 @@ Offset Name          Access Reset      Fields
                                        13:8 c1, 21:16 c2, two's complement
 0x02C  GST1          RW     0x3F3F09   phase 1 coefficients, same fields
 ====== ============= ====== ========== ========================================
+
+STATUS bit 4 (busy) is set while a field is queued or in progress, or a
+strobe waits for its capture. The cadence fields change at the done event of
+the field whose classification locks or unlocks the detector. Where an intra
+or partnerless field unlocks it, they change when that field is taken from
+the queue, and where a dropped field unlocks it, when that field is dropped.
+A cleared history (section 4.3 of the specification) unlocks the detector at
+once.
 
 ``irq`` is high while any bit is set in both IRQ_STATUS and IRQ_ENABLE. The
 events set their IRQ_STATUS bits whatever IRQ_ENABLE holds. A write of 1
