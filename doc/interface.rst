@@ -198,11 +198,22 @@ core domain has seen the fabric domain in reset is discarded (section 4.1 of
 the specification). The processing parameters (SAD_THRESH to GST1) of the
 capture taken with a field's own strobe are used for that field.
 
-Requests that meet on one resource are resolved as follows.
+The entry of a field is recorded at most 60 core cycles plus 8 fabric cycles
+after its strobe, and at most twice that when the other input's capture is
+served first. Until the capture is acknowledged, which is within the same
+window, a second strobe of the input raises STROBE_OVERRUN. Field ``k - 2``
+of the input becomes ready (section 4.2 of the specification) when the entry
+of field ``k`` is recorded.
+
+Requests that meet on one resource are resolved as follows. Of two strobes
+one or more cycles apart the earlier is captured first, and main goes first
+only when both wait.
 
 ============================================== ================================
 Case                                           Outcome
 ============================================== ================================
+A strobe that finds no capture waiting or      its capture starts at once
+under way
 ``fs_main`` and ``fs_pip`` in one cycle        both taken; main captured first
 A strobe while the same input's previous       ignored; STROBE_OVERRUN
 strobe waits for its capture
@@ -212,6 +223,8 @@ A strobe during a core reset                   ignored
 A strobe in the first cycle after a core       taken
 reset ends
 A strobe while the input is disabled           ignored, no event
+A strobe in the core cycle in which a restart  ignored, no event
+command of its input is carried out
 ============================================== ================================
 
 3.2 AXI4
@@ -234,13 +247,14 @@ reset ends may carry a new address.
 
 A read or write to any register completes with zero wait states and OKAY,
 except a write to COMMAND. Such a write holds HREADYOUT low until the core
-domain has carried out the command, then completes with OKAY. If the core
-domain is in reset when the write is taken, or enters reset before it
-acknowledges, the write completes with ERROR and the command is not carried
-out. A command acknowledged by the core is carried out even if the core reset
-follows at once. If the fabric domain sees that reset before the
-acknowledgement, the write still ends with ERROR. This is harmless, because a
-core reset clears everything that a restart command clears.
+domain has carried out the command, then completes with OKAY. While the core
+runs, HREADYOUT is low for at most 40 fabric cycles plus 20 core cycles. If
+the core domain is in reset when the write is taken, or enters reset before
+it acknowledges, the write completes with ERROR and the command is not
+carried out. A command acknowledged by the core is carried out even if the
+core reset follows at once. If the fabric domain sees that reset before the
+acknowledgement, the write still ends with ERROR. This is harmless, because
+a core reset clears everything that a restart command clears.
 
 No transfer takes place while ``fabric_rst_n`` is low. A transfer in the
 first cycle after it ends is served normally.
