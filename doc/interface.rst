@@ -283,10 +283,15 @@ In the domain that is not in reset, every crossing ignores the other domain
 while it is in reset and for at least two of its own clock cycles after the
 reset ends, and reloads its reference of each toggle from the other side
 before it looks for edges again. No event or interrupt is reported because
-of a reset. During a core reset STATUS keeps the last snapshot taken before
-it, with bit 5 set. The first snapshot after the reset reaches STATUS within
-eight fabric cycles of the release, about when bit 5 clears, so software
-reads STATUS after bit 5 has been clear for eight fabric cycles.
+of a reset.
+
+STATUS shows a change of the core's state at most 16 fabric cycles plus 8
+core cycles after it. After a fabric reset alone STATUS reads 0 until the
+first snapshot arrives, within the same bound after the release. During a
+core reset STATUS keeps the last snapshot taken before it, with bit 5 set.
+The first snapshot after the reset reaches STATUS within eight fabric cycles
+of the release, about when bit 5 clears, so software reads STATUS after bit
+5 has been clear for eight fabric cycles.
 
 3.5 Events
 ----------
@@ -303,3 +308,7 @@ AXI_ERROR                 a read beat or write response with SLVERR or DECERR
 STROBE_OVERRUN            a strobe is ignored because its input's previous
                           strobe waits for its capture
 ========================= =====================================================
+
+An event sets its IRQ_STATUS bit at most 16 core cycles plus 8 fabric cycles
+after the port activity that raises it (the last write response of the
+field, the erroneous read beat or write response, the ignored strobe).
