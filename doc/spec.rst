@@ -73,6 +73,10 @@ Field ``k``    FIELD_BASE + (k mod 8) x FIELD_BUF +         ``H`` field lines
 Frame ``k``    FRAME_BASE + (k mod 4) x FRAME_BUF +         ``2H`` frame lines
                n x OUT_STRIDE
 Vectors ``k``  VEC_BASE + (k mod 2) x VEC_BUF + n x 512     ``H / 4`` block rows
+                                                            of 512 bytes, each
+                                                            written in its
+                                                            first ``2 BW``
+                                                            bytes (section 3.1)
 ============== ============================================ ====================
 
 Every base, spacing and stride is a multiple of 16 bytes. The block never
@@ -309,14 +313,17 @@ field is never processed, nor used as a previous or partner field.
 A field is processed once the field after it has completed in DRAM, so field
 ``k`` becomes ready when the entry of field ``k + 2`` is recorded. Ready fields
 of both inputs are queued in the order in which they became ready, and are
-processed one at a time in that order. The queue holds 8 fields. A field that
-finds the queue full is dropped.
+processed one at a time in that order. The queue holds 8 fields besides the
+one in progress. A field that finds the queue full is dropped.
 
-When field ``k`` of an input reaches the head of the queue, it is dropped if
-its entry is invalid, if the input is disabled, or if its newest field number
-``N`` exceeds ``k + 4``, because the front end may then overwrite the buffer
-of field ``k - 1`` while ``k`` is processed. FIELD_DROPPED is raised for every
-field dropped except those of a disabled input.
+Field ``k`` of an input is taken from the head of the queue once the field
+ahead of it has completed. It is then dropped if its entry is invalid, if
+the input is disabled, or if its newest field number ``N`` exceeds
+``k + 4``, because the front end may then overwrite the buffer of field
+``k - 1`` while ``k`` is processed. FIELD_DROPPED is raised for every field
+dropped except those of a disabled input. Disabling an input or a restart
+command of it clears its history and makes the entries of its queued fields
+invalid, so they are dropped at the head by these rules.
 
 The previous field of field ``k`` is present when the entry of ``k - 1`` is
 valid, has the same ``W`` and ``H``, and has the other parity. The previous
@@ -332,14 +339,25 @@ Each input has its own cadence detector. After every field processed in video
 mode the detector classifies the transition from the previous field as
 *same* (the cadence sum is at most CAD_THRESH) or *new*, and keeps the last
 ten classifications. A field processed in intra mode, and a dropped field,
-clear them and unlock the detector.
+clear them and unlock the detector. A field that finds the queue full does
+so at once. The detector is also cleared whenever its input's history is
+cleared (while the input is disabled, by a restart command and by a core
+reset).
 
-The detector locks to 2:2 film when the last six classifications alternate
-(three full periods of *same*, *new*). It locks to 3:2 film when the last ten
-follow the 3:2 pattern, which repeats *same*, *same*, *new*, *same*, *new*,
-at any phase (two full periods). A 3:2 sequence never alternates for six
-transitions, so it cannot lock to 2:2 first. On locking, the detector knows
-the pattern's phase and so predicts the transition into every later field.
+The detector locks to 2:2 film when the last six classifications alternate,
+in either order. It locks to 3:2 film when the last ten follow the 3:2
+pattern, which repeats *same*, *same*, *new*, *same*, *new*, at any phase
+(two full periods). On locking, the detector knows the pattern's phase and so
+predicts the transition into every later field.
+
+A 3:2 sequence alone never alternates for six transitions, but a cut can
+make it lock to 2:2. Video, whose transitions are all *new*, followed by 3:2
+film that enters at its second transition gives *new*, *same*, *new*,
+*same*, *new*, *same*, and the detector locks to 2:2. The next field is
+predicted *new* and woven with the wrong partner. The range check turns part
+of that field into intra pixels, its cadence sum exceeds CAD_THRESH, and the
+detector unlocks after it as described below. It can then lock to 3:2 after
+ten further classifications.
 
 While locked, field ``k`` is processed in film mode. Its partner is field
 ``k - 1`` when the predicted transition into ``k`` is *same*, and field
