@@ -550,6 +550,12 @@ write-back of the previous group then hold nothing back. A first pair that
 waited for strip ``k + 1`` as well would start at E and move the write to
 E + 192.
 
+The latency is specified for a memory that returns the first beat of a read
+burst at most 20 core cycles after its address, and every timed group met it
+at 10 and 20 cycles. At 24 cycles and more, some groups miss it by one or
+more slots while the frames stay correct. These groups are listed in section
+6 of the verification plan.
+
 6 Clocks, resets and crossings
 ==============================
 

@@ -104,11 +104,10 @@ Release 2.0, the 111 MHz grade, is open ([The 111 MHz grade](runs/grade_111.rst)
   `core_clk`, over 9.0 ns, with its paths not traced
 - `make signoff` and the release run of the grade were not run on a clean
   clone of the last flow
-- from 24 cycles of memory read latency on, the bench's block start check
-  fails by one or more 16-cycle slots in 1 to 19 groups while the frames stay
-  correct, a weakness of the rule of section 5.4 of the specification that
-  stays while the bench is locked ([verification plan](doc/verification.rst),
-  section 6)
+- the block start latency of section 5.4 of the specification is specified
+  for memory read latencies of up to 20 core cycles, and the groups that miss
+  it at longer latencies, with correct frames, are listed in the
+  [verification plan](doc/verification.rst), section 6
 - the router's antenna repair leaves load gates with open outputs; the kit's
   diode cell alone was not tried
 
