@@ -599,13 +599,38 @@ block.
 6.3 The other domain's reset
 ----------------------------
 
-Each domain sees the other's reset through an ``mcdi_reset_sync``, which
-asserts its output at once and releases it on the second rising edge of its
-own clock after its input rises. That output drives only the reset pins of the
-crossing flops that receive from the other domain. These flops are therefore
-cleared while the other domain is in reset and for two edges of their own
-clock after it ends, and never capture a value from a domain that is in reset
-or has just left it.
+Each domain sees the resets across the boundary through ``mcdi_reset_sync``,
+which asserts its output at once and releases it on the second rising edge of
+its own clock after its input rises. Four of them are used, as listed below.
+
+================ ============== ==============================================
+Input            Clock          Reset pins driven
+================ ============== ==============================================
+both resets      ``fabric_clk`` capture request synchronizer, the fabric
+                                side's capture load and acknowledge flops,
+                                command request flop
+both resets      ``core_clk``   status acknowledge synchronizer, status
+                                request flop and its start delay flop, event
+                                toggle, merge and hold-off flops
+``core_rst_n``   ``fabric_clk`` the ``mcdi_sync`` that tells the fabric logic
+                                that the core is in reset
+``fabric_rst_n`` ``core_clk``   the ``mcdi_sync`` that tells the core logic
+                                that the fabric is in reset
+================ ============== ==============================================
+
+Every other crossing flop takes its own domain's reset. These are the enable,
+event and status request synchronizers, the command request and acknowledge
+synchronizers, the capture acknowledge synchronizer, and the remaining
+handshake state of each side.
+
+Both choices are safe. A flop in the first two rows holds handshake state
+that must start again when either side resets, and it is released two edges
+after both resets have ended, so it never acts on a level launched before or
+during a reset. A synchronizer on its own domain's reset samples a flop that
+the other domain's reset holds at its reset value, so it sees at most one
+clean change, which it synchronizes like any other. The receiving logic
+takes that change as a normal step of its handshake or level, or ignores it
+while it sees the other domain in reset.
 
 Logic that must know whether the other domain is in reset takes the reset
 synchronizer's output through a further ``mcdi_sync``. This covers the capture
@@ -626,9 +651,8 @@ inside ``mcdi_sync``, and no other flop samples a signal of the other domain.
 ===================== ============== ==============================================
 Crossing              Direction      Structure
 ===================== ============== ==============================================
-Other domain's reset  both ways      ``mcdi_reset_sync`` on the reset pins of the
-                                     receiving crossing flops, then ``mcdi_sync``
-                                     for logic
+Other domain's reset  both ways      ``mcdi_reset_sync`` on the reset pins listed
+                                     in section 6.3, then ``mcdi_sync`` for logic
 MAIN_EN, PIP_EN       fabric to core ``mcdi_sync`` on each level
 Configuration capture both ways      request from the core, acknowledge from the
                                      fabric, 361 data bits (``capture_t``) held
