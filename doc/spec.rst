@@ -864,12 +864,14 @@ Total       1,497       core height
 The height is the sum of the bands plus the two margins, and the width follows
 from it at 3:1. Row N sets the minimum width. Its four 512x32 macros (683.1 x
 416.54 um) and three 256x32 macros (479.78 x 397.5 um) need 4 x 683.1 + 3 x
-479.8 = 4,172 um. The remaining 358 um of core width holds the six gaps, which
-therefore average about 60 um. The two gaps beside the current-field pair
-carry the AXI read data south, 64 bits each, and are made wider than the
-others. Row S needs 8 x 479.8 = 3,838 um, which leaves 692 um for its seven
-gaps (about 99 um each). Both rows end flush with the core edges, and the
-estimator is placed over the centre of row S.
+479.8 = 4,172 um. The remaining 358 um of core width holds the six gaps,
+shared by weight. The global route overflowed most inside the output pair,
+inside the current-field pair and east of the above macro, so these three
+gaps have weight 1.3 (about 70 um) and the other three 0.9 (about 49 um).
+The two narrow gaps beside the current-field pair carry the AXI read data
+south, 64 bits each. Row S needs 8 x 479.8 = 3,838 um, which leaves 692 um
+for its seven gaps (about 99 um each). Both rows end flush with the core
+edges, and the estimator is placed over the centre of row S.
 
 9.2 Utilization
 ---------------
@@ -943,9 +945,11 @@ centre.
 25,266 registers and the 30 SRAM clock pins, so the macros are balanced
 against the registers and not on a tree of their own. The five core clock
 gates are sinks of the same tree, and the tree builder balances each gated
-branch against the free ones as far as it can. Leaves drive at most 24
-sinks within 150 um, and wires longer than 600 um get repeaters. Routing
-spreads the arrivals further than the estimates show, mostly at the AXI port
+branch against the free ones as far as it can. Leaf clusters hold up to 40
+sinks within 150 um, which keeps the levels few, because every level adds
+latency that the derates take from the port budgets and from hold. Wires
+longer than 600 um get repeaters. Routing spreads the arrivals further than
+the estimates show, mostly at the AXI port
 registers in the north strip, whose clock wires cross the northern macro row,
 so the tree is evened out again on the extracted wires after the detailed
 route. ``fabric_clk`` has its own tree for its 1,000 registers. Core-domain
