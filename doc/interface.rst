@@ -128,7 +128,8 @@ Offset Name          Access Reset      Fields
                                        FIELD_DROPPED, bit 3 AXI_ERROR, bit 4
                                        STROBE_OVERRUN
 0x010  IRQ_ENABLE    RW     0          same bits as IRQ_STATUS
-0x014  COMMAND       WO     0          bit 0 MAIN_RESTART, bit 1 PIP_RESTART
+0x014  COMMAND       WO     0          bit 0 MAIN_RESTART, bit 1 PIP_RESTART,
+                                       reads as 0
 0x018  SAD_THRESH    RW     0x0400     bits 15:0
 0x01C  VC_THRESH     RW     0x10       bits 7:0
 0x020  CAD_THRESH    RW     0x001000   bits 23:0
@@ -138,6 +139,14 @@ Offset Name          Access Reset      Fields
                                        13:8 c1, 21:16 c2, two's complement
 0x02C  GST1          RW     0x3F3F09   phase 1 coefficients, same fields
 ====== ============= ====== ========== ========================================
+
+STATUS bit 4 (busy) is set while a field is queued or in progress, or a
+strobe waits for its capture. The cadence fields change at the done event of
+the field whose classification locks or unlocks the detector. Where an intra
+or partnerless field unlocks it, they change when that field is taken from
+the queue, and where a dropped field unlocks it, when that field is dropped.
+A cleared history (section 4.3 of the specification) unlocks the detector at
+once.
 
 ``irq`` is high while any bit is set in both IRQ_STATUS and IRQ_ENABLE. The
 events set their IRQ_STATUS bits whatever IRQ_ENABLE holds. A write of 1
@@ -189,11 +198,22 @@ core domain has seen the fabric domain in reset is discarded (section 4.1 of
 the specification). The processing parameters (SAD_THRESH to GST1) of the
 capture taken with a field's own strobe are used for that field.
 
-Requests that meet on one resource are resolved as follows.
+The entry of a field is recorded at most 60 core cycles plus 8 fabric cycles
+after its strobe, and at most twice that when the other input's capture is
+served first. Until the capture is acknowledged, which is within the same
+window, a second strobe of the input raises STROBE_OVERRUN. Field ``k - 2``
+of the input becomes ready (section 4.2 of the specification) when the entry
+of field ``k`` is recorded.
+
+Requests that meet on one resource are resolved as follows. Of two strobes
+one or more cycles apart the earlier is captured first, and main goes first
+only when both wait.
 
 ============================================== ================================
 Case                                           Outcome
 ============================================== ================================
+A strobe that finds no capture waiting or      its capture starts at once
+under way
 ``fs_main`` and ``fs_pip`` in one cycle        both taken; main captured first
 A strobe while the same input's previous       ignored; STROBE_OVERRUN
 strobe waits for its capture
@@ -203,6 +223,8 @@ A strobe during a core reset                   ignored
 A strobe in the first cycle after a core       taken
 reset ends
 A strobe while the input is disabled           ignored, no event
+A strobe in the core cycle in which a restart  ignored, no event
+command of its input is carried out
 ============================================== ================================
 
 3.2 AXI4
@@ -228,15 +250,16 @@ reset ends may carry a new address.
 
 A read or write to any register completes with zero wait states and OKAY,
 except a write to COMMAND. Such a write holds HREADYOUT low until the core
-domain has carried out the command, then completes with OKAY. If the core
-domain is in reset when the write is taken, or enters reset before it
-acknowledges, the write completes with ERROR and the command is not carried
-out. A COMMAND write may follow any transfer back to back, another COMMAND
-write included, and is served in the same way. A command acknowledged by the
-core is carried out even if the core reset follows at once. If the fabric
-domain sees that reset before the
-acknowledgement, the write still ends with ERROR. This is harmless, because a
-core reset clears everything that a restart command clears.
+domain has carried out the command, then completes with OKAY. While the core
+runs, HREADYOUT is low for at most 40 fabric cycles plus 20 core cycles. If
+the core domain is in reset when the write is taken, or enters reset before
+it acknowledges, the write completes with ERROR and the command is not
+carried out. A COMMAND write may follow any transfer back to back, another
+COMMAND write included, and is served in the same way. A command
+acknowledged by the core is carried out even if the core reset follows at
+once. If the fabric domain sees that reset before the acknowledgement, the
+write still ends with ERROR. This is harmless, because a core reset clears
+everything that a restart command clears.
 
 No transfer takes place while ``fabric_rst_n`` is low. A transfer in the
 first cycle after it ends is served normally.
@@ -265,10 +288,15 @@ In the domain that is not in reset, every crossing ignores the other domain
 while it is in reset and for at least two of its own clock cycles after the
 reset ends, and reloads its reference of each toggle from the other side
 before it looks for edges again. No event or interrupt is reported because
-of a reset. During a core reset STATUS keeps the last snapshot taken before
-it, with bit 5 set. The first snapshot after the reset reaches STATUS within
-eight fabric cycles of the release, about when bit 5 clears, so software
-reads STATUS after bit 5 has been clear for eight fabric cycles.
+of a reset.
+
+STATUS shows a change of the core's state at most 16 fabric cycles plus 8
+core cycles after it. After a fabric reset alone STATUS reads 0 until the
+first snapshot arrives, within the same bound after the release. During a
+core reset STATUS keeps the last snapshot taken before it, with bit 5 set.
+The first snapshot after the reset reaches STATUS within eight fabric cycles
+of the release, about when bit 5 clears, so software reads STATUS after bit
+5 has been clear for eight fabric cycles.
 
 3.5 Events
 ----------
@@ -285,3 +313,7 @@ AXI_ERROR                 a read beat or write response with SLVERR or DECERR
 STROBE_OVERRUN            a strobe is ignored because its input's previous
                           strobe waits for its capture
 ========================= =====================================================
+
+An event sets its IRQ_STATUS bit at most 16 core cycles plus 8 fabric cycles
+after the port activity that raises it (the last write response of the
+field, the erroneous read beat or write response, the ignored strobe).

@@ -73,6 +73,10 @@ Field ``k``    FIELD_BASE + (k mod 8) x FIELD_BUF +         ``H`` field lines
 Frame ``k``    FRAME_BASE + (k mod 4) x FRAME_BUF +         ``2H`` frame lines
                n x OUT_STRIDE
 Vectors ``k``  VEC_BASE + (k mod 2) x VEC_BUF + n x 512     ``H / 4`` block rows
+                                                            of 512 bytes, each
+                                                            written in its
+                                                            first ``2 BW``
+                                                            bytes (section 3.1)
 ============== ============================================ ====================
 
 Every base, spacing and stride is a multiple of 16 bytes. The block never
@@ -309,14 +313,17 @@ field is never processed, nor used as a previous or partner field.
 A field is processed once the field after it has completed in DRAM, so field
 ``k`` becomes ready when the entry of field ``k + 2`` is recorded. Ready fields
 of both inputs are queued in the order in which they became ready, and are
-processed one at a time in that order. The queue holds 8 fields. A field that
-finds the queue full is dropped.
+processed one at a time in that order. The queue holds 8 fields besides the
+one in progress. A field that finds the queue full is dropped.
 
-When field ``k`` of an input reaches the head of the queue, it is dropped if
-its entry is invalid, if the input is disabled, or if its newest field number
-``N`` exceeds ``k + 4``, because the front end may then overwrite the buffer
-of field ``k - 1`` while ``k`` is processed. FIELD_DROPPED is raised for every
-field dropped except those of a disabled input.
+Field ``k`` of an input is taken from the head of the queue once the field
+ahead of it has completed. It is then dropped if its entry is invalid, if
+the input is disabled, or if its newest field number ``N`` exceeds
+``k + 4``, because the front end may then overwrite the buffer of field
+``k - 1`` while ``k`` is processed. FIELD_DROPPED is raised for every field
+dropped except those of a disabled input. Disabling an input or a restart
+command of it clears its history and makes the entries of its queued fields
+invalid, so they are dropped at the head by these rules.
 
 The previous field of field ``k`` is present when the entry of ``k - 1`` is
 valid, has the same ``W`` and ``H``, and has the other parity. The previous
@@ -332,14 +339,25 @@ Each input has its own cadence detector. After every field processed in video
 mode the detector classifies the transition from the previous field as
 *same* (the cadence sum is at most CAD_THRESH) or *new*, and keeps the last
 ten classifications. A field processed in intra mode, and a dropped field,
-clear them and unlock the detector.
+clear them and unlock the detector. A field that finds the queue full does
+so at once. The detector is also cleared whenever its input's history is
+cleared (while the input is disabled, by a restart command and by a core
+reset).
 
-The detector locks to 2:2 film when the last six classifications alternate
-(three full periods of *same*, *new*). It locks to 3:2 film when the last ten
-follow the 3:2 pattern, which repeats *same*, *same*, *new*, *same*, *new*,
-at any phase (two full periods). A 3:2 sequence never alternates for six
-transitions, so it cannot lock to 2:2 first. On locking, the detector knows
-the pattern's phase and so predicts the transition into every later field.
+The detector locks to 2:2 film when the last six classifications alternate,
+in either order. It locks to 3:2 film when the last ten follow the 3:2
+pattern, which repeats *same*, *same*, *new*, *same*, *new*, at any phase
+(two full periods). On locking, the detector knows the pattern's phase and so
+predicts the transition into every later field.
+
+A 3:2 sequence alone never alternates for six transitions, but a cut can
+make it lock to 2:2. Video, whose transitions are all *new*, followed by 3:2
+film that enters at its second transition gives *new*, *same*, *new*,
+*same*, *new*, *same*, and the detector locks to 2:2. The next field is
+predicted *new* and woven with the wrong partner. The range check turns part
+of that field into intra pixels, its cadence sum exceeds CAD_THRESH, and the
+detector unlocks after it as described below. It can then lock to 3:2 after
+ten further classifications.
 
 While locked, field ``k`` is processed in film mode. Its partner is field
 ``k - 1`` when the predicted transition into ``k`` is *same*, and field
@@ -532,6 +550,12 @@ write-back of the previous group then hold nothing back. A first pair that
 waited for strip ``k + 1`` as well would start at E and move the write to
 E + 192.
 
+The latency is specified for a memory that returns the first beat of a read
+burst at most 20 core cycles after its address, and every timed group met it
+at 10 and 20 cycles. At 24 cycles and more, some groups miss it by one or
+more slots while the frames stay correct. These groups are listed in section
+6 of the verification plan.
+
 6 Clocks, resets and crossings
 ==============================
 
@@ -575,13 +599,38 @@ block.
 6.3 The other domain's reset
 ----------------------------
 
-Each domain sees the other's reset through an ``mcdi_reset_sync``, which
-asserts its output at once and releases it on the second rising edge of its
-own clock after its input rises. That output drives only the reset pins of the
-crossing flops that receive from the other domain. These flops are therefore
-cleared while the other domain is in reset and for two edges of their own
-clock after it ends, and never capture a value from a domain that is in reset
-or has just left it.
+Each domain sees the resets across the boundary through ``mcdi_reset_sync``,
+which asserts its output at once and releases it on the second rising edge of
+its own clock after its input rises. Four of them are used, as listed below.
+
+================ ============== ==============================================
+Input            Clock          Reset pins driven
+================ ============== ==============================================
+both resets      ``fabric_clk`` capture request synchronizer, the fabric
+                                side's capture load and acknowledge flops,
+                                command request flop
+both resets      ``core_clk``   status acknowledge synchronizer, status
+                                request flop and its start delay flop, event
+                                toggle, merge and hold-off flops
+``core_rst_n``   ``fabric_clk`` the ``mcdi_sync`` that tells the fabric logic
+                                that the core is in reset
+``fabric_rst_n`` ``core_clk``   the ``mcdi_sync`` that tells the core logic
+                                that the fabric is in reset
+================ ============== ==============================================
+
+Every other crossing flop takes its own domain's reset. These are the enable,
+event and status request synchronizers, the command request and acknowledge
+synchronizers, the capture acknowledge synchronizer, and the remaining
+handshake state of each side.
+
+Both choices are safe. A flop in the first two rows holds handshake state
+that must start again when either side resets, and it is released two edges
+after both resets have ended, so it never acts on a level launched before or
+during a reset. A synchronizer on its own domain's reset samples a flop that
+the other domain's reset holds at its reset value, so it sees at most one
+clean change, which it synchronizes like any other. The receiving logic
+takes that change as a normal step of its handshake or level, or ignores it
+while it sees the other domain in reset.
 
 Logic that must know whether the other domain is in reset takes the reset
 synchronizer's output through a further ``mcdi_sync``. This covers the capture
@@ -602,9 +651,8 @@ inside ``mcdi_sync``, and no other flop samples a signal of the other domain.
 ===================== ============== ==============================================
 Crossing              Direction      Structure
 ===================== ============== ==============================================
-Other domain's reset  both ways      ``mcdi_reset_sync`` on the reset pins of the
-                                     receiving crossing flops, then ``mcdi_sync``
-                                     for logic
+Other domain's reset  both ways      ``mcdi_reset_sync`` on the reset pins listed
+                                     in section 6.3, then ``mcdi_sync`` for logic
 MAIN_EN, PIP_EN       fabric to core ``mcdi_sync`` on each level
 Configuration capture both ways      request from the core, acknowledge from the
                                      fabric, 361 data bits (``capture_t``) held
@@ -819,12 +867,14 @@ Total       1,497       core height
 The height is the sum of the bands plus the two margins, and the width follows
 from it at 3:1. Row N sets the minimum width. Its four 512x32 macros (683.1 x
 416.54 um) and three 256x32 macros (479.78 x 397.5 um) need 4 x 683.1 + 3 x
-479.8 = 4,172 um. The remaining 358 um of core width holds the six gaps, which
-therefore average about 60 um. The two gaps beside the current-field pair
-carry the AXI read data south, 64 bits each, and are made wider than the
-others. Row S needs 8 x 479.8 = 3,838 um, which leaves 692 um for its seven
-gaps (about 99 um each). Both rows end flush with the core edges, and the
-estimator is placed over the centre of row S.
+479.8 = 4,172 um. The remaining 358 um of core width holds the six gaps,
+shared by weight. The global route overflowed most inside the output pair,
+inside the current-field pair and east of the above macro, so these three
+gaps have weight 1.3 (about 70 um) and the other three 0.9 (about 49 um).
+The two narrow gaps beside the current-field pair carry the AXI read data
+south, 64 bits each. Row S needs 8 x 479.8 = 3,838 um, which leaves 692 um
+for its seven gaps (about 99 um each). Both rows end flush with the core
+edges, and the estimator is placed over the centre of row S.
 
 9.2 Utilization
 ---------------
@@ -898,9 +948,11 @@ centre.
 25,266 registers and the 30 SRAM clock pins, so the macros are balanced
 against the registers and not on a tree of their own. The five core clock
 gates are sinks of the same tree, and the tree builder balances each gated
-branch against the free ones as far as it can. Leaves drive at most 24
-sinks within 150 um, and wires longer than 600 um get repeaters. Routing
-spreads the arrivals further than the estimates show, mostly at the AXI port
+branch against the free ones as far as it can. Leaf clusters hold up to 40
+sinks within 150 um, which keeps the levels few, because every level adds
+latency that the derates take from the port budgets and from hold. Wires
+longer than 600 um get repeaters. Routing spreads the arrivals further than
+the estimates show, mostly at the AXI port
 registers in the north strip, whose clock wires cross the northern macro row,
 so the tree is evened out again on the extracted wires after the detailed
 route. ``fabric_clk`` has its own tree for its 1,000 registers. Core-domain
