@@ -56,7 +56,11 @@
       "+test=temporal",
       "+test=workload",
       "+test=registers",
-      "+test=restart"
+      "+test=restart",
+      "+test=height_max",
+      "+test=height_zero",
+      "+test=width_small",
+      "+test=width_odd"
     ]
   },
   "spec": "doc/spec.rst",

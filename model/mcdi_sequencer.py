@@ -113,6 +113,11 @@ class ModelError(Exception):
 # =============================================================================
 
 
+def size_in_range(width, height):
+    return (width % 8 == 0 and 16 <= width <= 1920
+            and height % 4 == 0 and 8 <= height <= 540)
+
+
 @dataclass
 class Entry:
     input: str
@@ -127,6 +132,7 @@ class Entry:
     vec_addr: int
     params: Params
     valid: bool = True
+    out_of_range: bool = False
 
     @property
     def block_cols(self):
@@ -521,19 +527,19 @@ class Sequencer:
             vec_addr=self.input_reg(name, VEC_BASE)
             + (number % 2) * self.input_reg(name, VEC_BUF),
             params=params)
+        if not size_in_range(entry.width, entry.height):
+            entry.valid = False
+            entry.out_of_range = True
         self.check_entry(entry)
         state.pending_capture = self.now()
         self.record(entry)
         return entry
 
     def check_entry(self, entry):
-        if entry.width % 8 or not 16 <= entry.width <= 1920:
-            raise ModelError(f"width {entry.width} out of range")
-        if entry.height % 4 or not 8 <= entry.height <= 540:
-            raise ModelError(f"height {entry.height} out of range")
-        end = max(entry.frame_lines()[-1][0] + 2 * entry.width, entry.field_span()[1],
-                  entry.vector_rows()[-1][0] + 2 * entry.block_cols)
-        if end > DRAM_BYTES:
+        ends = [addr + size for addr, size in entry.frame_lines() + entry.vector_rows()]
+        if entry.height:
+            ends.append(entry.field_span()[1])
+        if max(ends, default=0) > DRAM_BYTES:
             raise ModelError("buffers lie outside the 4 MB DRAM")
 
     def record(self, entry):
