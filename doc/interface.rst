@@ -171,8 +171,11 @@ Offset Name          Access Reset      Fields
                                        buffers
 ====== ============= ====== ========== ========================================
 
-Values outside the stated ranges give undefined output but never hang the
-block or write outside the programmed buffers' lines.
+A field whose captured WIDTH or HEIGHT lies outside its stated range is
+recorded as an invalid entry, so it is dropped with FIELD_DROPPED and writes
+nothing (section 4.2 of the specification). Other values outside the stated
+ranges give undefined output but never hang the block or write outside the
+programmed buffers' lines.
 
 3 Behaviour at the ports
 ========================

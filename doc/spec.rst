@@ -301,7 +301,9 @@ entry of field ``k`` is overwritten by field ``k + 8``. An entry holds the
 parity, ``W``, ``H`` and the field's three buffer addresses and two strides.
 A capture that is discarded (the fabric domain was seen in reset during the
 handshake) still takes a number, but its entry is marked invalid and the
-field is never processed, nor used as a previous or partner field.
+field is never processed, nor used as a previous or partner field. An entry
+whose ``W`` or ``H`` lies outside the range of section 2.1 is marked invalid
+in the same way.
 
 4.2 Processing order
 --------------------

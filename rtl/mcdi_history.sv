@@ -141,6 +141,7 @@ module mcdi_history (
   logic        stage_valid;
   logic [1:0]  stage_step;
   logic        stage_discard;
+  logic        stage_in_range;
   logic        stage_bottom;
   capture_t    stage;
   logic [27:0] stage_field_addr;
@@ -175,6 +176,17 @@ module mcdi_history (
     if (capture_ack) begin
       stage <= capture;
     end
+  end
+
+  // A size outside the ranges of the register map gives an invalid entry,
+  // which the queue drops, so the fetch engine never sees such a size.
+  always_ff @(posedge clk) begin
+    stage_in_range <= (stage.input_cfg.width[2:0] == 3'd0)
+                   && (stage.input_cfg.width >= 11'd16)
+                   && (stage.input_cfg.width <= 11'd1920)
+                   && (stage.input_cfg.height[1:0] == 2'd0)
+                   && (stage.input_cfg.height >= 10'd8)
+                   && (stage.input_cfg.height <= 10'd540);
   end
 
   always_ff @(posedge clk) begin
@@ -245,7 +257,7 @@ module mcdi_history (
         phase_next    <= '0;
         fields_seen   <= '0;
       end else if (stage_write) begin
-        entry_valid[write_slot]  <= !stage_discard;
+        entry_valid[write_slot]  <= !stage_discard && stage_in_range;
         entry_video[write_slot]  <= 1'b0;
         entry_parity[write_slot] <= stage_bottom;
         sequence_next            <= sequence_next + 8'd1;
