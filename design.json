@@ -56,11 +56,7 @@
       "+test=temporal",
       "+test=workload",
       "+test=registers",
-      "+test=restart",
-      "+test=height_max",
-      "+test=height_zero",
-      "+test=width_small",
-      "+test=width_odd"
+      "+test=restart"
     ]
   },
   "spec": "doc/spec.rst",

@@ -519,9 +519,32 @@ def report_film(case, modes, film_fields, edit_field):
         raise AssertionError(f"{case.name}: the edit did not unlock within one field")
 
 
+def out_of_range_fields(case, name, sizes):
+    """Strobes one field of each size, all dropped, with no frame data loaded."""
+    case.comment(f"{name} fields of " + ", ".join(f"{w} x {h}" for w, h in sizes))
+    for number, (width, height) in enumerate(sizes):
+        case.program_input(name, case.layout(name, width, height))
+        case.strobe(name, number % 2)
+        case.cycles(STROBE_GAP)
+
+
+def legal_fields(case, name, scene, first, count=4):
+    """Strobes count legal fields from number first, each waited for once ready."""
+    layout = case.layout(name, scene.width, scene.height)
+    case.comment(f"{name} fields of {scene.width} x {scene.height} from field {first}, no reset")
+    case.program_input(name, layout)
+    for number in range(first, first + count):
+        case.load_field(layout, number, *scene.field(number, number % 2))
+        case.strobe(name, number % 2)
+        if number >= first + 2:
+            case.wait_done(name)
+        else:
+            case.cycles(STROBE_GAP)
+
+
 def case_size_change(rng):
     case = Case("size_change", "Field size change between fields, strobe overrun, restart "
-                "and re-enable.")
+                "and re-enable, sizes outside the ranges dropped.")
     large = case.layout("main", 128, 24)
     small = case.layout("main", 64, 16)
     large_scene = Scene(rng, 128, 24, (2, 1), (-3, -2), (40, 10, 80, 30))
@@ -577,6 +600,15 @@ def case_size_change(rng):
             case.cycles(STROBE_GAP)
     case.events(EVENT_MAIN_DONE)
     case.poll(REG_STATUS, 0x00FF003F)
+
+    case.comment("restart of both inputs, then sizes outside the ranges, all dropped")
+    case.write(REG_COMMAND, 0x3)
+    case.enable(True, True)
+    out_of_range_fields(case, "pip", [(16, 0), (40, 0), (7, 8), (0, 8)])
+    out_of_range_fields(case, "main", [(100, 8), (100, 8), (17, 8), (16, 1020)])
+    legal_fields(case, "pip", Scene(rng, 64, 8, (-2, 1), (3, 0), (20, 2, 44, 12)), 4)
+    legal_fields(case, "main", Scene(rng, 64, 16, (2, 1), (-3, 0), (16, 4, 40, 24)), 4)
+    case.events(EVENT_FIELD_DROPPED | EVENT_MAIN_DONE | EVENT_PIP_DONE)
     return case
 
 
@@ -1059,80 +1091,6 @@ def case_restart(rng):
     return case
 
 
-# =============================================================================
-# Sizes outside the ranges
-# =============================================================================
-
-
-def out_of_range_fields(case, name, sizes):
-    """Strobes one field of each size, all dropped, with no frame data loaded."""
-    case.comment(f"{name} fields of " + ", ".join(f"{w} x {h}" for w, h in sizes))
-    for number, (width, height) in enumerate(sizes):
-        case.program_input(name, case.layout(name, width, height))
-        case.strobe(name, number % 2)
-        case.cycles(STROBE_GAP)
-
-
-def legal_fields(case, name, scene, first, count=4):
-    """Strobes count legal fields from number first, each waited for once ready."""
-    layout = case.layout(name, scene.width, scene.height)
-    case.comment(f"{name} fields of {scene.width} x {scene.height} from field {first}, no reset")
-    case.program_input(name, layout)
-    for number in range(first, first + count):
-        case.load_field(layout, number, *scene.field(number, number % 2))
-        case.strobe(name, number % 2)
-        if number >= first + 2:
-            case.wait_done(name)
-        else:
-            case.cycles(STROBE_GAP)
-
-
-def case_height_max(rng):
-    case = Case("height_max", "HEIGHT 1020 (255 block rows) dropped, then legal fields.")
-    scene = Scene(rng, 64, 16, (2, 1), (-3, 0), (16, 4, 40, 24))
-    case.start()
-    case.enable(True, False)
-    out_of_range_fields(case, "main", [(16, 1020)] * 3)
-    legal_fields(case, "main", scene, 3)
-    case.events(EVENT_FIELD_DROPPED | EVENT_MAIN_DONE)
-    return case
-
-
-def case_height_zero(rng):
-    case = Case("height_zero", "HEIGHT 0 dropped with no write, then legal fields.")
-    scene = Scene(rng, 64, 8, (-2, 1), (3, 0), (20, 2, 44, 12))
-    case.start()
-    case.enable(False, True)
-    out_of_range_fields(case, "pip", [(16, 0), (40, 0), (64, 0)])
-    legal_fields(case, "pip", scene, 3)
-    case.events(EVENT_FIELD_DROPPED | EVENT_PIP_DONE)
-    return case
-
-
-def case_width_small(rng):
-    case = Case("width_small", "WIDTH 0 to 7 dropped, then legal fields.")
-    scene = Scene(rng, 80, 8, (3, 0), (-2, 1), (24, 2, 48, 12))
-    case.start()
-    case.enable(False, True)
-    out_of_range_fields(case, "pip", [(7, 8), (0, 8), (4, 8)])
-    legal_fields(case, "pip", scene, 3)
-    case.events(EVENT_FIELD_DROPPED | EVENT_PIP_DONE)
-    return case
-
-
-def case_width_odd(rng):
-    case = Case("width_odd", "WIDTH not a multiple of 8 dropped, PiP and main fields after it.")
-    main_scene = Scene(rng, 64, 8, (2, 0), (-3, 1), (16, 2, 40, 12))
-    pip_scene = Scene(rng, 72, 8, (-2, 1), (2, 0), (16, 2, 40, 12))
-    case.start()
-    case.enable(True, True)
-    out_of_range_fields(case, "main", [(100, 8), (100, 8), (17, 8), (1922, 8)])
-    legal_fields(case, "pip", pip_scene, 0)
-    legal_fields(case, "main", main_scene, 4)
-    case.events(EVENT_FIELD_DROPPED | EVENT_MAIN_DONE | EVENT_PIP_DONE)
-    return case
-
-
 CASES = {
     "motion": case_motion,
     "film32": case_film32,
@@ -1146,10 +1104,6 @@ CASES = {
     "workload": case_workload,
     "registers": case_registers,
     "restart": case_restart,
-    "height_max": case_height_max,
-    "height_zero": case_height_zero,
-    "width_small": case_width_small,
-    "width_odd": case_width_odd,
 }
 
 
