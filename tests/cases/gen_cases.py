@@ -377,10 +377,11 @@ class Case:
     def regions(self):
         spans = {}
         for entry in self.model.entries:
-            if not entry.valid:
+            if not entry.valid and not entry.out_of_range:
                 continue
             for addr, size in entry.frame_lines() + entry.vector_rows():
-                spans[addr] = max(size, spans.get(addr, 0))
+                if size:
+                    spans[addr] = max(size, spans.get(addr, 0))
         ordered = sorted(spans.items())
         for (addr, size), (next_addr, _) in zip(ordered, ordered[1:]):
             if addr + size > next_addr:
@@ -531,9 +532,32 @@ def report_film(case, modes, film_fields, edit_field):
         raise AssertionError(f"{case.name}: the edit did not unlock within one field")
 
 
+def out_of_range_fields(case, name, sizes):
+    """Strobes one field of each size, all dropped, with no frame data loaded."""
+    case.comment(f"{name} fields of " + ", ".join(f"{w} x {h}" for w, h in sizes))
+    for number, (width, height) in enumerate(sizes):
+        case.program_input(name, case.layout(name, width, height))
+        case.strobe(name, number % 2)
+        case.cycles(STROBE_GAP)
+
+
+def legal_fields(case, name, scene, first, count=4):
+    """Strobes count legal fields from number first, each waited for once ready."""
+    layout = case.layout(name, scene.width, scene.height)
+    case.comment(f"{name} fields of {scene.width} x {scene.height} from field {first}, no reset")
+    case.program_input(name, layout)
+    for number in range(first, first + count):
+        case.load_field(layout, number, *scene.field(number, number % 2))
+        case.strobe(name, number % 2)
+        if number >= first + 2:
+            case.wait_done(name)
+        else:
+            case.cycles(STROBE_GAP)
+
+
 def case_size_change(rng):
     case = Case("size_change", "Field size change between fields, strobe overrun, restart "
-                "and re-enable.")
+                "and re-enable, sizes outside the ranges dropped.")
     large = case.layout("main", 128, 24)
     small = case.layout("main", 64, 16)
     large_scene = Scene(rng, 128, 24, (2, 1), (-3, -2), (40, 10, 80, 30))
@@ -589,6 +613,15 @@ def case_size_change(rng):
             case.cycles(STROBE_GAP)
     case.events(EVENT_MAIN_DONE)
     case.poll(REG_STATUS, 0x00FF003F)
+
+    case.comment("restart of both inputs, then sizes outside the ranges, all dropped")
+    case.write(REG_COMMAND, 0x3)
+    case.enable(True, True)
+    out_of_range_fields(case, "pip", [(16, 0), (40, 0), (7, 8), (0, 8)])
+    out_of_range_fields(case, "main", [(100, 8), (100, 8), (17, 8), (16, 1020)])
+    legal_fields(case, "pip", Scene(rng, 64, 8, (-2, 1), (3, 0), (20, 2, 44, 12)), 4)
+    legal_fields(case, "main", Scene(rng, 64, 16, (2, 1), (-3, 0), (16, 4, 40, 24)), 4)
+    case.events(EVENT_FIELD_DROPPED | EVENT_MAIN_DONE | EVENT_PIP_DONE)
     return case
 
 
