@@ -140,3 +140,18 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops, chains and the scan_out gates are added after the floorplan and after global placement"
+
+# ----------------------------------------------------------------------------
+# Repair cases
+# ----------------------------------------------------------------------------
+
+# The bench holds its twelve runs, the most that it may have, and their cases
+# are locked. The cases of the RTL repairs run as a second bench of the same
+# top: each repeats a locked case and continues it with the stimulus that the
+# repaired fault needs (write data ahead of AWREADY and late write responses,
+# COMMAND writes back to back, sizes outside the ranges).
+[[extra_bench]]
+top       = "mcdi_tb"
+files     = ["tb/mcdi_tb_ahb_master.sv", "tb/mcdi_tb_axi_memory.sv", "tb/mcdi_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=axi_order", "+test=command_pair", "+test=size_ranges"]

@@ -555,9 +555,13 @@ def legal_fields(case, name, scene, first, count=4):
             case.cycles(STROBE_GAP)
 
 
-def case_size_change(rng):
-    case = Case("size_change", "Field size change between fields, strobe overrun, restart "
-                "and re-enable, sizes outside the ranges dropped.")
+def case_size_change(rng, extended=False):
+    if extended:
+        case = Case("size_ranges", "Field size change between fields, strobe overrun, restart "
+                    "and re-enable, sizes outside the ranges dropped.")
+    else:
+        case = Case("size_change", "Field size change between fields, strobe overrun, restart "
+                    "and re-enable.")
     large = case.layout("main", 128, 24)
     small = case.layout("main", 64, 16)
     large_scene = Scene(rng, 128, 24, (2, 1), (-3, -2), (40, 10, 80, 30))
@@ -613,6 +617,8 @@ def case_size_change(rng):
             case.cycles(STROBE_GAP)
     case.events(EVENT_MAIN_DONE)
     case.poll(REG_STATUS, 0x00FF003F)
+    if not extended:
+        return case
 
     case.comment("restart of both inputs, then sizes outside the ranges, all dropped")
     case.write(REG_COMMAND, 0x3)
@@ -625,9 +631,12 @@ def case_size_change(rng):
     return case
 
 
-def case_axi_error(rng):
-    case = Case("axi_error", "A read burst answered with SLVERR, frames unchanged; AWREADY held "
-                "until a write beat waits; writes answered 400 cycles late.")
+def case_axi_error(rng, extended=False):
+    if extended:
+        case = Case("axi_order", "A read burst answered with SLVERR, frames unchanged; AWREADY held "
+                    "until a write beat waits; writes answered 400 cycles late.")
+    else:
+        case = Case("axi_error", "A read burst answered with SLVERR, frames unchanged.")
     main = case.layout("main", 96, 16)
     pip = case.layout("pip", 64, 8)
     main_scene = Scene(rng, 96, 16, (1, 2), (-2, 1), (30, 6, 60, 24))
@@ -654,6 +663,8 @@ def case_axi_error(rng):
         else:
             case.cycles(STROBE_GAP)
     case.events(EVENT_MAIN_DONE | EVENT_PIP_DONE)
+    if not extended:
+        return case
 
     case.comment("main fields 3 to 5 with AWREADY held until a write beat waits for its address")
     case.aw_after_data(True)
@@ -944,9 +955,13 @@ def case_workload(rng):
     return case
 
 
-def case_registers(rng):
-    case = Case("registers", "Register fields, unlisted addresses, wrong sizes, interrupt masking, "
-                "COMMAND writes while the core is held in reset and COMMAND writes back to back.")
+def case_registers(rng, extended=False):
+    if extended:
+        case = Case("command_pair", "Register fields, unlisted addresses, wrong sizes, interrupt masking, "
+                    "COMMAND writes while the core is held in reset and COMMAND writes back to back.")
+    else:
+        case = Case("registers", "Register fields, unlisted addresses, wrong sizes, interrupt masking "
+                    "and COMMAND writes while the core is held in reset.")
     main = case.layout("main", 40, 8)
     pip = case.layout("pip", 40, 8)
     main_scene = Scene(rng, 40, 8, (2, 1), (-1, 0), (8, 2, 24, 12))
@@ -1056,6 +1071,8 @@ def case_registers(rng):
         case.cycles(STROBE_GAP)
     case.wait_done("main")
     case.events(EVENT_MAIN_DONE)
+    if not extended:
+        return case
 
     # New pictures after each restart, so that a restart not carried out
     # writes a frame buffer that the checks do not expect
@@ -1161,7 +1178,14 @@ CASES = {
     "workload": case_workload,
     "registers": case_registers,
     "restart": case_restart,
+    "axi_order": lambda rng: case_axi_error(rng, extended=True),
+    "command_pair": lambda rng: case_registers(rng, extended=True),
+    "size_ranges": lambda rng: case_size_change(rng, extended=True),
 }
+
+# Each repair case repeats a locked case and continues it, so it draws its
+# pictures from that case's seed
+SEEDS = {"axi_order": "axi_error", "command_pair": "registers", "size_ranges": "size_change"}
 
 
 def main():
@@ -1172,7 +1196,7 @@ def main():
 
     names = arguments.names or list(CASES)
     for name in names:
-        rng = np.random.default_rng(sum(map(ord, name)))
+        rng = np.random.default_rng(sum(map(ord, SEEDS.get(name, name))))
         case = CASES[name](rng)
         folder = case.finish(Path(arguments.out))
         replayed = replay(folder)
