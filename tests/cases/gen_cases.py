@@ -217,11 +217,13 @@ class Case:
         self.emit(f"strobe {name} {parity}")
         return entry
 
-    def wait_done(self, name, count=None):
+    def wait_done(self, name, count=None, measure=False):
         if count is None:
             count = self.model.inputs[name].done_count + 1
         completed = self.model.wait_done(name, count)
         self.emit(f"wait_done {name} {count}")
+        if measure:
+            self.measure_start()
         for processed in completed:
             self.check_field(processed)
         return completed
@@ -855,13 +857,11 @@ def case_workload(rng):
         case.strobe("main", number % 2)
         case.strobe("pip", (number + 1) % 2)
         case.cycles(STROBE_GAP)
-        if number == 2:
-            case.measure_start()
     for number in range(4, total):
         case.wait_done("main")
         case.load_field(main, number, *main_scene.field(number, number % 2))
         case.strobe("main", number % 2)
-        case.wait_done("pip")
+        case.wait_done("pip", measure=(number == 5))
         case.load_field(pip, number, *pip_scene.field(number, (number + 1) % 2))
         case.strobe("pip", (number + 1) % 2)
     case.wait_done("main", total - 2)
