@@ -33,42 +33,71 @@ module mcdi_tilebuf (
 );
 
   // --------------------------------------------------------------------------
-  // Fill beat, written as two words in free port-0 cycles
+  // Fill beats, written as two words in free port-0 cycles
   // --------------------------------------------------------------------------
 
+  // A spare beat register lets a beat wait here rather than in the read
+  // engine, whose window beats behind it would otherwise stall.
   logic        beat_valid;
   logic        beat_second;
   logic [8:0]  beat_addr;
   logic [63:0] beat_luma;
   logic [63:0] beat_chroma;
   logic        beat_write;
+  logic        beat_free;
+  logic        spare_valid;
+  logic [8:0]  spare_addr;
+  logic [63:0] spare_luma;
+  logic [63:0] spare_chroma;
+  logic [8:0]  take_addr;
   logic        fill_take;
 
   assign beat_write     = beat_valid && !p0_busy;
-  assign tilefill_ready = !beat_valid || (beat_write && beat_second);
+  assign beat_free      = !beat_valid || (beat_write && beat_second);
+  assign tilefill_ready = !spare_valid;
   assign fill_take      = tilefill_valid && tilefill_ready;
+
+  // Half h, line i, word column w at 256 h + 28 i + w
+  assign take_addr = {tilefill_half, 8'(28 * tilefill_line) + 8'(tilefill_wcol)};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_valid  <= 1'b0;
       beat_second <= 1'b0;
-    end else if (fill_take) begin
-      beat_valid  <= 1'b1;
-      beat_second <= 1'b0;
-    end else if (beat_write) begin
-      beat_second <= 1'b1;
-      if (beat_second) begin
-        beat_valid <= 1'b0;
+      spare_valid <= 1'b0;
+    end else begin
+      if (beat_free && (spare_valid || fill_take)) begin
+        beat_valid  <= 1'b1;
+        beat_second <= 1'b0;
+      end else if (beat_write) begin
+        beat_second <= 1'b1;
+        if (beat_second) begin
+          beat_valid <= 1'b0;
+        end
+      end
+
+      if (fill_take && !beat_free) begin
+        spare_valid <= 1'b1;
+      end else if (beat_free) begin
+        spare_valid <= 1'b0;
       end
     end
   end
 
-  // Half h, line i, word column w at 256 h + 28 i + w
   always_ff @(posedge clk) begin
-    if (fill_take) begin
-      beat_addr   <= {tilefill_half, 8'(28 * tilefill_line) + 8'(tilefill_wcol)};
+    if (beat_free && spare_valid) begin
+      beat_addr   <= spare_addr;
+      beat_luma   <= spare_luma;
+      beat_chroma <= spare_chroma;
+    end else if (beat_free && fill_take) begin
+      beat_addr   <= take_addr;
       beat_luma   <= tilefill_luma;
       beat_chroma <= tilefill_chroma;
+    end
+    if (fill_take && !beat_free) begin
+      spare_addr   <= take_addr;
+      spare_luma   <= tilefill_luma;
+      spare_chroma <= tilefill_chroma;
     end
   end
 
