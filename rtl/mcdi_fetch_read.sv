@@ -77,7 +77,8 @@ module mcdi_fetch_read (
   localparam logic [1:0] DEST_VECTOR = 2'd2;
 
   localparam int DESC_DEPTH  = 8;
-  localparam int WINDOW_LEAD = 96;
+  localparam int WINDOW_LEAD = 72;
+  localparam int TILE_PIECE  = 2;
 
   // Field size in beats (8 pixels) and vector words (2 vectors)
   logic [7:0] width_beats;
@@ -126,6 +127,10 @@ module mcdi_fetch_read (
   logic [8:0]         tile_first_beat;
   logic [3:0]         tile_skip;
   logic [4:0]         tile_beats;
+  logic [4:0]         tile_piece;
+  logic [8:0]         tile_piece_beat;
+  logic [4:0]         tile_piece_beats;
+  logic               tile_line_end;
   logic [6:0]         tile_current_row;
   logic               tile_row_known;
   logic signed [11:0] tile_row_unclipped;
@@ -146,6 +151,11 @@ module mcdi_fetch_read (
   assign tile_step_y  = clip_line(tile_unclipped + 12'sd1, height);
   assign tile_new_row = !tile_row_known || (tile_row != tile_current_row);
 
+  // A line goes out in pieces of TILE_PIECE beats, so that window bursts
+  // come between them and the slower tile buffer writes hold no window beat
+  assign tile_line_end    = (tile_piece + 5'(TILE_PIECE) >= tile_beats);
+  assign tile_piece_beats = tile_line_end ? tile_beats - tile_piece : 5'(TILE_PIECE);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tile_active         <= 1'b0;
@@ -156,6 +166,8 @@ module mcdi_fetch_read (
       tile_first_beat     <= '0;
       tile_skip           <= '0;
       tile_beats          <= '0;
+      tile_piece          <= '0;
+      tile_piece_beat     <= '0;
       tile_current_row    <= '0;
       tile_row_known      <= 1'b0;
       tile_row_unclipped  <= '0;
@@ -166,12 +178,14 @@ module mcdi_fetch_read (
       tile_active      <= 1'b1;
       tile_gen_half    <= tile_half;
       tile_line        <= '0;
+      tile_piece       <= '0;
       tile_current_row <= tile_row;
       tile_row_known   <= 1'b1;
 
       // Beats inside the field: skip x = X0 - 8 on the first tile column
       tile_skip       <= (tile_col == 5'd0) ? 4'd1 : 4'd0;
       tile_first_beat <= (tile_col == 5'd0) ? 9'd0 : tile_x_beat - 9'd1;
+      tile_piece_beat <= (tile_col == 5'd0) ? 9'd0 : tile_x_beat - 9'd1;
       if (tile_col == 5'd0) begin
         tile_beats <= (tile_right > 9'd13) ? 5'd13 : 5'(tile_right);
       end else begin
@@ -194,15 +208,20 @@ module mcdi_fetch_read (
         tile_unclipped <= tile_row_unclipped;
         tile_y         <= tile_row_y;
       end
+    end else if (tile_take && !tile_line_end) begin
+      tile_piece      <= tile_piece + 5'(TILE_PIECE);
+      tile_piece_beat <= tile_piece_beat + 9'(TILE_PIECE);
     end else if (tile_take) begin
       if (tile_line == 4'd8) begin
         tile_active         <= 1'b0;
         tile_next_unclipped <= tile_unclipped;
         tile_next_y         <= tile_y;
       end
-      tile_line      <= tile_line + 4'd1;
-      tile_unclipped <= tile_unclipped + 12'sd1;
-      tile_y         <= tile_step_y;
+      tile_piece      <= '0;
+      tile_piece_beat <= tile_first_beat;
+      tile_line       <= tile_line + 4'd1;
+      tile_unclipped  <= tile_unclipped + 12'sd1;
+      tile_y          <= tile_step_y;
     end
   end
 
@@ -218,7 +237,7 @@ module mcdi_fetch_read (
       end else begin
         tile_line_addr <= tile_row_addr;
       end
-    end else if (tile_take) begin
+    end else if (tile_take && tile_line_end) begin
       if (tile_line == 4'd8) begin
         tile_next_addr <= tile_line_addr;
       end
@@ -365,10 +384,11 @@ module mcdi_fetch_read (
   // --------------------------------------------------------------------------
 
   // Vectors first, because they hold back the first tile of a row. Window
-  // lines come next while the window leads the freed columns by less than
-  // WINDOW_LEAD, because every block needs 32 columns beyond its own and the
-  // next tile is needed only 12 block columns later. Otherwise tile and
-  // window lines alternate while both are waiting.
+  // lines come next while the strip starts less than WINDOW_LEAD columns
+  // past win_free, so that no tile beat comes between the lines of a strip
+  // that a pair waits for. At a row start win_free is 0 while the pair at
+  // x = 40 waits for the strip at 64, which is why the lead exceeds 64.
+  // Otherwise tile pieces and window lines alternate while both wait.
   logic [11:0] window_column;
   logic        window_urgent;
 
@@ -438,12 +458,12 @@ module mcdi_fetch_read (
       split_final  <= 1'b0;
     end else if (tile_take) begin
       split_valid  <= 1'b1;
-      split_remain <= tile_beats;
-      split_column <= {4'd0, tile_skip};
+      split_remain <= tile_piece_beats;
+      split_column <= {3'd0, 5'(tile_skip) + tile_piece};
       split_dest   <= DEST_TILE;
       split_line   <= {1'b0, tile_line};
       split_half   <= tile_gen_half;
-      split_final  <= (tile_line == 4'd8);
+      split_final  <= (tile_line == 4'd8) && tile_line_end;
     end else if (window_take) begin
       split_valid  <= 1'b1;
       split_remain <= {2'd0, window_beats};
@@ -469,7 +489,7 @@ module mcdi_fetch_read (
 
   always_ff @(posedge clk) begin
     if (tile_take) begin
-      split_addr <= tile_line_addr + {19'd0, tile_first_beat};
+      split_addr <= tile_line_addr + {19'd0, tile_piece_beat};
     end else if (window_take) begin
       split_addr <= window_line_addr + {20'd0, window_strip_beat};
     end else if (vector_take) begin
