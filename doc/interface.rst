@@ -208,8 +208,10 @@ A strobe while the input is disabled           ignored, no event
 3.2 AXI4
 --------
 
-The master keeps up to 8 read bursts outstanding and issues bursts of 4 to
-16 beats, except where a line ends or a 4 KB boundary falls. Write data
+The master keeps up to 16 read bursts outstanding. Reads into the tile
+buffer are bursts of 2 beats and reads into the search window bursts of 4.
+Every other burst has 4 to 16 beats. A burst is shorter where a line ends or
+a 4 KB boundary falls. Write data
 follows its address in order. Read data returned with SLVERR or DECERR is
 used as returned, and the field completes normally. The error raises
 AXI_ERROR once for each erroneous beat or response that arrives in a cycle

@@ -365,6 +365,15 @@ estimator and the two lanes over the tile's blocks and writes the output
 pixels to the output buffer, from which the fetch engine writes frame lines
 back. Vectors go back to DRAM through the fetch engine.
 
+Read data arrives in order, and the tile buffer takes a beat in two free
+port-0 cycles while the window takes one a cycle. The fetch engine therefore
+reads tile lines in bursts of 2 beats, which alternate with the window's
+bursts of 4 beats (one strip line), and the tile buffer holds one spare beat.
+Vector rows are read first. The window is read alone while its next strip
+starts less than 72 columns beyond ``win_free``, which covers the strip that
+any waiting pair needs, even at a row start. Up to 16 read bursts are
+outstanding.
+
 A block slot is 16 cycles. In every slot the estimator judges the six
 candidates of one block (three window reads each), and each lane produces
 one missing pixel and its field-line partner per cycle, 16 pairs a block.

@@ -57,7 +57,7 @@ module mcdi_axi (
   output logic         axi_error
 );
 
-  localparam int MAX_READS  = 8;
+  localparam int MAX_READS  = 16;
   localparam int RFIFO_SIZE = 4;
 
   assign axi_arid = 4'd0;
@@ -75,8 +75,8 @@ module mcdi_axi (
   logic        ar_skid_valid;
   logic [27:0] ar_skid_addr;
   logic [3:0]  ar_skid_len;
-  logic [3:0]  read_pending;
-  logic [3:0]  read_pending_next;
+  logic [4:0]  read_pending;
+  logic [4:0]  read_pending_next;
   logic        read_slots;
   logic        rd_pop_last;
 
@@ -124,7 +124,7 @@ module mcdi_axi (
 
   // Bursts between request and last beat delivered
   assign rd_pop_last       = rd_valid && rd_ready && rd_last;
-  assign read_pending_next = read_pending + {3'd0, ar_push} - {3'd0, rd_pop_last};
+  assign read_pending_next = read_pending + {4'd0, ar_push} - {4'd0, rd_pop_last};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -132,11 +132,11 @@ module mcdi_axi (
       read_slots   <= 1'b0;
     end else begin
       read_pending <= read_pending_next;
-      read_slots   <= read_pending_next < 4'(MAX_READS);
+      read_slots   <= read_pending_next < 5'(MAX_READS);
     end
   end
 
-  assign rd_idle = (read_pending == 4'd0);
+  assign rd_idle = (read_pending == 5'd0);
 
   // --------------------------------------------------------------------------
   // Read data channel

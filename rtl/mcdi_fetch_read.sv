@@ -76,7 +76,7 @@ module mcdi_fetch_read (
   localparam logic [1:0] DEST_WINDOW = 2'd1;
   localparam logic [1:0] DEST_VECTOR = 2'd2;
 
-  localparam int DESC_DEPTH  = 8;
+  localparam int DESC_DEPTH  = 16;
   localparam int WINDOW_LEAD = 72;
   localparam int TILE_PIECE  = 2;
 
@@ -515,15 +515,15 @@ module mcdi_fetch_read (
   } desc_t;
 
   desc_t      desc_mem [DESC_DEPTH];
-  logic [2:0] desc_head;
-  logic [2:0] desc_tail;
-  logic [3:0] desc_count;
+  logic [3:0] desc_head;
+  logic [3:0] desc_tail;
+  logic [4:0] desc_count;
   logic       desc_push;
   logic       desc_pop;
   desc_t      desc_in;
   desc_t      desc;
 
-  assign desc_full = (desc_count == 4'(DESC_DEPTH));
+  assign desc_full = (desc_count == 5'(DESC_DEPTH));
   assign desc_push = split_issue && rd_req_ready;
 
   assign desc_in.dest        = split_dest;
@@ -541,12 +541,12 @@ module mcdi_fetch_read (
       desc_count <= '0;
     end else begin
       if (desc_push) begin
-        desc_tail <= desc_tail + 3'd1;
+        desc_tail <= desc_tail + 4'd1;
       end
       if (desc_pop) begin
-        desc_head <= desc_head + 3'd1;
+        desc_head <= desc_head + 4'd1;
       end
-      desc_count <= desc_count + {3'd0, desc_push} - {3'd0, desc_pop};
+      desc_count <= desc_count + {4'd0, desc_push} - {4'd0, desc_pop};
     end
   end
 
@@ -609,7 +609,7 @@ module mcdi_fetch_read (
     endcase
   end
 
-  assign out_load = rd_valid && (desc_count != 4'd0) && (!out_valid || out_ready);
+  assign out_load = rd_valid && (desc_count != 5'd0) && (!out_valid || out_ready);
   assign rd_ready = out_load && beat_done;
   assign desc_pop = rd_ready && burst_end;
 
@@ -706,6 +706,6 @@ module mcdi_fetch_read (
   end
 
   assign busy = tile_active || window_active || vector_active || split_valid
-             || (desc_count != 4'd0) || out_valid;
+             || (desc_count != 5'd0) || out_valid;
 
 endmodule
