@@ -371,8 +371,7 @@ reads tile lines in bursts of 2 beats, which alternate with the window's
 bursts of 4 beats (one strip line), and the tile buffer holds one spare beat.
 Vector rows are read first. The window is read alone while its next strip
 starts less than 72 columns beyond ``win_free``, which covers the strip that
-any waiting pair needs, even at a row start. Up to 16 read bursts are
-outstanding.
+any waiting pair needs, even at a row start.
 
 A block slot is 16 cycles. In every slot the estimator judges the six
 candidates of one block (three window reads each), and each lane produces
