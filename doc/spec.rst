@@ -371,7 +371,8 @@ reads tile lines in bursts of 2 beats, which alternate with the window's
 bursts of 4 beats (one strip line), and the tile buffer holds one spare beat.
 Vector rows are read first. The window is read alone while its next strip
 starts less than 72 columns beyond ``win_free``, which covers the strip that
-any waiting pair needs, even at a row start.
+any waiting pair needs, even at a row start. A strip is started only when it
+ends within 128 columns of ``win_free``.
 
 A block slot is 16 cycles. In every slot the estimator judges the six
 candidates of one block (three window reads each), and each lane produces

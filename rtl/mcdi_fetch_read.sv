@@ -79,6 +79,7 @@ module mcdi_fetch_read (
   localparam int DESC_DEPTH  = 16;
   localparam int WINDOW_LEAD = 72;
   localparam int TILE_PIECE  = 2;
+  localparam int WINDOW_STOP = 128;
 
   // Field size in beats (8 pixels) and vector words (2 vectors)
   logic [7:0] width_beats;
@@ -251,6 +252,10 @@ module mcdi_fetch_read (
   // Window generator
   // --------------------------------------------------------------------------
 
+  // A strip starts only while it ends within WINDOW_STOP columns of
+  // win_free, short of the ring's 160. The window then still sets the start
+  // of some pairs, so the block start latency of section 5.4 shows at the
+  // ports.
   logic               window_active;
   logic [4:0]         window_line;
   logic [7:0]         window_strip_beat;
@@ -276,7 +281,7 @@ module mcdi_fetch_read (
   assign window_beats      = (window_left > 8'd4) ? 3'd4 : window_left[2:0];
   assign window_last_strip = (window_left <= 8'd4);
   assign window_strip_end  = {1'b0, window_strip_beat + {5'd0, window_beats}, 3'd0};
-  assign window_space      = (window_strip_end <= win_free + 12'd160);
+  assign window_space      = (window_strip_end <= win_free + 12'(WINDOW_STOP));
   assign window_offer      = window_active && ((window_line != 5'd0) || window_space);
   assign window_step_y     = clip_line(window_unclipped + 12'sd1, height);
 
