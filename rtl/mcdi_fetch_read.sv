@@ -76,8 +76,10 @@ module mcdi_fetch_read (
   localparam logic [1:0] DEST_WINDOW = 2'd1;
   localparam logic [1:0] DEST_VECTOR = 2'd2;
 
-  localparam int DESC_DEPTH  = 8;
-  localparam int WINDOW_LEAD = 96;
+  localparam int DESC_DEPTH  = 16;
+  localparam int WINDOW_LEAD = 72;
+  localparam int TILE_PIECE  = 2;
+  localparam int WINDOW_STOP = 128;
 
   // Field size in beats (8 pixels) and vector words (2 vectors)
   logic [7:0] width_beats;
@@ -126,6 +128,10 @@ module mcdi_fetch_read (
   logic [8:0]         tile_first_beat;
   logic [3:0]         tile_skip;
   logic [4:0]         tile_beats;
+  logic [4:0]         tile_piece;
+  logic [8:0]         tile_piece_beat;
+  logic [4:0]         tile_piece_beats;
+  logic               tile_line_end;
   logic [6:0]         tile_current_row;
   logic               tile_row_known;
   logic signed [11:0] tile_row_unclipped;
@@ -146,6 +152,11 @@ module mcdi_fetch_read (
   assign tile_step_y  = clip_line(tile_unclipped + 12'sd1, height);
   assign tile_new_row = !tile_row_known || (tile_row != tile_current_row);
 
+  // A line goes out in pieces of TILE_PIECE beats, so that window bursts
+  // come between them and the slower tile buffer writes hold no window beat
+  assign tile_line_end    = (tile_piece + 5'(TILE_PIECE) >= tile_beats);
+  assign tile_piece_beats = tile_line_end ? tile_beats - tile_piece : 5'(TILE_PIECE);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tile_active         <= 1'b0;
@@ -156,6 +167,8 @@ module mcdi_fetch_read (
       tile_first_beat     <= '0;
       tile_skip           <= '0;
       tile_beats          <= '0;
+      tile_piece          <= '0;
+      tile_piece_beat     <= '0;
       tile_current_row    <= '0;
       tile_row_known      <= 1'b0;
       tile_row_unclipped  <= '0;
@@ -166,12 +179,14 @@ module mcdi_fetch_read (
       tile_active      <= 1'b1;
       tile_gen_half    <= tile_half;
       tile_line        <= '0;
+      tile_piece       <= '0;
       tile_current_row <= tile_row;
       tile_row_known   <= 1'b1;
 
       // Beats inside the field: skip x = X0 - 8 on the first tile column
       tile_skip       <= (tile_col == 5'd0) ? 4'd1 : 4'd0;
       tile_first_beat <= (tile_col == 5'd0) ? 9'd0 : tile_x_beat - 9'd1;
+      tile_piece_beat <= (tile_col == 5'd0) ? 9'd0 : tile_x_beat - 9'd1;
       if (tile_col == 5'd0) begin
         tile_beats <= (tile_right > 9'd13) ? 5'd13 : 5'(tile_right);
       end else begin
@@ -194,15 +209,20 @@ module mcdi_fetch_read (
         tile_unclipped <= tile_row_unclipped;
         tile_y         <= tile_row_y;
       end
+    end else if (tile_take && !tile_line_end) begin
+      tile_piece      <= tile_piece + 5'(TILE_PIECE);
+      tile_piece_beat <= tile_piece_beat + 9'(TILE_PIECE);
     end else if (tile_take) begin
       if (tile_line == 4'd8) begin
         tile_active         <= 1'b0;
         tile_next_unclipped <= tile_unclipped;
         tile_next_y         <= tile_y;
       end
-      tile_line      <= tile_line + 4'd1;
-      tile_unclipped <= tile_unclipped + 12'sd1;
-      tile_y         <= tile_step_y;
+      tile_piece      <= '0;
+      tile_piece_beat <= tile_first_beat;
+      tile_line       <= tile_line + 4'd1;
+      tile_unclipped  <= tile_unclipped + 12'sd1;
+      tile_y          <= tile_step_y;
     end
   end
 
@@ -218,7 +238,7 @@ module mcdi_fetch_read (
       end else begin
         tile_line_addr <= tile_row_addr;
       end
-    end else if (tile_take) begin
+    end else if (tile_take && tile_line_end) begin
       if (tile_line == 4'd8) begin
         tile_next_addr <= tile_line_addr;
       end
@@ -232,6 +252,10 @@ module mcdi_fetch_read (
   // Window generator
   // --------------------------------------------------------------------------
 
+  // A strip starts only while it ends within WINDOW_STOP columns of
+  // win_free, short of the ring's 160. The window then still sets the start
+  // of some pairs, so the block start latency of section 5.4 shows at the
+  // ports.
   logic               window_active;
   logic [4:0]         window_line;
   logic [7:0]         window_strip_beat;
@@ -257,7 +281,7 @@ module mcdi_fetch_read (
   assign window_beats      = (window_left > 8'd4) ? 3'd4 : window_left[2:0];
   assign window_last_strip = (window_left <= 8'd4);
   assign window_strip_end  = {1'b0, window_strip_beat + {5'd0, window_beats}, 3'd0};
-  assign window_space      = (window_strip_end <= win_free + 12'd160);
+  assign window_space      = (window_strip_end <= win_free + 12'(WINDOW_STOP));
   assign window_offer      = window_active && ((window_line != 5'd0) || window_space);
   assign window_step_y     = clip_line(window_unclipped + 12'sd1, height);
 
@@ -365,10 +389,11 @@ module mcdi_fetch_read (
   // --------------------------------------------------------------------------
 
   // Vectors first, because they hold back the first tile of a row. Window
-  // lines come next while the window leads the freed columns by less than
-  // WINDOW_LEAD, because every block needs 32 columns beyond its own and the
-  // next tile is needed only 12 block columns later. Otherwise tile and
-  // window lines alternate while both are waiting.
+  // lines come next while the strip starts less than WINDOW_LEAD columns
+  // past win_free, so that no tile beat comes between the lines of a strip
+  // that a pair waits for. At a row start win_free is 0 while the pair at
+  // x = 40 waits for the strip at 64, which is why the lead exceeds 64.
+  // Otherwise tile pieces and window lines alternate while both wait.
   logic [11:0] window_column;
   logic        window_urgent;
 
@@ -438,12 +463,12 @@ module mcdi_fetch_read (
       split_final  <= 1'b0;
     end else if (tile_take) begin
       split_valid  <= 1'b1;
-      split_remain <= tile_beats;
-      split_column <= {4'd0, tile_skip};
+      split_remain <= tile_piece_beats;
+      split_column <= {3'd0, 5'(tile_skip) + tile_piece};
       split_dest   <= DEST_TILE;
       split_line   <= {1'b0, tile_line};
       split_half   <= tile_gen_half;
-      split_final  <= (tile_line == 4'd8);
+      split_final  <= (tile_line == 4'd8) && tile_line_end;
     end else if (window_take) begin
       split_valid  <= 1'b1;
       split_remain <= {2'd0, window_beats};
@@ -469,7 +494,7 @@ module mcdi_fetch_read (
 
   always_ff @(posedge clk) begin
     if (tile_take) begin
-      split_addr <= tile_line_addr + {19'd0, tile_first_beat};
+      split_addr <= tile_line_addr + {19'd0, tile_piece_beat};
     end else if (window_take) begin
       split_addr <= window_line_addr + {20'd0, window_strip_beat};
     end else if (vector_take) begin
@@ -495,15 +520,15 @@ module mcdi_fetch_read (
   } desc_t;
 
   desc_t      desc_mem [DESC_DEPTH];
-  logic [2:0] desc_head;
-  logic [2:0] desc_tail;
-  logic [3:0] desc_count;
+  logic [3:0] desc_head;
+  logic [3:0] desc_tail;
+  logic [4:0] desc_count;
   logic       desc_push;
   logic       desc_pop;
   desc_t      desc_in;
   desc_t      desc;
 
-  assign desc_full = (desc_count == 4'(DESC_DEPTH));
+  assign desc_full = (desc_count == 5'(DESC_DEPTH));
   assign desc_push = split_issue && rd_req_ready;
 
   assign desc_in.dest        = split_dest;
@@ -521,12 +546,12 @@ module mcdi_fetch_read (
       desc_count <= '0;
     end else begin
       if (desc_push) begin
-        desc_tail <= desc_tail + 3'd1;
+        desc_tail <= desc_tail + 4'd1;
       end
       if (desc_pop) begin
-        desc_head <= desc_head + 3'd1;
+        desc_head <= desc_head + 4'd1;
       end
-      desc_count <= desc_count + {3'd0, desc_push} - {3'd0, desc_pop};
+      desc_count <= desc_count + {4'd0, desc_push} - {4'd0, desc_pop};
     end
   end
 
@@ -589,7 +614,7 @@ module mcdi_fetch_read (
     endcase
   end
 
-  assign out_load = rd_valid && (desc_count != 4'd0) && (!out_valid || out_ready);
+  assign out_load = rd_valid && (desc_count != 5'd0) && (!out_valid || out_ready);
   assign rd_ready = out_load && beat_done;
   assign desc_pop = rd_ready && burst_end;
 
@@ -686,6 +711,6 @@ module mcdi_fetch_read (
   end
 
   assign busy = tile_active || window_active || vector_active || split_valid
-             || (desc_count != 4'd0) || out_valid;
+             || (desc_count != 5'd0) || out_valid;
 
 endmodule
