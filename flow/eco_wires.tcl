@@ -73,6 +73,12 @@ dict for {net_name loads} $far {
     error "long wire $net_name has no driving cell"
   }
   set driver_name [[$driver getInst] getName]
+
+  # The reset and scan enable trees keep their own buffers and cells
+  if {[$net isDoNotTouch] || [[$driver getInst] isDoNotTouch]} {
+    puts "eco wire $net_name: left alone in a buffer tree"
+    continue
+  }
   set slack [get_property [get_pins $driver_name/[[$driver getMTerm] getName]] slack_max]
   set stronger [stronger_cell [[[$driver getInst] getMaster] getName]]
   if {$stronger ne ""} {
