@@ -536,6 +536,15 @@ gate-probes:
 gate-probes-bad:
 	python3 tests/cases/probes_bad/run_bad.py
 
+# Cases of the RTL repairs, the sign-off's second bench, and the RTL with
+# each repaired fault put back, which they must reject
+.PHONY: repair-cases repair-cases-bad
+repair-cases:
+	python3 scripts/repair_cases.py
+
+repair-cases-bad:
+	python3 tests/cases/repairs_bad/run_bad.py
+
 # Workload throughput against the memory's read latency, at both core
 # periods, on the bench copied with the memory model's latency changed; the
 # bad case is a copy whose latency line cannot be found
@@ -560,7 +569,8 @@ signoff-quick:
 # target fails at the end.
 SIGNOFF_CHECKS  := flow-gate flow-gate-straps flow-gate-sramslew check-floorplan reset-sim scan-sim-sramslew \
                    clock-skew-sramslew equiv-sramslew check-views handoff-check-bad model-timing-bad \
-                   straps-config sramslew-config supply-diff sram-slew-bad netlist-bench gate-probes
+                   straps-config sramslew-config supply-diff sram-slew-bad netlist-bench gate-probes \
+                   repair-cases
 SIGNOFF_AFTER   := sram-slew strap-current-sramslew
 SIGNOFF_THREADS ?= 8
 signoff: final views straps straps-views sramslew sramslew-views
@@ -581,8 +591,8 @@ signoff: final views straps straps-views sramslew sramslew-views
 # the views are built by make signoff
 ci: signoff-quick final flow-gate flow-gate-bad image early check-floorplan check-floorplan-bad \
     reset-sim reset-sim-bad scan-sim scan-sim-bad clock-skew clock-skew-bad equiv-final equiv-final-bad \
-    gate-probes gate-probes-bad mutants strap-current-bad straps-config straps-config-bad \
-    sramslew-config sramslew-config-bad latency-curve-bad
+    gate-probes gate-probes-bad repair-cases repair-cases-bad mutants strap-current-bad straps-config \
+    straps-config-bad sramslew-config sramslew-config-bad latency-curve-bad
 
 clean:
 	rm -rf $(BUILD)/kit $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/grid $(BUILD)/place $(BUILD)/groute $(BUILD)/image
