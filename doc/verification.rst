@@ -14,6 +14,12 @@ AHB-Lite master, and compares every frame and vector buffer that the script
 names with the expected data. The testbench knows nothing of the processing
 itself.
 
+The cases of the RTL repairs (axi_order, command_pair and size_ranges) run
+as a second bench of the same top in the sign-off's coverage and mutant
+checks, and on the RTL in the simulator with ``make repair-cases``.
+``make repair-cases-bad`` puts each repaired fault back into a copy of the
+RTL and passes only when the fault's case fails with the expected message.
+
 2 Case files
 ============
 

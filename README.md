@@ -186,6 +186,7 @@ the RTL of the 1.x releases, since no RTL change was needed at 9.0 ns.
 | `make check-views`, `make check-views-straps`, `make check-views-release` | the LEF and both models against the routed netlist, die and floorplan, of releases 1.2, 1.1 and 1.0 |
 | `make reset-sim`, `make scan-sim` | four-state reset simulation, shift through every chain of the routed netlist |
 | `make gate-probes` | the clock gate and block start probes on the RTL, which the sign-off bench may not hold |
+| `make repair-cases`, `make repair-cases-bad` | the repair cases of the second bench on the RTL in the simulator, and on copies of the RTL with each repaired fault put back, where each must fail |
 | `make clock-skew` | core-domain skew of the routed layout at both corners |
 | `make equiv-final`, `make equiv-sramslew` | the routed netlist of release 1.0 or 1.2 proved equal to the RTL |
 | `make netlist-bench` | the routed sky130 and the IHP netlists through every testbench run, frames compared |
