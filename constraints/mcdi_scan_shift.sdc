@@ -15,8 +15,9 @@ set_clock_uncertainty -hold  0.05 [get_clocks {core_clk fabric_clk}]
 
 source constraints/mcdi_common.sdc
 
-# The tester holds scan_en high while it shifts
-set_case_analysis 1 $scan_enable
+# scan_en has no case analysis here, although the tester holds it high while
+# it shifts. Its paths to the flops' scan enables, the clock gates and the
+# SRAM chip selects are then timed against its 10 ns port budget.
 
 # The tester holds the core reset inactive while it shifts
 set_case_analysis 1 $core_reset
@@ -60,9 +61,9 @@ foreach group [list $fabric_scan_out $ahb_outputs $irq_output] {
 # ----------------------------------------------------------------------------
 
 # No chain mixes the clocks (chains 0 to 6 on core_clk, chain 7 on
-# fabric_clk), and with scan_en at 1 every flop takes its scan input, so the
-# functional crossings between the clocks capture nothing while shifting.
-# Hold is therefore not checked between the clocks in this mode. Setup stays
-# checked at the shift period.
+# fabric_clk), and the tester holds scan_en high while it shifts, so every
+# flop takes its scan input and the functional crossings between the clocks
+# capture nothing. Hold is therefore not checked between the clocks in this
+# mode. Setup stays checked at the shift period.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
