@@ -146,6 +146,7 @@ $(FINAL): $(call hashed,flow/final.tcl flow/gds_pins.py) $(ECO)
 
 # Hand-off views of the routed block: its LEF abstract and a timing model at
 # each corner, each written in a session of its own
+VIEW_SOURCES := flow/views.tcl flow/low_phase.py flow/views_settings.tcl
 VIEWS := $(BUILD)/views/mcdi.lef $(BUILD)/views/mcdi_slow.lib $(BUILD)/views/mcdi_fast.lib
 views: $(VIEWS)
 $(BUILD)/views/mcdi.lef: $(call hashed,flow/views.tcl) $(FINAL)
@@ -153,7 +154,7 @@ $(BUILD)/views/mcdi.lef: $(call hashed,flow/views.tcl) $(FINAL)
 	FLOW_IN=$(BUILD)/final FLOW_OUT=$(BUILD)/views VIEW_CORNER=lef \
 	  $(LAYOUT) flow/views.tcl > $(BUILD)/views_lef.log 2>&1 || (tail -20 $(BUILD)/views_lef.log; exit 1)
 
-$(BUILD)/views/mcdi_%.lib: $(call hashed,flow/views.tcl) $(FINAL)
+$(BUILD)/views/mcdi_%.lib: $(call hashed,$(VIEW_SOURCES)) $(FINAL)
 	mkdir -p $(BUILD)/views
 	FLOW_IN=$(BUILD)/final FLOW_OUT=$(BUILD)/views VIEW_CORNER=$* \
 	  $(LAYOUT) flow/views.tcl > $(BUILD)/views_$*.log 2>&1 || (tail -20 $(BUILD)/views_$*.log; exit 1)
@@ -178,7 +179,7 @@ $(BUILD)/straps_views/mcdi.lef: $(call hashed,flow/views.tcl) $(STRAPS)
 	FLOW_IN=$(BUILD)/straps FLOW_OUT=$(BUILD)/straps_views VIEW_CORNER=lef \
 	  $(LAYOUT) flow/views.tcl > $(BUILD)/straps_views_lef.log 2>&1 || (tail -20 $(BUILD)/straps_views_lef.log; exit 1)
 
-$(BUILD)/straps_views/mcdi_%.lib: $(call hashed,flow/views.tcl) $(STRAPS)
+$(BUILD)/straps_views/mcdi_%.lib: $(call hashed,$(VIEW_SOURCES)) $(STRAPS)
 	mkdir -p $(BUILD)/straps_views
 	FLOW_IN=$(BUILD)/straps FLOW_OUT=$(BUILD)/straps_views VIEW_CORNER=$* \
 	  $(LAYOUT) flow/views.tcl > $(BUILD)/straps_views_$*.log 2>&1 || (tail -20 $(BUILD)/straps_views_$*.log; exit 1)
@@ -208,7 +209,7 @@ $(BUILD)/sramslew_views/mcdi.lef: $(call hashed,flow/views.tcl) $(SRAMSLEW)
 	FLOW_IN=$(BUILD)/sramslew FLOW_OUT=$(BUILD)/sramslew_views VIEW_CORNER=lef \
 	  $(LAYOUT) flow/views.tcl > $(BUILD)/sramslew_views_lef.log 2>&1 || (tail -20 $(BUILD)/sramslew_views_lef.log; exit 1)
 
-$(BUILD)/sramslew_views/mcdi_%.lib: $(call hashed,flow/views.tcl) $(SRAMSLEW)
+$(BUILD)/sramslew_views/mcdi_%.lib: $(call hashed,$(VIEW_SOURCES)) $(SRAMSLEW)
 	mkdir -p $(BUILD)/sramslew_views
 	FLOW_IN=$(BUILD)/sramslew FLOW_OUT=$(BUILD)/sramslew_views VIEW_CORNER=$* \
 	  $(LAYOUT) flow/views.tcl > $(BUILD)/sramslew_views_$*.log 2>&1 || (tail -20 $(BUILD)/sramslew_views_$*.log; exit 1)

@@ -51,3 +51,9 @@ if {[info exists ::env(FLOW_HOOK)]} {
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 write_timing_model -library_name mcdi_$view -cell_name mcdi $out_dir/mcdi_$view.lib
+
+# The writer asks of core_clk only the low phase that its own registers
+# need, and a chip timer compares only the period with the minimum period.
+# The half-cycle SRAM read paths need far more, which is written into the
+# pulse-width arc here.
+exec python3 flow/low_phase.py --corner $view $out_dir/mcdi_$view.lib >@ stdout
