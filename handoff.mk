@@ -99,20 +99,25 @@ check-views: $(LAYOUT_FILES) $(VIEW_FILES)
 	python3 scripts/check_views.py --lef $(HANDOFF_VIEWS)/mcdi.lef --slow $(HANDOFF_VIEWS)/mcdi_slow.lib \
 	  --fast $(HANDOFF_VIEWS)/mcdi_fast.lib --netlist $(HANDOFF_LAYOUT)/mcdi.v --def $(HANDOFF_LAYOUT)/6_final.def
 
-# The LEF and slow model with axi_bready removed, axi_awaddr[7] on the south
-# edge and the setup arc of fs_main removed, which the check must reject,
-# naming each fault
+# The LEF and both models with axi_bready removed, axi_awaddr[7] on the south
+# edge, the setup arc of fs_main removed, the slow model 0.1 ns short of the
+# core_clk low phase at its largest transition and the fast model without
+# the pulse-width arc of core_clk, which the check must reject, naming each
+# fault
 VIEWS_BAD := $(BUILD)/views_bad
 handoff-check-bad: $(LAYOUT_FILES) $(VIEW_FILES)
-	python3 tests/cases/views_bad/make_bad.py $(HANDOFF_VIEWS)/mcdi.lef $(HANDOFF_VIEWS)/mcdi_slow.lib $(VIEWS_BAD)
+	python3 tests/cases/views_bad/make_bad.py $(HANDOFF_VIEWS)/mcdi.lef $(HANDOFF_VIEWS)/mcdi_slow.lib \
+	  $(HANDOFF_VIEWS)/mcdi_fast.lib $(VIEWS_BAD)
 	if python3 scripts/check_views.py --lef $(VIEWS_BAD)/mcdi.lef --slow $(VIEWS_BAD)/mcdi_slow.lib \
-	  --fast $(HANDOFF_VIEWS)/mcdi_fast.lib --netlist $(HANDOFF_LAYOUT)/mcdi.v --def $(HANDOFF_LAYOUT)/6_final.def \
+	  --fast $(VIEWS_BAD)/mcdi_fast.lib --netlist $(HANDOFF_LAYOUT)/mcdi.v --def $(HANDOFF_LAYOUT)/6_final.def \
 	  > $(VIEWS_BAD)/check.log; then echo "the faults were not found"; exit 1; fi
 	grep '^FAIL' $(VIEWS_BAD)/check.log
 	grep -q '^FAIL lef_pins .*missing from the LEF: axi_bready$$' $(VIEWS_BAD)/check.log
 	grep -q '^FAIL slow_pins .*missing from the slow model: axi_bready$$' $(VIEWS_BAD)/check.log
 	grep -q '^FAIL north_edge .*axi_awaddr\[7\] (south)' $(VIEWS_BAD)/check.log
 	grep -q '^FAIL slow_arcs .*fs_main has no setup arc against core_clk' $(VIEWS_BAD)/check.log
+	grep -q '^FAIL slow_pulse .*1 of [0-9]* points short: [0-9.]* ns at 1\.[0-9]* ns, 4\.998 needed$$' $(VIEWS_BAD)/check.log
+	grep -q '^FAIL fast_pulse .*core_clk has 0 low pulse widths' $(VIEWS_BAD)/check.log
 	grep -q '^PASS fast_arcs ' $(VIEWS_BAD)/check.log
 
 # ----------------------------------------------------------------------------

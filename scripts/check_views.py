@@ -40,6 +40,10 @@ WITHOUT_ARCS = [
     (r"ahb_htrans\[0\]$", "unread, since IDLE and BUSY are answered alike"),
 ]
 
+# Low phase that core_clk needs, as the models must state it
+VIEW_SETTINGS = Path(__file__).resolve().parents[1] / "flow" / "views_settings.tcl"
+LOW_PHASE_TOLERANCE = 0.0005
+
 SETUP_TYPES = {"setup_rising", "recovery_rising"}
 HOLD_TYPES = {"hold_rising", "removal_rising"}
 OUTPUT_TYPES = {"rising_edge"}
@@ -451,6 +455,61 @@ def check_arcs(check, item, pins, netlist_bits):
                  f"{timed} functional pin bits timed against their clock; resets by {reset_text}")
 
 
+def low_phase_need(points, transition):
+    pairs = list(zip(points[0::2], points[1::2]))
+    if transition >= pairs[-1][0]:
+        return pairs[-1][1]
+    for (low, low_width), (high, high_width) in zip(pairs, pairs[1:]):
+        if transition <= high:
+            return low_width + max(transition - low, 0.0) / (high - low) * (high_width - low_width)
+    return pairs[0][1]
+
+
+def table_row(text):
+    return [float(value) for value in text.split(",")]
+
+
+def check_low_phase(check, item, library, points):
+    """The low pulse width of core_clk's pulse-width arc, against the need
+    at every clock transition of its table."""
+    def failed(text):
+        check.result(item, False, text)
+
+    cells = [cell for cell in library.find("cell") if cell.name() == "mcdi"]
+    pins = [pin for cell in cells for pin in cell.find("pin") if pin.name() == "core_clk"]
+    if len(pins) != 1:
+        return failed("no single pin core_clk")
+    arcs = [timing for timing in pins[0].find("timing")
+            if timing.attributes.get("timing_type") == ["min_pulse_width"]]
+    tables = [table for arc in arcs for table in arc.find("fall_constraint")]
+    if len(tables) != 1:
+        return failed(f"core_clk has {len(tables)} low pulse widths (min_pulse_width fall_constraint), not one")
+    table = tables[0]
+    index = table.attributes.get("index_1")
+    if index is None:
+        templates = [group for group in library.find("lu_table_template") if group.name() == table.name()]
+        if table.name() == "scalar":
+            index = [["0"]]
+        elif len(templates) != 1 or "index_1" not in templates[0].attributes:
+            return failed(f"line {table.line}: template {table.name()} has no index_1")
+        else:
+            index = templates[0].attributes["index_1"]
+    transitions = table_row(index[0][0])
+    values = table.attributes.get("values", [])
+    if len(values) != 1 or len(values[0]) != 1:
+        return failed(f"line {table.line}: the low pulse width of core_clk is not one row of values")
+    widths = table_row(values[0][0])
+    if len(widths) != len(transitions):
+        return failed(f"line {table.line}: {len(widths)} widths against {len(transitions)} transitions")
+    short = [f"{width:.3f} ns at {transition:.3f} ns, {low_phase_need(points, transition):.3f} needed"
+             for transition, width in zip(transitions, widths)
+             if width < low_phase_need(points, transition) - LOW_PHASE_TOLERANCE]
+    check.result(item, not short, "core_clk low pulse width " + (
+                 f"{len(short)} of {len(widths)} points short: {', '.join(short[:4])}" if short else
+                 f"{min(widths):.3f} to {max(widths):.3f} ns over {transitions[0]:.3f} to "
+                 f"{transitions[-1]:.3f} ns of transition, none below the need"))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lef", type=Path, required=True)
@@ -605,6 +664,13 @@ def main():
             check.result(f"{corner}_arcs", False, f"cannot be checked without the {corner} model's pins")
             continue
         check_arcs(check, f"{corner}_arcs", models[corner], netlist_bits)
+
+    # Low phase of core_clk
+    figures = settings.load(VIEW_SETTINGS)["core_clk_low_phase"]
+    for corner, points in zip(figures[0::2], figures[1::2]):
+        if cannot(f"{corner}_pulse", corner):
+            continue
+        check_low_phase(check, f"{corner}_pulse", read[corner], points)
 
     print(f"view check FAIL: {', '.join(check.failed)}" if check.failed else "view check PASS")
     sys.exit(1 if check.failed else 0)
