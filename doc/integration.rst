@@ -249,8 +249,10 @@ run route-14).
 8.2 Shift timing
 ----------------
 
-Both clock ports carry the 25 MHz shift clock, with ``scan_en`` and both
-resets held high. Every port has a budget of 10.0 ns against the shift clock.
+Both clock ports carry the 25 MHz shift clock, with both resets held high.
+Every port has a budget of 10.0 ns against the shift clock, ``scan_en``
+included, which is timed to every scan enable, clock gate and SRAM chip
+select.
 The shift mode is timed from the netlist and parasitics only, because the
 timing models describe the functional mode and have no arcs on the scan ports.
 Its slack in signoff-5 is listed below.

@@ -698,10 +698,11 @@ netlist.
 7.2 Shift mode
 --------------
 
-In ``scan_shift`` the constraints hold ``scan_en`` at 1 and both resets
-inactive by case analysis, because the tester drives the reset ports. Both
-clock ports carry the 25 MHz shift clock. ``scan_en`` reaches all flops and
-clock gates and is distributed by a buffer tree.
+In ``scan_shift`` the constraints hold both resets inactive by case
+analysis, because the tester drives the reset ports. Both clock ports carry
+the 25 MHz shift clock. ``scan_en`` reaches all flops, clock gates and SRAM
+chip selects through a buffer tree, and is timed from its port against the
+shift clock with the 10 ns budget of every port.
 
 7.3 Clock gates
 ---------------
@@ -1086,9 +1087,11 @@ func       ``set_max_delay`` of the destination    The clocks are asynchronous. 
            period with ``-ignore_clock_latency``,  keeps handshake data ahead of its
            and ``set_false_path -hold``, on each   qualifier and leaves the synchronizers
            crossing path                           their settling time.
-func       ``set_case_analysis 0`` on ``scan_en``  Shift paths are timed in scan_shift.
-scan_shift ``set_case_analysis 1`` on ``scan_en``, The tester holds shift enabled and both
-           ``core_rst_n`` and ``fabric_rst_n``     resets inactive.
+func       ``set_case_analysis 0`` on ``scan_en``  The chip holds ``scan_en`` low in
+                                                   functional operation. Shift paths and
+                                                   ``scan_en`` are timed in scan_shift.
+scan_shift ``set_case_analysis 1`` on              The tester holds both resets inactive.
+           ``core_rst_n`` and ``fabric_rst_n``
 scan_shift ``set_false_path -hold`` between        No chain mixes the clocks, and every
            ``core_clk`` and ``fabric_clk``, both   flop takes its scan input, so the
            ways                                    functional crossings capture nothing.
