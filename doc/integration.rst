@@ -467,13 +467,28 @@ window address path to ``u_core.u_window.u_bank1.u_macro/addr0[0]``
 
 The ``core_clk`` figure is therefore no failure at 100 MHz, and its 11 ps
 margin holds for a 1.5 ns clock transition. A chip timer compares only the
-period with it. It does not check the duty cycle, on which the half-cycle
-read paths depend, and the model's pulse-width arcs ask at most 1.73 ns of
-low phase. The low phase of ``core_clk`` at the block pin must be at
-least 4.56 ns at ss with a sharp edge (worst half-cycle path +0.443 ns at
-sign-off, to ``u_fetch.u_write.data_luma[0]``), and 4.995 ns with a 1.5 ns
-transition as the model writer reads it. ``fabric_clk`` leaves 9.4 ns of its
-20 ns period.
+period with it, so the duty cycle, on which the half-cycle read paths
+depend, is given by the minimum low pulse width of ``core_clk`` in both
+models. The views stage raises it to 5.0 ns less the worst slack of those
+paths, timed flat without clock reconvergence credit, as the model writer
+finds its minimum period. The figures were taken on the layout of release
+1.2 at the transitions listed below, and the models take straight lines
+between them, which lie above the measured curve at every table point.
+
+=========== ================= ================= =================
+Corner      Sharp edge (ns)   0.63 to 0.65 ns   1.5 ns transition
+=========== ================= ================= =================
+ss          4.832             4.896             4.998
+ff          2.057             2.227             2.437
+=========== ================= ================= =================
+
+Sign-off reads the worst half-cycle path at ss with a sharp edge at
++0.443 ns (to ``u_fetch.u_write.data_luma[0]``), a need of 4.56 ns, with its
+own extraction, the constraints' clock driver and reconvergence credit, so
+the models ask up to 0.27 ns more. A chip clock of 45/55 duty (4.5 ns low)
+fails the pulse-width check of the slow model, and one of 50/50 passes at
+every transition up to 1.5 ns. ``fabric_clk`` leaves 9.4 ns of its 20 ns
+period.
 
 The 111 MHz grade is not signed off. The slow model written from its layout
 of run grade-3, which sign-off read at -0.038 ns of setup and -0.057 ns of
