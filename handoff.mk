@@ -20,7 +20,7 @@ MODEL_TIMING := $(BUILD)/model_timing/$(notdir $(HANDOFF_LAYOUT:%/=%))
 MODELS       := $(BUILD)/models
 MODELS_BAD   := $(BUILD)/models_bad
 
-.PHONY: handoff check-views handoff-check-bad model-timing model-timing-bad
+.PHONY: handoff check-views handoff-check-bad model-timing model-timing-bad model-duty
 
 # The final stage writes its layout files beside its database
 $(addprefix $(BUILD)/final/,6_final.def mcdi.v mcdi.gds mcdi_slow.spef mcdi_fast.spef): $(FINAL)
@@ -186,3 +186,18 @@ model-timing-bad: model-timing
 	grep -q '^FAIL: axi_rvalid (core_clk) at ss setup: .* 0\.200 ns optimistic$$' $(MODELS_BAD)/model_timing.txt
 	grep -q '^FAIL: irq (fabric_clk) at ff hold: .* 0\.200 ns optimistic$$' $(MODELS_BAD)/model_timing.txt
 	test $$(grep -c '^FAIL' $(MODELS_BAD)/model_timing.txt) -eq 2
+
+# ----------------------------------------------------------------------------
+# Duty cycle of core_clk against the models
+# ----------------------------------------------------------------------------
+
+# A chip clock of 50/50 must pass the pulse-width check of each model at a
+# sharp edge and at 1.5 ns of transition, and one of 45/55 must fail at ss
+MODEL_DUTY := $(BUILD)/model_duty
+model-duty: $(VIEW_FILES)
+	rm -rf $(MODEL_DUTY) && mkdir -p $(MODEL_DUTY)
+	status=0; for corner in slow fast; do \
+	  DUTY_CORNER=$$corner DUTY_LEF=$(HANDOFF_VIEWS)/mcdi.lef DUTY_MODEL=$(HANDOFF_VIEWS)/mcdi_$$corner.lib \
+	    DUTY_OUT=$(MODEL_DUTY) $(TIMER) scripts/model_duty.tcl > $(MODEL_DUTY)/$$corner.log 2>&1 || status=1; \
+	  grep -h '^PASS\|^FAIL' $(MODEL_DUTY)/$$corner.log || { tail -n 3 $(MODEL_DUTY)/$$corner.log; status=1; }; \
+	done; exit $$status
