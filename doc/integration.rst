@@ -255,18 +255,24 @@ included, which is timed to every scan enable, clock gate and SRAM chip
 select.
 The shift mode is timed from the netlist and parasitics only, because the
 timing models describe the functional mode and have no arcs on the scan ports.
-Its slack in signoff-5 is listed below.
+Its slack on the layout of release 1.2 (run shift-1) is listed below.
 
-=================== ====== ==================
-Check               Corner Slack (ns)
-=================== ====== ==================
-setup               ss     +15.476
-hold                ss     +0.469
-hold                ff     +0.091
-port skew, core_clk ss     0.246 (limit 1.2)
-=================== ====== ==================
+============================== ====== ==================
+Check                          Corner Slack (ns)
+============================== ====== ==================
+setup                          ss     +15.431
+output setup, ``scan_en`` to   ss     +9.373
+``scan_out[0]``
+recovery from ``scan_en``      ss     +18.492
+hold                           ss     +0.464
+hold                           ff     +0.089
+port skew, ``core_clk``        ss     0.386 (limit 1.2)
+============================== ====== ==================
 
-The worst setup path of this mode starts at an SRAM read port.
+The worst setup path between registers starts at an SRAM read port. The
+worst path of the mode runs from ``scan_en`` through its buffer tree and the
+gate of ``scan_out[0]``. The layout does not time ``scan_en``, since it reads
+the functional constraints only, and leaves it 9.4 ns of the shift budget.
 
 9 Throughput
 ============
