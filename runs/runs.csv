@@ -157,3 +157,5 @@ ci-grade-3,CI,0.40,0.038,,0.066,,0,,"make ci on a clean clone of 7991ec6 with an
 checksums-grade,release checksums,,,,,,,,"make release-checksums in the working build after the grade's changes: no 1.x stage was out of date with its sources, and the DEF and netlist of releases 1.0, 1.1 and 1.2 matched all six checksums of runs/release_checksums.txt"
 power-grade3,power trial,0.40,,,,,,,"signoff --only bench,power,ir on the layout of grade-3 with a generated copy of the bench whose fabric period follows +fabric_period_ns, given as an extra bench and named as power.workload: refused (power.workload is plusargs or one of the main bench's runs), so the grade's power, drop and via4 currents stay unknown while the bench is locked; the copy and its generator were not kept"
 signoff-grade-3,whole run,0.40,-0.057,,0.082,,0,,"signoff run signoff/mcdi_111.toml -D layout=sramslew2 -j 8 --record on the layout of grade-3, 1 h 40 min, beside CI: SIGNOFF FAIL, 23 passed; failed slack (recovery -0.057 ns over 2 ends, setup -0.038 ns on one window bank address), electrical (two pins at 1.643 ns), clocks (port skew 0.522 ns), power and ir (the locked bench's fabric clock at 18.03 ns), goals (no drop figure); DRC 0 markers, LVS clean, hold +0.419/+0.082 ns, 280.3 Mpixel/s; 13 figures recorded under mcdi_111"
+lowphase-1,timing models,0.40,,,,,,,"make sramslew sramslew-views check-views handoff-check-bad model-duty handoff on release 1.2 (DEF and netlist equal to runs/release_checksums.txt): core_clk low pulse width 4.832 to 4.998 ns at ss and 2.057 to 2.437 ns at ff in both models, view check PASS, bad views FAIL slow_pulse and fast_pulse, a 45/55 clock fails the slow model (-0.332 ns) and 50/50 passes (+0.168 ns sharp, +0.002 ns at 1.5 ns); runs/low_phase.rst"
+shift-1,sign-off timing,0.40,0.161,,0.089,,,,"signoff run signoff/mcdi_sramslew.toml --only timing on release 1.2 with scan_en free in scan_shift: 8 of 8 timing checks passed; 51,607 endpoints timed from scan_en, worst scan_en to scan_out[0] +9.373 ns at ss, scan enables +17.114 ns, SRAM chip selects +19.715 ns; runs/low_phase.rst"
