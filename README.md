@@ -32,7 +32,7 @@ did not change. The grade's limits are those of release 1.2 but for
 | Setup, func, ss 1.60 V 100 C, 5% OCV, recovery included | slack at least 0 | +0.161 ns (recovery +0.864 ns) | record-sramslew | -0.038 ns (recovery -0.057 ns over 2 ends), open | signoff-grade-3 |
 | Hold and removal, func, ss and ff | slack at least 0 | +0.464 ns at ss, +0.089 ns at ff | record-sramslew | +0.419 ns at ss, +0.082 ns at ff (removal) | signoff-grade-3 |
 | Setup at tt and ff, hold and removal at tt, func | slack at least 0 | setup +2.205 ns at tt and +2.969 ns at ff, hold +0.191 ns at tt | record-sramslew | setup +1.870 ns at tt and +2.578 ns at ff, hold +0.134 ns at tt | signoff-grade-3 |
-| Setup and hold, scan_shift at 25 MHz | slack at least 0 | setup +15.431 ns at ss, hold as in func | record-sramslew | setup +15.750 ns at ss, hold as in func | signoff-grade-3 |
+| Setup and hold, scan_shift at 25 MHz | slack at least 0 | setup +15.431 ns at ss, `scan_en` to `scan_out[0]` +9.373 ns, hold as in func | record-sramslew, shift-1 | setup +15.750 ns at ss, hold as in func, `scan_en` untimed | signoff-grade-3 |
 | SRAM data and control inputs, 833 pins, ss and ff, both modes | at most 0.5 ns of slew | all within, worst 0.400 ns at ss (538 over in release 1.1, worst 1.314 ns) | sramslew-release14 | all within, worst 0.476 ns at ss, 0.201 ns at ff (624 over before the slew rounds, worst 1.708 ns) | sramslew-grade3 |
 | Core-domain skew, every register and SRAM clock pin | at most 0.6 ns | 0.455 ns at ss, 0.200 ns at ff | sramslew-5, own-sramslew | 0.607 ns at ss, over the limit, and 0.234 ns at ff | own-grade-3 |
 | Clock latency and port skew (sign-off's own figures) | registers on port paths within 300 ps of the mean, 500 ps with macros | pass, latency 5.30 ns at ss, port skew 0.301 ns, clock slew 117 ps at typical | record-sramslew | port skew 0.522 ns on one register, over 0.5 ns, open | signoff-grade-3 |
@@ -58,6 +58,7 @@ did not change. The grade's limits are those of release 1.2 but for
 | Hand-off views | pins, edges, layers and arcs as the netlist and floorplan give | pass (`make check-views`) | handoff-10 | not built for the layout of grade-3 | none |
 | Timing models against flat timing, per pin at ss setup and ff hold | no pin better than flat timing | none after padding (raw models +0.454 ns and +0.161 ns) | handoff-10 | not built for the layout of grade-3 | none |
 | Slow model's minimum period of `core_clk` | at most the period, or its paths shown | 9.991 ns at 10 ns, paths shown in the integration notes | handoff-10 | 9.103 ns at 9.0 ns, paths not traced | grade-3 |
+| Low phase of `core_clk` in both models | at least the need of the half-cycle SRAM read paths | 4.832 ns sharp to 4.998 ns at 1.5 ns at ss, 2.057 to 2.437 ns at ff; a 45/55 clock fails the slow model (`make model-duty`) | lowphase-1 | not built for the layout of grade-3 | none |
 
 ## Closed and open
 
