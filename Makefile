@@ -572,10 +572,11 @@ signoff-quick:
 # layouts and the grade's are built side by side.
 GRADE_CHECKS    := flow-gate flow-gate-sramslew check-floorplan reset-sim scan-sim-sramslew clock-skew-sramslew \
                    equiv-sramslew check-views handoff-check-bad model-timing-bad netlist-bench gate-probes
-RELEASE_CHECKS  := release-checksums release-checksums-bad sram-slew-bad
+RELEASE_CHECKS  := release-checksums release-checksums-bad sram-slew-bad low-phase-need-bad
 OWN_CHECKS      := flow-gate check-floorplan reset-sim scan-sim clock-skew netlist-bench check-views-release gate-probes
 STRAPS_CHECKS   := flow-gate-straps clock-skew-straps check-views-straps straps-config supply-diff
-SRAMSLEW_CHECKS := flow-gate-sramslew clock-skew-sramslew equiv-sramslew check-views model-duty scan-sim-sramslew sramslew-config
+SRAMSLEW_CHECKS := flow-gate-sramslew clock-skew-sramslew equiv-sramslew check-views model-duty low-phase-need scan-sim-sramslew \
+                   sramslew-config
 SIGNOFF_THREADS  ?= 8
 SIGNOFF_RELEASES ?=
 signoff_config.1.0 := mcdi

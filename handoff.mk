@@ -20,7 +20,7 @@ MODEL_TIMING := $(BUILD)/model_timing/$(notdir $(HANDOFF_LAYOUT:%/=%))
 MODELS       := $(BUILD)/models
 MODELS_BAD   := $(BUILD)/models_bad
 
-.PHONY: handoff check-views handoff-check-bad model-timing model-timing-bad model-duty
+.PHONY: handoff check-views handoff-check-bad model-timing model-timing-bad model-duty low-phase-need low-phase-need-bad
 
 # The final stage writes its layout files beside its database
 $(addprefix $(BUILD)/final/,6_final.def mcdi.v mcdi.gds mcdi_slow.spef mcdi_fast.spef): $(FINAL)
@@ -201,3 +201,28 @@ model-duty: $(VIEW_FILES)
 	    DUTY_OUT=$(MODEL_DUTY) $(TIMER) scripts/model_duty.tcl > $(MODEL_DUTY)/$$corner.log 2>&1 || status=1; \
 	  grep -h '^PASS\|^FAIL' $(MODEL_DUTY)/$$corner.log || { tail -n 3 $(MODEL_DUTY)/$$corner.log; status=1; }; \
 	done; exit $$status
+
+# The low-phase figures of flow/views_settings.tcl against the routed block,
+# at each point and halfway between points, and a copy with the sharp-edge
+# figure at ss 0.1 ns low, which must fail there
+LOW_PHASE := $(BUILD)/low_phase_need
+define low_phase_corners
+	pids=; for corner in slow fast; do \
+	  NEED_CORNER=$$corner NEED_DEF=$(HANDOFF_LAYOUT)/6_final.def NEED_SPEF=$(HANDOFF_LAYOUT)/mcdi_$$corner.spef \
+	    NEED_SETTINGS=$(1) $(TIMER) scripts/low_phase_need.tcl > $(2)_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h '^PASS\|^FAIL' $(2)_slow.log $(2)_fast.log; exit $$status
+endef
+
+low-phase-need: $(LAYOUT_FILES)
+	rm -rf $(LOW_PHASE) && mkdir -p $(LOW_PHASE)
+	$(call low_phase_corners,flow/views_settings.tcl,$(LOW_PHASE)/need)
+
+low-phase-need-bad: $(LAYOUT_FILES)
+	rm -rf $(LOW_PHASE)_bad && mkdir -p $(LOW_PHASE)_bad
+	sed 's/slow {0.0 4.832 /slow {0.0 4.732 /' flow/views_settings.tcl > $(LOW_PHASE)_bad/views_settings.tcl
+	grep -q 'slow {0.0 4.732 ' $(LOW_PHASE)_bad/views_settings.tcl
+	if ( $(call low_phase_corners,$(LOW_PHASE)_bad/views_settings.tcl,$(LOW_PHASE)_bad/need) ); then \
+	  echo "the low figure was accepted"; exit 1; fi
+	grep -q '^FAIL: slow transition 0\.000 ns: need 4\.83[0-9] ns, settings 4\.732 ns' $(LOW_PHASE)_bad/need_slow.log

@@ -8,7 +8,8 @@
 # figures. Each is 5.0 ns less the worst slack of those paths in flat timing
 # of the routed block with no reconvergence credit, which is how the model
 # writer finds its minimum period. Between the points the need is taken on
-# the straight line, which lies above the measured curve.
+# the straight line, which lies above the measured curve. make low-phase-need
+# measures the need again at each point and halfway between points.
 set core_clk_low_phase {
   slow {0.0 4.832  0.63 4.896  1.5 4.998}
   fast {0.0 2.057  0.65 2.227  1.5 2.437}
