@@ -45,8 +45,12 @@ Every path is ``u_core.u_outbuf`` read port to ``u_fetch.u_write`` (luma at
 ss, chroma at ff). The need at 1.5 ns agrees within 4 ps with the minimum
 period that the models state (9.991 ns at ss, 4.873 ns at ff). The straight
 lines of ``flow/views_settings.tcl`` lie on or above the need at every table
-point. No path runs from the rising to the falling edge, so the high phase
-keeps the writer's arc.
+point. ``make low-phase-need`` measures the need again at each point and
+halfway between them, where the lines lie at most 0.005 ns above it and
+within 1 ps of it at 1.065 ns (ss) and 1.075 ns (ff). Its bad case, with
+the sharp-edge figure at ss 0.1 ns low, fails at 0 and 0.315 ns. No path
+runs from the rising to the falling edge, so the high phase keeps the
+writer's arc.
 
 The pulse-width check of the slow model on a chip of one block instance,
 before and after, is listed below (``make model-duty``).
