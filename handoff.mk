@@ -20,7 +20,7 @@ MODEL_TIMING := $(BUILD)/model_timing/$(notdir $(HANDOFF_LAYOUT:%/=%))
 MODELS       := $(BUILD)/models
 MODELS_BAD   := $(BUILD)/models_bad
 
-.PHONY: handoff check-views handoff-check-bad model-timing model-timing-bad
+.PHONY: handoff check-views handoff-check-bad model-timing model-timing-bad model-duty low-phase-need low-phase-need-bad
 
 # The final stage writes its layout files beside its database
 $(addprefix $(BUILD)/final/,6_final.def mcdi.v mcdi.gds mcdi_slow.spef mcdi_fast.spef): $(FINAL)
@@ -99,20 +99,25 @@ check-views: $(LAYOUT_FILES) $(VIEW_FILES)
 	python3 scripts/check_views.py --lef $(HANDOFF_VIEWS)/mcdi.lef --slow $(HANDOFF_VIEWS)/mcdi_slow.lib \
 	  --fast $(HANDOFF_VIEWS)/mcdi_fast.lib --netlist $(HANDOFF_LAYOUT)/mcdi.v --def $(HANDOFF_LAYOUT)/6_final.def
 
-# The LEF and slow model with axi_bready removed, axi_awaddr[7] on the south
-# edge and the setup arc of fs_main removed, which the check must reject,
-# naming each fault
+# The LEF and both models with axi_bready removed, axi_awaddr[7] on the south
+# edge, the setup arc of fs_main removed, the slow model 0.1 ns short of the
+# core_clk low phase at its largest transition and the fast model without
+# the pulse-width arc of core_clk, which the check must reject, naming each
+# fault
 VIEWS_BAD := $(BUILD)/views_bad
 handoff-check-bad: $(LAYOUT_FILES) $(VIEW_FILES)
-	python3 tests/cases/views_bad/make_bad.py $(HANDOFF_VIEWS)/mcdi.lef $(HANDOFF_VIEWS)/mcdi_slow.lib $(VIEWS_BAD)
+	python3 tests/cases/views_bad/make_bad.py $(HANDOFF_VIEWS)/mcdi.lef $(HANDOFF_VIEWS)/mcdi_slow.lib \
+	  $(HANDOFF_VIEWS)/mcdi_fast.lib $(VIEWS_BAD)
 	if python3 scripts/check_views.py --lef $(VIEWS_BAD)/mcdi.lef --slow $(VIEWS_BAD)/mcdi_slow.lib \
-	  --fast $(HANDOFF_VIEWS)/mcdi_fast.lib --netlist $(HANDOFF_LAYOUT)/mcdi.v --def $(HANDOFF_LAYOUT)/6_final.def \
+	  --fast $(VIEWS_BAD)/mcdi_fast.lib --netlist $(HANDOFF_LAYOUT)/mcdi.v --def $(HANDOFF_LAYOUT)/6_final.def \
 	  > $(VIEWS_BAD)/check.log; then echo "the faults were not found"; exit 1; fi
 	grep '^FAIL' $(VIEWS_BAD)/check.log
 	grep -q '^FAIL lef_pins .*missing from the LEF: axi_bready$$' $(VIEWS_BAD)/check.log
 	grep -q '^FAIL slow_pins .*missing from the slow model: axi_bready$$' $(VIEWS_BAD)/check.log
 	grep -q '^FAIL north_edge .*axi_awaddr\[7\] (south)' $(VIEWS_BAD)/check.log
 	grep -q '^FAIL slow_arcs .*fs_main has no setup arc against core_clk' $(VIEWS_BAD)/check.log
+	grep -q '^FAIL slow_pulse .*1 of [0-9]* points short: [0-9.]* ns at 1\.[0-9]* ns, 4\.998 needed$$' $(VIEWS_BAD)/check.log
+	grep -q '^FAIL fast_pulse .*core_clk has 0 low pulse widths' $(VIEWS_BAD)/check.log
 	grep -q '^PASS fast_arcs ' $(VIEWS_BAD)/check.log
 
 # ----------------------------------------------------------------------------
@@ -181,3 +186,43 @@ model-timing-bad: model-timing
 	grep -q '^FAIL: axi_rvalid (core_clk) at ss setup: .* 0\.200 ns optimistic$$' $(MODELS_BAD)/model_timing.txt
 	grep -q '^FAIL: irq (fabric_clk) at ff hold: .* 0\.200 ns optimistic$$' $(MODELS_BAD)/model_timing.txt
 	test $$(grep -c '^FAIL' $(MODELS_BAD)/model_timing.txt) -eq 2
+
+# ----------------------------------------------------------------------------
+# Duty cycle of core_clk against the models
+# ----------------------------------------------------------------------------
+
+# A chip clock of 50/50 must pass the pulse-width check of each model at a
+# sharp edge and at 1.5 ns of transition, and one of 45/55 must fail at ss
+MODEL_DUTY := $(BUILD)/model_duty
+model-duty: $(VIEW_FILES)
+	rm -rf $(MODEL_DUTY) && mkdir -p $(MODEL_DUTY)
+	status=0; for corner in slow fast; do \
+	  DUTY_CORNER=$$corner DUTY_LEF=$(HANDOFF_VIEWS)/mcdi.lef DUTY_MODEL=$(HANDOFF_VIEWS)/mcdi_$$corner.lib \
+	    DUTY_OUT=$(MODEL_DUTY) $(TIMER) scripts/model_duty.tcl > $(MODEL_DUTY)/$$corner.log 2>&1 || status=1; \
+	  grep -h '^PASS\|^FAIL' $(MODEL_DUTY)/$$corner.log || { tail -n 3 $(MODEL_DUTY)/$$corner.log; status=1; }; \
+	done; exit $$status
+
+# The low-phase figures of flow/views_settings.tcl against the routed block,
+# at each point and halfway between points, and a copy with the sharp-edge
+# figure at ss 0.1 ns low, which must fail there
+LOW_PHASE := $(BUILD)/low_phase_need
+define low_phase_corners
+	pids=; for corner in slow fast; do \
+	  NEED_CORNER=$$corner NEED_DEF=$(HANDOFF_LAYOUT)/6_final.def NEED_SPEF=$(HANDOFF_LAYOUT)/mcdi_$$corner.spef \
+	    NEED_SETTINGS=$(1) $(TIMER) scripts/low_phase_need.tcl > $(2)_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h '^PASS\|^FAIL' $(2)_slow.log $(2)_fast.log; exit $$status
+endef
+
+low-phase-need: $(LAYOUT_FILES)
+	rm -rf $(LOW_PHASE) && mkdir -p $(LOW_PHASE)
+	$(call low_phase_corners,flow/views_settings.tcl,$(LOW_PHASE)/need)
+
+low-phase-need-bad: $(LAYOUT_FILES)
+	rm -rf $(LOW_PHASE)_bad && mkdir -p $(LOW_PHASE)_bad
+	sed 's/slow {0.0 4.832 /slow {0.0 4.732 /' flow/views_settings.tcl > $(LOW_PHASE)_bad/views_settings.tcl
+	grep -q 'slow {0.0 4.732 ' $(LOW_PHASE)_bad/views_settings.tcl
+	if ( $(call low_phase_corners,$(LOW_PHASE)_bad/views_settings.tcl,$(LOW_PHASE)_bad/need) ); then \
+	  echo "the low figure was accepted"; exit 1; fi
+	grep -q '^FAIL: slow transition 0\.000 ns: need 4\.83[0-9] ns, settings 4\.732 ns' $(LOW_PHASE)_bad/need_slow.log
