@@ -187,10 +187,10 @@ $(BUILD)/straps_views/mcdi_%.lib: $(call hashed,$(VIEW_SOURCES)) $(STRAPS)
 
 # Repeaters and stronger drivers on the SRAM data and control inputs of the
 # strap stage's routed layout, in rounds that each measure the inputs on
-# sign-off's extraction with sign-off's timer. In the grade's tree the stage
-# ends with a timing repair (flow/timing_eco.tcl).
+# sign-off's extraction with sign-off's timer. The stage ends with a timing
+# repair (flow/timing_eco.tcl), after which the inputs are measured again.
 SRAMSLEW_SOURCES := flow/sram_slew_stage.sh flow/sram_slew.tcl flow/sram_slew_settings.tcl flow/sram_slew_final.tcl \
-                    $(wildcard flow/timing_eco.tcl) \
+                    flow/timing_eco.tcl \
                     scripts/sram_slew.tcl scripts/sram_slew.py scripts/sram_slew_measure.sh scripts/extract.tcl flow/gds_pins.py
 sramslew: $(SRAMSLEW)
 $(SRAMSLEW): $(call hashed,$(SRAMSLEW_SOURCES) $(SETTINGS) $(SDC) constraints/mcdi_scan_shift.sdc) $(STRAPS)

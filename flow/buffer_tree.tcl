@@ -94,8 +94,20 @@ proc buffer_tree_group {block port leaf_master node_master fanout distance sinks
     return [list [$buffer findITerm A] {*}$location]
   }
 
+  # Each child takes as many sinks as the levels below it can hold, so the
+  # upper nodes drive few long wires. Split evenly by the branching alone,
+  # 1,831 core reset pins got 512 leaves of three or four pins under four
+  # node levels. Leaves are planned at three quarters of the fanout: full
+  # ones left no room to move a far member to a nearer leaf, and repair
+  # then led a core reset pin through a chain of nine buffers.
+  set capacity [expr {max(1, $fanout * 3 / 4)}]
+  while {$capacity * $::tree_branching < [llength $sinks]} {
+    set capacity [expr {$capacity * $::tree_branching}]
+  }
+  set parts [expr {([llength $sinks] + $capacity - 1) / $capacity}]
+
   set children {}
-  foreach part [buffer_tree_split $sinks $::tree_branching] {
+  foreach part [buffer_tree_split $sinks $parts] {
     if {[llength $part]} {
       lappend children [buffer_tree_group $block $port $leaf_master $node_master $fanout $distance $part]
     }

@@ -86,6 +86,19 @@ for round in $(seq 1 "$rounds"); do
   fi
 done
 
+# The repeaters of the rounds cost setup on paths into the SRAMs
+# with little slack (0.53 ns on run grade-1), so a timing repair follows,
+# and the inputs are measured again on its layout
+mkdir -p "$rounds_dir/timing"
+FLOW_IN=$input FLOW_OUT=$rounds_dir/timing env $LAYOUT flow/timing_eco.tcl > "$rounds_dir/timing.log" 2>&1 \
+  || { tail -20 "$rounds_dir/timing.log"; exit 1; }
+grep -h '^timing eco\|^worst slack\|^tns' "$rounds_dir/timing.log"
+input=$rounds_dir/timing
+reading=$rounds_dir/measure_timing
+measure "$input/6_final.def" "$reading"
+python3 scripts/sram_slew.py check $(tables "$reading") --limit "$limit" --report "$reading/check.txt" \
+  | grep '^FAIL\|^PASS\|^func\|^scan' || true
+
 FLOW_IN=$input FLOW_OUT=$folder env $LAYOUT flow/sram_slew_final.tcl > "$folder/final.log" 2>&1 \
   || { tail -20 "$folder/final.log"; exit 1; }
 cp "$reading/check.txt" "$folder/sram_slew_check.txt"
