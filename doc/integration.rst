@@ -269,37 +269,46 @@ The worst setup path of this mode starts at an SRAM read port.
 9 Throughput
 ============
 
-With a 100 MHz core clock the block sustains 252.2 Mpixel/s on the workload
+With a 100 MHz core clock the RTL sustains 272.1 Mpixel/s on the workload
 case, against the goal of 249 Mpixel/s. The case processes main and PiP fields
-of 384 x 64 in turn with one field always pending. The figure was measured on
-the RTL by the sign-off bench of signoff-5, and on the routed sky130 and the
-IHP netlists by ``make netlist-bench`` (run route-14). It rests on the
-testbench's memory model, which returns read data 20 core cycles after the
-address at one beat per cycle, accepts every address and write beat at once,
-and answers a write 4 cycles after its last beat.
+of 384 x 64 in turn with one field always pending, and measures from the done
+event of PiP field 1 to that of PiP field 5. The figure therefore covers main
+and PiP fields 2 to 5, eight video fields with temporal vectors, which is what
+every field after the first of a 1080i60 input is. It was measured by the
+sign-off bench of run quick-repairs. The figures of the routed sky130 netlist
+and the IHP netlist are given in section 4 of the port note. The figure rests
+on the testbench's memory model, which returns read data 20 core cycles after
+the address at one beat per cycle, accepts every address and write beat at
+once, and answers a write 4 cycles after its last beat.
+
+Releases 1.0 to 1.2 and the 111 MHz grade were laid out from an earlier RTL,
+which gives 236.5 Mpixel/s at 10 ns and 262.7 Mpixel/s at 9.0 ns on the same
+case (run latency-2), below the goals of the two grades (249 and
+274 Mpixel/s).
 
 The read latency of the chip's memory fabric sets how long the block keeps
-that rate. The workload case was run with the memory model's read latency
-changed in a copy of the testbench (``make latency-curve``, run latency-1),
-at both core periods of the two grades. The figures below are in Mpixel/s,
-with a write response of 4 cycles unless stated.
+its rate. The workload case was run on the present RTL with the memory
+model's read latency changed in a copy of the testbench (``make
+latency-curve``, run latency-3), at both core periods. The figures below are in Mpixel/s, with a write
+response of 4 cycles unless stated.
 
 ========================== ======= ======= ======= ======= ======= ======= ======= ================
 Read latency (core cycles) 10      20      24      28      32      40      60      20, write
                                                                                    response 40
 ========================== ======= ======= ======= ======= ======= ======= ======= ================
-``core_clk`` at 10 ns      253.9   252.2   251.5   246.3   239.2   223.8   181.9   251.7
-``core_clk`` at 9.0 ns     282.1   280.3   279.4   273.7   265.8   248.6   202.1   279.7
+``core_clk`` at 10 ns      274.3   272.1   271.3   269.4   269.0   268.4   235.1   271.6
+``core_clk`` at 9.0 ns     304.8   302.3   301.4   299.3   298.9   298.3   261.3   301.8
 ========================== ======= ======= ======= ======= ======= ======= ======= ================
 
-The block is bound by its own cycles up to about 24 cycles of read latency
-and by the latency beyond. At 100 MHz it carries both 1080i60 inputs
-(249 Mpixel/s) while the fabric returns read data within 25.9 cycles, or
-259 ns, and at 111 MHz within 39.8 cycles, or 358 ns, each figure found by
-linear interpolation between the points above. The write response hardly
-matters. From 24 cycles on, the testbench's block start check reports
-groups that start one or more 16-cycle slots early or late, while the frames
-stay correct; the verification plan lists them.
+The rate falls by about 2% from 10 to 40 cycles of read latency and by 12%
+from 40 to 60 cycles. At 100 MHz the block carries both 1080i60 inputs
+(249 Mpixel/s) while the fabric returns read data within 51.7 cycles, or
+517 ns, found by linear interpolation between 40 and 60 cycles. At 9.0 ns it
+carries them at every point run, up to 60 cycles, or 540 ns. The write
+response hardly matters. Every timed group meets the block start latency up
+to 32 cycles. From 40 cycles on, the testbench's block start check reports
+groups that start one 16-cycle slot early, while the frames stay correct. The
+verification plan lists them.
 
 10 SRAM views
 =============
