@@ -75,7 +75,8 @@ layout, and ran with ``scan_en`` low. Every check passed on both netlists. At
 the end of each case a 64-bit digest of the whole 4 MB DRAM image is taken,
 which covers every byte that the design wrote, including bytes that no check
 reads. The digests were equal in all 12 cases, so the two netlists give
-identical DRAM images. The workload case measured 252.2 Mpixel/s on both.
+identical DRAM images. The comparison, with the workload case's throughput on
+both netlists, is to be repeated on the layout of the present RTL.
 
 In Verilator, with cells built from the kits' Liberty functions, both
 synthesized netlists gave the same digests in an earlier comparison, whose run
