@@ -225,11 +225,14 @@ below with their fixes and the runs that cover them.
 No. Failing case                             Severity Fix                                      Covered by
 === ======================================== ======== ======================================== ======================
 27  The bench counts memory latency in core  serious, The workload case was run at read        ``make latency-curve``
-    cycles, so at 9.0 ns its 20 cycles are   in part  latencies of 10 to 60 cycles at both     (run latency-1), in
-    180 ns; bound by outstanding reads, a    rejected periods: the block is bound by its own   section 9 of the
-    200 ns fabric would give about 256                cycles up to about 24 cycles, so the     integration notes;
-    Mpixel/s, under the 274 goal.                     grade carries 249 Mpixel/s up to about   the throughput goal of
-                                                      358 ns of read latency instead of 259.   the grade's sign-off
+    cycles, so at 9.0 ns its 20 cycles are   in part  latencies of 10 to 60 cycles at both     (runs latency-2 and
+    180 ns; bound by outstanding reads, a    rejected periods. The grade's RTL is bound by its latency-3), in section
+    200 ns fabric would give about 256                own cycles up to about 24 cycles and     9 of the integration
+    Mpixel/s, under the 274 goal.                     gives 262.7 Mpixel/s at 20 cycles, under notes; the throughput
+                                                      the 274 goal. The present RTL gives      goal of the grade's
+                                                      302.3 Mpixel/s and carries 249 Mpixel/s  sign-off
+                                                      up to at least 540 ns of read latency,
+                                                      but the grade's layout does not hold it.
 28  Copies of the winner register by each    serious  The compare-to-copy path is budgeted     setup at ss of the
     bank move the 1.2 mm broadcast onto the           with the class. The class met at 9.0 ns  grade's sign-off runs;
     compare path that loads them, which               without copies (+0.062 ns in run         the estimator's
@@ -248,8 +251,9 @@ No. Failing case                             Severity Fix                       
 32  Cells grow by more than copied registers minor    Cells are counted again at the grade's   the grade's synthesis
     and repeaters at the tighter clock.               synthesis against the 170,000 ceiling.   and sign-off's size
                                                                                                check
-33  From 24 cycles of read latency on, the   minor    Listed as a known weakness of the        run latency-1,
-    bench's block start check fails by one            specification and the bench while the    failing groups in the
-    or more 16-cycle slots in 1 to 19                 bench is locked; the rule is corrected   verification plan
-    groups while the frames stay correct.             after the grade.
+33  From 40 cycles of read latency on, the   minor    Section 5.4 of the specification gives   run latency-3, failing
+    bench's block start check fails by one            the latency for read latencies of up to  groups in the
+    16-cycle slot in 3 to 49 groups while             32 cycles, at which every timed group    verification plan
+    the frames stay correct.                          meets it. The groups that miss it beyond
+                                                      are listed in the verification plan.
 === ======================================== ======== ======================================== ======================
