@@ -562,9 +562,9 @@ waited for strip ``k + 1`` as well would start at E and move the write to
 E + 192.
 
 The latency is specified for a memory that returns the first beat of a read
-burst at most 20 core cycles after its address, and every timed group met it
-at 10 and 20 cycles. At 24 cycles and more, some groups miss it by one or
-more slots while the frames stay correct. These groups are listed in section
+burst at most 32 core cycles after its address. Every timed group met it at
+10, 20, 24, 28 and 32 cycles. At 40 cycles and more, some groups start one
+slot early while the frames stay correct. These groups are listed in section
 6 of the verification plan.
 
 6 Clocks, resets and crossings
