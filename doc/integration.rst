@@ -305,10 +305,9 @@ from 40 to 60 cycles. At 100 MHz the block carries both 1080i60 inputs
 (249 Mpixel/s) while the fabric returns read data within 51.7 cycles, or
 517 ns, found by linear interpolation between 40 and 60 cycles. At 9.0 ns it
 carries them at every point run, up to 60 cycles, or 540 ns. The write
-response hardly matters. Every timed group meets the block start latency up
-to 32 cycles. From 40 cycles on, the testbench's block start check reports
-groups that start one 16-cycle slot early, while the frames stay correct. The
-verification plan lists them.
+response hardly matters. From 40 cycles on, the testbench's block start
+check reports groups that start one 16-cycle slot early, while the frames
+stay correct. The verification plan lists them.
 
 10 SRAM views
 =============
