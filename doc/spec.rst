@@ -1125,8 +1125,8 @@ Cycle Work                                           Place
 ===== ============================================== ==========================
 1     the 3-bit winner index selects the precomputed select next to each bank
       address at each bank's port-0 pins
-2     SRAM read, data captured by a register with the bank, and the register
-      no logic before it                             where placement puts it
+2     SRAM read, data captured by a register         the bank, and the register
+      with no logic before it                        where placement puts it
 3     transport to the estimator's capture register  spine
 ===== ============================================== ==========================
 
