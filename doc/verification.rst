@@ -145,7 +145,8 @@ gives the edge at which the first write address of an output group follows
 the read beat that completes window strip ``k + 1``, and ``tb/mcdi_tb.sv``
 checks that edge in every group where the relation applies. It places read
 bursts and write addresses with the registers as last written and prints how
-many groups it timed.
+many groups it timed. With the present RTL it times 160 groups of the
+workload case and none in the other eleven cases.
 
 The probes in ``tb/mcdi_tb_probes.sv`` are bound into the kit's clock gate
 cell and into ``mcdi_core``. They check the clock gate rules, and the start
@@ -177,7 +178,7 @@ No block pair starts before the window     5.4     probes   ``window_wait_24``  
 holds ``min(x + 32, W)`` columns
 A pair starts at most 16 cycles after its  5.4     probes   ``window_wait_36``        axi_error
 last condition is met
-A timed group's first write address comes  5.4     sign-off ``window_wait_36``        temporal
+A timed group's first write address comes  5.4     sign-off ``window_wait_36``        workload
 at edge E + 160                                    bench
 ========================================== ======= ======== ========================= ============
 
@@ -186,27 +187,35 @@ The runs made for these checks and their results are listed below.
 =============================================== ==============================================
 Run                                             Result
 =============================================== ==============================================
-RTL, all 12 cases, bench as the sign-off builds all pass; 310 groups timed (workload 240,
-it, in Verilator 5.046 and in the simulator     temporal 24, motion 20, film32 19, size_change
-                                                4, restart 3) and none in the other six cases
-RTL with a wait of ``x + 36`` columns (sign-off motion, temporal, restart and workload fail
-mutant 3), all 12 cases, bench as the sign-off  at the group at column 64 of their first
-builds it, Verilator                            timed tile row, written 32 cycles late; the
-                                                other eight pass
-``scripts/gate_probes.py`` on the RTL           pass in 5 s; 50 field ends, 216 register
-                                                writes, 1,046 pair starts, 72 of them held by
-                                                the window and 36 at exactly ``x + 32``
+Sign-off run quick-repairs (lock, design, bench all pass, 272.1 Mpixel/s; 160 groups timed in
+and coverage), all 12 cases in Verilator        workload and none in the other eleven cases;
+                                                98.3% of lines and 97.6% of branches
+RTL with a wait of ``x + 36`` columns           workload fails at the group at column 160 of
+(``window_wait_36``, the change of mutant 2 of  frame line 0, written 32 cycles late; the
+run mutants-repairs), all 12 cases, bench as    other eleven pass
+the sign-off builds it, simulator
+``scripts/gate_probes.py`` on the RTL           pass; 50 field ends, 216 register writes,
+                                                1,046 pair starts, 72 of them held by the
+                                                window and 36 at exactly ``x + 32``
 ``scripts/gate_probes.py`` on the RTL of        fail; every case stops in core cycle 9 with
 mutant 30                                       the estimator clock running before a strobe
-``scripts/gate_probes.py`` on the RTL of        fail; axi_error, core_reset and film22 stop
-mutant 3                                        with the pair at x = 0 waiting 17 cycles
-``tests/cases/probes_bad/run_bad.py``           all 7 runs end in the expected failure
-Sign-off run probes-1 (bench, coverage and      bench 12 of 12 runs pass, 252.2 Mpixel/s;
-mutants, probes in the sign-off bench), and     mutants 26 of 30, mutant 30 caught and
-the design check alone                          mutant 3 survived; the design check failed
+``scripts/gate_probes.py`` on the RTL of        fail; every case stops in core cycle 9 with
+mutant 105                                      the fetch read clock running before a strobe
+``scripts/gate_probes.py`` on the RTL with a    fail; axi_error, core_reset and film22 stop
+wait of ``x + 36`` columns                      with the pair at x = 0 waiting 17 cycles
+``tests/cases/probes_bad/run_bad.py``           6 of 7 runs end in the expected failure;
+                                                ``window_wait_36`` without probes passes
+                                                temporal, which times no group
+Sign-off run mutants-repairs (mutants)          26 of 30 (86.7%) and 18 of 20 in control
+                                                (90.0%); mutant 2 caught by workload
+Sign-off run probes-1 (bench, coverage and      bench 12 of 12 runs pass, 252.2 Mpixel/s
+mutants, probes in the sign-off bench), and     measured from field 0 by the former workload
+the design check alone, earlier RTL             case; mutants 26 of 30, mutant 30 caught and
+                                                mutant 3 survived; the design check failed
                                                 on the probes' two ``bind`` statements
 Sign-off run probes-2 (design, bench, coverage  design 14 of 14 items; bench 12 of 12 runs
-and mutants, 12.5 minutes at 4 jobs)            pass, 252.2 Mpixel/s; 98.9% of lines and
+and mutants, 12.5 minutes at 4 jobs), earlier   pass, 252.2 Mpixel/s measured from field 0 by
+RTL                                             the former workload case; 98.9% of lines and
                                                 98.0% of branches; mutants 26 of 30 (86.7%)
                                                 and 19 of 20 in control
 =============================================== ==============================================
@@ -220,34 +229,38 @@ netlist before the latency check was added (axi_error, registers, film22 and
 motion passed with the six gate cells checked and the start rule not
 checked).
 
-The latency check catches mutant 3 in four of the 12 cases. The groups of
-film32 and size_change that the mutant delays come less than 160 cycles after
-the previous group's write, so they are not timed, and in the other six cases
-no group meets the conditions of section 5.4.
+The latency check catches a wait of ``x + 36`` columns in the workload case
+alone, because no other case has a group that it times. This is a weakness
+of the port-level check, because the sign-off bench sees a late window wait
+only where it delays a timed group of the workload case. The probes of
+``make gate-probes`` still check the start rule for every pair of their four
+cases.
 
 5 Surviving mutants
 ===================
 
-Run probes-2 caught 26 of the 30 mutants drawn over all modules and 19 of the
-20 drawn in control logic, and the whole sign-off run signoff-5 on the same
-bench gave the same score with the same survivors. Mutant 3, which the sign-off drew as bit 2 of the
-constant 32 inverted (a wait of ``x + 36`` columns), was caught by the
-restart case through the block start latency. The survivors are listed
-below. Mutant 30 breaks a clock gate rule of section 7.3, which only the
-gate cell shows. The others change no output that the specification defines.
+Run mutants-repairs caught 26 of the 30 mutants drawn over all modules and 18
+of the 20 drawn in control logic. Mutant 2, which the sign-off drew as bit 2
+of the constant 32 inverted (a wait of ``x + 36`` columns), was caught by the
+workload case through the block start latency. The survivors are listed
+below. Mutants 30 and 105 break clock gate rules of section 7.3, which only
+the gate cells show. The others change no output that the specification
+defines.
 
 ====== ================================= =============================================
 Mutant Change                            Reason it survives
 ====== ================================= =============================================
-15     the main history's                a capture is discarded only when the fabric
+16     the main history's                a capture is discarded only when the fabric
        ``stage_discard`` stuck at 0      domain was in reset during the handshake, and
                                          that reset disables the input, whose history
                                          is cleared before a field of it can be used
-23     a COMMAND write that finds the    the state that the mutant enters is not a
-       core in reset moves the fabric    state of the machine and leads to idle in the
-       side to state 3 in place of       same cycle as the close state would
-       ``FABRIC_CLOSE``
-24     bit 1 of the output buffer's      the output buffer's own rule keeps the
+24     a COMMAND write that finds the    the state that the mutant enters is not a
+       core in reset moves the fabric    state of the machine and returns to idle one
+       side to state 3 in place of       cycle before the close state would, with the
+       ``FABRIC_CLOSE``                  write's valid and the acknowledge already
+                                         low; no COMMAND write can raise the valid
+                                         again before both states have left
+25     bit 1 of the output buffer's      the output buffer's own rule keeps the
        ``pending_group`` inverted        changed slot index from use
 30     the estimator's gate enable       the extra estimator clock edges change no
        (``est_enable``) stuck at 1 at    port; the probe that sees them is kept out of
@@ -255,6 +268,13 @@ Mutant Change                            Reason it survives
                                          rejects this RTL
 101    reads taken on writes as well,    ``ahb_hrdata`` loads in a write's data phase,
        drawn in control logic            where AHB-Lite ignores it
+105    ``desc_count != 0`` stuck at 1 in the read engine's ``busy`` drives only the
+       the read engine's ``busy``,       enable of the fetch read clock gate, so the
+       drawn in control logic            read clock runs from reset on and never stops
+                                         between fields; this changes no port, the
+                                         probe that sees it is kept out of the
+                                         sign-off bench, and ``make gate-probes``
+                                         rejects this RTL
 ====== ================================= =============================================
 
 6 The 111 MHz grade
@@ -279,24 +299,16 @@ run, so a run that ends in ``BENCH PASS`` has correct frames. ``make
 latency-curve-bad`` shows that a copy whose latency line is missing or
 doubled is refused.
 
-The block start check of section 5.4 fails from 24 cycles of read latency
-on, while the frames stay correct. The failing groups of run latency-1 are
+The block start check of section 5.4 fails from 40 cycles of read latency
+on, while the frames stay correct. The failing groups of run latency-3 are
 listed below, counted over the workload case. They are the same at 10 and
-9.0 ns, in the same core cycles. Section 5.4 specifies the latency for read
-latencies of up to 20 cycles, so these groups lie outside the rule. The
-bench as committed passes, since it runs at 20 cycles.
+9.0 ns, in the same core cycles, and each starts one 16-cycle slot early.
+They lie outside the read latencies for which section 5.4 specifies the
+latency. The bench as committed passes, since it runs at 20 cycles.
 
 ==================== ====================== ============================================
 Read latency, cycles Groups that missed     Misses
 ==================== ====================== ============================================
-24                   1 of 240               group 5, 16 cycles early
-28                   10 of 240              groups 2, 5 and 8, each 16 cycles early
-32                   5 of 240               group 8, 16 cycles early
-40                   10 of 241              group 8, 16 cycles early
-60                   19 of 400              11 early by 16 (groups 1, 2, 4, 5, 7), 5 late
-                                            by 16, 2 late by 32 and 1 late by 48 (group
-                                            10)
+40                   3 of 163               group 7, 16 cycles early
+60                   49 of 324              groups 2 and 5, each 16 cycles early
 ==================== ====================== ============================================
-
-Up to 40 cycles every miss is one 16-cycle slot early. At 60 cycles three
-misses are two or three slots late, so the miss is not always one slot.
