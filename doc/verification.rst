@@ -209,9 +209,9 @@ mutant 30                                       the estimator clock running befo
 mutant 105                                      the fetch read clock running before a strobe
 ``scripts/gate_probes.py`` on the RTL with a    fail; axi_error, core_reset and film22 stop
 wait of ``x + 36`` columns                      with the pair at x = 0 waiting 17 cycles
-``tests/cases/probes_bad/run_bad.py``           6 of 7 runs end in the expected failure;
-                                                ``window_wait_36`` without probes passes
-                                                temporal, which times no group
+``tests/cases/probes_bad/run_bad.py``           7 of 7 runs end in the expected failure;
+                                                ``window_wait_36`` without probes writes
+                                                column 160 of workload 32 cycles late
 Sign-off run mutants-repairs (mutants)          26 of 30 (86.7%) and 18 of 20 in control
                                                 (90.0%); mutant 2 caught by workload
 Sign-off run probes-1 (bench, coverage and      bench 12 of 12 runs pass, 252.2 Mpixel/s

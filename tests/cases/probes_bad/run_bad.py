@@ -37,7 +37,7 @@ FAULTS = (
     ("bank_gate_reads", "registers", True, "the register bank clock enable is 1 where the bus asks 0"),
     ("window_wait_36", "axi_error", True, "block pair at x = .* waited 17 cycles"),
     ("window_wait_24", "axi_error", True, "block pair at x = .* started with .* window columns, needs"),
-    ("window_wait_36", "temporal", False, "first write of frame line .* at column 64 in core cycle .*, 32 cycles late"),
+    ("window_wait_36", "workload", False, "first write of frame line .* at column 160 in core cycle .*, 32 cycles late"),
 )
 
 FAIL_LINE = re.compile(r"^BENCH FAIL: (.*)$", re.MULTILINE)
