@@ -42,8 +42,19 @@ set far [dict create]
 foreach name [split [read $list] \n] {
   if {$name eq ""} continue
   set iterm [$block findITerm $name]
+
+  # An output port's wire gets a stronger driver only, since its port
+  # buffer stands beside the pin
   if {$iterm eq "NULL"} {
-    error "long_wires.txt: no pin $name"
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "long_wires.txt: no pin $name"
+    }
+    set port_net [[$bterm getNet] getName]
+    if {![dict exists $far $port_net]} {
+      dict set far $port_net {}
+    }
+    continue
   }
   set net [$iterm getNet]
   if {[$iterm isOutputSignal]} {
@@ -88,6 +99,10 @@ dict for {net_name loads} $far {
   }
   if {$slack < $eco_wire_slack} {
     puts "eco wire $net_name: no repeater, slack [format %.3f $slack]"
+    continue
+  }
+  if {[llength $loads] == 0} {
+    puts "eco wire $net_name: output port, no repeater"
     continue
   }
   set loads [lsort -unique $loads]
