@@ -85,24 +85,31 @@ dict for {net_name loads} $far {
   }
   set driver_name [[$driver getInst] getName]
 
-  # The reset and scan enable trees keep their own buffers and cells
-  if {[$net isDoNotTouch] || [[$driver getInst] isDoNotTouch]} {
-    puts "eco wire $net_name: left alone in a buffer tree"
-    continue
+  # A wire of the reset and scan enable trees keeps its driver and gets a
+  # repeater only, which joins the tree; the tree's hold on its nets and
+  # cells is lifted for the insertion alone
+  set in_tree [expr {[$net isDoNotTouch] || [[$driver getInst] isDoNotTouch]}]
+  if {$in_tree} {
+    unset_dont_touch [get_nets $net_name]
+    unset_dont_touch [get_cells $driver_name]
   }
   set slack [get_property [get_pins $driver_name/[[$driver getMTerm] getName]] slack_max]
-  set stronger [stronger_cell [[[$driver getInst] getMaster] getName]]
+  set stronger [expr {$in_tree ? "" : [stronger_cell [[[$driver getInst] getMaster] getName]]}]
   if {$stronger ne ""} {
     replace_cell [get_cells $driver_name] $stronger
     puts "eco wire $net_name: driver $driver_name made $stronger"
     incr resized
   }
-  if {$slack < $eco_wire_slack} {
-    puts "eco wire $net_name: no repeater, slack [format %.3f $slack]"
-    continue
-  }
-  if {[llength $loads] == 0} {
-    puts "eco wire $net_name: output port, no repeater"
+  if {$slack < $eco_wire_slack || [llength $loads] == 0} {
+    if {$in_tree} {
+      set_dont_touch [get_nets $net_name]
+      set_dont_touch [get_cells $driver_name]
+    }
+    if {[llength $loads] == 0} {
+      puts "eco wire $net_name: output port, no repeater"
+    } else {
+      puts "eco wire $net_name: no repeater, slack [format %.3f $slack]"
+    }
     continue
   }
   set loads [lsort -unique $loads]
@@ -122,6 +129,11 @@ dict for {net_name loads} $far {
     -location [list $x $y] -buffer_name eco_wire -net_name eco_wire
   puts "eco wire $net_name: [llength $loads] loads, repeater at [format {%.1f %.1f} $x $y]"
   incr added
+  if {$in_tree} {
+    set repeater_net [[lindex $loads 0] getNet]
+    set_dont_touch [get_nets [list $net_name [$repeater_net getName]]]
+    set_dont_touch [get_cells [list $driver_name [[[$repeater_net getFirstOutput] getInst] getName]]]
+  }
 }
 detailed_placement
 check_placement -verbose

@@ -86,6 +86,100 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# ----------------------------------------------------------------------------
+# Far core reset pins
+# ----------------------------------------------------------------------------
+
+# A reset pin that misses recovery behind a chain of limit repeaters is far
+# from its leaf. It moves to the nearest leaf of the core reset tree with the
+# same polarity, and the repeaters that served it alone are removed. On the
+# layout of release 1.3 two pins were reached through twelve repeaters.
+set tree_parity [dict create]
+set reset_pins {}
+set nets [list [[$block findBTerm core_rst_n] getNet] 0]
+while {[llength $nets]} {
+  set next {}
+  foreach {current parity} $nets {
+    dict set tree_parity [$current getName] $parity
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {__(buf|clkbuf|inv|clkinv)_\d+$} [[$inst getMaster] getName] all kind]} {
+        set inverted [expr {$kind in {inv clkinv}}]
+        set output [$inst findITerm [expr {$inverted ? "Y" : "X"}]]
+        lappend next [$output getNet] [expr {$parity ^ $inverted}]
+      } elseif {[[$iterm getMTerm] getName] eq "RESET_B"} {
+        lappend reset_pins $iterm
+      }
+    }
+  }
+  set nets $next
+}
+set leaves {}
+dict for {name parity} $tree_parity {
+  if {[regexp {^core_rst_n_tree_\d+$} $name]} {
+    set net [$block findNet $name]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "RESET_B"} {
+        lassign [[[$net getFirstOutput] getInst] getLocation] x y
+        lappend leaves [list $net $parity $x $y]
+        break
+      }
+    }
+  }
+}
+set reset_nets {}
+foreach iterm $reset_pins {
+  set net [$iterm getNet]
+  if {[regexp {^core_rst_n_tree_\d+$} [$net getName]]} {
+    continue
+  }
+  set pin_name "[[$iterm getInst] getName]/RESET_B"
+  if {[get_property [get_pins $pin_name] slack_max] >= 0.0} {
+    continue
+  }
+  lassign [[$iterm getInst] getLocation] pin_x pin_y
+  set parity [dict get $tree_parity [$net getName]]
+  set nearest ""
+  foreach leaf $leaves {
+    lassign $leaf leaf_net leaf_parity x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$leaf_parity == $parity && ($nearest eq "" || $distance < $best)} {
+      set nearest $leaf_net
+      set best $distance
+    }
+  }
+  if {$nearest eq ""} {
+    error "no core reset leaf of parity $parity for $pin_name"
+  }
+  $iterm disconnect
+  $iterm connect $nearest
+  dict set reset_nets [$nearest getName] $nearest
+  puts "timing eco: $pin_name moved to leaf [$nearest getName], [format %.0f [expr {$best / 1000.0}]] um away"
+
+  # Repeaters left driving nothing are removed up to the tree
+  while {![regexp {^core_rst_n_tree_\d+$} [$net getName]]} {
+    set loads 0
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} { incr loads }
+    }
+    set driver [$net getFirstOutput]
+    if {$loads || $driver eq "NULL"} {
+      dict set reset_nets [$net getName] $net
+      break
+    }
+    set inst [$driver getInst]
+    set upstream [[$inst findITerm A] getNet]
+    puts "timing eco: repeater [$inst getName] removed"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $upstream
+  }
+  dict set reset_nets [$net getName] $net
+}
+
 # The limit repair goes first: on run grade-1 a repeater of the rounds drove
 # 536 fF. Sign-off read setup 0.04 ns better with 0.1 ns in hand than with the
 # flow's 0.05 ns (grade-timing-6 and grade-timing-5). With 0.2 ns, setup repair
@@ -130,6 +224,7 @@ foreach inst $changed {
     }
   }
 }
+set nets [dict merge $nets $reset_nets]
 dict for {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
