@@ -587,10 +587,11 @@ signoff: final views straps straps-views sramslew sramslew-views
 	done; \
 	exit $$status
 
-# The layout through detailed routing with its gate and early check, and the
-# checks that need no more than that layout; the strap and slew stages and
-# the views are built by make signoff
-ci: signoff-quick final flow-gate flow-gate-bad image early check-floorplan check-floorplan-bad \
+# The layout through its last stage with its gate and early check, and the
+# checks that need no more than the routed layout; the views are built by
+# make signoff. The gate judges the slew stage, whose timing repair ends the
+# flow, since the routed stages before it are not expected to meet timing.
+ci: signoff-quick sramslew flow-gate-sramslew flow-gate-bad image early check-floorplan check-floorplan-bad \
     reset-sim reset-sim-bad scan-sim scan-sim-bad clock-skew clock-skew-bad equiv-final equiv-final-bad \
     gate-probes gate-probes-bad repair-cases repair-cases-bad mutants strap-current-bad straps-config \
     straps-config-bad sramslew-config sramslew-config-bad latency-curve-bad
