@@ -71,21 +71,6 @@ foreach bterm [$block getBTerms] {
   puts "timing eco: buffer added at port [$bterm getName]"
 }
 
-# Port buffers and port nets are kept as they stand. The supply nets are
-# held too while the repairs run: without them, the repairs changed 2,625
-# cells and the layout ended at -0.904 ns (run grade-timing-7), against 764
-# cells and -0.091 ns with them.
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL"} {
-    continue
-  }
-  set_dont_touch [get_nets [$net getName]]
-  foreach iterm [$net getITerms] {
-    set_dont_touch [get_cells [[$iterm getInst] getName]]
-  }
-}
-
 # ----------------------------------------------------------------------------
 # Far core reset pins
 # ----------------------------------------------------------------------------
@@ -178,6 +163,21 @@ foreach iterm $reset_pins {
     set net $upstream
   }
   dict set reset_nets [$net getName] $net
+}
+
+# Port buffers and port nets are kept as they stand. The supply nets are
+# held too while the repairs run: without them, the repairs changed 2,625
+# cells and the layout ended at -0.904 ns (run grade-timing-7), against 764
+# cells and -0.091 ns with them.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set_dont_touch [get_nets [$net getName]]
+  foreach iterm [$net getITerms] {
+    set_dont_touch [get_cells [[$iterm getInst] getName]]
+  }
 }
 
 # The limit repair goes first: on run grade-1 a repeater of the rounds drove
