@@ -185,6 +185,16 @@ foreach bterm [$block getBTerms] {
 # flow's 0.05 ns (grade-timing-6 and grade-timing-5). With 0.2 ns, setup repair
 # inserted 789 buffers and resized 895 cells, and the rerouted layout ended at
 # -0.755 ns (grade-timing-2).
+#
+# The scan enable tree's node nets are released to the limit repair, since
+# scan_en is timed only in scan_shift, against 40 ns. One of them drove a
+# repeater that legalization had moved 206 um from its place, at 1.70 ns of
+# slew.
+foreach net [$block getNets] {
+  if {[regexp {^scan_en_tree_\d+$} [$net getName]] && [$net isDoNotTouch]} {
+    unset_dont_touch [get_nets [$net getName]]
+  }
+}
 repair_design
 repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin $hold_margin
