@@ -90,6 +90,15 @@ done
 # with little slack (0.53 ns on run grade-1), so a timing repair follows,
 # and the inputs are measured again on its layout
 mkdir -p "$rounds_dir/timing"
+pids=()
+for corner in slow fast; do
+  EXTRACT_DEF=$input/6_final.def EXTRACT_CORNER=$corner EXTRACT_SPEF=$rounds_dir/timing/signoff_$corner.spef \
+    env $TIMER scripts/extract.tcl > "$rounds_dir/timing/extract_$corner.log" 2>&1 &
+  pids+=($!)
+done
+for pid in "${pids[@]}"; do
+  wait "$pid" || { tail -5 "$rounds_dir"/timing/extract_*.log; echo "FAIL: extraction of $input"; exit 1; }
+done
 FLOW_IN=$input FLOW_OUT=$rounds_dir/timing env $LAYOUT flow/timing_eco.tcl > "$rounds_dir/timing.log" 2>&1 \
   || { tail -20 "$rounds_dir/timing.log"; exit 1; }
 grep -h '^timing eco\|^worst slack\|^tns' "$rounds_dir/timing.log"
