@@ -234,7 +234,14 @@ foreach inst $changed {
     }
   }
 }
-set nets [dict merge $nets $reset_nets]
+# Nets of the moved reset pins that the repairs have since removed are
+# looked up by name and passed over
+dict for {name net} $reset_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set nets $name $net
+  }
+}
 dict for {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
