@@ -159,3 +159,17 @@ power-grade3,power trial,0.40,,,,,,,"signoff --only bench,power,ir on the layout
 signoff-grade-3,whole run,0.40,-0.057,,0.082,,0,,"signoff run signoff/mcdi_111.toml -D layout=sramslew2 -j 8 --record on the layout of grade-3, 1 h 40 min, beside CI: SIGNOFF FAIL, 23 passed; failed slack (recovery -0.057 ns over 2 ends, setup -0.038 ns on one window bank address), electrical (two pins at 1.643 ns), clocks (port skew 0.522 ns), power and ir (the locked bench's fabric clock at 18.03 ns), goals (no drop figure); DRC 0 markers, LVS clean, hold +0.419/+0.082 ns, 280.3 Mpixel/s; 13 figures recorded under mcdi_111"
 lowphase-1,timing models,0.40,,,,,,,"make sramslew sramslew-views check-views handoff-check-bad model-duty handoff on release 1.2 (DEF and netlist equal to runs/release_checksums.txt): core_clk low pulse width 4.832 to 4.998 ns at ss and 2.057 to 2.437 ns at ff in both models, view check PASS, bad views FAIL slow_pulse and fast_pulse, a 45/55 clock fails the slow model (-0.332 ns) and 50/50 passes (+0.168 ns sharp, +0.002 ns at 1.5 ns); runs/low_phase.rst"
 shift-1,sign-off timing,0.40,0.161,,0.089,,,,"signoff run signoff/mcdi_sramslew.toml --only timing on release 1.2 with scan_en free in scan_shift: 8 of 8 timing checks passed; 51,607 endpoints timed from scan_en, worst scan_en to scan_out[0] +9.373 ns at ss, scan enables +17.114 ns, SRAM chip selects +19.715 ns; runs/low_phase.rst"
+latency-2,throughput,,,,,,,,"scripts/latency_curve.py on the RTL of releases 1.0 to 1.2 (the grade's RTL) with the locked workload case that measures from PiP field 1's done event: 237.9/236.5/235.7/230.3/223.2/207.3/165.3 Mpixel/s at 10/20/24/28/32/40/60 cycles of read latency at 10 ns, 236.0 with a 40-cycle write response; 264.3/262.7/261.9/255.9/247.9/230.3/183.7 at 9.0 ns; below 249 at every point at 10 ns, and below the grade's 274 at 9.0 ns"
+rate-1,throughput,,,,,,,,"spare fill beat in the tile buffer: workload 239.5 Mpixel/s at 20 cycles (from 236.5); the read data path was stalled behind tile beats"
+rate-2,throughput,,,,,,,,"tile lines read in 2-beat bursts between the window's 4-beat bursts: 250.7 Mpixel/s with the window served alone within 96 columns of its free column, 277.4 within 72 (250.1 at 25 cycles, 222.5 at 30); 4-beat tile bursts failed the block start check at 20 cycles"
+rate-3,throughput,,,,,,,,"16 read bursts outstanding in place of 8: 280.9 Mpixel/s at 20 cycles, 280.6 at 25 and 30; the bench's port-level block start check timed no group, and the mutant that waits for x + 36 window columns survived (25 of 30)"
+rate-4,throughput,,,,,,,,"window strips started only within 128 columns of the window's free column: 272.1 Mpixel/s at 20 cycles, 272.5 at 25, 269.2 at 30; the workload times 160 groups with no miss, and the x + 36 mutant is caught; 89,653 cells in a trial synthesis, 10 ns met with 0.14 ns to spare"
+quick-repairs,sign-off partial,,,,,,,,"signoff run signoff/mcdi.toml --only lock,design,bench,coverage on the RTL with every repair: lock, design (12 runs), bench 12 of 12 (272.1 Mpixel/s) and coverage (98.3% of lines and 97.6% of branches by the design's own bench, the repair cases of the second bench added) pass"
+mutants-repairs,mutants,,,,,,,,"signoff run signoff/mcdi.toml --only mutants on the same RTL, 8 min: 26 of 30 (86.7%) and 18 of 20 in control; survivors 16, 24, 25 and 30, and 101 and 105 in control (105 holds the fetch read clock gate open, which only the probes see)"
+latency-3,throughput,,,,,,,,"make latency-curve on the RTL with every repair: 274.3/272.1/271.3/269.4/269.0/268.4/235.1 Mpixel/s at 10/20/24/28/32/40/60 cycles at 10 ns (271.6 with a 40-cycle write response), 249 held up to 51.7 cycles (517 ns); 304.8/302.3/301.4/299.3/298.9/298.3/261.3 at 9.0 ns; no block start miss up to 32 cycles, 3 of 163 groups at 40 and 49 of 324 at 60, each one slot early"
+repairs-1,layout,,,,,,,,"make final straps in the working build on the repaired RTL (89,132 cells, 10 ns met by 0.05 ns in synthesis): stopped in the wire repeater stage, whose repair refused a scan enable tree net under dont_touch (RSZ-3006)"
+repairs-2,layout,,-0.107,-0.362,0.089,,,,"the same with tree nets left out of the wire repeater stage: final setup -0.107 ns, core reset recovery through chains of eight 1.x reset tree buffers and 0.078 ns short on the write data path (axi_wdata[27]); stopped before the slew stage, and the grade's tree split and timing repair taken into the flow"
+repairs-3,layout,,,,,,,,"clean clone of adc5d05: stopped in the wire repeater stage on scan_out[1], an output port among the long wires"
+repairs-4,layout,,-0.188,-0.369,0.102,,0,,"clean clone of 9443d1a, 12 min to the views of the slew stage: SRAM inputs 627 over 0.5 ns before the slew rounds, all 833 within after two rounds (worst 0.396 ns); the timing repair took setup from -0.444 to -0.411 ns in its own reading; final recovery -0.19 ns on two core reset pins behind twelve limit repeaters, and three scan enable tree inputs at 1.75 ns of slew"
+repairs-5,layout,,,,,,,,"clean clone of 2c94a9f: the timing repair, now reading sign-off's extraction (-0.586 ns before it with the reset budget), changed 1,303 cells and stopped on a moved reset pin's net that the repair had removed"
+repairs-6,layout,0.40,-0.179,-0.321,0.102,,0,,"clean clone of 1f4e777, the layout of release 1.3: 89,132 cells in synthesis, 67.5% utilization after placement; the slew stage repaired 627 SRAM inputs in two rounds (645 buffers, 41 drivers) and all 833 are within 0.5 ns (worst 0.396 ns); the timing repair moved four core reset pins to the nearest tree leaf, removed 27 repeaters and changed 1,303 cells, and the layout's own timer reads setup -0.179 ns at the end (axi_wdata[78])"

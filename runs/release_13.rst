@@ -1,0 +1,105 @@
+===============================================================================
+Release 1.3: RTL, constraint and flow repairs, laid out once
+===============================================================================
+
+1 Faults and repairs
+====================
+
+Release 1.2 failed the requirements in seven places. The RTL repairs below
+were made together, with one case each that fails on the RTL of release 1.2
+and passes after the repair. The twelve cases of the sign-off bench are
+locked and fill its twelve runs, so the repair cases run as a second bench
+of the same top (``[[extra_bench]]``), which sign-off's coverage and mutant
+checks run, and by ``make repair-cases``. ``make repair-cases-bad`` puts each
+fault back into a copy of the present RTL by a patch and requires its case to
+fail with the message listed below.
+
+============ ================================== ================================== ==================================
+Case         Fault                              Repair                             Failure with the fault put back
+============ ================================== ================================== ==================================
+axi_order    a burst's first write beat waited  ``aw_credit`` counts a burst when  watchdog: ``wait_done main 4``
+             for AWREADY, so a slave that       its address enters the AW output   waited more than 200,000 core
+             raises AWREADY only after WVALID   stage                              cycles
+             deadlocked the block
+axi_order    the outstanding write count        8-bit count, and no write address  read burst at 0x00023530 reads
+             wrapped at 32, so the done event   while 255 are open                 0x00023530 before the response to
+             and the next field's vector reads                                     its write
+             came before the last write
+             response
+command_pair a COMMAND write right behind       the fabric side remembers that the watchdog: ``write_pair 014 1 014
+             another held HREADYOUT low for     request fell during the close      0`` waited more than 200,000 core
+             ever                               state                              cycles
+size_ranges  sizes outside the register ranges  a WIDTH or HEIGHT outside the      write of 00 to 0x00047130 lies
+             hung the block or wrote outside    ranges marks the entry invalid,    outside every region
+             the lines                          and the field is dropped with
+                                                FIELD_DROPPED
+============ ================================== ================================== ==================================
+
+The outstanding counts of the read side were read for the same limit and
+found bounded: the AXI port's read count stops at its maximum, the read
+engine's descriptor count stops at the queue depth, and the window's pending
+strip count stops at 2. The write credit count stays below 8 by the write
+unit's own order, which an assertion in ``mcdi_axi`` holds.
+
+The constraint and view repairs need no case. ``scan_en`` is timed in
+``scan_shift`` against its 10 ns budget, and both timing models carry the low
+phase that ``core_clk`` needs as a pulse-width arc, held by the view check and
+by ``make model-duty`` (runs shift-1 and lowphase-1, ``runs/low_phase.rst``).
+
+2 Sustained rate
+================
+
+The workload case now measures from PiP field 1's done event, so its figure
+covers eight video fields with temporal vectors. On the RTL of release 1.2 it
+gave 236.5 Mpixel/s at 10 ns, against 249 (run latency-2; 262.7 at 9.0 ns
+against the grade's 274). Counting the 16-cycle slots of ``mcdi_core`` over
+the eight fields showed that the block ran short of data, not of slots. The
+tile buffer takes a beat only in free port-0 cycles, read data leaves the
+port through one register in order, and tile lines were read as single
+14-beat bursts, so window beats waited behind tile beats. The output
+register was stalled on a tile beat in 27% of cycles and the read channel was
+busy only 63.5% of the time.
+
+The attempts below were measured on the RTL with the sign-off bench's
+workload case at 20 cycles of read latency.
+
+=================================================== ===========
+Change                                              Mpixel/s
+=================================================== ===========
+RTL of release 1.2                                  236.5
+spare fill beat in the tile buffer                  239.5
+tile lines in 2-beat bursts between window bursts   250.7
+the same, window served alone within 72 columns     277.4
+16 read bursts outstanding in place of 8            280.9
+window strips started only within 128 columns       272.1
+=================================================== ===========
+
+The last change gives up 8.8 Mpixel/s so that the window still sets the
+start of some pairs. Without it the bench's port-level block start check
+timed no group in any case, and the mutant that waits for ``x + 36`` window
+columns survived. The slot counts before and after are listed below.
+
+=========================== ========== ==========
+Eight video fields          Before     After
+=========================== ========== ==========
+Core cycles                 166,192    144,415
+Slots                       10,385     9,024
+Block starts                6,144      6,144
+Waiting for the tile        2,180      1,648
+Waiting for the window      2,061      1,232
+Read channel busy           63.5%      73.1%
+=========================== ========== ==========
+
+The curve of run latency-3 (``make latency-curve``) holds 249 Mpixel/s up to
+51.7 cycles of read latency at 10 ns and at every point up to 60 cycles at
+9.0 ns. Synthesis grew from 88,224 to 89,132 cells.
+
+3 Layout
+========
+
+LAYOUT_PLACEHOLDER
+
+4 Sign-off
+==========
+
+SIGNOFF_PLACEHOLDER
