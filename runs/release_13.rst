@@ -97,7 +97,44 @@ The curve of run latency-3 (``make latency-curve``) holds 249 Mpixel/s up to
 3 Layout
 ========
 
-LAYOUT_PLACEHOLDER
+The repaired RTL synthesized to 89,132 cells, 26,613 of them registers,
+against 88,224 for release 1.2, and met 10 ns by 0.05 ns in synthesis's
+estimate. The layout was built by the flow's stages on clean clones, which
+took 7 minutes to the routed and filled layout and about 11 more for the
+strap and slew stages with their views. Five builds were needed before the
+flow ran through, and each stop led to a change of the flow, as listed below.
+
+========== =============================================== ==================================================
+Run        Stop or reading                                 Change
+========== =============================================== ==================================================
+repairs-1  the wire repeater stage stopped on a scan       tree nets left out of that stage, as the grade's
+           enable tree net under dont_touch (RSZ-3006)     flow did
+repairs-2  final setup -0.107 ns: core reset recovery      the grade's tree split by capacity and its timing
+           through chains of eight tree buffers, and the   repair after the slew rounds taken into the flow
+           write data path 0.078 ns short
+repairs-3  the wire repeater stage stopped on scan_out[1], an output port's wire gets a stronger driver only
+           an output port among its long wires
+repairs-4  recovery -0.19 ns on two core reset pins behind reset pins that miss recovery move to the nearest
+           twelve limit repeaters; three scan enable tree  tree leaf of their polarity, and tree wires get a
+           inputs at 1.75 ns of slew                       repeater that joins the tree
+slack4     sign-off read setup -0.352 ns on the window     the timing repair reads sign-off's extraction;
+           bank address paths, which the layout's          the scan enable tree's node nets are open to the
+           extraction read 0.33 ns better, a repeater at   limit repair
+           1.856 ns of slew and one output at 117.9 fF
+repairs-5  the repair removed a net that a moved reset pin nets looked up by name before routing
+           had used, and the routing step stopped
+========== =============================================== ==================================================
+
+On run repairs-6, the layout of release 1.3, placement gave 67.5% of the
+core (41.0% of the area that macros and keep-outs leave). The slew stage
+found 627 of the 833 SRAM data and control inputs over 0.5 ns and repaired
+them in two rounds with 645 buffers and 41 stronger drivers, so that all 833
+lie within 0.5 ns on sign-off's extraction (worst 0.396 ns). The timing
+repair after it, on sign-off's extraction, moved four core reset pins of the
+AXI4 port registers to tree leaves 832 to 960 um away, which removed 27
+repeaters, and added or resized 1,303 cells. The layout's own timer reads
+setup -0.179 ns at the end (the write data register ``axi_wdata[78]``),
+which sign-off's reading below settles.
 
 4 Sign-off
 ==========

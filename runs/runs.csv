@@ -173,3 +173,4 @@ repairs-3,layout,,,,,,,,"clean clone of adc5d05: stopped in the wire repeater st
 repairs-4,layout,,-0.188,-0.369,0.102,,0,,"clean clone of 9443d1a, 12 min to the views of the slew stage: SRAM inputs 627 over 0.5 ns before the slew rounds, all 833 within after two rounds (worst 0.396 ns); the timing repair took setup from -0.444 to -0.411 ns in its own reading; final recovery -0.19 ns on two core reset pins behind twelve limit repeaters, and three scan enable tree inputs at 1.75 ns of slew"
 repairs-5,layout,,,,,,,,"clean clone of 2c94a9f: the timing repair, now reading sign-off's extraction (-0.586 ns before it with the reset budget), changed 1,303 cells and stopped on a moved reset pin's net that the repair had removed"
 repairs-6,layout,0.40,-0.179,-0.321,0.102,,0,,"clean clone of 1f4e777, the layout of release 1.3: 89,132 cells in synthesis, 67.5% utilization after placement; the slew stage repaired 627 SRAM inputs in two rounds (645 buffers, 41 drivers) and all 833 are within 0.5 ns (worst 0.396 ns); the timing repair moved four core reset pins to the nearest tree leaf, removed 27 repeaters and changed 1,303 cells, and the layout's own timer reads setup -0.179 ns at the end (axi_wdata[78])"
+slack4,sign-off partial,0.40,-0.352,,,,,,"signoff run signoff/mcdi_sramslew.toml --only parasitics,slack,electrical,clocks on the layout of repairs-4: setup -0.352 ns on 3 of 53,751 ends (winner_index[1] to window bank 0 addr0[0]), which the layout's own extraction read 0.33 ns better; slew 1.856 ns at a scan enable tree repeater and 117.9 fF on one output (limit 115.4)"
