@@ -11,6 +11,6 @@
 # the straight line, which lies above the measured curve. make low-phase-need
 # measures the need again at each point and halfway between points.
 set core_clk_low_phase {
-  slow {0.0 4.832  0.63 4.896  1.5 4.998}
-  fast {0.0 2.057  0.65 2.227  1.5 2.437}
+  slow {0.0 4.755  0.63 4.818  1.5 4.920}
+  fast {0.0 2.073  0.65 2.241  1.5 2.451}
 }

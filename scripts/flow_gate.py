@@ -5,7 +5,8 @@
 """Reads the stage logs and the final stage's reports, and fails on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro
 placement, an unconnected supply, an unrouted net, a router DRC violation or
-negative slack, unless signoff/pending lists the item (routing, slack).
+negative slack, unless signoff/pending lists the item (routing, or slack of
+the stage's sign-off configuration).
 Every input must exist and parse; anything unread fails.
 """
 
@@ -16,6 +17,8 @@ from pathlib import Path
 
 STAGES = ["floorplan", "grid", "place", "cts", "route", "eco", "final"]
 NOT_FOUND = re.compile(r"\[WARNING (STA-\d+)\] (.* not found\.)")
+# Sign-off configuration of each stage, whose slack rows the gate accepts
+STAGE_CONFIGS = {"final": "mcdi", "straps": "mcdi_straps", "sramslew": "mcdi_sramslew"}
 SLACK = re.compile(r"^worst slack (max|min) (-?[\d.]+)$", re.M)
 DRC_ENTRY = re.compile(r"^violation type:", re.M)
 
@@ -50,7 +53,7 @@ def main():
     parser.add_argument("--build", type=Path, default=Path("build"))
     parser.add_argument("--pending", type=Path, default=Path("signoff/pending"))
     parser.add_argument("--stage", default="final",
-                        help="the stage whose database is judged: final, or straps after the strap ECO")
+                        help="the stage whose database is judged: final, straps or sramslew")
     args = parser.parse_args()
     final = args.build / args.stage
     stages = STAGES + ([args.stage] if args.stage not in STAGES else [])
@@ -101,7 +104,8 @@ def main():
             raise ValueError(f"{args.stage}.log holds no worst slack for setup and hold")
         setup_slack = float(slacks["max"])
         hold_slack = float(slacks["min"])
-        listed = "mcdi:slack" in pending
+        config = STAGE_CONFIGS[args.stage]
+        listed = any(item == f"{config}:slack" or item.startswith(f"{config}:slack:") for item in pending)
         negative = setup_slack < 0 or hold_slack < 0
         gate.result("slack", not negative or listed,
                     f"setup {setup_slack:+.3f} ns, hold {hold_slack:+.3f} ns"
