@@ -7,14 +7,16 @@ mcdi: integration notes
 
 ``mcdi`` is a flat sky130hd hard block with 15 SRAM macros. Its core clock
 runs at 100 MHz and its fabric clock at 50 MHz, and the two are asynchronous.
-The views below are those of release 1.2: the routed layout of run route-14
-with its met5 supply straps widened by a metal-only ECO (run straps-10,
-release 1.1), and then 561 buffers added and 58 drivers upsized on the SRAM
-inputs by a second ECO (run sramslew-5), which left placement, clock tree,
-pins, met5 and via4 as they were. Figures come from the release run
-release-14 and the recording run record-sramslew of that layout, from
-record-straps10 on release 1.1, or from signoff-5 on release 1.0 where a row
-says so. Ports and registers are specified in the interface specification.
+The views below are those of release 1.3, the layout of run repairs-6. Its
+flow routes the block, widens the met5 supply straps in the strap stage, and
+in the slew stage adds 645 buffers and upsizes 41 drivers on the SRAM inputs
+and then repairs timing, changing 1,303 cells. The layout of the slew stage
+is handed off. Figures come from run repairs-6 for the layout and from run
+handoff-13 for the hand-off views and the comparison of the timing models.
+Figures that only a whole sign-off run gives are marked with the release and
+run that they still come from, for example (release 1.2, run
+record-sramslew), until the sign-off of release 1.3 replaces them. Ports and
+registers are specified in the interface specification.
 
 2 Outline and pins
 ==================
@@ -23,7 +25,7 @@ The outline is 4550 x 1517 um (6.902 mm2) with its origin at the lower left.
 Every signal pin is a met2 rectangle 0.28 um wide, reaching 1.0 um into the
 outline from the north or south edge. The east and west edges carry no signal
 pin. The 496 pins are grouped as listed below, with the x positions of the pin
-centres (LEF of run route-14).
+centres (LEF of run repairs-6).
 
 =================================== ===== ===== ================== ==========
 Ports                               Edge  Pins  Centres, x (um)    Pitch (um)
@@ -39,10 +41,10 @@ other ``axi_ar*`` and ``axi_r*``    north 55    3105.23 to 4521.11 26.22
 ``fs_*``, ``irq``, ``scan_*``       south 22    2509.53 to 2654.43 6.90
 =================================== ===== ===== ================== ==========
 
-In the GDS each pin is drawn on the met2 pin datatype (69/16) and, from run
-route-14 on, on drawn met2 (69/20) over the same shape, so that a chip wire
-that ends on the pin meets the block's metal. Before that run the drawn met2
-covered between none and 42% of each pin shape.
+In the GDS each pin is drawn on the met2 pin datatype (69/16) and on drawn
+met2 (69/20) over the same shape, so that a chip wire that ends on the pin
+meets the block's metal. The drawn met2 covers all 496 pin shapes in the GDS
+of run repairs-6.
 
 3 Layers and keep-outs
 ======================
@@ -51,10 +53,11 @@ The LEF abstract obstructs li1 to met5, and both wells, over the whole
 outline. The chip can therefore route nothing over the block, and no
 feedthrough is provided. Inside the block signals use met1 to met4, with the
 clock nets and the reset and ``scan_en`` trunks set to met3 and met4. met5
-carries only the supply straps (no signal wire on met5 in signoff-5). The
-standard cells and macros of run route-14 stay at least 10 um inside the
-outline, and only the pins and the met5 straps reach the edge. The views set
-no halo, so the spacing rules of the chip apply at the boundary.
+carries only the supply straps (no signal wire on met5 in the layout of run
+repairs-6). The standard cells and macros of run repairs-6 stay at least
+10 um inside the outline, and only the pins and the met5 straps reach the
+edge. The views set no halo, so the spacing rules of the chip apply at the
+boundary.
 
 4 Power
 =======
@@ -63,14 +66,14 @@ no halo, so the spacing rules of the chip apply at the boundary.
 -----------------
 
 The supply pins are horizontal met5 straps across the full width, listed below
-as laid out by the strap ECO of release 1.1 (run straps-10). Release 1.0 set
-them in the power grid stage 3.2 um wide, at a pitch of 60 um and an offset
-of 20 um from the lower edge of the core, which lies at y = 10.88 um. The ECO
-widened each to 10 um on the same centre line and filled every overlap with a
-met4 strap or macro supply pin of the same net with via4 (24,498 cuts in
-all). Beneath them lie met4 straps 3.2 um wide at the same pitch over the
-standard cells, and met1 rails along the cell rows. The met4 supply pins of
-the macros join met5 through the same via4 arrays.
+as laid out by the strap stage (run repairs-6). The power grid stage sets
+them 3.2 um wide, at a pitch of 60 um and an offset of 20 um from the lower
+edge of the core, which lies at y = 10.88 um. The strap stage widens each to
+10 um on the same centre line and fills every overlap with a met4 strap or
+macro supply pin of the same net with via4 (24,498 cuts in all). Beneath them
+lie met4 straps 3.2 um wide at the same pitch over the standard cells, and
+met1 rails along the cell rows. The met4 supply pins of the macros join met5
+through the same via4 arrays.
 
 ===== ===== ============ ============================= ==========
 Net   Layer Width (um)   Centres, y (um)               Straps
@@ -88,8 +91,9 @@ strap at both ends with met5 of the same width at the same height.
 ---------------------
 
 The block draws 409 mW on the workload case at tt, 190 mW of it in the
-macros, whose figure comes from their typical Liberty and the sign-off
-configuration's 12 mW for each 512x32 and 7 mW for each 256x32 macro. The
+macros (release 1.2, run record-sramslew), whose figure comes from their
+typical Liberty and the sign-off configuration's 12 mW for each 512x32 and
+7 mW for each 256x32 macro. The
 static IR drop limit of the requirements is 3% per rail (54 mV at 1.80 V),
 shared between the block and the chip grid because their drops add. The
 block keeps 1.5% of it, measured with each supply net fed only at the east
@@ -110,22 +114,25 @@ release 1.2                     pins       0.10%      0.06%
 release 1.2                     strap ends 0.81%      0.77%
 =============================== ========== ========== ===========
 
-With 0.81% taken by the block fed at its strap ends (14.6 mV on VDD, worst
-near the middle of the die), about 2.2% (39 mV) of the 3% is left for the
-chip grid up to the strap ends. The figures of release 1.0 come from runs
-signoff-5 and endfeed-10, and those of release 1.1 from runs record-straps10
-and pinfeed-straps10, and those of release 1.2 from runs record-sramslew
-and pinfeed-sramslew.
+Release 1.3 has the straps of releases 1.1 and 1.2. With 0.81% taken by
+the block fed at its strap ends (14.6 mV on VDD, worst near the middle of the
+die, release 1.2, run record-sramslew), about 2.2% (39 mV) of the 3% is left
+for the chip grid up to the strap ends. The figures of release 1.0 come
+from runs signoff-5 and endfeed-10, and those of release 1.1 from runs
+record-straps10 and pinfeed-straps10, and those of release 1.2 from runs
+record-sramslew and pinfeed-sramslew.
 
 With the strap-end feed, the largest current in the block's supply wiring is
-14.1 mA (runs current-release13 and current-sramslew) through the via4 array (six cuts) where the top VSS strap meets the
-west ring bar of the SRAM at the north-west corner, 94% of the kit's DC
-average limit of 14.9 mA at Tj = 90 C (``make strap-current``). Every other
-strap, rail and array carries at most 61% of its limit. The SRAM ring bars
-carry up to 14.7 mA in the IR solver, which draws each macro's current at the
-middle of its pin shapes, and the SRAM views give no current limit for them.
-The chip grid's own vias at the strap ends must carry the same currents, up to
-16.8 mA on one strap end.
+14.1 mA (release 1.2, run current-sramslew) through the via4 array (six cuts)
+where the top VSS strap meets the west ring bar of the SRAM at the north-west
+corner, 94% of the kit's DC average limit of 14.9 mA at Tj = 90 C (``make
+strap-current``). Every other strap, rail and array carries at most 61% of
+its limit (release 1.1, run current-straps10). The SRAM ring bars carry up to
+14.7 mA in the IR solver (release 1.2, run current-sramslew), which draws each
+macro's current at the middle of its pin shapes, and the SRAM views give no
+current limit for them. The chip grid's own vias at the strap ends must carry
+the same currents, up to 16.8 mA on one strap end (release 1.1, run
+current-straps10).
 
 5 Clocks
 ========
@@ -134,8 +141,8 @@ The chip grid's own vias at the strap ends must carry the same currents, up to
 -----------
 
 The mean clock arrival at the registers of the block and the port skew (the
-largest distance of a register on a port path from that mean) in signoff-5 are
-listed below.
+largest distance of a register on a port path from that mean) are listed
+below (release 1.0, run signoff-5).
 
 =========== ======== ============ ============ ============ ==============
 Clock       Figure   ss (ns)      tt (ns)      ff (ns)      Limit (ns)
@@ -147,8 +154,11 @@ fabric_clk  skew     0.103        0.057        0.038        0.6
 =========== ======== ============ ============ ============ ==============
 
 The timing models give the latency on each clock pin as minimum and maximum
-clock tree path arcs. For ``core_clk`` these span 4.95 to 5.93 ns at ss and
-1.88 to 2.15 ns at ff over the range of input slew (models of run route-14).
+clock tree path arcs. For ``core_clk`` these span 4.51 to 5.70 ns at ss and
+1.64 to 2.25 ns at ff over the range of input slew (models of run
+handoff-13). Over every register and SRAM clock pin of ``core_clk`` the skew
+is 0.472 ns at ss and 0.203 ns at ff, within the 0.6 ns of ``make
+clock-skew-sramslew`` (run repairs-6).
 
 5.2 Rule for the chip clock tree
 --------------------------------
@@ -179,10 +189,10 @@ Reset            Clock          Latest release (ns) Earliest release (ns)
 ``fabric_rst_n`` ``fabric_clk`` 9.0                 0.0
 ================ ============== =================== ===================
 
-Inside the block these windows are checked as recovery and removal. In
-signoff-5 the worst recovery slack is +0.914 ns at ss, from ``core_rst_n``,
-and the worst removal slack is +0.213 ns at ff, on the output of a reset
-synchronizer. The timing models have no recovery or removal arcs. Each reset
+Inside the block these windows are checked as recovery and removal. The
+worst recovery slack is +0.914 ns at ss, from ``core_rst_n``, and the worst
+removal slack is +0.213 ns at ff, on the output of a reset synchronizer
+(release 1.0, run signoff-5). The timing models have no recovery or removal arcs. Each reset
 pin carries setup and hold arcs against both clocks instead, and those against
 the other clock come from the paths into that domain's reset synchronizers
 (section 7).
@@ -223,28 +233,28 @@ synchronously.
 8.1 Scan chains
 ---------------
 
-Every flop of the block is in one of the eight chains listed below, which were
-stitched by location after the first global placement of run route-14. No chain
-mixes clocks, so there is no lock-up latch. Chain i runs from ``scan_in[i]``
-to ``scan_out[i]``, and each ``scan_out`` is the chain's last flop gated by
+Every flop of the block is in one of the eight chains listed below, which
+were stitched by location after the first global placement of run repairs-6.
+No chain mixes clocks, so there is no lock-up latch. Chain i runs from
+``scan_in[i]`` to ``scan_out[i]``, and each ``scan_out`` is the chain's last flop gated by
 ``scan_en``, so it stays 0 in functional operation. The SRAMs are not in the
 chains, and their chip selects are held off while ``scan_en`` is high.
 
 ===== ============== ===== =============== ================
 Chain Clock          Flops ``scan_in``     ``scan_out``
 ===== ============== ===== =============== ================
-0     ``core_clk``   3,609 ``scan_in[0]``  ``scan_out[0]``
-1     ``core_clk``   3,610 ``scan_in[1]``  ``scan_out[1]``
-2     ``core_clk``   3,609 ``scan_in[2]``  ``scan_out[2]``
-3     ``core_clk``   3,610 ``scan_in[3]``  ``scan_out[3]``
-4     ``core_clk``   3,609 ``scan_in[4]``  ``scan_out[4]``
-5     ``core_clk``   3,610 ``scan_in[5]``  ``scan_out[5]``
-6     ``core_clk``   3,609 ``scan_in[6]``  ``scan_out[6]``
-7     ``fabric_clk`` 1,000 ``scan_in[7]``  ``scan_out[7]``
+0     ``core_clk``   3,659 ``scan_in[0]``  ``scan_out[0]``
+1     ``core_clk``   3,659 ``scan_in[1]``  ``scan_out[1]``
+2     ``core_clk``   3,659 ``scan_in[2]``  ``scan_out[2]``
+3     ``core_clk``   3,658 ``scan_in[3]``  ``scan_out[3]``
+4     ``core_clk``   3,659 ``scan_in[4]``  ``scan_out[4]``
+5     ``core_clk``   3,659 ``scan_in[5]``  ``scan_out[5]``
+6     ``core_clk``   3,659 ``scan_in[6]``  ``scan_out[6]``
+7     ``fabric_clk`` 1,001 ``scan_in[7]``  ``scan_out[7]``
 ===== ============== ===== =============== ================
 
-A shift through every chain of the routed netlist passed (``make scan-sim``,
-run route-14).
+A shift through every chain of the routed netlist passed (``make
+scan-sim-sramslew``, run repairs-6).
 
 8.2 Shift timing
 ----------------
@@ -255,7 +265,7 @@ included, which is timed to every scan enable, clock gate and SRAM chip
 select.
 The shift mode is timed from the netlist and parasitics only, because the
 timing models describe the functional mode and have no arcs on the scan ports.
-Its slack on the layout of release 1.2 (run shift-1) is listed below.
+Its slack is listed below (release 1.2, run shift-1).
 
 ============================== ====== ==================
 Check                          Corner Slack (ns)
@@ -269,10 +279,11 @@ hold                           ff     +0.089
 port skew, ``core_clk``        ss     0.386 (limit 1.2)
 ============================== ====== ==================
 
-The worst setup path between registers starts at an SRAM read port. The
-worst path of the mode runs from ``scan_en`` through its buffer tree and the
-gate of ``scan_out[0]``. The layout does not time ``scan_en``, since it reads
-the functional constraints only, and leaves it 9.4 ns of the shift budget.
+In that run the worst setup path between registers starts at an SRAM read
+port, and the worst path of the mode runs from ``scan_en`` through its buffer
+tree and the gate of ``scan_out[0]``. The layout does not time ``scan_en``, since it reads
+the functional constraints only, and leaves it 9.4 ns of the shift budget
+(release 1.2, run shift-1).
 
 9 Throughput
 ============
