@@ -189,10 +189,10 @@ Reset            Clock          Latest release (ns) Earliest release (ns)
 ``fabric_rst_n`` ``fabric_clk`` 9.0                 0.0
 ================ ============== =================== ===================
 
-Inside the block these windows are checked as recovery and removal. The
-worst recovery slack is +0.914 ns at ss, from ``core_rst_n``, and the worst
-removal slack is +0.213 ns at ff, on the output of a reset synchronizer
-(release 1.0, run signoff-5). The timing models have no recovery or removal arcs. Each reset
+Inside the block these windows are checked as recovery and removal. The worst
+recovery slack is +0.914 ns at ss, from ``core_rst_n``, and the worst removal
+slack is +0.213 ns at ff, on the output of a reset synchronizer (release 1.0,
+run signoff-5). The timing models have no recovery or removal arcs. Each reset
 pin carries setup and hold arcs against both clocks instead, and those against
 the other clock come from the paths into that domain's reset synchronizers
 (section 7).
@@ -233,12 +233,13 @@ synchronously.
 8.1 Scan chains
 ---------------
 
-Every flop of the block is in one of the eight chains listed below, which
-were stitched by location after the first global placement of run repairs-6.
-No chain mixes clocks, so there is no lock-up latch. Chain i runs from
-``scan_in[i]`` to ``scan_out[i]``, and each ``scan_out`` is the chain's last flop gated by
-``scan_en``, so it stays 0 in functional operation. The SRAMs are not in the
-chains, and their chip selects are held off while ``scan_en`` is high.
+Every flop of the block is in one of the eight chains listed below, which were
+stitched by location after the first global placement of run repairs-6. No
+chain mixes clocks, so there is no lock-up latch. Chain i runs from
+``scan_in[i]`` to ``scan_out[i]``, and each ``scan_out`` is the chain's last
+flop gated by ``scan_en``, so it stays 0 in functional operation. The SRAMs
+are not in the chains, and their chip selects are held off while ``scan_en``
+is high.
 
 ===== ============== ===== =============== ================
 Chain Clock          Flops ``scan_in``     ``scan_out``
@@ -281,9 +282,9 @@ port skew, ``core_clk``        ss     0.386 (limit 1.2)
 
 In that run the worst setup path between registers starts at an SRAM read
 port, and the worst path of the mode runs from ``scan_en`` through its buffer
-tree and the gate of ``scan_out[0]``. The layout does not time ``scan_en``, since it reads
-the functional constraints only, and leaves it 9.4 ns of the shift budget
-(release 1.2, run shift-1).
+tree and the gate of ``scan_out[0]``. The layout does not time ``scan_en``,
+since it reads the functional constraints only, and leaves it 9.4 ns of the
+shift budget (release 1.2, run shift-1).
 
 9 Throughput
 ============
