@@ -376,16 +376,13 @@ arc of the timing models passes through a macro.
 ===========
 
 The files that the chip team integrates are listed below. ``make handoff``
-writes those of release 1.2, from the layout of the SRAM input slew ECO,
-into ``build/handoff`` with a manifest that names the release and gives the
-size, SHA-256 checksum, writing target and project commit of each file. It
-pads and compares the timing models (section 12) and runs the view check on
-the folder. The LEF gives each supply pin as its 25 straps 10 um wide.
-The folders of the earlier releases are written by the same target with
-``HANDOFF_LAYOUT=build/straps HANDOFF_VIEWS=build/straps_views
-HANDOFF_LAYOUT_TARGET=straps HANDOFF_VIEWS_TARGET=straps-views
-HANDOFF_RELEASE=1.1``, and with ``build/final``, ``build/views``, ``final``,
-``views`` and ``1.0`` for release 1.0.
+writes those of release 1.3, from the layout of the slew stage, into
+``build/handoff`` with a manifest that names the release and gives the size,
+SHA-256 checksum, writing target and project commit of each file. It pads and
+compares the timing models (section 12) and runs the view check on the
+folder. The LEF gives each supply pin as its 25 straps 10 um wide. Releases
+1.0 to 1.2 were laid out from an earlier RTL, so the present tree no longer
+writes their folders.
 
 ======================================== ======================================
 View                                     File in ``build/handoff``
