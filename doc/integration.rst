@@ -439,9 +439,10 @@ and the late clock-to-output delays, at ff the input hold constraints and
 the early clock-to-output delays. No pin of the hand-off models then reads
 better than flat timing at ss setup or ff hold (``make model-timing``, whose
 table is ``model_timing.txt`` in the hand-off folder). The raw models were up
-to 0.45 ns optimistic at ss setup and 0.16 ns at ff hold, all of it on
-outputs, whose clock-to-output arcs lack the constraints' 5% derate (run
-handoff-3). The block's cell must therefore be timed with no on-chip
+to 0.472 ns optimistic at ss setup (``axi_awlen[0]``) and 0.163 ns at ff hold
+(``axi_arlen[0]``), almost all of it on outputs, whose clock-to-output arcs
+lack the constraints' 5% derate, and at most 0.008 ns on inputs (run
+handoff-13). The block's cell must therefore be timed with no on-chip
 variation derate of its own, since the padding already carries the block's
 share.
 
@@ -451,56 +452,45 @@ larger output loads, where the missing share of the derate grows with the
 delay. The chip constraints must bound ``core_rst_n`` into ``fabric_clk`` and
 ``fabric_rst_n`` into ``core_clk`` as the block's constraints do, and cut hold
 between the clocks on these two pins, or the models' single-cycle arcs on
-them read -1.05 ns and -1.96 ns at ss.
+them read -0.095 ns and -2.548 ns at ss (run handoff-13).
 
 The slow models state a minimum period for each clock, the period at which
 the worst path between that clock's registers inside the block would just
 meet setup. The model writer finds it with the clock pin at its largest slew
 in the model (1.5 ns). The crossing bounds, which it drops, play no part in
-it, and it keeps the derates and the setup uncertainty. The paths that set
-the figures of release 1.1 are listed below, with release 1.0's figures in
-parentheses. The slow model of release 1.2 states 9.991 ns for ``core_clk``
-and 10.626 ns for ``fabric_clk`` (views of sramslew-5). Its paths were not
-traced again, since the ECO changed only nets into SRAM inputs.
+it, and it keeps the derates and the setup uncertainty. The slow model of
+release 1.3 states the figures listed below (run handoff-13). The paths are
+the worst of flat timing of the routed block with the layout's own
+extraction, whose slack agrees with the model's figure within 2 ps with a
+sharp edge and at 1.5 ns.
 
 ============== ============ ====================================== ==========
 Clock          Minimum      Path                                   Slack (ns)
                period (ns)
 ============== ============ ====================================== ==========
-``core_clk``   9.989        from the read port of                  +0.005 of
-               (9.925)      ``u_core.u_outbuf.u_luma.u_macro`` on  a 5.0 half
-                            the falling edge to                    period
-                            ``u_fetch.u_write.data_luma[8]`` on
-                            the next rising edge
-``fabric_clk`` 10.624       from ``u_regs.write_word[4]`` to       +9.376 of
-               (10.601)     ``u_regs.u_pip_input.frame_base[30]``  20.0
+``core_clk``   10.179       from ``u_fetch.u_write.wfifo_head[0]`` -0.178 of
+                            to ``u_fetch.u_axi.axi_wdata[78]``     10.0
+``fabric_clk`` 11.194       from ``u_regs.write_word[9]`` to       +8.808 of
+                            ``u_regs.u_pip_input.field_base[7]``   20.0
 ============== ============ ====================================== ==========
 
-The SRAMs give read data after the falling edge (section 10.5 of the
-specification), so the ``core_clk`` figure comes from a half-cycle path, whose
-slack counts twice in a period. A 1.5 ns transition on ``core_clk`` delays the
-falling edge at the macro by 0.165 ns more than the rising edge at the capture
-register, which leaves the path 0.005 ns of the 0.171 ns it has with a sharp
-edge. The path then needs 4.995 ns of the low phase (6.113 ns of clock to the
-macro and 3.716 ns of read and wire, less 4.834 ns of capture clock after
-uncertainty and setup), and twice that is 9.989 ns. The model writer times the
-path from the layout tool's own extraction and gives it no clock reconvergence
-credit between the two edges. Sign-off reads the same path at +0.460 ns with
-the constraints' clock driver. The worst full-cycle path of ``core_clk`` would
-give 9.82 ns in the model writer and 9.761 ns at sign-off (+0.239 ns) in
-release 1.1. In release 1.2 the worst setup path at sign-off is the
-window address path to ``u_core.u_window.u_bank1.u_macro/addr0[0]``
-(+0.161 ns, run record-sramslew).
+The ``core_clk`` figure lies 0.179 ns above the 10 ns period, so a chip timer
+that compares the period with the minimum period reports the slow model as
+failing at 100 MHz. The layout's own timer reads the same path at -0.179 ns
+at the end of the flow, and two more endpoints short, at -0.07 ns
+(``u_fetch.u_axi.axi_wdata[51]``) and -0.06 ns
+(``u_core.u_feed.lane_above_luma[69]``), in run repairs-6. Sign-off reads
+the worst setup path of the block at ss at +0.161 ns, to
+``u_core.u_window.u_bank1.u_macro/addr0[0]`` (release 1.2, run
+record-sramslew). ``fabric_clk`` leaves 8.8 ns of its 20 ns period.
 
-The ``core_clk`` figure is therefore no failure at 100 MHz, and its 11 ps
-margin holds for a 1.5 ns clock transition. A chip timer compares only the
-period with it, so the duty cycle, on which the half-cycle read paths
-depend, is given by the minimum low pulse width of ``core_clk`` in both
-models. The views stage raises it to 5.0 ns less the worst slack of those
-paths, timed flat without clock reconvergence credit, as the model writer
-finds its minimum period. The figures were taken on the layout of release
-1.2 at the transitions listed below, and the models take straight lines
-between them, which lie above the measured curve at every table point.
+The SRAMs give read data after the falling edge (section 10.5 of the
+specification), so the read paths from the output buffer to
+``u_fetch.u_write`` are half-cycle paths, which depend on the duty cycle of
+``core_clk``. A chip timer compares only the period with the minimum period,
+so the duty cycle is given by the minimum low pulse width of ``core_clk`` in
+both models. The views stage raises it to the figures listed below, and the
+models take straight lines between them.
 
 =========== ================= ================= =================
 Corner      Sharp edge (ns)   0.63 to 0.65 ns   1.5 ns transition
@@ -509,13 +499,38 @@ ss          4.832             4.896             4.998
 ff          2.057             2.227             2.437
 =========== ================= ================= =================
 
+The figures are 5.0 ns less the worst slack of the half-cycle paths, timed
+flat without clock reconvergence credit between the two edges. Measured so on
+the layout of run repairs-6 (``make low-phase-need``), the worst path ends at
+``u_fetch.u_write.data_luma[11]`` at both corners and needs the low phase
+listed below, at each point and halfway between points, against the models'
+straight lines.
+
+====== ================ ========== ===========
+Corner Transition (ns)  Need (ns)  Model (ns)
+====== ================ ========== ===========
+ss     0                4.753      4.832
+ss     0.315            4.780      4.864
+ss     0.630            4.816      4.896
+ss     1.065            4.867      4.947
+ss     1.500            4.917      4.998
+ff     0                2.071      2.057
+ff     0.325            2.151      2.142
+ff     0.650            2.239      2.227
+ff     1.075            2.344      2.332
+ff     1.500            2.449      2.437
+====== ================ ========== ===========
+
+The slow model covers the need at ss with 0.079 to 0.084 ns to spare. The
+fast model asks 0.009 to 0.014 ns less than the need at ff, so
+``make low-phase-need`` fails at every ff point. A chip clock of 45/55 duty
+(4.5 ns low) fails the pulse-width check of the slow model, and one of 50/50
+passes at every transition up to 1.5 ns (``make model-duty`` on the views
+of release 1.3). A 50/50 clock leaves more than 2.5 ns over the ff need.
 Sign-off reads the worst half-cycle path at ss with a sharp edge at
-+0.443 ns (to ``u_fetch.u_write.data_luma[0]``), a need of 4.56 ns, with its
-own extraction, the constraints' clock driver and reconvergence credit, so
-the models ask up to 0.27 ns more. A chip clock of 45/55 duty (4.5 ns low)
-fails the pulse-width check of the slow model, and one of 50/50 passes at
-every transition up to 1.5 ns. ``fabric_clk`` leaves 9.4 ns of its 20 ns
-period.
++0.443 ns (to ``u_fetch.u_write.data_luma[0]``), a need of 4.56 ns (release
+1.2, run record-sramslew), with its own extraction, the constraints' clock
+driver and reconvergence credit.
 
 The 111 MHz grade is not signed off. The slow model written from its layout
 of run grade-3, which sign-off read at -0.038 ns of setup and -0.057 ns of
