@@ -36,12 +36,13 @@ other inputs                none                    A_DLY and B_DLY tied to 1, a
 2 Synthesis results
 ===================
 
-Both netlists were synthesized from the RTL frozen at commit 7acc5bb with the
-functional constraints, and are those that run route-14 used. Their figures are
-listed below. The estimate is the synthesis figure for the netlist after its
-own repair, with wires, clock tree and port buffers estimated. The ideal-clock
-slack is the figure of the synthesis report, with ideal clocks and fan-out
-wire loads, before any repair.
+Both netlists were synthesized in run repairs-6 from the RTL of release 1.3
+(commit d0f7144) with the functional constraints, and the sky130 netlist is
+the one that the layout of that run used. Their figures are listed below. The
+estimate is the synthesis figure for the netlist after its own repair, with
+wires, clock tree and port buffers estimated. The ideal-clock slack is the
+figure of the synthesis report, with ideal clocks and fan-out wire loads,
+before any repair.
 
 .. include:: port_table.rst
 
