@@ -7,7 +7,7 @@ mcdi: integration notes
 
 ``mcdi`` is a flat sky130hd hard block with 15 SRAM macros. Its core clock
 runs at 100 MHz and its fabric clock at 50 MHz, and the two are asynchronous.
-The views below are those of release 1.3, the layout of run repairs-6. Its
+The views below are those of release 1.3, the layout of run repairs-6. The
 flow routes the block, widens the met5 supply straps in the strap stage, and
 in the slew stage adds 645 buffers and upsizes 41 drivers on the SRAM inputs
 and then repairs timing, changing 1,303 cells. The layout of the slew stage
