@@ -7,14 +7,16 @@ mcdi: integration notes
 
 ``mcdi`` is a flat sky130hd hard block with 15 SRAM macros. Its core clock
 runs at 100 MHz and its fabric clock at 50 MHz, and the two are asynchronous.
-The views below are those of release 1.2: the routed layout of run route-14
-with its met5 supply straps widened by a metal-only ECO (run straps-10,
-release 1.1), and then 561 buffers added and 58 drivers upsized on the SRAM
-inputs by a second ECO (run sramslew-5), which left placement, clock tree,
-pins, met5 and via4 as they were. Figures come from the release run
-release-14 and the recording run record-sramslew of that layout, from
-record-straps10 on release 1.1, or from signoff-5 on release 1.0 where a row
-says so. Ports and registers are specified in the interface specification.
+The views below are those of release 1.3, the layout of run repairs-6. The
+flow routes the block, widens the met5 supply straps in the strap stage, and
+in the slew stage adds 645 buffers and upsizes 41 drivers on the SRAM inputs
+and then repairs timing, changing 1,303 cells. The layout of the slew stage
+is handed off. Figures come from run repairs-6 for the layout and from run
+handoff-13 for the hand-off views and the comparison of the timing models.
+Figures that only a whole sign-off run gives are marked with the release and
+run that they still come from, for example (release 1.2, run
+record-sramslew), until the sign-off of release 1.3 replaces them. Ports and
+registers are specified in the interface specification.
 
 2 Outline and pins
 ==================
@@ -23,7 +25,7 @@ The outline is 4550 x 1517 um (6.902 mm2) with its origin at the lower left.
 Every signal pin is a met2 rectangle 0.28 um wide, reaching 1.0 um into the
 outline from the north or south edge. The east and west edges carry no signal
 pin. The 496 pins are grouped as listed below, with the x positions of the pin
-centres (LEF of run route-14).
+centres (LEF of run repairs-6).
 
 =================================== ===== ===== ================== ==========
 Ports                               Edge  Pins  Centres, x (um)    Pitch (um)
@@ -39,10 +41,10 @@ other ``axi_ar*`` and ``axi_r*``    north 55    3105.23 to 4521.11 26.22
 ``fs_*``, ``irq``, ``scan_*``       south 22    2509.53 to 2654.43 6.90
 =================================== ===== ===== ================== ==========
 
-In the GDS each pin is drawn on the met2 pin datatype (69/16) and, from run
-route-14 on, on drawn met2 (69/20) over the same shape, so that a chip wire
-that ends on the pin meets the block's metal. Before that run the drawn met2
-covered between none and 42% of each pin shape.
+In the GDS each pin is drawn on the met2 pin datatype (69/16) and on drawn
+met2 (69/20) over the same shape, so that a chip wire that ends on the pin
+meets the block's metal. The drawn met2 covers all 496 pin shapes in the GDS
+of run repairs-6.
 
 3 Layers and keep-outs
 ======================
@@ -51,10 +53,11 @@ The LEF abstract obstructs li1 to met5, and both wells, over the whole
 outline. The chip can therefore route nothing over the block, and no
 feedthrough is provided. Inside the block signals use met1 to met4, with the
 clock nets and the reset and ``scan_en`` trunks set to met3 and met4. met5
-carries only the supply straps (no signal wire on met5 in signoff-5). The
-standard cells and macros of run route-14 stay at least 10 um inside the
-outline, and only the pins and the met5 straps reach the edge. The views set
-no halo, so the spacing rules of the chip apply at the boundary.
+carries only the supply straps (no signal wire on met5 in the layout of run
+repairs-6). The standard cells and macros of run repairs-6 stay at least
+10 um inside the outline, and only the pins and the met5 straps reach the
+edge. The views set no halo, so the spacing rules of the chip apply at the
+boundary.
 
 4 Power
 =======
@@ -63,14 +66,14 @@ no halo, so the spacing rules of the chip apply at the boundary.
 -----------------
 
 The supply pins are horizontal met5 straps across the full width, listed below
-as laid out by the strap ECO of release 1.1 (run straps-10). Release 1.0 set
-them in the power grid stage 3.2 um wide, at a pitch of 60 um and an offset
-of 20 um from the lower edge of the core, which lies at y = 10.88 um. The ECO
-widened each to 10 um on the same centre line and filled every overlap with a
-met4 strap or macro supply pin of the same net with via4 (24,498 cuts in
-all). Beneath them lie met4 straps 3.2 um wide at the same pitch over the
-standard cells, and met1 rails along the cell rows. The met4 supply pins of
-the macros join met5 through the same via4 arrays.
+as laid out by the strap stage (run repairs-6). The power grid stage sets
+them 3.2 um wide, at a pitch of 60 um and an offset of 20 um from the lower
+edge of the core, which lies at y = 10.88 um. The strap stage widens each to
+10 um on the same centre line and fills every overlap with a met4 strap or
+macro supply pin of the same net with via4 (24,498 cuts in all). Beneath them
+lie met4 straps 3.2 um wide at the same pitch over the standard cells, and
+met1 rails along the cell rows. The met4 supply pins of the macros join met5
+through the same via4 arrays.
 
 ===== ===== ============ ============================= ==========
 Net   Layer Width (um)   Centres, y (um)               Straps
@@ -88,8 +91,9 @@ strap at both ends with met5 of the same width at the same height.
 ---------------------
 
 The block draws 409 mW on the workload case at tt, 190 mW of it in the
-macros, whose figure comes from their typical Liberty and the sign-off
-configuration's 12 mW for each 512x32 and 7 mW for each 256x32 macro. The
+macros (release 1.2, run record-sramslew), whose figure comes from their
+typical Liberty and the sign-off configuration's 12 mW for each 512x32 and
+7 mW for each 256x32 macro. The
 static IR drop limit of the requirements is 3% per rail (54 mV at 1.80 V),
 shared between the block and the chip grid because their drops add. The
 block keeps 1.5% of it, measured with each supply net fed only at the east
@@ -110,22 +114,25 @@ release 1.2                     pins       0.10%      0.06%
 release 1.2                     strap ends 0.81%      0.77%
 =============================== ========== ========== ===========
 
-With 0.81% taken by the block fed at its strap ends (14.6 mV on VDD, worst
-near the middle of the die), about 2.2% (39 mV) of the 3% is left for the
-chip grid up to the strap ends. The figures of release 1.0 come from runs
-signoff-5 and endfeed-10, and those of release 1.1 from runs record-straps10
-and pinfeed-straps10, and those of release 1.2 from runs record-sramslew
-and pinfeed-sramslew.
+Release 1.3 has the straps of releases 1.1 and 1.2. With 0.81% taken by
+the block fed at its strap ends (14.6 mV on VDD, worst near the middle of the
+die, release 1.2, run record-sramslew), about 2.2% (39 mV) of the 3% is left
+for the chip grid up to the strap ends. The figures of release 1.0 come
+from runs signoff-5 and endfeed-10, and those of release 1.1 from runs
+record-straps10 and pinfeed-straps10, and those of release 1.2 from runs
+record-sramslew and pinfeed-sramslew.
 
 With the strap-end feed, the largest current in the block's supply wiring is
-14.1 mA (runs current-release13 and current-sramslew) through the via4 array (six cuts) where the top VSS strap meets the
-west ring bar of the SRAM at the north-west corner, 94% of the kit's DC
-average limit of 14.9 mA at Tj = 90 C (``make strap-current``). Every other
-strap, rail and array carries at most 61% of its limit. The SRAM ring bars
-carry up to 14.7 mA in the IR solver, which draws each macro's current at the
-middle of its pin shapes, and the SRAM views give no current limit for them.
-The chip grid's own vias at the strap ends must carry the same currents, up to
-16.8 mA on one strap end.
+14.1 mA (release 1.2, run current-sramslew) through the via4 array (six cuts)
+where the top VSS strap meets the west ring bar of the SRAM at the north-west
+corner, 94% of the kit's DC average limit of 14.9 mA at Tj = 90 C (``make
+strap-current``). Every other strap, rail and array carries at most 61% of
+its limit (release 1.1, run current-straps10). The SRAM ring bars carry up to
+14.7 mA in the IR solver (release 1.2, run current-sramslew), which draws each
+macro's current at the middle of its pin shapes, and the SRAM views give no
+current limit for them. The chip grid's own vias at the strap ends must carry
+the same currents, up to 16.8 mA on one strap end (release 1.1, run
+current-straps10).
 
 5 Clocks
 ========
@@ -134,8 +141,8 @@ The chip grid's own vias at the strap ends must carry the same currents, up to
 -----------
 
 The mean clock arrival at the registers of the block and the port skew (the
-largest distance of a register on a port path from that mean) in signoff-5 are
-listed below.
+largest distance of a register on a port path from that mean) are listed
+below (release 1.0, run signoff-5).
 
 =========== ======== ============ ============ ============ ==============
 Clock       Figure   ss (ns)      tt (ns)      ff (ns)      Limit (ns)
@@ -147,8 +154,11 @@ fabric_clk  skew     0.103        0.057        0.038        0.6
 =========== ======== ============ ============ ============ ==============
 
 The timing models give the latency on each clock pin as minimum and maximum
-clock tree path arcs. For ``core_clk`` these span 4.95 to 5.93 ns at ss and
-1.88 to 2.15 ns at ff over the range of input slew (models of run route-14).
+clock tree path arcs. For ``core_clk`` these span 4.51 to 5.70 ns at ss and
+1.64 to 2.25 ns at ff over the range of input slew (models of run
+handoff-13). Over every register and SRAM clock pin of ``core_clk`` the skew
+is 0.472 ns at ss and 0.203 ns at ff, within the 0.6 ns of ``make
+clock-skew-sramslew`` (run repairs-6).
 
 5.2 Rule for the chip clock tree
 --------------------------------
@@ -179,10 +189,10 @@ Reset            Clock          Latest release (ns) Earliest release (ns)
 ``fabric_rst_n`` ``fabric_clk`` 9.0                 0.0
 ================ ============== =================== ===================
 
-Inside the block these windows are checked as recovery and removal. In
-signoff-5 the worst recovery slack is +0.914 ns at ss, from ``core_rst_n``,
-and the worst removal slack is +0.213 ns at ff, on the output of a reset
-synchronizer. The timing models have no recovery or removal arcs. Each reset
+Inside the block these windows are checked as recovery and removal. The worst
+recovery slack is +0.914 ns at ss, from ``core_rst_n``, and the worst removal
+slack is +0.213 ns at ff, on the output of a reset synchronizer (release 1.0,
+run signoff-5). The timing models have no recovery or removal arcs. Each reset
 pin carries setup and hold arcs against both clocks instead, and those against
 the other clock come from the paths into that domain's reset synchronizers
 (section 7).
@@ -224,27 +234,28 @@ synchronously.
 ---------------
 
 Every flop of the block is in one of the eight chains listed below, which were
-stitched by location after the first global placement of run route-14. No chain
-mixes clocks, so there is no lock-up latch. Chain i runs from ``scan_in[i]``
-to ``scan_out[i]``, and each ``scan_out`` is the chain's last flop gated by
-``scan_en``, so it stays 0 in functional operation. The SRAMs are not in the
-chains, and their chip selects are held off while ``scan_en`` is high.
+stitched by location after the first global placement of run repairs-6. No
+chain mixes clocks, so there is no lock-up latch. Chain i runs from
+``scan_in[i]`` to ``scan_out[i]``, and each ``scan_out`` is the chain's last
+flop gated by ``scan_en``, so it stays 0 in functional operation. The SRAMs
+are not in the chains, and their chip selects are held off while ``scan_en``
+is high.
 
 ===== ============== ===== =============== ================
 Chain Clock          Flops ``scan_in``     ``scan_out``
 ===== ============== ===== =============== ================
-0     ``core_clk``   3,609 ``scan_in[0]``  ``scan_out[0]``
-1     ``core_clk``   3,610 ``scan_in[1]``  ``scan_out[1]``
-2     ``core_clk``   3,609 ``scan_in[2]``  ``scan_out[2]``
-3     ``core_clk``   3,610 ``scan_in[3]``  ``scan_out[3]``
-4     ``core_clk``   3,609 ``scan_in[4]``  ``scan_out[4]``
-5     ``core_clk``   3,610 ``scan_in[5]``  ``scan_out[5]``
-6     ``core_clk``   3,609 ``scan_in[6]``  ``scan_out[6]``
-7     ``fabric_clk`` 1,000 ``scan_in[7]``  ``scan_out[7]``
+0     ``core_clk``   3,659 ``scan_in[0]``  ``scan_out[0]``
+1     ``core_clk``   3,659 ``scan_in[1]``  ``scan_out[1]``
+2     ``core_clk``   3,659 ``scan_in[2]``  ``scan_out[2]``
+3     ``core_clk``   3,658 ``scan_in[3]``  ``scan_out[3]``
+4     ``core_clk``   3,659 ``scan_in[4]``  ``scan_out[4]``
+5     ``core_clk``   3,659 ``scan_in[5]``  ``scan_out[5]``
+6     ``core_clk``   3,659 ``scan_in[6]``  ``scan_out[6]``
+7     ``fabric_clk`` 1,001 ``scan_in[7]``  ``scan_out[7]``
 ===== ============== ===== =============== ================
 
-A shift through every chain of the routed netlist passed (``make scan-sim``,
-run route-14).
+A shift through every chain of the routed netlist passed (``make
+scan-sim-sramslew``, run repairs-6).
 
 8.2 Shift timing
 ----------------
@@ -255,7 +266,7 @@ included, which is timed to every scan enable, clock gate and SRAM chip
 select.
 The shift mode is timed from the netlist and parasitics only, because the
 timing models describe the functional mode and have no arcs on the scan ports.
-Its slack on the layout of release 1.2 (run shift-1) is listed below.
+Its slack is listed below (release 1.2, run shift-1).
 
 ============================== ====== ==================
 Check                          Corner Slack (ns)
@@ -269,10 +280,11 @@ hold                           ff     +0.089
 port skew, ``core_clk``        ss     0.386 (limit 1.2)
 ============================== ====== ==================
 
-The worst setup path between registers starts at an SRAM read port. The
-worst path of the mode runs from ``scan_en`` through its buffer tree and the
-gate of ``scan_out[0]``. The layout does not time ``scan_en``, since it reads
-the functional constraints only, and leaves it 9.4 ns of the shift budget.
+In that run the worst setup path between registers starts at an SRAM read
+port, and the worst path of the mode runs from ``scan_en`` through its buffer
+tree and the gate of ``scan_out[0]``. The layout does not time ``scan_en``,
+since it reads the functional constraints only, and leaves it 9.4 ns of the
+shift budget (release 1.2, run shift-1).
 
 9 Throughput
 ============
@@ -321,55 +333,56 @@ stay correct. The verification plan lists them.
 =============
 
 The sky130 SRAMs have typical Liberty views only (1.80 V, 25 C), which are
-used at every corner with a 10% derate. The figures of signoff-5 listed below
-rest on them and are therefore estimates.
+used at every corner with a 10% derate. The figures listed below rest on
+them and are therefore estimates.
 
 ================================= ============================================
 Figure                            Why it depends on the SRAM views
 ================================= ============================================
 Setup slack at tt and ff (+2.218  the worst path starts at an SRAM read port;
 and +2.976 ns), and at ss the     at ss (+0.260 ns) the worst path does not,
-third worst path (+0.475 ns)      but the third does
+third worst path (+0.475 ns),     but the third does
+release 1.0, run signoff-5
 Shift setup slack (section 8.2)   the same SRAM read path
 Minimum period and pulse width of checks on the SRAM clock pins
 the macros (+8.044 and +3.968 ns
-at ss)
+at ss, release 1.0, run
+signoff-5)
 Power and IR drop (section 4.2)   the macro power comes from the typical
                                   views and the configured figures
 ================================= ============================================
 
 The views' setup and hold tables for the SRAM inputs are flat over an input
-slew index that ends at 0.04 ns, and the views give the address and mask
-pins a 0.04 ns limit that no cell meets. The SRAM library's default limit of
-0.5 ns applies to output pins only, so the views themselves hold no data or
-control input to it. Release 1.2 keeps every data and control input of the
-15 macros (833 pins, the clocks excluded) within 0.5 ns at ss and ff in both
-modes, as ``make sram-slew`` reads it with sign-off's timer on sign-off's
-extraction (worst 0.400 ns at ss, run sramslew-check). In release 1.1, 538 of them were
-over (worst 1.314 ns, run sramslew-measure). Sign-off itself holds the
-address and mask pins to the constraints' 1.5 ns and lists them under its
-macro pin cases. A chip timer that reads the views as shipped must drop the
-0.04 ns in the same way, and can hold the inputs to 0.5 ns.
+slew index that ends at 0.04 ns, and the views give the address and mask pins
+a 0.04 ns limit that no cell meets. The SRAM library's default limit of 0.5 ns
+applies to output pins only, so the views themselves hold no data or control
+input to it. Release 1.3 keeps every data and control input of the 15 macros
+(833 pins, the clocks excluded) within 0.5 ns at ss and ff in both modes, as
+the slew stage reads it with sign-off's timer on sign-off's extraction (worst
+0.398 ns at ss and 0.170 ns at ff, run repairs-6). Before the stage's two
+rounds of repeaters, 627 of them were over (worst 1.393 ns). ``make
+sram-slew`` reads the inputs again on the extraction of the whole sign-off
+run. Sign-off itself holds the address and mask pins to the constraints' 1.5
+ns and lists them under its macro pin cases. A chip timer that reads the views
+as shipped must drop the 0.04 ns in the same way, and can hold the inputs to
+0.5 ns.
 
 The worst hold, recovery, removal and output paths start and end at no SRAM
-pin in any mode or corner. Every AXI, AHB, strobe and interrupt port is
-registered at the boundary, so no input or output arc of the timing models
-passes through a macro.
+pin in any mode or corner (release 1.2, run record-sramslew). Every AXI, AHB,
+strobe and interrupt port is registered at the boundary, so no input or output
+arc of the timing models passes through a macro.
 
 11 Hand-off
 ===========
 
 The files that the chip team integrates are listed below. ``make handoff``
-writes those of release 1.2, from the layout of the SRAM input slew ECO,
-into ``build/handoff`` with a manifest that names the release and gives the
-size, SHA-256 checksum, writing target and project commit of each file. It
-pads and compares the timing models (section 12) and runs the view check on
-the folder. The LEF gives each supply pin as its 25 straps 10 um wide.
-The folders of the earlier releases are written by the same target with
-``HANDOFF_LAYOUT=build/straps HANDOFF_VIEWS=build/straps_views
-HANDOFF_LAYOUT_TARGET=straps HANDOFF_VIEWS_TARGET=straps-views
-HANDOFF_RELEASE=1.1``, and with ``build/final``, ``build/views``, ``final``,
-``views`` and ``1.0`` for release 1.0.
+writes those of release 1.3, from the layout of the slew stage, into
+``build/handoff`` with a manifest that names the release and gives the size,
+SHA-256 checksum, writing target and project commit of each file. It pads and
+compares the timing models (section 12) and runs the view check on the
+folder. The LEF gives each supply pin as its 25 straps 10 um wide. Releases
+1.0 to 1.2 were laid out from an earlier RTL, so the present tree no longer
+writes their folders.
 
 ======================================== ======================================
 View                                     File in ``build/handoff``
@@ -426,9 +439,10 @@ and the late clock-to-output delays, at ff the input hold constraints and
 the early clock-to-output delays. No pin of the hand-off models then reads
 better than flat timing at ss setup or ff hold (``make model-timing``, whose
 table is ``model_timing.txt`` in the hand-off folder). The raw models were up
-to 0.45 ns optimistic at ss setup and 0.16 ns at ff hold, all of it on
-outputs, whose clock-to-output arcs lack the constraints' 5% derate (run
-handoff-3). The block's cell must therefore be timed with no on-chip
+to 0.472 ns optimistic at ss setup (``axi_awlen[0]``) and 0.163 ns at ff hold
+(``axi_arlen[0]``), almost all of it on outputs, whose clock-to-output arcs
+lack the constraints' 5% derate, and at most 0.008 ns on inputs (run
+handoff-13). The block's cell must therefore be timed with no on-chip
 variation derate of its own, since the padding already carries the block's
 share.
 
@@ -438,56 +452,45 @@ larger output loads, where the missing share of the derate grows with the
 delay. The chip constraints must bound ``core_rst_n`` into ``fabric_clk`` and
 ``fabric_rst_n`` into ``core_clk`` as the block's constraints do, and cut hold
 between the clocks on these two pins, or the models' single-cycle arcs on
-them read -1.05 ns and -1.96 ns at ss.
+them read -0.095 ns and -2.548 ns at ss (run handoff-13).
 
 The slow models state a minimum period for each clock, the period at which
 the worst path between that clock's registers inside the block would just
 meet setup. The model writer finds it with the clock pin at its largest slew
 in the model (1.5 ns). The crossing bounds, which it drops, play no part in
-it, and it keeps the derates and the setup uncertainty. The paths that set
-the figures of release 1.1 are listed below, with release 1.0's figures in
-parentheses. The slow model of release 1.2 states 9.991 ns for ``core_clk``
-and 10.626 ns for ``fabric_clk`` (views of sramslew-5). Its paths were not
-traced again, since the ECO changed only nets into SRAM inputs.
+it, and it keeps the derates and the setup uncertainty. The slow model of
+release 1.3 states the figures listed below (run handoff-13). The paths are
+the worst of flat timing of the routed block with the layout's own
+extraction, whose slack agrees with the model's figure within 2 ps with a
+sharp edge and at 1.5 ns.
 
 ============== ============ ====================================== ==========
 Clock          Minimum      Path                                   Slack (ns)
                period (ns)
 ============== ============ ====================================== ==========
-``core_clk``   9.989        from the read port of                  +0.005 of
-               (9.925)      ``u_core.u_outbuf.u_luma.u_macro`` on  a 5.0 half
-                            the falling edge to                    period
-                            ``u_fetch.u_write.data_luma[8]`` on
-                            the next rising edge
-``fabric_clk`` 10.624       from ``u_regs.write_word[4]`` to       +9.376 of
-               (10.601)     ``u_regs.u_pip_input.frame_base[30]``  20.0
+``core_clk``   10.179       from ``u_fetch.u_write.wfifo_head[0]`` -0.178 of
+                            to ``u_fetch.u_axi.axi_wdata[78]``     10.0
+``fabric_clk`` 11.194       from ``u_regs.write_word[9]`` to       +8.808 of
+                            ``u_regs.u_pip_input.field_base[7]``   20.0
 ============== ============ ====================================== ==========
 
-The SRAMs give read data after the falling edge (section 10.5 of the
-specification), so the ``core_clk`` figure comes from a half-cycle path, whose
-slack counts twice in a period. A 1.5 ns transition on ``core_clk`` delays the
-falling edge at the macro by 0.165 ns more than the rising edge at the capture
-register, which leaves the path 0.005 ns of the 0.171 ns it has with a sharp
-edge. The path then needs 4.995 ns of the low phase (6.113 ns of clock to the
-macro and 3.716 ns of read and wire, less 4.834 ns of capture clock after
-uncertainty and setup), and twice that is 9.989 ns. The model writer times the
-path from the layout tool's own extraction and gives it no clock reconvergence
-credit between the two edges. Sign-off reads the same path at +0.460 ns with
-the constraints' clock driver. The worst full-cycle path of ``core_clk`` would
-give 9.82 ns in the model writer and 9.761 ns at sign-off (+0.239 ns) in
-release 1.1. In release 1.2 the worst setup path at sign-off is the
-window address path to ``u_core.u_window.u_bank1.u_macro/addr0[0]``
-(+0.161 ns, run record-sramslew).
+The ``core_clk`` figure lies 0.179 ns above the 10 ns period, so a chip timer
+that compares the period with the minimum period reports the slow model as
+failing at 100 MHz. The layout's own timer reads the same path at -0.179 ns
+at the end of the flow, and two more endpoints short, at -0.07 ns
+(``u_fetch.u_axi.axi_wdata[51]``) and -0.06 ns
+(``u_core.u_feed.lane_above_luma[69]``), in run repairs-6. Sign-off reads
+the worst setup path of the block at ss at +0.161 ns, to
+``u_core.u_window.u_bank1.u_macro/addr0[0]`` (release 1.2, run
+record-sramslew). ``fabric_clk`` leaves 8.8 ns of its 20 ns period.
 
-The ``core_clk`` figure is therefore no failure at 100 MHz, and its 11 ps
-margin holds for a 1.5 ns clock transition. A chip timer compares only the
-period with it, so the duty cycle, on which the half-cycle read paths
-depend, is given by the minimum low pulse width of ``core_clk`` in both
-models. The views stage raises it to 5.0 ns less the worst slack of those
-paths, timed flat without clock reconvergence credit, as the model writer
-finds its minimum period. The figures were taken on the layout of release
-1.2 at the transitions listed below, and the models take straight lines
-between them, which lie above the measured curve at every table point.
+The SRAMs give read data after the falling edge (section 10.5 of the
+specification), so the read paths from the output buffer to
+``u_fetch.u_write`` are half-cycle paths, which depend on the duty cycle of
+``core_clk``. A chip timer compares only the period with the minimum period,
+so the duty cycle is given by the minimum low pulse width of ``core_clk`` in
+both models. The views stage raises it to the figures listed below, and the
+models take straight lines between them.
 
 =========== ================= ================= =================
 Corner      Sharp edge (ns)   0.63 to 0.65 ns   1.5 ns transition
@@ -496,13 +499,38 @@ ss          4.832             4.896             4.998
 ff          2.057             2.227             2.437
 =========== ================= ================= =================
 
+The figures are 5.0 ns less the worst slack of the half-cycle paths, timed
+flat without clock reconvergence credit between the two edges. Measured so on
+the layout of run repairs-6 (``make low-phase-need``), the worst path ends at
+``u_fetch.u_write.data_luma[11]`` at both corners and needs the low phase
+listed below, at each point and halfway between points, against the models'
+straight lines.
+
+====== ================ ========== ===========
+Corner Transition (ns)  Need (ns)  Model (ns)
+====== ================ ========== ===========
+ss     0                4.753      4.832
+ss     0.315            4.780      4.864
+ss     0.630            4.816      4.896
+ss     1.065            4.867      4.947
+ss     1.500            4.917      4.998
+ff     0                2.071      2.057
+ff     0.325            2.151      2.142
+ff     0.650            2.239      2.227
+ff     1.075            2.344      2.332
+ff     1.500            2.449      2.437
+====== ================ ========== ===========
+
+The slow model covers the need at ss with 0.079 to 0.084 ns to spare. The
+fast model asks 0.009 to 0.014 ns less than the need at ff, so
+``make low-phase-need`` fails at every ff point. A chip clock of 45/55 duty
+(4.5 ns low) fails the pulse-width check of the slow model, and one of 50/50
+passes at every transition up to 1.5 ns (``make model-duty`` on the views
+of release 1.3). A 50/50 clock leaves more than 2.5 ns over the ff need.
 Sign-off reads the worst half-cycle path at ss with a sharp edge at
-+0.443 ns (to ``u_fetch.u_write.data_luma[0]``), a need of 4.56 ns, with its
-own extraction, the constraints' clock driver and reconvergence credit, so
-the models ask up to 0.27 ns more. A chip clock of 45/55 duty (4.5 ns low)
-fails the pulse-width check of the slow model, and one of 50/50 passes at
-every transition up to 1.5 ns. ``fabric_clk`` leaves 9.4 ns of its 20 ns
-period.
++0.443 ns (to ``u_fetch.u_write.data_luma[0]``), a need of 4.56 ns (release
+1.2, run record-sramslew), with its own extraction, the constraints' clock
+driver and reconvergence credit.
 
 The 111 MHz grade is not signed off. The slow model written from its layout
 of run grade-3, which sign-off read at -0.038 ns of setup and -0.057 ns of
