@@ -495,8 +495,8 @@ models take straight lines between them.
 =========== ================= ================= =================
 Corner      Sharp edge (ns)   0.63 to 0.65 ns   1.5 ns transition
 =========== ================= ================= =================
-ss          4.832             4.896             4.998
-ff          2.057             2.227             2.437
+ss          4.755             4.818             4.920
+ff          2.073             2.241             2.451
 =========== ================= ================= =================
 
 The figures are 5.0 ns less the worst slack of the half-cycle paths, timed
@@ -509,21 +509,20 @@ straight lines.
 ====== ================ ========== ===========
 Corner Transition (ns)  Need (ns)  Model (ns)
 ====== ================ ========== ===========
-ss     0                4.753      4.832
-ss     0.315            4.780      4.864
-ss     0.630            4.816      4.896
-ss     1.065            4.867      4.947
-ss     1.500            4.917      4.998
-ff     0                2.071      2.057
-ff     0.325            2.151      2.142
-ff     0.650            2.239      2.227
-ff     1.075            2.344      2.332
-ff     1.500            2.449      2.437
+ss     0                4.753      4.755
+ss     0.315            4.780      4.787
+ss     0.630            4.816      4.818
+ss     1.065            4.867      4.869
+ss     1.500            4.917      4.920
+ff     0                2.071      2.073
+ff     0.325            2.151      2.157
+ff     0.650            2.239      2.241
+ff     1.075            2.344      2.346
+ff     1.500            2.449      2.451
 ====== ================ ========== ===========
 
-The slow model covers the need at ss with 0.079 to 0.084 ns to spare. The
-fast model asks 0.009 to 0.014 ns less than the need at ff, so
-``make low-phase-need`` fails at every ff point. A chip clock of 45/55 duty
+Both models cover the need, with 0.002 to 0.007 ns to spare at ss and
+0.002 to 0.006 ns at ff (``make low-phase-need``). A chip clock of 45/55 duty
 (4.5 ns low) fails the pulse-width check of the slow model, and one of 50/50
 passes at every transition up to 1.5 ns (``make model-duty`` on the views
 of release 1.3). A 50/50 clock leaves more than 2.5 ns over the ff need.

@@ -60,8 +60,8 @@ Power, IR drop tt, 1.80 V, 25 C, nominal RC            not checked
 SRAM views     typical (1.80 V, 25 C) at every corner, slow (1.08 V, 125 C)
                with a 10% derate
 Clock          100 MHz                                 100 MHz
-Low phase      ``core_clk`` at least 4.832 ns at ss    not checked
-               (4.998 ns with a 1.5 ns transition)
+Low phase      ``core_clk`` at least 4.755 ns at ss    not checked
+               (4.920 ns with a 1.5 ns transition)
 ============== ======================================= ==============================
 
 Every sky130 figure that involves an SRAM path is therefore an estimate. These
