@@ -70,7 +70,9 @@ figures are listed in section 10 of the integration notes.
 4 Frame comparison
 ==================
 
-The routed sky130 netlist of run route-14 and the synthesized IHP netlist ran
+The routed sky130 netlist of run repairs-6 (its routed and filled stage, before
+the buffers and resized cells of the slew stage, which ``make
+equiv-sramslew`` proves equal to the RTL) and the synthesized IHP netlist ran
 every case of the top-level testbench with the functional models of each kit's
 cells and SRAMs, without delays (``make netlist-bench``). The routed netlist
 holds the scan chains, trees, hold buffers, antenna diodes and fill of the
@@ -78,8 +80,8 @@ layout, and ran with ``scan_en`` low. Every check passed on both netlists. At
 the end of each case a 64-bit digest of the whole 4 MB DRAM image is taken,
 which covers every byte that the design wrote, including bytes that no check
 reads. The digests were equal in all 12 cases, so the two netlists give
-identical DRAM images. The comparison, with the workload case's throughput on
-both netlists, is to be repeated on the layout of the present RTL.
+identical DRAM images. The workload case measured 272.1 Mpixel/s on both
+(run own-13).
 
 In Verilator, with cells built from the kits' Liberty functions, both
 synthesized netlists gave the same digests in an earlier comparison, whose run
