@@ -61,7 +61,7 @@ route-9,final,0.40,0.145,0.0,0.103,844,0,4655662,worst recovery +1.049 ns in the
 signoff-3,sign-off,0.40,0.236,,0.091,,0,,whole run of make signoff on route-9; every timing check and DRC pass; SIGNOFF FAIL only on pending rows for slack and drc that nothing failed under
 signoff-4,sign-off,0.40,0.236,,0.091,,0,,repeat of signoff-3 with the stale pending rows removed; SIGNOFF OPEN with 27 checks passed; mutants and electrical open
 vlt-1,gate-level bench,,,,,,,,Verilator 5.046 with the sky130 cell models: every case fails because edge entries of the flop primitives become blocking assignments; passes with those four primitives written with nonblocking assignments
-probes-2,sign-off partial,,,,,,,,"design, bench, coverage and mutants: design passes, bench 12 of 12 at 252.2 Mpixel/s, coverage 98.9/98.0%, mutants 26 of 30 and 19 of 20 in control; the block start latency at the AXI ports catches mutant 3"
+probes-2,sign-off partial,,,,,,,,"design, bench, coverage and mutants: design passes, bench 12 of 12 at 252.2 Mpixel/s, coverage 98.9/98.0%, mutants 26 of 30 and 19 of 20 in control; the block start latency at the AXI ports catches mutant 3; the throughput figures were measured from field 0 by the former workload case, which counted intra and first video fields, and are replaced by latency-2 and latency-3"
 handoff-1,hand-off views,0.40,,,,,,,"route-9 views: view check passes; the models read up to 0.27 ns better than flat timing at ss setup and 0.11 ns at ff hold, and hold no crossing or reset bounds"
 route-10,final,0.40,-1.149,-2.475,0.054,1497,0,,kit cut resistances in every stage: 133 pins over their slew limit after detailed routing; not kept
 eco-1,ECO trial,0.40,-0.685,,0.102,,0,,"on route-9's routed database: repair_design with a 30% slew margin, one round, 233 buffers; 5 pins over in the layout's reading"
@@ -131,7 +131,7 @@ ci-sramslew,CI,,,,,,,,"make ci on a clean clone of d1ad78f with an empty HOME: e
 pinfeed-sramslew,IR drop,0.40,,,,,,,"signoff/mcdi_straps_pinfeed.toml with -D layout=sramslew_t5 (the layout of sramslew-5), --only power,ir: drop 0.104% VDD (1.88 mV), 0.062% VSS fed over the pin shapes, at 409.8 mW; 17 min"
 sramslew-release14,SRAM input slews,0.40,,,,,,,"make sram-slew and make strap-current-sramslew on the clone of handoff-10, reading release-14's own extraction and solver currents: PASS, 833 inputs, worst 0.400 ns at ss (u_bank6 din0[6]) and 0.173 ns at ff in both modes; worst via4 array 14.07 mA on 6 cuts of 14.94 mA (94%), PASS; 2 min 27 s"
 release-14,release run,0.40,0.161,,0.089,,0,,"signoff run signoff/mcdi_sramslew.toml --release on the clone of handoff-10 (clean clone of 9205b2d, fast-forwarded to d1ad78f, which adds only the recorded figures): SIGNOFF PASS, 31 passed, rebuilt, levels and faults N/A; frozen 8 of 8; drop 0.812% VDD with the strap-end feed, goals 3 of 3; DRC 0 markers of 236 KLayout rules, density not checked; LVS clean; record 16 of 16; 2 h 4 min, beside ci-sramslew and own-sramslew"
-latency-1,throughput,,,,,,,,"scripts/latency_curve.py on the RTL of releases 1.0 to 1.2 (the grade's RTL) at 10 and 9.0 ns, read latency 10 to 60 cycles and a 40-cycle write response at 20: 253.9/252.2/251.5/246.3/239.2/223.8/181.9 and 251.7 Mpixel/s at 10 ns, 282.1/280.3/279.4/273.7/265.8/248.6/202.1 and 279.7 at 9.0 ns; 249 Mpixel/s up to 25.9 cycles (259 ns) and 39.8 cycles (358 ns); block start misses from 24 cycles on (1, 10, 5, 10 and 19 groups), frames correct; 16 runs in about 28 s, 4 side by side"
+latency-1,throughput,,,,,,,,"scripts/latency_curve.py on the RTL of releases 1.0 to 1.2 (the grade's RTL) at 10 and 9.0 ns, read latency 10 to 60 cycles and a 40-cycle write response at 20: 253.9/252.2/251.5/246.3/239.2/223.8/181.9 and 251.7 Mpixel/s at 10 ns, 282.1/280.3/279.4/273.7/265.8/248.6/202.1 and 279.7 at 9.0 ns; 249 Mpixel/s up to 25.9 cycles (259 ns) and 39.8 cycles (358 ns); block start misses from 24 cycles on (1, 10, 5, 10 and 19 groups), frames correct; 16 runs in about 28 s, 4 side by side; the throughput figures were measured from field 0 by the former workload case, which counted intra and first video fields, and are replaced by latency-2 and latency-3"
 grade-measure,measurement,0.40,-0.534,,0.080,4851,,,"flow of release 1.0 with core_clk at 9.0 ns: synthesis 88,875 cells; placement 5 core reset recovery ends below 0 (-0.338); global route 144 ends, mostly detours round the overflow; routed and read by signoff --only parasitics,slack: recovery -0.534 ns over 73 of 2,530 ends, setup -0.195 ns over 5 ends of u_fetch.u_write, hold +0.080 ns; window bank address +0.062, half-cycle read +0.167, candidate address sum over +0.3"
 grade-capture-1,placement trial,0.40,-0.866,,,7754,,,"capture registers moved to their dout pins after global placement (784 registers, 1,291 buffers on the way), tree of release 1.0: routed with the layout tool's timer 139 ends miss, worst -0.866 ns"
 grade-tree-1,placement trial,0.40,-2.051,,0.096,7233,,,"as grade-capture-1 with the reset trees split by capacity and full leaves: recovery met after the clock tree (+0.081), routed 37 ends miss at the layout tool's extraction, window bank address -2.051, a core reset pin behind nine repair buffers -0.713"
@@ -156,7 +156,7 @@ sramslew-grade3,SRAM input slews,0.40,,,,,,,"scripts/sram_slew_measure.sh and sc
 ci-grade-3,CI,0.40,0.038,,0.066,,0,,"make ci on a clean clone of 7991ec6 with an empty HOME: exit 0 in 27 min 11 s, beside the whole run signoff-grade-3; the grade's open items in signoff/pending left the CI's sign-off runs passing"
 checksums-grade,release checksums,,,,,,,,"make release-checksums in the working build after the grade's changes: no 1.x stage was out of date with its sources, and the DEF and netlist of releases 1.0, 1.1 and 1.2 matched all six checksums of runs/release_checksums.txt"
 power-grade3,power trial,0.40,,,,,,,"signoff --only bench,power,ir on the layout of grade-3 with a generated copy of the bench whose fabric period follows +fabric_period_ns, given as an extra bench and named as power.workload: refused (power.workload is plusargs or one of the main bench's runs), so the grade's power, drop and via4 currents stay unknown while the bench is locked; the copy and its generator were not kept"
-signoff-grade-3,whole run,0.40,-0.057,,0.082,,0,,"signoff run signoff/mcdi_111.toml -D layout=sramslew2 -j 8 --record on the layout of grade-3, 1 h 40 min, beside CI: SIGNOFF FAIL, 23 passed; failed slack (recovery -0.057 ns over 2 ends, setup -0.038 ns on one window bank address), electrical (two pins at 1.643 ns), clocks (port skew 0.522 ns), power and ir (the locked bench's fabric clock at 18.03 ns), goals (no drop figure); DRC 0 markers, LVS clean, hold +0.419/+0.082 ns, 280.3 Mpixel/s; 13 figures recorded under mcdi_111"
+signoff-grade-3,whole run,0.40,-0.057,,0.082,,0,,"signoff run signoff/mcdi_111.toml -D layout=sramslew2 -j 8 --record on the layout of grade-3, 1 h 40 min, beside CI: SIGNOFF FAIL, 23 passed; failed slack (recovery -0.057 ns over 2 ends, setup -0.038 ns on one window bank address), electrical (two pins at 1.643 ns), clocks (port skew 0.522 ns), power and ir (the locked bench's fabric clock at 18.03 ns), goals (no drop figure); DRC 0 markers, LVS clean, hold +0.419/+0.082 ns, 280.3 Mpixel/s; 13 figures recorded under mcdi_111; the throughput figures were measured from field 0 by the former workload case, which counted intra and first video fields, and are replaced by latency-2 and latency-3"
 lowphase-1,timing models,0.40,,,,,,,"make sramslew sramslew-views check-views handoff-check-bad model-duty handoff on release 1.2 (DEF and netlist equal to runs/release_checksums.txt): core_clk low pulse width 4.832 to 4.998 ns at ss and 2.057 to 2.437 ns at ff in both models, view check PASS, bad views FAIL slow_pulse and fast_pulse, a 45/55 clock fails the slow model (-0.332 ns) and 50/50 passes (+0.168 ns sharp, +0.002 ns at 1.5 ns); runs/low_phase.rst"
 shift-1,sign-off timing,0.40,0.161,,0.089,,,,"signoff run signoff/mcdi_sramslew.toml --only timing on release 1.2 with scan_en free in scan_shift: 8 of 8 timing checks passed; 51,607 endpoints timed from scan_en, worst scan_en to scan_out[0] +9.373 ns at ss, scan enables +17.114 ns, SRAM chip selects +19.715 ns; runs/low_phase.rst"
 latency-2,throughput,,,,,,,,"scripts/latency_curve.py on the RTL of releases 1.0 to 1.2 (the grade's RTL) with the locked workload case that measures from PiP field 1's done event: 237.9/236.5/235.7/230.3/223.2/207.3/165.3 Mpixel/s at 10/20/24/28/32/40/60 cycles of read latency at 10 ns, 236.0 with a 40-cycle write response; 264.3/262.7/261.9/255.9/247.9/230.3/183.7 at 9.0 ns; below 249 at every point at 10 ns, and below the grade's 274 at 9.0 ns"
