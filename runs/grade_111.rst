@@ -178,7 +178,8 @@ The other 23 checks passed, among them DRC with 0 markers (density not
 checked), LVS, antennas, equivalence, the rtl check (454 of 80,500 points
 on random cycles), gatesim, coverage (98.9% of lines, 98.0% of branches),
 mutants (26 of 30, 19 of 20 in control) and the throughput goal (280.3
-Mpixel/s against 274). Hold is +0.419 ns at ss and +0.082 ns at ff. The
+Mpixel/s against 274, measured from field 0 by the former workload case; the
+present case reads 262.7 on this RTL, below 274, run latency-2). Hold is +0.419 ns at ss and +0.082 ns at ff. The
 record check wrote 13 figures to ``runs/signoff.csv`` under ``mcdi_111``.
 
 The recovery class has had three attempts (the capacity-split trees, the
