@@ -10,141 +10,155 @@ edge-directed intra interpolator takes over where the match fails. 3:2 and
 2:2 film is detected and woven. Software controls the block through a
 32-bit AHB-Lite slave. The block is implemented flat on sky130hd at 100 MHz
 with 15 SRAM macros, and an IHP SG13G2 netlist of the same RTL is kept as
-the reference. Release 1.2 is the product. Release 2.0, a 111 MHz grade of
-the same level (`core_clk` at 9.0 ns), is built and judged but not signed
-off.
+the reference. Release 1.3 is the product. Its whole sign-off run ended
+SIGNOFF FAIL with 27 checks passed and two items open, one setup path
+0.065 ns short and one pin over the slew limit, so it is not yet signed off.
 
-![Routed layout of release 1.2, run sramslew-5](runs/mcdi_sramslew.png)
-
-![Routed layout of the 111 MHz grade, run grade-3](runs/mcdi_111.png)
+![Routed layout of release 1.3, run repairs-6](runs/mcdi_sramslew.png)
 
 ## Targets and results
 
 The specification's targets are compared below with the figures of release
-1.2 and of the 111 MHz grade, each with its run in `runs/runs.csv`. A row
-that names a release 1.0 run gives that release's figure, which the two ECOs
-did not change. The grade's limits are those of release 1.2 but for
-`core_clk` at 9.0 ns, the macro power at that clock and a throughput goal of
-274 Mpixel/s.
+1.3, each with its run in `runs/runs.csv`. Release 1.3 is a new layout of
+the repaired RTL, and every figure below was measured on it or on its RTL,
+but for the drop with the pin feed, which was not run again.
 
-| Target | Limit | Release 1.2 | Run | Release 2.0, 9.0 ns | Run |
-|---|---|---|---|---|---|
-| Setup, func, ss 1.60 V 100 C, 5% OCV, recovery included | slack at least 0 | +0.161 ns (recovery +0.864 ns) | record-sramslew | -0.038 ns (recovery -0.057 ns over 2 ends), open | signoff-grade-3 |
-| Hold and removal, func, ss and ff | slack at least 0 | +0.464 ns at ss, +0.089 ns at ff | record-sramslew | +0.419 ns at ss, +0.082 ns at ff (removal) | signoff-grade-3 |
-| Setup at tt and ff, hold and removal at tt, func | slack at least 0 | setup +2.205 ns at tt and +2.969 ns at ff, hold +0.191 ns at tt | record-sramslew | setup +1.870 ns at tt and +2.578 ns at ff, hold +0.134 ns at tt | signoff-grade-3 |
-| Setup and hold, scan_shift at 25 MHz | slack at least 0 | setup +15.431 ns at ss, `scan_en` to `scan_out[0]` +9.373 ns, hold as in func | record-sramslew, shift-1 | setup +15.750 ns at ss, hold as in func, `scan_en` untimed | signoff-grade-3 |
-| SRAM data and control inputs, 833 pins, ss and ff, both modes | at most 0.5 ns of slew | all within, worst 0.400 ns at ss (538 over in release 1.1, worst 1.314 ns) | sramslew-release14 | all within, worst 0.476 ns at ss, 0.201 ns at ff (624 over before the slew rounds, worst 1.708 ns) | sramslew-grade3 |
-| Core-domain skew, every register and SRAM clock pin | at most 0.6 ns | 0.455 ns at ss, 0.200 ns at ff | sramslew-5, own-sramslew | 0.607 ns at ss, over the limit, and 0.234 ns at ff | own-grade-3 |
-| Clock latency and port skew (sign-off's own figures) | registers on port paths within 300 ps of the mean, 500 ps with macros | pass, latency 5.30 ns at ss, port skew 0.301 ns, clock slew 117 ps at typical | record-sramslew | port skew 0.522 ns on one register, over 0.5 ns, open | signoff-grade-3 |
-| Global route overflow | 0 before detailed routing | 844 tracks after repair, cleared by the detailed router | route-14 | 3,341 tracks after repair, cleared by the detailed router | grade-1 |
-| Router violations, antennas | none | 0 and 0 | record-sramslew | 0 and 0 | signoff-grade-3 |
-| Signal layers | met1 to met4, met5 supply only | met1 to met4 | record-sramslew | met1 to met4 | signoff-grade-3 |
-| DRC (KLayout deck) and LVS | clean | 0 markers of 236 rules, density not checked, LVS clean | release-14 | 0 markers, density not checked, LVS clean | signoff-grade-3 |
-| Slew and load limits | within Liberty's and the constraints' limits | all met, worst slew 1.427 ns at ss (limit 1.5 ns), worst SRAM output load 23.4 fF (limit 27.56 fF) | record-sramslew | two pins of one net at 1.643 ns, over 1.5 ns, open | signoff-grade-3 |
-| Static IR drop, pin feed, 12 mW per 512x32 and 7 mW per 256x32 macro | 3% per rail | 0.104% on VDD (1.88 mV), 0.062% on VSS, at 409.8 mW | pinfeed-sramslew | not run for the grade | none |
-| Static IR drop, strap-end feed | 1.5% per rail (the block's share) | 0.812% on VDD (14.6 mV), 0.769% on VSS, at 409.8 mW | record-sramslew | not run: the locked bench runs fabric_clk faster than the signed-off 20 ns, open | signoff-grade-3 |
-| Via4 array current, strap-end feed | the kit's DC average limit | worst 94% (14.07 of 14.94 mA) | sramslew-release14 | not known without the grade's power; straps widened to 12 um for seven rows of cuts | none |
-| Synthesized cells | 85,000 planned | 88,209 (IHP reference 125,344 cells and 15 macros) | route-14 | 88,875 (ceiling 170,000) | grade-measure |
-| Die area | under 7 mm2 | 6.902 mm2 (4550 x 1517 um, 3:1) | route-14 | 6.902 mm2, the same outline | grade-3 |
-| Starting utilization | 56% | 67.3% after placement (cells and taps plus macros over the core), 40.4% of the area that macros and keep-outs leave | route-14 | 67.5% after placement | grade-1 |
-| Sustained throughput, both inputs | at least 249 Mpixel/s | 252.2 Mpixel/s (sign-off bench, case workload) | record-sramslew | 280.3 Mpixel/s, against the grade's goal of 274 | signoff-grade-3 |
-| Testbench runs | all pass | 12 of 12, on the RTL and on the synthesized and routed netlists from four starts | release-14 | 12 of 12 on the RTL, and on both netlists from four starts | signoff-grade-3 |
-| RTL coverage | 90% of lines and branches | 98.9% of lines, 98.0% of branches | release-14 | 98.9% of lines, 98.0% of branches | signoff-grade-3 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 (87%), 19 of 20 in control | release-14 | 26 of 30 (87%), 19 of 20 in control | signoff-grade-3 |
-| IHP frames equal to sky130 frames | bit-identical | identical DRAM images in all 12 cases, routed sky130 netlist of release 1.0 (`make netlist-bench`) | route-14 | not repeated; the RTL and the IHP reference are those of 1.2 | none |
-| Control outputs known after reset | no X | pass (`make reset-sim`) | signoff-5 | pass on the same RTL (`make grade-reset-sim`) | ci-grade-1 |
-| Shift through every scan chain of the routed netlist | 8 chains | pass (`make scan-sim-sramslew`) | own-sramslew | pass (8 chains) | own-grade-3 |
-| Routed netlist equal to the RTL | proved | sign-off's equiv passes, and its rtl check passes with 454 of 80,500 points on random cycles; `make equiv-sramslew` EQUIVALENT in two links | record-sramslew, own-sramslew | sign-off's equiv and rtl checks pass; EQUIVALENT in three links | signoff-grade-3, own-grade-3 |
-| Hand-off views | pins, edges, layers and arcs as the netlist and floorplan give | pass (`make check-views`) | handoff-10 | not built for the layout of grade-3 | none |
-| Timing models against flat timing, per pin at ss setup and ff hold | no pin better than flat timing | none after padding (raw models +0.454 ns and +0.161 ns) | handoff-10 | not built for the layout of grade-3 | none |
-| Slow model's minimum period of `core_clk` | at most the period, or its paths shown | 9.991 ns at 10 ns, paths shown in the integration notes | handoff-10 | 9.103 ns at 9.0 ns, paths not traced | grade-3 |
-| Low phase of `core_clk` in both models | at least the need of the half-cycle SRAM read paths | 4.832 ns sharp to 4.998 ns at 1.5 ns at ss, 2.057 to 2.437 ns at ff; a 45/55 clock fails the slow model (`make model-duty`) | lowphase-1 | not built for the layout of grade-3 | none |
+| Target | Limit | Release 1.3 | Run |
+|---|---|---|---|
+| Setup, func, ss 1.60 V 100 C, 5% OCV, recovery included | slack at least 0 | -0.065 ns on 1 of 53,751 ends (`axi_awready` to the D input of `axi_awvalid`'s register), open; recovery +0.159 ns | signoff-13 |
+| Hold and removal, func, ss and ff | slack at least 0 | hold +0.445 ns at ss and +0.084 ns at ff, removal +0.292 ns at ss and +0.095 ns at ff | signoff-13 |
+| Setup at tt and ff, hold and removal at tt, func | slack at least 0 | setup +2.167 ns at tt and +2.942 ns at ff, hold +0.149 ns at tt | signoff-13 |
+| Setup and hold, scan_shift at 25 MHz | slack at least 0 | setup +8.251 ns at ss (`scan_en` to `scan_out[6]`), +14.344 ns from `scan_en` to a clock gate's SCE, hold as in func | signoff-13 |
+| SRAM data and control inputs, 833 pins, ss and ff, both modes | at most 0.5 ns of slew | all within, worst 0.398 ns at ss and 0.170 ns at ff (627 over before the slew stage, worst 1.393 ns) | sramslew-13 |
+| Core-domain skew, every register and SRAM clock pin | at most 0.6 ns | 0.472 ns at ss, 0.203 ns at ff | own-13 |
+| Clock latency and port skew (sign-off's own figures) | registers on port paths within 300 ps of the mean, 500 ps with macros | pass, latency 4.99 ns at ss, `core_clk` port skew 0.238 ns, clock slew 120 ps at typical | signoff-13 |
+| Global route overflow | 0 before detailed routing | 5,326 tracks after repair, cleared by the detailed router | repairs-6 |
+| Router violations, antennas | none | 0 and 0 | signoff-13 |
+| Signal layers | met1 to met4, met5 supply only | met1 to met4 | signoff-13 |
+| DRC (KLayout deck) and LVS | clean | 0 markers of 236 rules, density not checked, LVS clean | signoff-13 |
+| Slew and load limits | within Liberty's and the constraints' limits | one pin over, `antbuf45311/A` at 1.574 ns against 1.5 ns, open; worst SRAM output load 23.97 fF (limit 27.56 fF) | signoff-13 |
+| Static IR drop, strap-end feed, 12 mW per 512x32 and 7 mW per 256x32 macro | 1.5% per rail (the block's share of 3%) | 0.841% on VDD (15.1 mV), 0.799% on VSS (14.4 mV), at 413.9 mW | signoff-13 |
+| Static IR drop, pin feed | 3% per rail | not run on release 1.3 (0.104% on release 1.2); the strap-end feed above is the harder case | none |
+| Via4 array current, strap-end feed | the kit's DC average limit | worst 95% (14.19 of 14.94 mA) | sramslew-13 |
+| Synthesized cells | 85,000 planned | 89,117 (IHP reference 127,030 cells and 15 macros) | signoff-13, repairs-6 |
+| Die area | under 7 mm2 | 6.902 mm2 (4550 x 1517 um, 3:1) | signoff-13 |
+| Starting utilization | 56% | 67.5% after placement (cells and taps plus macros over the core), 41.0% of the area that macros and keep-outs leave | repairs-6 |
+| Sustained throughput, both inputs | at least 249 Mpixel/s | 272.1 Mpixel/s over eight video fields with temporal vectors (sign-off bench, case workload) | signoff-13 |
+| Testbench runs | all pass | 12 of 12 on the RTL and on the synthesized and routed netlists from four starts; the 3 repair cases pass on the RTL (`make repair-cases`) | signoff-13, own-13 |
+| RTL coverage | 90% of lines and branches | 98.3% of lines, 97.7% of branches | signoff-13 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 (87%), 18 of 20 in control | signoff-13 |
+| IHP frames equal to sky130 frames | bit-identical | identical DRAM images in all 12 cases, 272.1 Mpixel/s on both netlists (`make netlist-bench`) | own-13 |
+| Control outputs known after reset | no X | pass (`make reset-sim`) | own-13 |
+| Shift through every scan chain of the routed netlist | 8 chains | pass (`make scan-sim-sramslew`) | own-13 |
+| Routed netlist equal to the RTL | proved | sign-off's equiv and rtl checks pass; `make equiv-sramslew` EQUIVALENT | signoff-13, own-13 |
+| Hand-off views | pins, edges, layers and arcs as the netlist and floorplan give | pass (`make check-views`) | handoff-13 |
+| Timing models against flat timing, per pin at ss setup and ff hold | no pin better than flat timing | none after padding (raw models +0.472 ns and +0.163 ns) | handoff-13 |
+| Slow model's minimum period of `core_clk` | at most the period, or its paths shown | 10.179 ns at 10 ns, over the period, on the write data path to `axi_wdata[78]`, which sign-off reads as met; paths shown in the integration notes | handoff-13 |
+| Low phase of `core_clk` in both models | at least the need of the half-cycle SRAM read paths | 4.755 ns sharp to 4.920 ns at 1.5 ns at ss, 2.073 to 2.451 ns at ff; a 45/55 clock fails the slow model (`make model-duty`) | handoff-13 |
 
 ## Closed and open
 
-Closed:
+Closed in release 1.3:
 
-- slew and load limits, by a limit ECO stage on the routed database
+- write data no longer waits for AWREADY, so a slave that raises AWREADY
+  only after WVALID works
+- a COMMAND write right behind another COMMAND write completes
+- the done event and the next field's vector reads wait for the field's last
+  write response, however many writes are outstanding
+- a field whose size lies outside the register ranges is dropped and never
+  hangs the block or writes outside its lines
+- sustained throughput over video fields with temporal vectors, 272.1
+  against 249 Mpixel/s
+- both timing models carry the low phase that `core_clk` needs
+- `scan_en` is timed in `scan_shift` against its 10 ns budget
+
+Closed before:
+
+- slew and load limits, by a limit repair stage on the routed database
 - mutant score, with the block start latency checked at the AXI ports
 - cause of the Verilator gate-level failures
 - reading of reset recovery against sign-off's
 - hand-off target with its view check, and the integration notes
-- drop and via4 current with the strap-end feed (release 1.1)
-- timing models that bound flat timing per pin (release 1.1)
-- slew at every SRAM data and control input within 0.5 ns (release 1.2)
-- the slow model's minimum period of `core_clk`, explained in
-  [mcdi: integration notes](doc/integration.rst), section 12
+- drop and via4 current with the strap-end feed
+- timing models that bound flat timing per pin
+- slew at every SRAM data and control input within 0.5 ns
 
 Open, or known and not repaired:
 
+- setup -0.065 ns at ss on one input path (`axi_awready` to `axi_awvalid`'s
+  register) and one antenna buffer input at 1.574 ns of slew, the two items
+  of the whole run signoff-13 that failed, each in `signoff/pending` with its
+  cause; a scripted repair of them on the routed database was not reached
+- the slow model's minimum period of `core_clk` is 10.179 ns, over the
+  period, on the write data path to `axi_wdata[78]`, which the layout's own
+  timer reads at -0.179 ns and sign-off reads as met
+  ([mcdi: integration notes](doc/integration.rst), section 12)
+- global route overflow of 5,326 tracks after repair, which the detailed
+  router clears
 - starting utilization of 56%, which cannot hold inside the 7 mm2 outline
   (kept open in `signoff/pending` with its figure)
 - crossing and reset bounds, absent from the timing models, which the chip
   constraints must add, and model padding, which covers ss setup and ff hold
   only, at the constraints' port loads
   ([mcdi: integration notes](doc/integration.rst), section 12)
-- current in the SRAM supply ring bars (up to 14.7 mA, no limit in their
-  views), and the kit's current limits, stated at Tj = 90 C while ss is at
-  100 C
+- current in the SRAM supply ring bars (no limit in their views), and the
+  kit's current limits, stated at Tj = 90 C while ss is at 100 C
 - density rules of the DRC deck, not checked
-- clock gate probes, run outside the sign-off bench (`make gate-probes`)
-- `make signoff` for release 1.2 was run step by step, not as one command
-  ([SRAM input slew](runs/sram_slew.rst), section 5)
-
-Release 2.0, the 111 MHz grade, is open ([The 111 MHz grade](runs/grade_111.rst)):
-
-- the sign-off items of the grade's layout grade-3, each in `signoff/pending`
-  with its figure and cause: recovery -0.057 ns, setup -0.038 ns on one
-  window bank address, two pins at 1.643 ns of slew, `core_clk` port skew of
-  0.522 ns, and power and IR drop, which the locked bench cannot give at the
-  grade's clock periods; and the own core skew of 0.607 ns
-- the SRAM read capture registers are not placed beside their macros: three
-  placements that did so routed worse than leaving them
-- the grade's hand-off folder and padded models were not written for its
-  last layout, whose slow model states a minimum period of 9.103 ns for
-  `core_clk`, over 9.0 ns, with its paths not traced
-- `make signoff` and the release run of the grade were not run on a clean
-  clone of the last flow
-- the block start latency of section 5.4 of the specification is specified
-  for memory read latencies of up to 20 core cycles, and the groups that miss
-  it at longer latencies, with correct frames, are listed in the
+- clock gate probes, run outside the sign-off bench (`make gate-probes`);
+  since the rate repair the bench's port-level block start check times
+  groups in the workload case only ([verification plan](doc/verification.rst),
+  section 4)
+- the block start latency of section 5.4 of the specification holds up to
+  32 cycles of memory read latency; the groups that miss it at longer
+  latencies, with correct frames, are listed in the
   [verification plan](doc/verification.rst), section 6
+- the repair cases run as a second bench, which sign-off's coverage and
+  mutant checks run but its bench check and the release bars do not, since
+  the bench holds its twelve runs at most and its cases are locked
+- the arithmetic that sizes outside the ranges broke (last tile row sums,
+  zero block columns, the window's width) is unreachable behind the range
+  check and was not widened
 - the router's antenna repair leaves load gates with open outputs; the kit's
   diode cell alone was not tried
+- the 111 MHz grade is deferred (see below)
 
 ## Releases
 
-Release 1.0 is the layout of run route-14, from the RTL of commit 7acc5bb
-and the layout scripts of commit bdc5093. On a clean checkout of bdc5093,
-`make signoff` passed every own check and its whole run signoff-5 ended
-SIGNOFF PASS, as did the release run release-10 (30 checks).
+Release 1.3 is the layout of run repairs-6, built on a clean clone of
+commit 1f4e777 by the flow's stages, from synthesis to the SRAM input
+slew stage with its timing repair. Its whole run signoff-13 (`signoff run
+signoff/mcdi_sramslew.toml --record`, 58 minutes) ended SIGNOFF FAIL with 27
+checks passed, failing only slack and electrical on the two items listed
+above, and `make handoff` wrote its folder (handoff-13). Its changes are
+given in the run record [Release 1.3: RTL, constraint and flow repairs](runs/release_13.rst).
 
-Release 1.1, commit 07334f0, is release 1.0 with its met5 supply straps
-widened from 3.2 to 10 um by a metal-only ECO (run straps-10) and its
-timing models padded per pin. On a clean clone the release run release-13
-ended SIGNOFF PASS with 31 checks.
+Releases 1.0 to 1.2 were laid out from the RTL before the repairs. Release
+1.0 is the layout of run route-14 (RTL of commit 7acc5bb, layout scripts of
+commit bdc5093), release 1.1 (commit 07334f0) widened its met5 straps to
+10 um by a metal-only ECO, and release 1.2 (commit d1ad78f) repaired its
+SRAM inputs by an ECO on its routed database. Each ended SIGNOFF PASS in its
+release run (release-10, release-13, release-14). The strap and slew ECO
+scripts are now stages of the flow. The rebuild of all three releases to
+their checksums in `runs/release_checksums.txt` (`make release-checksums`)
+runs at commit a1ef2a1, the last before the RTL repairs. On the present
+measurement of the workload case their RTL sustains 236.5 Mpixel/s, below
+249 (run latency-2).
 
-Release 1.2, commit d1ad78f, is release 1.1 with 561 buffers added and
-58 drivers upsized on the SRAM inputs by an ECO on its routed database (run
-sramslew-5), so that every SRAM data and control input stays within 0.5 ns.
-On a clean clone of 9205b2d, `make final views straps straps-views sramslew
-sramslew-views` rebuilt all three releases in 31 minutes, the layouts of
-1.0 and 1.1 equal to their released checksums and that of 1.2 equal to
-sramslew-5's, `make handoff` wrote the 1.2 folder (handoff-10), and the
-release run release-14 ended SIGNOFF PASS with 31 checks, its frozen check
-(8 of 8) and its record check (16 of 16) among them.
-
-Release 2.0 runs `core_clk` at 9.0 ns (111 MHz), which keeps 249 Mpixel/s
-up to about 358 ns of memory read latency instead of 259 ns at 100 MHz
-(run latency-1). It is a new layout of the same level from the same RTL,
-built by the grade's flow in `grade/`. The figures above come from its layout
-of run grade-3 (commit cd21224) and the whole run signoff-grade-3, which
-ended SIGNOFF FAIL with 23 checks passed. It is not signed off, and release 1.2 stays the product.
-The best period reached is about 9.06 ns, 9.0 ns less the worst slack of -0.057 ns (core reset recovery); the slow model of that layout states 9.103 ns.
+Release 2.0, the 111 MHz grade (`core_clk` at 9.0 ns), is deferred. Its
+figures come from the RTL of releases 1.0 to 1.2 and its layout of run
+grade-3 (commit cd21224), whose whole run signoff-grade-3 ended SIGNOFF FAIL
+with 23 checks passed: recovery -0.057 ns, setup -0.038 ns on one window
+bank address, two pins at 1.643 ns of slew and `core_clk` port skew of
+0.522 ns, each in `signoff/pending`, with power and IR drop not run with the
+locked bench. That RTL sustains 262.7 Mpixel/s at 9.0 ns on the present
+workload case, below the grade's 274 (run latency-2), and the repaired RTL
+302.3 (run latency-3), which the grade's layout does not hold
+([The 111 MHz grade](runs/grade_111.rst)).
 
 The builds, runs and figures of the releases are given in the run records
 [Releases: builds, sign-off runs and hand-off](runs/releases.rst),
-[SRAM input slew](runs/sram_slew.rst) and
+[SRAM input slew](runs/sram_slew.rst),
+[Release 1.3: RTL, constraint and flow repairs](runs/release_13.rst) and
 [The 111 MHz grade](runs/grade_111.rst).
 
 ## Building
@@ -152,67 +166,61 @@ The builds, runs and figures of the releases are given in the run records
 The tools that the project needs are the `signoff` command and those listed
 in [tools: the team's tools and how the flow calls them](tools/README.rst),
 which also says which tool runs each step. The test command is `make ci`,
-which `.ci/run` calls. It builds the 111 MHz grade through detailed routing
-and runs its flow gate, early check, the sign-off groups that need only the
-sources, mutants, and the checks and bad cases that need no more than that
-layout. The 1.x layouts are no longer rebuilt in CI; `make signoff` rebuilds
-them and compares their checksums.
+which `.ci/run` calls. It builds the layout through its last stage, the SRAM
+input slew stage with its timing repair, and runs the flow gate of that
+stage, the early check, the sign-off groups that need only the sources,
+mutants, the repair cases, and the checks and bad cases that need no more
+than the routed layout.
 
-The grade stands apart from the 1.x sources, since releases 1.0 to 1.2 must
-rebuild to their released checksums and so nothing that their builds read
-may change. Its files lie in `grade/` at the paths of the files that they
-replace, and `make grade-TARGET` makes any target in a copy of the
-repository under `build/grade` with `grade/` laid over it
-([grade: files of the 111 MHz grade](grade/README.rst)). The grade's RTL is
-the RTL of the 1.x releases, since no RTL change was needed at 9.0 ns.
+The layout is built in stages that each start from the database of the one
+before: the routed and filled layout (`make final`), its met5 supply straps
+widened to 10 um (`make straps`), and the repair of the SRAM data and
+control inputs with a timing repair after it (`make sramslew`). The last is
+the product's layout. The 111 MHz grade is deferred. Its files lie in
+`grade/` at the paths of the files that they replace, and `make grade-TARGET`
+makes any target in a copy of the repository under `build/grade` with
+`grade/` laid over it ([grade: files of the 111 MHz grade](grade/README.rst)).
 
 | Command | Result |
 |---|---|
 | `make synth`, `make synth-ihp` | sky130 netlist in `build/synth/` with cell counts by unit, IHP reference netlist in `build/synth_ihp/` |
-| `make final` | the layout to GDS, with the database, DEF, netlist, SDC, SPEF at both corners and GDS in `build/final/` |
-| `make views` | LEF abstract, and a timing model at ss and at ff, each corner written separately |
-| `make straps`, `make straps-views` | the release 1.1 supply strap ECO on the routed database in `build/straps/` with its extraction, reports and GDS, then its LEF abstract and timing models |
-| `make sramslew`, `make sramslew-views` | the release 1.2 SRAM input slew ECO on the strap ECO's database in `build/sramslew/`, its rounds in `build/sramslew/rounds/`, then its LEF abstract and timing models |
-| `make sram-slew` | every SRAM data and control input of release 1.2 against 0.5 ns, on the extraction of the sign-off run in `SRAM_SLEW_RUN` |
-| `make handoff` | the release 1.2 hand-off folder `build/handoff` with its manifest, after the model comparison and the view check |
-| `make model-timing` | each pin of the timing models against flat timing of the routed block, the padded models in `build/models`, and their comparison |
+| `make final` | the routed and filled layout, with the database, DEF, netlist, SDC, SPEF at both corners and GDS in `build/final/` |
+| `make straps`, `make sramslew` | the supply strap stage in `build/straps/` and the SRAM input slew stage in `build/sramslew/`, its rounds and timing repair in `build/sramslew/rounds/` |
+| `make views`, `make straps-views`, `make sramslew-views` | LEF abstract, and a timing model at ss and at ff, each corner written separately, of each stage |
+| `make sram-slew` | every SRAM data and control input of the slew stage against 0.5 ns, on the extraction of the sign-off run in `SRAM_SLEW_RUN` |
+| `make handoff` | the release 1.3 hand-off folder `build/handoff` with its manifest, after the model comparison and the view check |
+| `make model-timing`, `make model-duty`, `make low-phase-need` | each pin of the timing models against flat timing of the routed block with the padded models in `build/models`; the models' pulse-width check at 50/50 and 45/55; the low phase that `core_clk` needs, measured on the layout |
 | `make strap-feeds`, `make strap-current` | `signoff/strap_feeds.toml`, the strap-end feed points of sign-off's IR analysis, and the solver's supply currents with that feed against the kit's DC limits |
-| `make supply-diff`, `make straps-config`, `make sramslew-config` | the strap ECO's supply wiring below met5, and each ECO's sign-off configuration against the release before it |
-| `make release-checksums` | the rebuilt DEF and netlist of releases 1.0 to 1.2 against `runs/release_checksums.txt` |
+| `make supply-diff`, `make straps-config`, `make sramslew-config` | the strap stage's supply wiring below met5, and each stage's sign-off configuration against the one before it |
 | `make port-table` | the port table of the port note from both kits' synthesis reports |
 | `make route-check`, `make early` | placement and a global route only, for floorplan work, and `signoff run --early` on the placed DEF |
-| `make image` | picture of the routed layout |
-| `make flow-gate` | the routed flow against its gate (constraints, placement, supplies, routing, slack) |
+| `make image`, `make readme-picture` | pictures of the routed layout, and the README's copies |
+| `make flow-gate`, `make flow-gate-sramslew` | a stage against the flow's gate (constraints, placement, supplies, routing, slack) |
 | `make check-floorplan` | the placed DEF against the floorplan and scan targets, with utilization |
-| `make check-views`, `make check-views-straps`, `make check-views-release` | the LEF and both models against the routed netlist, die and floorplan, of releases 1.2, 1.1 and 1.0 |
-| `make reset-sim`, `make scan-sim` | four-state reset simulation, shift through every chain of the routed netlist |
+| `make check-views` | the LEF and both models of the slew stage against its netlist, die and floorplan |
+| `make reset-sim`, `make scan-sim`, `make scan-sim-sramslew` | four-state reset simulation, shift through every chain of the routed netlist |
 | `make gate-probes` | the clock gate and block start probes on the RTL, which the sign-off bench may not hold |
 | `make repair-cases`, `make repair-cases-bad` | the repair cases of the second bench on the RTL in the simulator, and on copies of the RTL with each repaired fault put back, where each must fail |
-| `make clock-skew` | core-domain skew of the routed layout at both corners |
-| `make equiv-final`, `make equiv-sramslew` | the routed netlist of release 1.0 or 1.2 proved equal to the RTL |
+| `make clock-skew`, `make clock-skew-sramslew` | core-domain skew of a stage at both corners |
+| `make equiv-final`, `make equiv-sramslew` | the routed netlist of a stage proved equal to the RTL |
 | `make netlist-bench` | the routed sky130 and the IHP netlists through every testbench run, frames compared |
-| `make grade-build`, `make grade-TARGET` | the grade's layout, views and picture in `build/grade/build/`, and any other target in the grade's tree |
-| `make grade-early`, `make grade-signoff-quick`, `make grade-mutants` | sign-off runs of the grade's configuration `signoff/mcdi_111.toml` |
-| `make grade-handoff` | the grade's hand-off folder in `build/grade/build/handoff`, its manifest naming release 2.0 (not yet run) |
 | `make latency-curve` | workload throughput against the memory's read latency at 10 and 9.0 ns, on a copy of the bench |
+| `make grade-build`, `make grade-TARGET` | the grade's layout, views and picture in `build/grade/build/`, and any other target in the grade's tree |
 | `make ci` | what CI runs (`.ci/run`), the test command |
-| `make signoff` | builds the grade and the three 1.x releases (side by side with `make -j 2`), compares the 1.x DEF and netlist with their checksums, runs the grade's own checks and its whole sign-off run with `make sram-slew` and the supply current check after it; `SIGNOFF_RELEASES="1.0 1.1 1.2"` adds the 1.x releases' own checks and whole runs, one after the other |
+| `make signoff` | builds every stage and its views, runs the own checks, the whole sign-off run of the slew stage with `--record`, and `make sram-slew` and the supply current check after it |
 
-For release 1.2 the steps of `make signoff` took 31 minutes for the build of
-all three releases (handoff-10), 21 minutes for the own checks
-(own-sramslew), beside other runs, 2 hours 4 minutes for the whole run
-(release-14), and 2 minutes 27 seconds for `make sram-slew` and the supply
-current check after it (sramslew-release14). `make signoff` in its present
-form, which builds and signs off the grade, has not yet been run as one
-command: its run on a clean clone (grade-2) was stopped in the slew stage
-when the flow changed. The grade's build to detailed routing takes about
-20 minutes of CI's 27 to 38 (ci-grade-1 to ci-grade-3), and the whole run of
-the grade took 1 h 40 min (signoff-grade-3).
+For release 1.3 the steps of `make signoff` were run one by one on a clean
+clone, so that the whole run could start as soon as the layout was built:
+about 20 minutes for the build of every stage on 8 threads (repairs-3 to
+repairs-6), 58 minutes for the whole run (signoff-13), the own checks beside
+it (own-13), and 3 minutes for `make sram-slew` and the supply current check
+after it (sramslew-13). `make signoff` in its present form has not yet been
+run as one command.
 
 The project's own checks (flow gate, floorplan, views, reset and scan
-simulations, probes, skew, equivalence, port table, model comparison,
-supply wiring, supply current, SRAM input slew, release checksums and the
-ECOs' configurations) each have a
+simulations, probes, repair cases, skew, equivalence, port table, model
+comparison, low phase, supply wiring, supply current, SRAM input slew and
+the stages' configurations) each have a
 `-bad` target that builds a faulty input and requires the check to reject
 it.
 
