@@ -174,3 +174,8 @@ repairs-4,layout,,-0.188,-0.369,0.102,,0,,"clean clone of 9443d1a, 12 min to the
 repairs-5,layout,,,,,,,,"clean clone of 2c94a9f: the timing repair, now reading sign-off's extraction (-0.586 ns before it with the reset budget), changed 1,303 cells and stopped on a moved reset pin's net that the repair had removed"
 repairs-6,layout,0.40,-0.179,-0.321,0.102,,0,,"clean clone of 1f4e777, the layout of release 1.3: 89,132 cells in synthesis, 67.5% utilization after placement; the slew stage repaired 627 SRAM inputs in two rounds (645 buffers, 41 drivers) and all 833 are within 0.5 ns (worst 0.396 ns); the timing repair moved four core reset pins to the nearest tree leaf, removed 27 repeaters and changed 1,303 cells, and the layout's own timer reads setup -0.179 ns at the end (axi_wdata[78])"
 slack4,sign-off partial,0.40,-0.352,,,,,,"signoff run signoff/mcdi_sramslew.toml --only parasitics,slack,electrical,clocks on the layout of repairs-4: setup -0.352 ns on 3 of 53,751 ends (winner_index[1] to window bank 0 addr0[0]), which the layout's own extraction read 0.33 ns better; slew 1.856 ns at a scan enable tree repeater and 117.9 fF on one output (limit 115.4)"
+signoff-13,whole run,0.40,-0.065,,0.084,,0,6902350,"signoff run signoff/mcdi_sramslew.toml -j 8 --record on the clean clone of 1f4e777 with the layout of repairs-6, 58 min: SIGNOFF FAIL, 27 passed; failed slack (setup -0.065 ns on 1 of 53,751 ends, axi_awready to axi_awvalid D) and electrical (antbuf45311/A at 1.574 ns of slew); recovery +0.159 ns, hold +0.445/+0.084 ns, DRC 0 markers, LVS clean, drop 0.841%/0.799% at 413.9 mW, 272.1 Mpixel/s, coverage 98.3/97.7%, mutants 26 of 30 and 18 of 20, 14 figures recorded"
+own-13,own checks,0.40,,,,,,,"on the clean clone of repairs-6: check-floorplan, scan-sim-sramslew, clock-skew-sramslew (0.472/0.203 ns), equiv-sramslew, check-views, handoff-check-bad, model-timing-bad, straps-config, sramslew-config, supply-diff, model-duty, low-phase-need-bad, sram-slew-bad, netlist-bench (12 cases equal, 272.1 Mpixel/s on both), synth-ihp, reset-sim, gate-probes and repair-cases PASS; low-phase-need FAIL at ff by up to 0.014 ns with the settings of release 1.2, PASS after the settings were measured again; the flow gates FAIL on the layout timer's -0.179 ns until the open item was listed"
+sramslew-13,SRAM input slews,0.40,,,,,,,"make sram-slew and make strap-current-sramslew on the extraction and supply currents of signoff-13: 833 inputs within 0.5 ns (worst 0.398 ns at ss, 0.170 ns at ff); via4 worst 14.188 of 14.940 mA (95%), SRAM ring bar 14.790 mA"
+handoff-13,hand-off views,0.40,,,,,,,"make sramslew-views and make handoff on the clean clone (commit 460f84c) with the low phase measured on repairs-6: view check PASS, models padded so that no pin reads better than flat timing (raw +0.472 ns at ss setup on axi_awlen[0], +0.163 ns at ff hold), slow model minimum period 10.179 ns, model-duty and low-phase-need PASS"
+ci13-1,CI,0.40,-0.301,,0.071,,0,,"make ci on a clean clone of a2318b5: flow gate FAIL on the routed stage (setup -0.301 ns), which the slew stage's timing repair was to mend; CI then gated the slew stage"
