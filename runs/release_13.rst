@@ -139,4 +139,54 @@ which sign-off's reading below settles.
 4 Sign-off
 ==========
 
-SIGNOFF_PLACEHOLDER
+The steps of ``make signoff`` were run one by one on the clean clone of
+repairs-6, so that the whole run started as soon as the layout was built.
+The whole run signoff-13 (``signoff run signoff/mcdi_sramslew.toml -j 8
+--record``, 58 minutes) ended as below.
+
+::
+
+   FAIL  electrical   17 of 19 items passed, 565 s
+           fail slew/func/ss_100C_1v60: 1 pins over; worst antbuf45311/A 1.574 ns (at most 1.5)
+   FAIL  slack        47 of 48 items passed, 572 s
+           fail setup/func/ss_100C_1v60: -0.065125 ns (at least 0), axi_awready to
+           u_fetch.u_axi.axi_awvalid$_DFFE_PN0P_/D; 1 of 53751 endpoints miss, by 0.06513 ns in all
+   PASS  goals        3 of 3 items passed
+   SIGNOFF FAIL mcdi_sramslew (not signed off): 27 passed; failed: slack, electrical
+
+Every other check passed, among them DRC (0 markers of 236 rules, density
+not checked), LVS, antennas, routing, crossings, equivalence and the rtl
+check, gatesim from four starts on both netlists, coverage (98.3% of lines
+and 97.7% of branches), mutants (26 of 30, 18 of 20 in control), power
+(413.9 mW) and the drop with the strap-end feed (0.841% on VDD, 0.799% on
+VSS). The goals passed: 272.1 Mpixel/s against 249, 6.902 mm2 against 7, and
+0.841% against the block's 1.5%. The figures before and after the repairs
+are listed below.
+
+============================== ======================= =======================
+Figure                         Release 1.2             Release 1.3
+============================== ======================= =======================
+Throughput, present case       236.5 Mpixel/s          272.1 Mpixel/s
+Synthesized cells              88,209                  89,117
+Setup at ss                    +0.161 ns               -0.065 ns, one end
+Recovery at ss                 +0.864 ns               +0.159 ns
+Hold at ff                     +0.089 ns               +0.084 ns
+Worst slew                     1.427 ns                1.574 ns, one pin
+Core skew at ss                0.455 ns                0.472 ns
+Drop, strap-end feed           0.812% (409.8 mW)       0.841% (413.9 mW)
+Via4 current, worst            94%                     95%
+Mutants                        26 of 30, 19 of 20      26 of 30, 18 of 20
+============================== ======================= =======================
+
+The setup end is the input path from ``axi_awready`` to the register of
+``axi_awvalid``. The timing repair holds port buffers and the registers
+that drive ports while it runs, so it could not mend that path, which the
+layout's own timer read at 0.00 ns. That timer read three other ends short
+(-0.18 ns on ``axi_wdata[78]``), which sign-off reads as met. The slew pin is the input of a buffer
+that the router's antenna repair added in the timing repair stage, after
+its limit repair had run. Both stay open in ``signoff/pending``; a scripted
+repair of them on the routed database was not reached. ``make sram-slew``
+and the supply current check passed on the run's extraction and currents
+(sramslew-13), and ``make handoff`` wrote the folder of release 1.3
+(handoff-13). Not run: the drop with the pin feed, and ``make signoff`` as
+one command.
