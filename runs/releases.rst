@@ -328,3 +328,32 @@ the same flow gate figures on the clean clone of ci-grade-1 as on grade-1,
 and ends the slew stage with the timing repair that grade-3 applied. ``make
 signoff``, ``make handoff`` and the release run of the grade were not run on
 a clean clone of the last flow.
+
+12 Release 1.3
+==============
+
+Release 1.3 is a new layout of the repaired RTL, built by the flow's stages
+with the strap and slew stages and the timing repair after them. Its
+repairs, builds and sign-off are given in *Release 1.3: RTL, constraint and
+flow repairs, laid out once*. Its runs of record are listed below.
+
+=========== ========= ================================================= ==========================
+Run         Commit    Run made                                          Verdict
+=========== ========= ================================================= ==========================
+repairs-6   1f4e777   ``make final views straps straps-views sramslew   layout, setup -0.179 ns in
+                      sramslew-views`` on a clean clone, 8 threads      the layout's timer
+signoff-13  1f4e777   whole run of ``signoff/mcdi_sramslew.toml`` with  SIGNOFF FAIL, 27 checks
+                      ``--record``, 58 min                              passed, failed slack and
+                                                                        electrical
+own-13      1f4e777   the own checks of ``make signoff``, beside it     passed, low phase after
+                                                                        its settings were measured
+sramslew-13 1f4e777   ``make sram-slew strap-current-sramslew`` on the  passed
+                      run's extraction and currents
+handoff-13  460f84c   ``make sramslew-views handoff`` with the low      passed
+                      phase measured on repairs-6
+ci-13       f685ead   ``make ci`` on a clean clone, 35 min 25 s         passed
+=========== ========= ================================================= ==========================
+
+The clean clone was brought forward from 1f4e777 to 460f84c for the views
+and the hand-off, whose commits after the layout changed the views'
+settings, the open items and documents, and no input of the layout's stages.
