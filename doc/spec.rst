@@ -1002,9 +1002,10 @@ are joined to met5 by a macro grid.
 The static IR drop is at most 3% per rail, which is 54 mV at the typical 1.80
 V. The block and the chip grid share it, since their drops add, and the
 block keeps 1.5% of it, measured with each supply net fed only at the east
-and west ends of its met5 straps, where the chip grid can reach them. From
-release 1.1 the met5 straps are 10 um wide to meet that share with every
-via4 array of the block within the kit's DC current limit. The analysis
+and west ends of its met5 straps, where the chip grid can reach them. The met5
+straps are drawn 3.2 um wide by the grid stage and widened to 10 um by the
+strap stage after routing, to meet that share with every via4 array of the
+block within the kit's DC current limit. The analysis
 uses 12 mW for each 512x32 macro and 7 mW for each 256x32 macro (125 mW for
 all 15), and the cell power of the sustained workload.
 
