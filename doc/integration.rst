@@ -13,10 +13,13 @@ in the slew stage adds 645 buffers and upsizes 41 drivers on the SRAM inputs
 and then repairs timing, changing 1,303 cells. The layout of the slew stage
 is handed off. Figures come from run repairs-6 for the layout and from run
 handoff-13 for the hand-off views and the comparison of the timing models.
-Figures that only a whole sign-off run gives are marked with the release and
-run that they still come from, for example (release 1.2, run
-record-sramslew), until the sign-off of release 1.3 replaces them. Ports and
-registers are specified in the interface specification.
+Figures that only a whole sign-off run gives come from run signoff-13, the
+sign-off of release 1.3 on that layout, and the SRAM input slews and supply
+currents read on its extraction and solver come from run sramslew-13. Run
+signoff-13 failed on two items. One setup path misses by 0.065 ns at ss
+(section 12), and one buffer input (``antbuf45311/A``) reaches 1.574 ns of
+slew against the limit of 1.5 ns. Ports and registers are specified in the
+interface specification.
 
 2 Outline and pins
 ==================
