@@ -129,16 +129,15 @@ record-sramslew and pinfeed-sramslew, and those of release 1.3 from run
 signoff-13.
 
 With the strap-end feed, the largest current in the block's supply wiring is
-14.1 mA (release 1.2, run current-sramslew) through the via4 array (six cuts)
-where the top VSS strap meets the west ring bar of the SRAM at the north-west
-corner, 94% of the kit's DC average limit of 14.9 mA at Tj = 90 C (``make
-strap-current``). Every other strap, rail and array carries at most 61% of
-its limit (release 1.1, run current-straps10). The SRAM ring bars carry up to
-14.7 mA in the IR solver (release 1.2, run current-sramslew), which draws each
-macro's current at the middle of its pin shapes, and the SRAM views give no
-current limit for them. The chip grid's own vias at the strap ends must carry
-the same currents, up to 16.8 mA on one strap end (release 1.1, run
-current-straps10).
+14.2 mA through the via4 array (six cuts) where the top VSS strap meets the
+west ring bar of the SRAM at the north-west corner, 95% of the kit's DC
+average limit of 14.9 mA at Tj = 90 C (``make strap-current``). Every other
+strap, rail and array carries at most 61% of its limit. The SRAM ring bars
+carry up to 14.8 mA in the IR solver, which draws each macro's current at the
+middle of its pin shapes, and the SRAM views give no current limit for them.
+The chip grid's own vias at the strap ends must carry the same currents, up
+to 16.9 mA on one strap end (VSS at y = 1230.88 um, west). These currents
+were read from the solver of run signoff-13 (run sramslew-13).
 
 5 Clocks
 ========
