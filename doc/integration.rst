@@ -147,15 +147,15 @@ were read from the solver of run signoff-13 (run sramslew-13).
 
 The mean clock arrival at the registers of the block and the port skew (the
 largest distance of a register on a port path from that mean) are listed
-below (release 1.0, run signoff-5).
+below (run signoff-13).
 
 =========== ======== ============ ============ ============ ==============
 Clock       Figure   ss (ns)      tt (ns)      ff (ns)      Limit (ns)
 =========== ======== ============ ============ ============ ==============
-core_clk    latency  5.26         2.99         2.03
-core_clk    skew     0.292        0.183        0.131        0.5
-fabric_clk  latency  2.68         1.52         1.03
-fabric_clk  skew     0.103        0.057        0.038        0.6
+core_clk    latency  4.99         2.79         1.85
+core_clk    skew     0.238        0.155        0.108        0.5
+fabric_clk  latency  4.03         2.28         1.52
+fabric_clk  skew     0.108        0.078        0.060        0.6
 =========== ======== ============ ============ ============ ==============
 
 The timing models give the latency on each clock pin as minimum and maximum
@@ -195,9 +195,9 @@ Reset            Clock          Latest release (ns) Earliest release (ns)
 ================ ============== =================== ===================
 
 Inside the block these windows are checked as recovery and removal. The worst
-recovery slack is +0.914 ns at ss, from ``core_rst_n``, and the worst removal
-slack is +0.213 ns at ff, on the output of a reset synchronizer (release 1.0,
-run signoff-5). The timing models have no recovery or removal arcs. Each reset
+recovery slack is +0.159 ns at ss, from ``core_rst_n`` to
+``u_fetch.u_axi.axi_awvalid``, and the worst removal slack is +0.095 ns at ff,
+on the output of a reset synchronizer (run signoff-13). The timing models have no recovery or removal arcs. Each reset
 pin carries setup and hold arcs against both clocks instead, and those against
 the other clock come from the paths into that domain's reset synchronizers
 (section 7).
