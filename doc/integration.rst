@@ -271,25 +271,25 @@ included, which is timed to every scan enable, clock gate and SRAM chip
 select.
 The shift mode is timed from the netlist and parasitics only, because the
 timing models describe the functional mode and have no arcs on the scan ports.
-Its slack is listed below (release 1.2, run shift-1).
+Its slack is listed below (run signoff-13).
 
 ============================== ====== ==================
 Check                          Corner Slack (ns)
 ============================== ====== ==================
-setup                          ss     +15.431
-output setup, ``scan_en`` to   ss     +9.373
-``scan_out[0]``
-recovery from ``scan_en``      ss     +18.492
-hold                           ss     +0.464
-hold                           ff     +0.089
-port skew, ``core_clk``        ss     0.386 (limit 1.2)
+setup                          ss     +15.357
+output setup, ``scan_en`` to   ss     +8.251
+``scan_out[6]``
+recovery from ``scan_en``      ss     +17.491
+hold                           ss     +0.445
+hold                           ff     +0.084
+port skew, ``core_clk``        ss     0.371 (limit 1.2)
 ============================== ====== ==================
 
-In that run the worst setup path between registers starts at an SRAM read
-port, and the worst path of the mode runs from ``scan_en`` through its buffer
-tree and the gate of ``scan_out[0]``. The layout does not time ``scan_en``,
-since it reads the functional constraints only, and leaves it 9.4 ns of the
-shift budget (release 1.2, run shift-1).
+The worst setup path between registers starts at an SRAM read port (to
+``u_fetch.u_write.data_luma[8]``), and the worst path of the mode runs from
+``scan_en`` to ``scan_out[6]``. The layout does not time ``scan_en``, since
+it reads the functional constraints only, and leaves it 8.3 ns of the shift
+budget. The worst removal of the mode is that of section 6.
 
 9 Throughput
 ============
