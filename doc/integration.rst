@@ -483,10 +483,14 @@ that compares the period with the minimum period reports the slow model as
 failing at 100 MHz. The layout's own timer reads the same path at -0.179 ns
 at the end of the flow, and two more endpoints short, at -0.07 ns
 (``u_fetch.u_axi.axi_wdata[51]``) and -0.06 ns
-(``u_core.u_feed.lane_above_luma[69]``), in run repairs-6. Sign-off reads
-the worst setup path of the block at ss at +0.161 ns, to
-``u_core.u_window.u_bank1.u_macro/addr0[0]`` (release 1.2, run
-record-sramslew). ``fabric_clk`` leaves 8.8 ns of its 20 ns period.
+(``u_core.u_feed.lane_above_luma[69]``), in run repairs-6. Sign-off fails
+the worst setup path of the block at ss at -0.065 ns, from the input
+``axi_awready`` to ``u_fetch.u_axi.axi_awvalid``, with its 4.0 ns input delay
+(run signoff-13). It is the only one of 53,751 endpoints that misses. Until
+this path is repaired, the block misses 100 MHz at ss by 0.065 ns on the
+``axi_awready`` input. A chip that uses the full input budget of
+``axi_awready`` therefore fails setup at ss, unless it delivers the signal at
+least 0.065 ns earlier. ``fabric_clk`` leaves 8.8 ns of its 20 ns period.
 
 The SRAMs give read data after the falling edge (section 10.5 of the
 specification), so the read paths from the output buffer to
@@ -531,9 +535,9 @@ Both models cover the need, with 0.002 to 0.007 ns to spare at ss and
 passes at every transition up to 1.5 ns (``make model-duty`` on the views
 of release 1.3). A 50/50 clock leaves more than 2.5 ns over the ff need.
 Sign-off reads the worst half-cycle path at ss with a sharp edge at
-+0.443 ns (to ``u_fetch.u_write.data_luma[0]``), a need of 4.56 ns (release
-1.2, run record-sramslew), with its own extraction, the constraints' clock
-driver and reconvergence credit.
++0.357 ns (to ``u_fetch.u_write.data_luma[8]``), a need of 4.64 ns (run
+signoff-13), with its own extraction, the constraints' clock driver and
+reconvergence credit.
 
 The 111 MHz grade is not signed off. The slow model written from its layout
 of run grade-3, which sign-off read at -0.038 ns of setup and -0.057 ns of
