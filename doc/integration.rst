@@ -136,8 +136,8 @@ strap, rail and array carries at most 61% of its limit. The SRAM ring bars
 carry up to 14.8 mA in the IR solver, which draws each macro's current at the
 middle of its pin shapes, and the SRAM views give no current limit for them.
 The chip grid's own vias at the strap ends must carry the same currents, up
-to 16.9 mA on one strap end (VSS at y = 1230.88 um, west). These currents
-were read from the solver of run signoff-13 (run sramslew-13).
+to 16.9 mA on one strap end (VSS at y = 1230.88 um, west). The currents are
+those of the IR solver of run signoff-13, as run sramslew-13 reads them.
 
 5 Clocks
 ========
@@ -197,10 +197,10 @@ Reset            Clock          Latest release (ns) Earliest release (ns)
 Inside the block these windows are checked as recovery and removal. The worst
 recovery slack is +0.159 ns at ss, from ``core_rst_n`` to
 ``u_fetch.u_axi.axi_awvalid``, and the worst removal slack is +0.095 ns at ff,
-on the output of a reset synchronizer (run signoff-13). The timing models have no recovery or removal arcs. Each reset
-pin carries setup and hold arcs against both clocks instead, and those against
-the other clock come from the paths into that domain's reset synchronizers
-(section 7).
+on the output of a reset synchronizer (run signoff-13). The timing models have
+no recovery or removal arcs. Each reset pin carries setup and hold arcs
+against both clocks instead, and those against the other clock come from the
+paths into that domain's reset synchronizers (section 7).
 
 ``core_rst_n`` is also the ARESETn of the AXI interconnect port, which must be
 reset with it. Either reset may be asserted alone and in any order, with the
@@ -366,10 +366,10 @@ the slew stage reads it with sign-off's timer on sign-off's extraction (worst
 0.396 ns, run repairs-6). Before the stage's two rounds of repeaters, 627 of
 them were over (worst 1.393 ns). ``make sram-slew`` reads the inputs again on
 the extraction of the whole sign-off run and finds all 833 within 0.5 ns
-(worst 0.398 ns at ss and 0.170 ns at ff, run sramslew-13). Sign-off itself holds the address and mask pins to the constraints' 1.5
-ns and lists them under its macro pin cases. A chip timer that reads the views
-as shipped must drop the 0.04 ns in the same way, and can hold the inputs to
-0.5 ns.
+(worst 0.398 ns at ss and 0.170 ns at ff, run sramslew-13). Sign-off itself
+holds the address and mask pins to the constraints' 1.5 ns and lists them
+under its macro pin cases. A chip timer that reads the views as shipped must
+drop the 0.04 ns in the same way, and can hold the inputs to 0.5 ns.
 
 The worst hold, recovery, removal and output paths start and end at no SRAM
 pin in any mode or corner (run signoff-13). Every AXI, AHB,
