@@ -13,10 +13,13 @@ in the slew stage adds 645 buffers and upsizes 41 drivers on the SRAM inputs
 and then repairs timing, changing 1,303 cells. The layout of the slew stage
 is handed off. Figures come from run repairs-6 for the layout and from run
 handoff-13 for the hand-off views and the comparison of the timing models.
-Figures that only a whole sign-off run gives are marked with the release and
-run that they still come from, for example (release 1.2, run
-record-sramslew), until the sign-off of release 1.3 replaces them. Ports and
-registers are specified in the interface specification.
+Figures that only a whole sign-off run gives come from run signoff-13, the
+sign-off of release 1.3 on that layout, and the SRAM input slews and supply
+currents read on its extraction and solver come from run sramslew-13. Run
+signoff-13 failed on two items. One setup path misses by 0.065 ns at ss
+(section 12), and one buffer input (``antbuf45311/A``) reaches 1.574 ns of
+slew against the limit of 1.5 ns. Ports and registers are specified in the
+interface specification.
 
 2 Outline and pins
 ==================
@@ -90,8 +93,8 @@ strap at both ends with met5 of the same width at the same height.
 4.2 Power and IR drop
 ---------------------
 
-The block draws 409 mW on the workload case at tt, 190 mW of it in the
-macros (release 1.2, run record-sramslew), whose figure comes from their
+The block draws 414 mW on the workload case at tt, 190 mW of it in the
+macros (run signoff-13), whose figure comes from their
 typical Liberty and the sign-off configuration's 12 mW for each 512x32 and
 7 mW for each 256x32 macro. The
 static IR drop limit of the requirements is 3% per rail (54 mV at 1.80 V),
@@ -99,9 +102,9 @@ shared between the block and the chip grid because their drops add. The
 block keeps 1.5% of it, measured with each supply net fed only at the east
 and west ends of its straps, as the chip grid feeds them.
 
-The drops measured by sign-off at 409 mW are listed below. The pin feed
-holds each strap at the supply over its whole length, as release 1.0 was
-signed off.
+The drops measured by sign-off are listed below, at 409 mW for releases 1.0
+to 1.2 and at 414 mW for release 1.3. The pin feed holds each strap at the
+supply over its whole length, as release 1.0 was signed off.
 
 =============================== ========== ========== ===========
 Layout                          Feed       VDD        VSS
@@ -112,27 +115,29 @@ release 1.1, 10 um straps       pins       0.10%      0.06%
 release 1.1, 10 um straps       strap ends 0.81%      0.77%
 release 1.2                     pins       0.10%      0.06%
 release 1.2                     strap ends 0.81%      0.77%
+release 1.3                     strap ends 0.84%      0.80%
 =============================== ========== ========== ===========
 
-Release 1.3 has the straps of releases 1.1 and 1.2. With 0.81% taken by
-the block fed at its strap ends (14.6 mV on VDD, worst near the middle of the
-die, release 1.2, run record-sramslew), about 2.2% (39 mV) of the 3% is left
-for the chip grid up to the strap ends. The figures of release 1.0 come
-from runs signoff-5 and endfeed-10, and those of release 1.1 from runs
-record-straps10 and pinfeed-straps10, and those of release 1.2 from runs
-record-sramslew and pinfeed-sramslew.
+Release 1.3 has the straps of releases 1.1 and 1.2. Its sign-off feeds the
+straps at their ends only, and its drop with the pin feed was not measured.
+With 0.84% taken by the block fed at its strap ends (15.1 mV on VDD, worst
+near the middle of the die, and 14.4 mV on VSS), about 2.2% (39 mV) of the
+3% is left for the chip grid up to the strap ends. The figures of release
+1.0 come from runs signoff-5 and endfeed-10, those of release 1.1 from runs
+record-straps10 and pinfeed-straps10, those of release 1.2 from runs
+record-sramslew and pinfeed-sramslew, and those of release 1.3 from run
+signoff-13.
 
 With the strap-end feed, the largest current in the block's supply wiring is
-14.1 mA (release 1.2, run current-sramslew) through the via4 array (six cuts)
-where the top VSS strap meets the west ring bar of the SRAM at the north-west
-corner, 94% of the kit's DC average limit of 14.9 mA at Tj = 90 C (``make
-strap-current``). Every other strap, rail and array carries at most 61% of
-its limit (release 1.1, run current-straps10). The SRAM ring bars carry up to
-14.7 mA in the IR solver (release 1.2, run current-sramslew), which draws each
-macro's current at the middle of its pin shapes, and the SRAM views give no
-current limit for them. The chip grid's own vias at the strap ends must carry
-the same currents, up to 16.8 mA on one strap end (release 1.1, run
-current-straps10).
+14.2 mA through the via4 array (six cuts) where the top VSS strap meets the
+west ring bar of the SRAM at the north-west corner, 95% of the kit's DC
+average limit of 14.9 mA at Tj = 90 C (``make strap-current``). Every other
+strap, rail and array carries at most 61% of its limit. The SRAM ring bars
+carry up to 14.8 mA in the IR solver, which draws each macro's current at the
+middle of its pin shapes, and the SRAM views give no current limit for them.
+The chip grid's own vias at the strap ends must carry the same currents, up
+to 16.9 mA on one strap end (VSS at y = 1230.88 um, west). The currents are
+those of the IR solver of run signoff-13, as run sramslew-13 reads them.
 
 5 Clocks
 ========
@@ -142,15 +147,15 @@ current-straps10).
 
 The mean clock arrival at the registers of the block and the port skew (the
 largest distance of a register on a port path from that mean) are listed
-below (release 1.0, run signoff-5).
+below (run signoff-13).
 
 =========== ======== ============ ============ ============ ==============
 Clock       Figure   ss (ns)      tt (ns)      ff (ns)      Limit (ns)
 =========== ======== ============ ============ ============ ==============
-core_clk    latency  5.26         2.99         2.03
-core_clk    skew     0.292        0.183        0.131        0.5
-fabric_clk  latency  2.68         1.52         1.03
-fabric_clk  skew     0.103        0.057        0.038        0.6
+core_clk    latency  4.99         2.79         1.85
+core_clk    skew     0.238        0.155        0.108        0.5
+fabric_clk  latency  4.03         2.28         1.52
+fabric_clk  skew     0.108        0.078        0.060        0.6
 =========== ======== ============ ============ ============ ==============
 
 The timing models give the latency on each clock pin as minimum and maximum
@@ -190,12 +195,12 @@ Reset            Clock          Latest release (ns) Earliest release (ns)
 ================ ============== =================== ===================
 
 Inside the block these windows are checked as recovery and removal. The worst
-recovery slack is +0.914 ns at ss, from ``core_rst_n``, and the worst removal
-slack is +0.213 ns at ff, on the output of a reset synchronizer (release 1.0,
-run signoff-5). The timing models have no recovery or removal arcs. Each reset
-pin carries setup and hold arcs against both clocks instead, and those against
-the other clock come from the paths into that domain's reset synchronizers
-(section 7).
+recovery slack is +0.159 ns at ss, from ``core_rst_n`` to
+``u_fetch.u_axi.axi_awvalid``, and the worst removal slack is +0.095 ns at ff,
+on the output of a reset synchronizer (run signoff-13). The timing models have
+no recovery or removal arcs. Each reset pin carries setup and hold arcs
+against both clocks instead, and those against the other clock come from the
+paths into that domain's reset synchronizers (section 7).
 
 ``core_rst_n`` is also the ARESETn of the AXI interconnect port, which must be
 reset with it. Either reset may be asserted alone and in any order, with the
@@ -266,25 +271,25 @@ included, which is timed to every scan enable, clock gate and SRAM chip
 select.
 The shift mode is timed from the netlist and parasitics only, because the
 timing models describe the functional mode and have no arcs on the scan ports.
-Its slack is listed below (release 1.2, run shift-1).
+Its slack is listed below (run signoff-13).
 
 ============================== ====== ==================
 Check                          Corner Slack (ns)
 ============================== ====== ==================
-setup                          ss     +15.431
-output setup, ``scan_en`` to   ss     +9.373
-``scan_out[0]``
-recovery from ``scan_en``      ss     +18.492
-hold                           ss     +0.464
-hold                           ff     +0.089
-port skew, ``core_clk``        ss     0.386 (limit 1.2)
+setup                          ss     +15.357
+output setup, ``scan_en`` to   ss     +8.251
+``scan_out[6]``
+recovery from ``scan_en``      ss     +17.491
+hold                           ss     +0.445
+hold                           ff     +0.084
+port skew, ``core_clk``        ss     0.371 (limit 1.2)
 ============================== ====== ==================
 
-In that run the worst setup path between registers starts at an SRAM read
-port, and the worst path of the mode runs from ``scan_en`` through its buffer
-tree and the gate of ``scan_out[0]``. The layout does not time ``scan_en``,
-since it reads the functional constraints only, and leaves it 9.4 ns of the
-shift budget (release 1.2, run shift-1).
+The worst setup path between registers starts at an SRAM read port (to
+``u_fetch.u_write.data_luma[8]``), and the worst path of the mode runs from
+``scan_en`` to ``scan_out[6]``. The layout does not time ``scan_en``, since
+it reads the functional constraints only, and leaves it 8.3 ns of the shift
+budget. The worst removal of the mode is that of section 6.
 
 9 Throughput
 ============
@@ -339,15 +344,14 @@ them and are therefore estimates.
 ================================= ============================================
 Figure                            Why it depends on the SRAM views
 ================================= ============================================
-Setup slack at tt and ff (+2.218  the worst path starts at an SRAM read port;
-and +2.976 ns), and at ss the     at ss (+0.260 ns) the worst path does not,
-third worst path (+0.475 ns),     but the third does
-release 1.0, run signoff-5
+Setup slack at tt and ff (+2.167  the worst path starts at an SRAM read port;
+and +2.942 ns), and at ss the     at ss (-0.065 ns) the worst path does not,
+worst from a read port (+0.357    but the 24th does
+ns), run signoff-13
 Shift setup slack (section 8.2)   the same SRAM read path
 Minimum period and pulse width of checks on the SRAM clock pins
-the macros (+8.044 and +3.968 ns
-at ss, release 1.0, run
-signoff-5)
+the macros (+8.044 and +3.958 ns
+at ss, run signoff-13)
 Power and IR drop (section 4.2)   the macro power comes from the typical
                                   views and the configured figures
 ================================= ============================================
@@ -359,16 +363,16 @@ applies to output pins only, so the views themselves hold no data or control
 input to it. Release 1.3 keeps every data and control input of the 15 macros
 (833 pins, the clocks excluded) within 0.5 ns at ss and ff in both modes, as
 the slew stage reads it with sign-off's timer on sign-off's extraction (worst
-0.398 ns at ss and 0.170 ns at ff, run repairs-6). Before the stage's two
-rounds of repeaters, 627 of them were over (worst 1.393 ns). ``make
-sram-slew`` reads the inputs again on the extraction of the whole sign-off
-run. Sign-off itself holds the address and mask pins to the constraints' 1.5
-ns and lists them under its macro pin cases. A chip timer that reads the views
-as shipped must drop the 0.04 ns in the same way, and can hold the inputs to
-0.5 ns.
+0.396 ns, run repairs-6). Before the stage's two rounds of repeaters, 627 of
+them were over (worst 1.393 ns). ``make sram-slew`` reads the inputs again on
+the extraction of the whole sign-off run and finds all 833 within 0.5 ns
+(worst 0.398 ns at ss and 0.170 ns at ff, run sramslew-13). Sign-off itself
+holds the address and mask pins to the constraints' 1.5 ns and lists them
+under its macro pin cases. A chip timer that reads the views as shipped must
+drop the 0.04 ns in the same way, and can hold the inputs to 0.5 ns.
 
 The worst hold, recovery, removal and output paths start and end at no SRAM
-pin in any mode or corner (release 1.2, run record-sramslew). Every AXI, AHB,
+pin in any mode or corner (run signoff-13). Every AXI, AHB,
 strobe and interrupt port is registered at the boundary, so no input or output
 arc of the timing models passes through a macro.
 
@@ -479,10 +483,14 @@ that compares the period with the minimum period reports the slow model as
 failing at 100 MHz. The layout's own timer reads the same path at -0.179 ns
 at the end of the flow, and two more endpoints short, at -0.07 ns
 (``u_fetch.u_axi.axi_wdata[51]``) and -0.06 ns
-(``u_core.u_feed.lane_above_luma[69]``), in run repairs-6. Sign-off reads
-the worst setup path of the block at ss at +0.161 ns, to
-``u_core.u_window.u_bank1.u_macro/addr0[0]`` (release 1.2, run
-record-sramslew). ``fabric_clk`` leaves 8.8 ns of its 20 ns period.
+(``u_core.u_feed.lane_above_luma[69]``), in run repairs-6. Sign-off fails
+the worst setup path of the block at ss at -0.065 ns, from the input
+``axi_awready`` to ``u_fetch.u_axi.axi_awvalid``, with its 4.0 ns input delay
+(run signoff-13). It is the only one of 53,751 endpoints that misses. Until
+this path is repaired, the block misses 100 MHz at ss by 0.065 ns on the
+``axi_awready`` input. A chip that uses the full input budget of
+``axi_awready`` therefore fails setup at ss, unless it delivers the signal at
+least 0.065 ns earlier. ``fabric_clk`` leaves 8.8 ns of its 20 ns period.
 
 The SRAMs give read data after the falling edge (section 10.5 of the
 specification), so the read paths from the output buffer to
@@ -527,9 +535,9 @@ Both models cover the need, with 0.002 to 0.007 ns to spare at ss and
 passes at every transition up to 1.5 ns (``make model-duty`` on the views
 of release 1.3). A 50/50 clock leaves more than 2.5 ns over the ff need.
 Sign-off reads the worst half-cycle path at ss with a sharp edge at
-+0.443 ns (to ``u_fetch.u_write.data_luma[0]``), a need of 4.56 ns (release
-1.2, run record-sramslew), with its own extraction, the constraints' clock
-driver and reconvergence credit.
++0.357 ns (to ``u_fetch.u_write.data_luma[8]``), a need of 4.64 ns (run
+signoff-13), with its own extraction, the constraints' clock driver and
+reconvergence credit.
 
 The 111 MHz grade is not signed off. The slow model written from its layout
 of run grade-3, which sign-off read at -0.038 ns of setup and -0.057 ns of
