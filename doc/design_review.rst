@@ -257,3 +257,36 @@ No. Failing case                             Severity Fix                       
     the frames stay correct.                          meets it. The groups that miss it beyond
                                                       are listed in the verification plan.
 === ======================================== ======== ======================================== ======================
+
+Review of the release 1.3 changes
+=================================
+
+One reviewer, who had no part in the changes, read the requirements, the
+specification and the interface specification, and worked cases through the
+RTL of the fetch ordering, the range check, the write channel, the
+outstanding write count and the COMMAND handshake. The window leads of 72
+and 128 columns, the spare tile beat against the no-read-before-fill rule,
+16 reads outstanding with one ID, a core reset in mid-traffic, the range
+limits (WIDTH 16 and 1920, HEIGHT 8 and 540 accepted, their neighbours
+refused), the stop at 255 writes and back-to-back COMMAND writes across a
+core reset were found sound. The findings are listed below.
+
+=== ======================================== ======== ======================================== ======================
+No. Failing case                             Severity Fix                                      Covered by
+=== ======================================== ======== ======================================== ======================
+34  With AWREADY held low, bursts n and n+1  minor    Interface specification 3.2 states that  the repair case
+    fill the address stage and send their             a first beat waits only for its address  ``axi_order``
+    data, and the first beat of n+2 waits             to enter the two-entry address stage.
+    for AWREADY of n, so "no write beat
+    waits for AWREADY" was false as written.
+35  The comment over the write credit        minor    None in release 1.3, whose RTL is laid   the assertion
+    assertion says a line's address is                out; the bound holds (at most 7          ``credit_room`` in
+    issued once the previous line's beats             credits) and the assertion checks it.    every bench run
+    are in the four-beat FIFO; it is issued
+    at the previous line's last output
+    buffer read.
+36  The comment in ``mcdi_cdc_command.sv``   minor    None in release 1.3, whose RTL is laid   ``command_pair``
+    says the register block's valid drops             out; the logic does not depend on the
+    for one cycle; it drops for two fabric            length of the drop.
+    cycles.
+=== ======================================== ======== ======================================== ======================

@@ -243,9 +243,10 @@ The master keeps up to 16 read bursts and 255 write bursts outstanding.
 Reads into the tile buffer are bursts of 2 beats and reads into the search
 window bursts of 4. Every other burst has 4 to 16 beats. A burst is shorter
 where a line ends or a 4 KB boundary falls. Write bursts carry their data in
-the order of their addresses. No write beat waits for AWREADY, so a slave
-may hold AWREADY until it sees WVALID, and a burst's first beat can come
-before its address. Read data returned with SLVERR or DECERR is used as
+the order of their addresses. A burst's first beat waits only until its
+address has entered the port's two-entry address stage, never for AWREADY
+of that address, so a slave may hold AWREADY until it sees WVALID, and a
+burst's first beat can come before its address is taken. Read data returned with SLVERR or DECERR is used as
 returned, and the field completes normally. The error raises
 AXI_ERROR once for each erroneous beat or response that arrives in a cycle
 (events that arrive together raise it once).
