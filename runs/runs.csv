@@ -180,3 +180,4 @@ sramslew-13,SRAM input slews,0.40,,,,,,,"make sram-slew and make strap-current-s
 handoff-13,hand-off views,0.40,,,,,,,"make sramslew-views and make handoff on the clean clone (commit 460f84c) with the low phase measured on repairs-6: view check PASS, models padded so that no pin reads better than flat timing (raw +0.472 ns at ss setup on axi_awlen[0], +0.163 ns at ff hold), slow model minimum period 10.179 ns, model-duty and low-phase-need PASS"
 ci13-1,CI,0.40,-0.301,,0.071,,0,,"make ci on a clean clone of a2318b5: flow gate FAIL on the routed stage (setup -0.301 ns), which the slew stage's timing repair was to mend; CI then gated the slew stage"
 ci-13,CI,0.40,-0.179,,0.102,,0,,"make ci on a clean clone of f685ead with an empty HOME: exit 0 in 35 min 25 s, beside the whole run signoff-13; the layout through the slew stage equals repairs-6 (setup -0.179 ns in the layout's timer, listed), the repair cases, their bad patches and the probes' seven faults caught; later commits change documents, records and pictures only"
+ci-13b,CI,0.40,-0.179,,0.102,,0,,"make ci on a clean clone of 1725c81 with an empty HOME: exit 0 in 36 min 1 s; later commits change the run table only"
