@@ -5,11 +5,6 @@
 source flow/common.tcl
 set timing_corners {slow fast}
 set ::clock_tree_built 1
-load_stage $::env(FLOW_IN) 6_final
-set_propagated_clock [all_clocks]
-
-set block [ord::get_db_block]
-set fill_masters [concat $decap_cells $fill_cells]
 
 # ----------------------------------------------------------------------------
 # Extracted wires
@@ -19,13 +14,28 @@ set fill_masters [concat $decap_cells $fill_cells]
 # stage beside this database. With the layout's extraction it read the window
 # bank address paths 0.33 ns better than sign-off did, and left them 0.35 ns
 # short.
-use_kit_cut_resistance
+#
+# The parasitics are read ahead of the constraints, because the port budgets
+# refer to the register nearest the mean clock arrival. Read after them, the
+# register was chosen on the database's estimated wires: on release 1.3 it
+# was one whose arrival on sign-off's extraction is 0.106 ns before the mean
+# at ss, so that every core_clk input path read 0.106 ns better here than
+# at sign-off, and axi_awready to axi_awvalid was left at -0.065 ns.
+read_db $::env(FLOW_IN)/6_final.odb
+read_timing_views
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(FLOW_OUT)/signoff_$corner.spef
 }
-# Sign-off's extraction reads the long core reset nets slower than this one,
-# and its recovery slack was 0.12 ns below this session's on run grade-1.
-# Recovery alone is repaired against a core reset budget that much later.
+load_constraints
+use_kit_cut_resistance
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set fill_masters [concat $decap_cells $fill_cells]
+# Recovery slack at sign-off was 0.12 ns below this session's on run
+# grade-1, when the port budgets were still set before the parasitics were
+# read (above). Recovery alone is repaired against a core reset budget
+# 0.15 ns later, which is now a margin on the port budget.
 set_input_delay [expr {4.0 + 0.15}] -max -clock core_clk \
   -reference_pin [lindex [dict get [at_mean_arrival core_clk] -reference_pin] 0] [get_ports core_rst_n]
 puts "timing eco before"
