@@ -189,7 +189,7 @@ $(BUILD)/straps_views/mcdi_%.lib: $(call hashed,$(VIEW_SOURCES)) $(STRAPS)
 # strap stage's routed layout, in rounds that each measure the inputs on
 # sign-off's extraction with sign-off's timer. The stage ends with a timing
 # repair (flow/timing_eco.tcl), after which the inputs are measured again.
-SRAMSLEW_SOURCES := flow/sram_slew_stage.sh flow/sram_slew.tcl flow/sram_slew_settings.tcl flow/sram_slew_final.tcl \
+SRAMSLEW_SOURCES := flow/sram_slew_stage.sh flow/sram_slew.tcl flow/sram_slew_settings.tcl flow/sram_slew_final.tcl flow/closing_eco.tcl \
                     flow/timing_eco.tcl \
                     scripts/sram_slew.tcl scripts/sram_slew.py scripts/sram_slew_measure.sh scripts/extract.tcl flow/gds_pins.py
 sramslew: $(SRAMSLEW)

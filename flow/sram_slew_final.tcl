@@ -1,28 +1,34 @@
 # ----------------------------------------------------------------------------
-# sram_slew_final.tcl: extraction, reports and GDS of the slew ECO
+# sram_slew_final.tcl: reports and GDS of the slew ECO
 # ----------------------------------------------------------------------------
 
 source flow/common.tcl
 set timing_corners {slow fast}
 set ::clock_tree_built 1
-load_stage $::env(FLOW_IN) 6_final
-set_propagated_clock [all_clocks]
+read_db $::env(FLOW_IN)/6_final.odb
 set block [ord::get_db_block]
-report_design_area
 save_stage 6_final
 
 # ----------------------------------------------------------------------------
-# Extraction at both corners
+# Parasitics at both corners
 # ----------------------------------------------------------------------------
 
-use_kit_cut_resistance
-foreach {corner rules} [list slow $extraction_max fast $extraction_min] {
-  extract_parasitics -ext_model_file $rules
-  write_spef $out_dir/mcdi_$corner.spef
+# Sign-off's own extraction of this layout, written beside it by the stage.
+# The parasitics are read ahead of the constraints, because the port budgets
+# refer to the register nearest the mean clock arrival, which is chosen as
+# the constraints are read.
+foreach corner {slow fast} {
+  if {![file readable $out_dir/mcdi_$corner.spef]} {
+    error "$out_dir/mcdi_$corner.spef is not there"
+  }
 }
+read_timing_views
 foreach corner {slow fast} {
   read_spef -corner $corner $out_dir/mcdi_$corner.spef
 }
+load_constraints
+set_propagated_clock [all_clocks]
+report_design_area
 
 # ----------------------------------------------------------------------------
 # Reports

@@ -40,3 +40,8 @@ set sram_slew_drive    8
 
 # New cells go on the nearest run of fill and decap within this many rows
 set sram_slew_rows     80
+
+# Closing rounds after the timing repair (flow/closing_eco.tcl): each is
+# judged on sign-off's extraction, and they end with the first that finds
+# no setup, hold, slew or load miss
+set closing_rounds     3

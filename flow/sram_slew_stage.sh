@@ -7,8 +7,9 @@
 # LAYOUT and TIMER give the layout and timing commands. Each round measures
 # the SRAM inputs on sign-off's extraction of the layout before it, plans the
 # repair of every net over the selection level, and repairs them in a layout
-# session. The rounds end when no net is selected or after the last round,
-# and the final session extracts, reports and writes the GDS.
+# session. The rounds end when no net is selected or after the last round.
+# A timing repair and closing rounds follow, and the final session extracts,
+# reports and writes the GDS.
 set -eu
 if [ $# -ne 2 ]; then
   echo "usage: $0 START FOLDER" >&2
@@ -35,6 +36,7 @@ edge=$(setting sram_slew_edge)
 guard=$(setting sram_slew_guard)
 rounds=$(setting sram_slew_rounds)
 limit=$(setting sram_slew_limit)
+closing_rounds=$(setting closing_rounds)
 
 rm -rf "$rounds_dir"
 mkdir -p "$rounds_dir"
@@ -103,11 +105,50 @@ FLOW_IN=$input FLOW_OUT=$rounds_dir/timing env $LAYOUT flow/timing_eco.tcl > "$r
   || { tail -20 "$rounds_dir/timing.log"; exit 1; }
 grep -h '^timing eco\|^worst slack\|^tns' "$rounds_dir/timing.log"
 input=$rounds_dir/timing
+
+# Closing rounds (flow/closing_eco.tcl) on sign-off's extraction of the layout
+# before each: they repair only the setup, hold, slew and load misses that
+# the extraction shows, and end with the first round that finds none
+for round in $(seq 1 "$closing_rounds"); do
+  out=$rounds_dir/closing$round
+  mkdir -p "$out"
+  pids=()
+  for corner in slow fast; do
+    EXTRACT_DEF=$input/6_final.def EXTRACT_CORNER=$corner EXTRACT_SPEF=$out/signoff_$corner.spef \
+      env $TIMER scripts/extract.tcl > "$out/extract_$corner.log" 2>&1 &
+    pids+=($!)
+  done
+  for pid in "${pids[@]}"; do
+    wait "$pid" || { tail -5 "$out"/extract_*.log; echo "FAIL: extraction of $input"; exit 1; }
+  done
+  FLOW_IN=$input FLOW_OUT=$out env $LAYOUT flow/closing_eco.tcl > "$rounds_dir/closing$round.log" 2>&1 \
+    || { tail -20 "$rounds_dir/closing$round.log"; exit 1; }
+  rm -f "$out/signoff_slow.spef" "$out/signoff_fast.spef"
+  grep -h '^closing eco' "$rounds_dir/closing$round.log" | sed "s/^/round $round: /"
+  if grep -q '^closing eco: clean$' "$rounds_dir/closing$round.log"; then
+    break
+  fi
+  input=$out
+done
+
 reading=$rounds_dir/measure_timing
 measure "$input/6_final.def" "$reading"
 python3 scripts/sram_slew.py check $(tables "$reading") --limit "$limit" --report "$reading/check.txt" \
   | grep '^FAIL\|^PASS\|^func\|^scan' || true
 
+# The stage's parasitics, which its reports, views and hand-off read, are
+# sign-off's own extraction of the final layout. The layout's extraction had
+# read the write data path to axi_wdata[78] at -0.179 ns on release 1.3,
+# which sign-off read as met.
+pids=()
+for corner in slow fast; do
+  EXTRACT_DEF=$input/6_final.def EXTRACT_CORNER=$corner EXTRACT_SPEF=$folder/mcdi_$corner.spef \
+    env $TIMER scripts/extract.tcl > "$folder/extract_$corner.log" 2>&1 &
+  pids+=($!)
+done
+for pid in "${pids[@]}"; do
+  wait "$pid" || { tail -5 "$folder"/extract_*.log; echo "FAIL: extraction of $input"; exit 1; }
+done
 FLOW_IN=$input FLOW_OUT=$folder env $LAYOUT flow/sram_slew_final.tcl > "$folder/final.log" 2>&1 \
   || { tail -20 "$folder/final.log"; exit 1; }
 cp "$reading/check.txt" "$folder/sram_slew_check.txt"
