@@ -190,7 +190,7 @@ $(BUILD)/straps_views/mcdi_%.lib: $(call hashed,$(VIEW_SOURCES)) $(STRAPS)
 # sign-off's extraction with sign-off's timer. The stage ends with a timing
 # repair (flow/timing_eco.tcl), after which the inputs are measured again.
 SRAMSLEW_SOURCES := flow/sram_slew_stage.sh flow/sram_slew.tcl flow/sram_slew_settings.tcl flow/sram_slew_final.tcl flow/closing_eco.tcl \
-                    flow/timing_eco.tcl \
+                    flow/timing_eco.tcl scripts/clock_skew.tcl scripts/low_phase_need.tcl \
                     scripts/sram_slew.tcl scripts/sram_slew.py scripts/sram_slew_measure.sh scripts/extract.tcl flow/gds_pins.py
 sramslew: $(SRAMSLEW)
 $(SRAMSLEW): $(call hashed,$(SRAMSLEW_SOURCES) $(SETTINGS) $(SDC) constraints/mcdi_scan_shift.sdc) $(STRAPS)
@@ -567,8 +567,9 @@ signoff-quick:
 # whole sign-off run of the last stage, which writes its figures to
 # runs/signoff.csv. The checks that read the sign-off run's extraction and
 # supply solution follow it. A failing check does not stop the others; the
-# target fails at the end.
-SIGNOFF_CHECKS  := flow-gate flow-gate-straps flow-gate-sramslew check-floorplan reset-sim scan-sim-sramslew \
+# target fails at the end. Only the slew stage is gated: the routed and
+# strap stages before its timing repair are not expected to meet timing.
+SIGNOFF_CHECKS  := flow-gate-sramslew check-floorplan reset-sim scan-sim-sramslew \
                    clock-skew-sramslew equiv-sramslew check-views handoff-check-bad model-timing-bad \
                    straps-config sramslew-config supply-diff sram-slew-bad netlist-bench gate-probes \
                    repair-cases model-duty low-phase-need low-phase-need-bad
@@ -592,7 +593,7 @@ signoff: final views straps straps-views sramslew sramslew-views
 # make signoff. The gate judges the slew stage, whose timing repair ends the
 # flow, since the routed stages before it are not expected to meet timing.
 ci: signoff-quick sramslew flow-gate-sramslew flow-gate-bad image early check-floorplan check-floorplan-bad \
-    reset-sim reset-sim-bad scan-sim scan-sim-bad clock-skew clock-skew-bad equiv-final equiv-final-bad \
+    reset-sim reset-sim-bad scan-sim scan-sim-bad clock-skew-sramslew clock-skew-bad equiv-final equiv-final-bad \
     gate-probes gate-probes-bad repair-cases repair-cases-bad mutants strap-current-bad straps-config \
     straps-config-bad sramslew-config sramslew-config-bad latency-curve-bad
 
@@ -603,6 +604,6 @@ HANDOFF_LAYOUT        ?= $(BUILD)/sramslew
 HANDOFF_VIEWS         ?= $(BUILD)/sramslew_views
 HANDOFF_LAYOUT_TARGET ?= sramslew
 HANDOFF_VIEWS_TARGET  ?= sramslew-views
-HANDOFF_RELEASE       ?= 1.3
+HANDOFF_RELEASE       ?= 1.4
 include handoff.mk
 include grade.mk

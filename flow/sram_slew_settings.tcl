@@ -43,5 +43,7 @@ set sram_slew_rows     80
 
 # Closing rounds after the timing repair (flow/closing_eco.tcl): each is
 # judged on sign-off's extraction, and they end with the first that finds
-# no setup, hold, slew or load miss
+# no setup, hold, slew or load miss and no core_clk skew over the aim, which
+# keeps 0.02 ns of the 0.6 ns limit in hand
 set closing_rounds     3
+set closing_skew_aim   0.58

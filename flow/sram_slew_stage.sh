@@ -37,6 +37,7 @@ guard=$(setting sram_slew_guard)
 rounds=$(setting sram_slew_rounds)
 limit=$(setting sram_slew_limit)
 closing_rounds=$(setting closing_rounds)
+skew_aim=$(setting closing_skew_aim)
 
 rm -rf "$rounds_dir"
 mkdir -p "$rounds_dir"
@@ -108,7 +109,9 @@ input=$rounds_dir/timing
 
 # Closing rounds (flow/closing_eco.tcl) on sign-off's extraction of the layout
 # before each: they repair only the setup, hold, slew and load misses that
-# the extraction shows, and end with the first round that finds none
+# the extraction shows, a core_clk skew over the aim (the clock skew check's
+# reading) and a low phase need of the half-cycle paths over the aim (the
+# low phase check's reading), and end with the first round that finds none
 for round in $(seq 1 "$closing_rounds"); do
   out=$rounds_dir/closing$round
   mkdir -p "$out"
@@ -121,7 +124,14 @@ for round in $(seq 1 "$closing_rounds"); do
   for pid in "${pids[@]}"; do
     wait "$pid" || { tail -5 "$out"/extract_*.log; echo "FAIL: extraction of $input"; exit 1; }
   done
-  FLOW_IN=$input FLOW_OUT=$out env $LAYOUT flow/closing_eco.tcl > "$rounds_dir/closing$round.log" 2>&1 \
+  SKEW_DEF=$input/6_final.def SKEW_SPEF_SLOW=$out/signoff_slow.spef SKEW_SPEF_FAST=$out/signoff_fast.spef \
+    SKEW_OUT=$out/clock_skew.txt SKEW_LIMIT=$skew_aim env $TIMER scripts/clock_skew.tcl > "$out/clock_skew.log" 2>&1 || true
+  # The need is read against a 50/50 clock at a sharp edge and at 1.5 ns
+  echo 'set core_clk_low_phase {slow {0.0 5.0 1.5 5.0}}' > "$out/half_clock.tcl"
+  NEED_CORNER=slow NEED_DEF=$input/6_final.def NEED_SPEF=$out/signoff_slow.spef NEED_SETTINGS=$out/half_clock.tcl \
+    env $TIMER scripts/low_phase_need.tcl > "$out/low_phase_need.log" 2>&1 || true
+  CLOSING_SKEW_REPORT=$out/clock_skew.txt CLOSING_LOW_PHASE_REPORT=$out/low_phase_need.log FLOW_IN=$input FLOW_OUT=$out \
+    env $LAYOUT flow/closing_eco.tcl > "$rounds_dir/closing$round.log" 2>&1 \
     || { tail -20 "$rounds_dir/closing$round.log"; exit 1; }
   rm -f "$out/signoff_slow.spef" "$out/signoff_fast.spef"
   grep -h '^closing eco' "$rounds_dir/closing$round.log" | sed "s/^/round $round: /"
