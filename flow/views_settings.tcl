@@ -11,6 +11,6 @@
 # the straight line, which lies above the measured curve. make low-phase-need
 # measures the need again at each point and halfway between points.
 set core_clk_low_phase {
-  slow {0.0 4.755  0.63 4.818  1.5 4.920}
-  fast {0.0 2.073  0.65 2.241  1.5 2.451}
+  slow {0.0 4.743  0.63 4.806  1.5 4.908}
+  fast {0.0 2.093  0.65 2.262  1.5 2.472}
 }
