@@ -30,8 +30,8 @@ Port                Dir.  Width  Function
                                  low
 =================== ===== ====== ===========================================
 
-The low phase of ``core_clk`` at the block pin must be at least 4.755 ns with
-a sharp edge and 4.920 ns with a 1.5 ns transition at ss, because the SRAMs
+The low phase of ``core_clk`` at the block pin must be at least 4.743 ns with
+a sharp edge and 4.908 ns with a 1.5 ns transition at ss, because the SRAMs
 give read data after the falling edge. Both timing models state it as the
 minimum low pulse width of ``core_clk`` (section 12 of the integration
 notes).
