@@ -38,7 +38,8 @@ other inputs                none                    A_DLY and B_DLY tied to 1, a
 
 Both netlists were synthesized in run repairs-6 from the RTL of release 1.3
 (commit d0f7144) with the functional constraints, and the sky130 netlist is
-the one that the layout of that run used. Their figures are listed below. The
+the one that the layout of that run used. Release 1.4 keeps the RTL and both
+netlists. Their figures are listed below. The
 estimate is the synthesis figure for the netlist after its own repair, with
 wires, clock tree and port buffers estimated. The ideal-clock slack is the
 figure of the synthesis report, with ideal clocks and fan-out wire loads,
@@ -60,8 +61,8 @@ Power, IR drop tt, 1.80 V, 25 C, nominal RC            not checked
 SRAM views     typical (1.80 V, 25 C) at every corner, slow (1.08 V, 125 C)
                with a 10% derate
 Clock          100 MHz                                 100 MHz
-Low phase      ``core_clk`` at least 4.755 ns at ss    not checked
-               (4.920 ns with a 1.5 ns transition)
+Low phase      ``core_clk`` at least 4.743 ns at ss    not checked
+               (4.908 ns with a 1.5 ns transition)
 ============== ======================================= ==============================
 
 Every sky130 figure that involves an SRAM path is therefore an estimate. These
@@ -70,7 +71,7 @@ figures are listed in section 10 of the integration notes.
 4 Frame comparison
 ==================
 
-The routed sky130 netlist of run repairs-6 (its routed and filled stage, before
+The routed sky130 netlist of run closing-4 (its routed and filled stage, before
 the buffers and resized cells of the slew stage, which ``make
 equiv-sramslew`` proves equal to the RTL) and the synthesized IHP netlist ran
 every case of the top-level testbench with the functional models of each kit's
@@ -81,7 +82,7 @@ the end of each case a 64-bit digest of the whole 4 MB DRAM image is taken,
 which covers every byte that the design wrote, including bytes that no check
 reads. The digests were equal in all 12 cases, so the two netlists give
 identical DRAM images. The workload case measured 272.1 Mpixel/s on both
-(run own-13).
+(run own-14).
 
 In Verilator, with cells built from the kits' Liberty functions, both
 synthesized netlists gave the same digests in an earlier comparison, whose run
