@@ -7,19 +7,21 @@ mcdi: integration notes
 
 ``mcdi`` is a flat sky130hd hard block with 15 SRAM macros. Its core clock
 runs at 100 MHz and its fabric clock at 50 MHz, and the two are asynchronous.
-The views below are those of release 1.3, the layout of run repairs-6. The
-flow routes the block, widens the met5 supply straps in the strap stage, and
-in the slew stage adds 645 buffers and upsizes 41 drivers on the SRAM inputs
-and then repairs timing, changing 1,303 cells. The layout of the slew stage
-is handed off. Figures come from run repairs-6 for the layout and from run
-handoff-13 for the hand-off views and the comparison of the timing models.
-Figures that only a whole sign-off run gives come from run signoff-13, the
-sign-off of release 1.3 on that layout, and the SRAM input slews and supply
-currents read on its extraction and solver come from run sramslew-13. Run
-signoff-13 failed on two items. One setup path misses by 0.065 ns at ss
-(section 12), and one buffer input (``antbuf45311/A``) reaches 1.574 ns of
-slew against the limit of 1.5 ns. Ports and registers are specified in the
-interface specification.
+The views below are those of release 1.4, which keeps the RTL, floorplan,
+placement, clock tree and routing of release 1.3 and differs from it only in
+the slew stage. The flow routes the block, widens the met5 supply straps in
+the strap stage, and in the slew stage adds 645 buffers and upsizes 41
+drivers on the SRAM inputs, repairs timing on sign-off's extraction, changing
+1,467 cells, and runs closing rounds until one finds nothing to mend. The
+closing rounds changed 13 cells and routed 22 nets again. The layout of the
+slew stage is handed off. Figures come from run closing-4 for the layout,
+from run own-14 for the project's own checks on it, and from run handoff-14
+for the hand-off views and the comparison of the timing models. Figures that
+only a whole sign-off run gives come from run signoff-14, the sign-off of
+release 1.4 on that layout, and the SRAM input slews and supply currents read
+on its extraction and solver come from run sramslew-14. Run signoff-14
+passed every check. Ports and registers are specified in the interface
+specification.
 
 2 Outline and pins
 ==================
@@ -28,7 +30,7 @@ The outline is 4550 x 1517 um (6.902 mm2) with its origin at the lower left.
 Every signal pin is a met2 rectangle 0.28 um wide, reaching 1.0 um into the
 outline from the north or south edge. The east and west edges carry no signal
 pin. The 496 pins are grouped as listed below, with the x positions of the pin
-centres (LEF of run repairs-6).
+centres (LEF of run closing-4).
 
 =================================== ===== ===== ================== ==========
 Ports                               Edge  Pins  Centres, x (um)    Pitch (um)
@@ -47,7 +49,7 @@ other ``axi_ar*`` and ``axi_r*``    north 55    3105.23 to 4521.11 26.22
 In the GDS each pin is drawn on the met2 pin datatype (69/16) and on drawn
 met2 (69/20) over the same shape, so that a chip wire that ends on the pin
 meets the block's metal. The drawn met2 covers all 496 pin shapes in the GDS
-of run repairs-6.
+of run closing-4.
 
 3 Layers and keep-outs
 ======================
@@ -57,7 +59,7 @@ outline. The chip can therefore route nothing over the block, and no
 feedthrough is provided. Inside the block signals use met1 to met4, with the
 clock nets and the reset and ``scan_en`` trunks set to met3 and met4. met5
 carries only the supply straps (no signal wire on met5 in the layout of run
-repairs-6). The standard cells and macros of run repairs-6 stay at least
+closing-4). The standard cells and macros of run closing-4 stay at least
 10 um inside the outline, and only the pins and the met5 straps reach the
 edge. The views set no halo, so the spacing rules of the chip apply at the
 boundary.
@@ -69,7 +71,7 @@ boundary.
 -----------------
 
 The supply pins are horizontal met5 straps across the full width, listed below
-as laid out by the strap stage (run repairs-6). The power grid stage sets
+as laid out by the strap stage (run closing-4). The power grid stage sets
 them 3.2 um wide, at a pitch of 60 um and an offset of 20 um from the lower
 edge of the core, which lies at y = 10.88 um. The strap stage widens each to
 10 um on the same centre line and fills every overlap with a met4 strap or
@@ -239,7 +241,7 @@ synchronously.
 ---------------
 
 Every flop of the block is in one of the eight chains listed below, which were
-stitched by location after the first global placement of run repairs-6. No
+stitched by location after the first global placement of run closing-4. No
 chain mixes clocks, so there is no lock-up latch. Chain i runs from
 ``scan_in[i]`` to ``scan_out[i]``, and each ``scan_out`` is the chain's last
 flop gated by ``scan_en``, so it stays 0 in functional operation. The SRAMs
@@ -260,7 +262,7 @@ Chain Clock          Flops ``scan_in``     ``scan_out``
 ===== ============== ===== =============== ================
 
 A shift through every chain of the routed netlist passed (``make
-scan-sim-sramslew``, run repairs-6).
+scan-sim-sramslew``, run own-14).
 
 8.2 Shift timing
 ----------------
