@@ -197,9 +197,9 @@ Reset            Clock          Latest release (ns) Earliest release (ns)
 ================ ============== =================== ===================
 
 Inside the block these windows are checked as recovery and removal. The worst
-recovery slack is +0.159 ns at ss, from ``core_rst_n`` to
+recovery slack is +0.166 ns at ss, from ``core_rst_n`` to
 ``u_fetch.u_axi.axi_awvalid``, and the worst removal slack is +0.095 ns at ff,
-on the output of a reset synchronizer (run signoff-13). The timing models have
+on the output of a reset synchronizer (run signoff-14). The timing models have
 no recovery or removal arcs. Each reset pin carries setup and hold arcs
 against both clocks instead, and those against the other clock come from the
 paths into that domain's reset synchronizers (section 7).
@@ -273,22 +273,22 @@ included, which is timed to every scan enable, clock gate and SRAM chip
 select.
 The shift mode is timed from the netlist and parasitics only, because the
 timing models describe the functional mode and have no arcs on the scan ports.
-Its slack is listed below (run signoff-13).
+Its slack is listed below (run signoff-14).
 
 ============================== ====== ==================
 Check                          Corner Slack (ns)
 ============================== ====== ==================
-setup                          ss     +15.357
-output setup, ``scan_en`` to   ss     +8.251
+setup                          ss     +15.511
+output setup, ``scan_en`` to   ss     +8.265
 ``scan_out[6]``
-recovery from ``scan_en``      ss     +17.491
-hold                           ss     +0.445
-hold                           ff     +0.084
+recovery from ``scan_en``      ss     +17.495
+hold                           ss     +0.506
+hold                           ff     +0.102
 port skew, ``core_clk``        ss     0.371 (limit 1.2)
 ============================== ====== ==================
 
 The worst setup path between registers starts at an SRAM read port (to
-``u_fetch.u_write.data_luma[8]``), and the worst path of the mode runs from
+``u_fetch.u_write.data_luma[15]``), and the worst path of the mode runs from
 ``scan_en`` to ``scan_out[6]``. The layout does not time ``scan_en``, since
 it reads the functional constraints only, and leaves it 8.3 ns of the shift
 budget. The worst removal of the mode is that of section 6.
