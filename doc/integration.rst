@@ -346,14 +346,15 @@ them and are therefore estimates.
 ================================= ============================================
 Figure                            Why it depends on the SRAM views
 ================================= ============================================
-Setup slack at tt and ff (+2.167  the worst path starts at an SRAM read port;
-and +2.942 ns), and at ss the     at ss (-0.065 ns) the worst path does not,
-worst from a read port (+0.357    but the 24th does
-ns), run signoff-13
-Shift setup slack (section 8.2)   the same SRAM read path
+Setup slack at ss, tt and ff      at ss the worst path ends at an SRAM
+(+0.062, +2.264 and +2.996 ns,    address pin, and at tt and ff it starts
+run signoff-14), and the minimum  at an SRAM read port
+period of ``core_clk`` in the
+slow model (section 12)
+Shift setup slack (section 8.2)   the worst path starts at an SRAM read port
 Minimum period and pulse width of checks on the SRAM clock pins
 the macros (+8.044 and +3.958 ns
-at ss, run signoff-13)
+at ss, run signoff-14)
 Power and IR drop (section 4.2)   the macro power comes from the typical
                                   views and the configured figures
 ================================= ============================================
@@ -362,11 +363,12 @@ The views' setup and hold tables for the SRAM inputs are flat over an input
 slew index that ends at 0.04 ns, and the views give the address and mask pins
 a 0.04 ns limit that no cell meets. The SRAM library's default limit of 0.5 ns
 applies to output pins only, so the views themselves hold no data or control
-input to it. Release 1.3 keeps every data and control input of the 15 macros
+input to it. Release 1.4 keeps every data and control input of the 15 macros
 (833 pins, the clocks excluded) within 0.5 ns at ss and ff in both modes, as
-the slew stage reads it with sign-off's timer on sign-off's extraction (worst
-0.396 ns, run repairs-6). Before the stage's two rounds of repeaters, 627 of
-them were over (worst 1.393 ns). ``make sram-slew`` reads the inputs again on
+the slew stage reads it with sign-off's timer on sign-off's extraction after
+its closing rounds (worst 0.398 ns at ss and 0.170 ns at ff, run closing-4).
+Before the stage's two rounds of repeaters, 627 of them were over (worst
+1.393 ns). ``make sram-slew`` reads the inputs again on
 the extraction of the whole sign-off run and finds all 833 within 0.5 ns
 (worst 0.398 ns at ss and 0.170 ns at ff, run sramslew-13). Sign-off itself
 holds the address and mask pins to the constraints' 1.5 ns and lists them
@@ -374,9 +376,9 @@ under its macro pin cases. A chip timer that reads the views as shipped must
 drop the 0.04 ns in the same way, and can hold the inputs to 0.5 ns.
 
 The worst hold, recovery, removal and output paths start and end at no SRAM
-pin in any mode or corner (run signoff-13). Every AXI, AHB,
-strobe and interrupt port is registered at the boundary, so no input or output
-arc of the timing models passes through a macro.
+pin in any mode or corner (run signoff-14). Every AXI, AHB, strobe and
+interrupt port is registered at the boundary, so no input or output arc of
+the timing models passes through a macro.
 
 11 Hand-off
 ===========
