@@ -384,7 +384,7 @@ the timing models passes through a macro.
 ===========
 
 The files that the chip team integrates are listed below. ``make handoff``
-writes those of release 1.3, from the layout of the slew stage, into
+writes those of release 1.4, from the layout of the slew stage, into
 ``build/handoff`` with a manifest that names the release and gives the size,
 SHA-256 checksum, writing target and project commit of each file. It pads and
 compares the timing models (section 12) and runs the view check on the
@@ -400,7 +400,8 @@ LEF abstract                             ``mcdi.lef``
 Liberty at ss (100 C, 1.60 V) and ff     ``mcdi_slow.lib``, ``mcdi_fast.lib``
 (-40 C, 1.95 V), padded per pin          and ``model_timing.txt``
 Routed netlist                           ``mcdi.v``
-SPEF at ss and ff                        ``mcdi_slow.spef``, ``mcdi_fast.spef``
+SPEF at ss and ff, sign-off's            ``mcdi_slow.spef``, ``mcdi_fast.spef``
+extraction
 SDC of ``func`` and ``scan_shift``       ``mcdi_func.sdc``,
                                          ``mcdi_scan_shift.sdc``, and their
                                          sources in ``constraints/``
@@ -410,16 +411,18 @@ IHP SG13G2 reference netlist             ``mcdi_ihp.v``
 The constraint sources call a procedure of the sign-off installation to find
 the register nearest the mean clock arrival, which the port budgets refer to.
 The two SDC files at the top of the folder were written by OpenSTA after it
-read the routed layout, and name that register's clock pin in every budget
-(``-reference_pin``), so they need only the routed netlist.
+read the routed layout with the slow SPEF, and name that register's clock pin
+in every budget (``-reference_pin``), so they need only the routed netlist.
 
 12 What the timing models leave out
 ===================================
 
-Each model is written from the extracted parasitics of its corner in a session
-of its own, so that no corner's delays leak into another's model. The models
-describe the functional mode without the ports' driving cells, since the chip
-drives the ports itself. They leave out the items listed below.
+Each model is written from the SPEF of its corner in a session of its own,
+so that no corner's delays leak into another's model. The slew stage's SPEF
+files, which the hand-off folder carries, are sign-off's own extraction of
+the layout. The models describe the functional mode without the ports'
+driving cells, since the chip drives the ports itself. They leave out the
+items listed below.
 
 =========================================== ===================================
 Item                                        Note
@@ -440,19 +443,19 @@ on-chip variation                           5% in the constraints, 10% on the
                                             stands in at the ports.
 =========================================== ===================================
 
-Each model pin's arcs are padded by that pin's own difference from flat
-timing of the routed block, measured under the functional port budgets with
-the same clock reference on both sides: at ss the input setup constraints
-and the late clock-to-output delays, at ff the input hold constraints and
-the early clock-to-output delays. No pin of the hand-off models then reads
-better than flat timing at ss setup or ff hold (``make model-timing``, whose
-table is ``model_timing.txt`` in the hand-off folder). The raw models were up
-to 0.472 ns optimistic at ss setup (``axi_awlen[0]``) and 0.163 ns at ff hold
-(``axi_arlen[0]``), almost all of it on outputs, whose clock-to-output arcs
-lack the constraints' 5% derate, and at most 0.008 ns on inputs (run
-handoff-13). The block's cell must therefore be timed with no on-chip
-variation derate of its own, since the padding already carries the block's
-share.
+Each model pin's arcs are padded by that pin's own difference from flat timing
+of the routed block on the same SPEF, measured under the functional port
+budgets with the same clock reference on both sides: at ss the input setup
+constraints and the late clock-to-output delays, at ff the input hold
+constraints and the early clock-to-output delays. No pin of the hand-off
+models then reads better than flat timing at ss setup or ff hold (``make
+model-timing``, whose table is ``model_timing.txt`` in the hand-off folder).
+The raw models were up to 0.490 ns optimistic at ss setup and 0.172 ns at ff
+hold, both on ``axi_arlen[0]``, almost all of it on outputs, whose
+clock-to-output arcs lack the constraints' 5% derate, and at most 0.010 ns on
+inputs (run handoff-14). The block's cell must therefore be timed with no
+on-chip variation derate of its own, since the padding already carries the
+block's share.
 
 The padding is a fixed offset per pin, found with the constraints' port
 driver and a 20 fF load, and it does not cover setup at ff, hold at ss, or
@@ -460,41 +463,34 @@ larger output loads, where the missing share of the derate grows with the
 delay. The chip constraints must bound ``core_rst_n`` into ``fabric_clk`` and
 ``fabric_rst_n`` into ``core_clk`` as the block's constraints do, and cut hold
 between the clocks on these two pins, or the models' single-cycle arcs on
-them read -0.095 ns and -2.548 ns at ss (run handoff-13).
+them read -0.090 ns and -2.754 ns at ss (run handoff-14).
 
 The slow models state a minimum period for each clock, the period at which
 the worst path between that clock's registers inside the block would just
 meet setup. The model writer finds it with the clock pin at its largest slew
 in the model (1.5 ns). The crossing bounds, which it drops, play no part in
 it, and it keeps the derates and the setup uncertainty. The slow model of
-release 1.3 states the figures listed below (run handoff-13). The paths are
-the worst of flat timing of the routed block with the layout's own
-extraction, whose slack agrees with the model's figure within 2 ps with a
-sharp edge and at 1.5 ns.
+release 1.4 states the figures listed below (run handoff-14). The paths are
+the worst between the clock's registers in flat timing of the routed block
+on the slow SPEF, whose slack agrees with the model's figure within 2 ps with
+a sharp edge and at 1.5 ns.
 
 ============== ============ ====================================== ==========
 Clock          Minimum      Path                                   Slack (ns)
                period (ns)
 ============== ============ ====================================== ==========
-``core_clk``   10.179       from ``u_fetch.u_write.wfifo_head[0]`` -0.178 of
-                            to ``u_fetch.u_axi.axi_wdata[78]``     10.0
-``fabric_clk`` 11.194       from ``u_regs.write_word[9]`` to       +8.808 of
+``core_clk``   9.939        from ``winner_index[0]`` of            +0.061 of
+                            ``u_core.u_estimator`` to ``addr0[0]`` 10.0
+                            of ``u_core.u_window.u_bank0``
+``fabric_clk`` 11.107       from ``u_regs.write_word[9]`` to       +8.893 of
                             ``u_regs.u_pip_input.field_base[7]``   20.0
 ============== ============ ====================================== ==========
 
-The ``core_clk`` figure lies 0.179 ns above the 10 ns period, so a chip timer
-that compares the period with the minimum period reports the slow model as
-failing at 100 MHz. The layout's own timer reads the same path at -0.179 ns
-at the end of the flow, and two more endpoints short, at -0.07 ns
-(``u_fetch.u_axi.axi_wdata[51]``) and -0.06 ns
-(``u_core.u_feed.lane_above_luma[69]``), in run repairs-6. Sign-off fails
-the worst setup path of the block at ss at -0.065 ns, from the input
-``axi_awready`` to ``u_fetch.u_axi.axi_awvalid``, with its 4.0 ns input delay
-(run signoff-13). It is the only one of 53,751 endpoints that misses. Until
-this path is repaired, the block misses 100 MHz at ss by 0.065 ns on the
-``axi_awready`` input. A chip that uses the full input budget of
-``axi_awready`` therefore fails setup at ss, unless it delivers the signal at
-least 0.065 ns earlier. ``fabric_clk`` leaves 8.8 ns of its 20 ns period.
+Both figures lie below the clock periods, so a chip timer that compares the
+period with the minimum period passes the slow model at 100 MHz and 50 MHz.
+The ``core_clk`` path ends at an address pin of a window SRAM, and sign-off
+reads it as the worst setup path of the block at ss, at +0.062 ns (run
+signoff-14). ``fabric_clk`` leaves 8.9 ns of its 20 ns period.
 
 The SRAMs give read data after the falling edge (section 10.5 of the
 specification), so the read paths from the output buffer to
@@ -507,40 +503,40 @@ models take straight lines between them.
 =========== ================= ================= =================
 Corner      Sharp edge (ns)   0.63 to 0.65 ns   1.5 ns transition
 =========== ================= ================= =================
-ss          4.755             4.818             4.920
-ff          2.073             2.241             2.451
+ss          4.743             4.806             4.908
+ff          2.093             2.262             2.472
 =========== ================= ================= =================
 
 The figures are 5.0 ns less the worst slack of the half-cycle paths, timed
 flat without clock reconvergence credit between the two edges. Measured so on
-the layout of run repairs-6 (``make low-phase-need``), the worst path ends at
-``u_fetch.u_write.data_luma[11]`` at both corners and needs the low phase
-listed below, at each point and halfway between points, against the models'
-straight lines.
+the layout of run closing-4 (``make low-phase-need``, run own-14), the worst
+path ends at ``u_fetch.u_write.data_luma[15]`` at ss and at
+``u_fetch.u_write.data_luma[7]`` at ff, and needs the low phase listed below,
+at each point and halfway between points, against the models' straight lines.
 
 ====== ================ ========== ===========
 Corner Transition (ns)  Need (ns)  Model (ns)
 ====== ================ ========== ===========
-ss     0                4.753      4.755
-ss     0.315            4.780      4.787
-ss     0.630            4.816      4.818
-ss     1.065            4.867      4.869
-ss     1.500            4.917      4.920
-ff     0                2.071      2.073
-ff     0.325            2.151      2.157
-ff     0.650            2.239      2.241
-ff     1.075            2.344      2.346
-ff     1.500            2.449      2.451
+ss     0                4.741      4.743
+ss     0.315            4.768      4.774
+ss     0.630            4.804      4.806
+ss     1.065            4.855      4.857
+ss     1.500            4.906      4.908
+ff     0                2.091      2.093
+ff     0.325            2.172      2.178
+ff     0.650            2.260      2.262
+ff     1.075            2.365      2.367
+ff     1.500            2.470      2.472
 ====== ================ ========== ===========
 
-Both models cover the need, with 0.002 to 0.007 ns to spare at ss and
-0.002 to 0.006 ns at ff (``make low-phase-need``). A chip clock of 45/55 duty
-(4.5 ns low) fails the pulse-width check of the slow model, and one of 50/50
-passes at every transition up to 1.5 ns (``make model-duty`` on the views
-of release 1.3). A 50/50 clock leaves more than 2.5 ns over the ff need.
-Sign-off reads the worst half-cycle path at ss with a sharp edge at
-+0.357 ns (to ``u_fetch.u_write.data_luma[8]``), a need of 4.64 ns (run
-signoff-13), with its own extraction, the constraints' clock driver and
+Both models cover the need, with 0.002 to 0.006 ns to spare at each corner.
+A chip clock of 45/55 duty (4.5 ns low) fails the pulse-width check of the
+slow model by 0.243 ns, and one of 50/50 passes at every transition up to
+1.5 ns, by 0.257 ns with a sharp edge and 0.092 ns at 1.5 ns (``make
+model-duty`` on the views of release 1.4, run own-14). A 50/50 clock leaves
+more than 2.5 ns over the ff need. Sign-off reads the worst half-cycle path
+at ss with a sharp edge at +0.511 ns (to ``u_fetch.u_write.data_luma[15]``),
+a need of 4.49 ns (run signoff-14), with the constraints' clock driver and
 reconvergence credit.
 
 The 111 MHz grade is not signed off. The slow model written from its layout
