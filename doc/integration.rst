@@ -479,10 +479,10 @@ a sharp edge and at 1.5 ns.
 Clock          Minimum      Path                                   Slack (ns)
                period (ns)
 ============== ============ ====================================== ==========
-``core_clk``   9.939        from ``winner_index[0]`` of            +0.061 of
+``core_clk``   9.939        from ``winner_index[0]`` of            +0.062 of
                             ``u_core.u_estimator`` to ``addr0[0]`` 10.0
                             of ``u_core.u_window.u_bank0``
-``fabric_clk`` 11.107       from ``u_regs.write_word[9]`` to       +8.893 of
+``fabric_clk`` 11.107       from ``u_regs.write_word[9]`` to       +8.894 of
                             ``u_regs.u_pip_input.field_base[7]``   20.0
 ============== ============ ====================================== ==========
 
