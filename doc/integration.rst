@@ -95,18 +95,17 @@ strap at both ends with met5 of the same width at the same height.
 4.2 Power and IR drop
 ---------------------
 
-The block draws 414 mW on the workload case at tt, 190 mW of it in the
-macros (run signoff-13), whose figure comes from their
-typical Liberty and the sign-off configuration's 12 mW for each 512x32 and
-7 mW for each 256x32 macro. The
-static IR drop limit of the requirements is 3% per rail (54 mV at 1.80 V),
-shared between the block and the chip grid because their drops add. The
-block keeps 1.5% of it, measured with each supply net fed only at the east
-and west ends of its straps, as the chip grid feeds them.
+The block draws 414 mW on the workload case at tt, 190 mW of it in the macros
+(run signoff-14), whose figure comes from their typical Liberty and the
+sign-off configuration's 12 mW for each 512x32 and 7 mW for each 256x32 macro.
+The static IR drop limit of the requirements is 3% per rail (54 mV at 1.80 V),
+shared between the block and the chip grid because their drops add. The block
+keeps 1.5% of it, measured with each supply net fed only at the east and west
+ends of its straps, as the chip grid feeds them.
 
-The drops measured by sign-off are listed below, at 409 mW for releases 1.0
-to 1.2 and at 414 mW for release 1.3. The pin feed holds each strap at the
-supply over its whole length, as release 1.0 was signed off.
+The drops measured by sign-off are listed below, at 409 mW for releases 1.0 to
+1.2 and at 414 mW for releases 1.3 and 1.4. The pin feed holds each strap at
+the supply over its whole length, as release 1.0 was signed off.
 
 =============================== ========== ========== ===========
 Layout                          Feed       VDD        VSS
@@ -118,17 +117,18 @@ release 1.1, 10 um straps       strap ends 0.81%      0.77%
 release 1.2                     pins       0.10%      0.06%
 release 1.2                     strap ends 0.81%      0.77%
 release 1.3                     strap ends 0.84%      0.80%
+release 1.4                     strap ends 0.84%      0.80%
 =============================== ========== ========== ===========
 
-Release 1.3 has the straps of releases 1.1 and 1.2. Its sign-off feeds the
-straps at their ends only, and its drop with the pin feed was not measured.
-With 0.84% taken by the block fed at its strap ends (15.1 mV on VDD, worst
-near the middle of the die, and 14.4 mV on VSS), about 2.2% (39 mV) of the
-3% is left for the chip grid up to the strap ends. The figures of release
+Releases 1.3 and 1.4 have the straps of releases 1.1 and 1.2. Their sign-off
+feeds the straps at their ends only, and their drop with the pin feed was not
+measured. With 0.84% taken by the block fed at its strap ends (15.1 mV on VDD,
+worst near the middle of the die, and 14.4 mV on VSS), about 2.2% (39 mV) of
+the 3% is left for the chip grid up to the strap ends. The figures of release
 1.0 come from runs signoff-5 and endfeed-10, those of release 1.1 from runs
 record-straps10 and pinfeed-straps10, those of release 1.2 from runs
-record-sramslew and pinfeed-sramslew, and those of release 1.3 from run
-signoff-13.
+record-sramslew and pinfeed-sramslew, those of release 1.3 from run
+signoff-13, and those of release 1.4 from run signoff-14.
 
 With the strap-end feed, the largest current in the block's supply wiring is
 14.2 mA through the via4 array (six cuts) where the top VSS strap meets the
