@@ -161,11 +161,13 @@ fabric_clk  skew     0.108        0.078        0.060        0.6
 =========== ======== ============ ============ ============ ==============
 
 The timing models give the latency on each clock pin as minimum and maximum
-clock tree path arcs. For ``core_clk`` these span 4.51 to 5.70 ns at ss and
-1.64 to 2.25 ns at ff over the range of input slew (models of run
-handoff-13). Over every register and SRAM clock pin of ``core_clk`` the skew
-is 0.472 ns at ss and 0.203 ns at ff, within the 0.6 ns of ``make
-clock-skew-sramslew`` (run repairs-6).
+clock tree path arcs. For ``core_clk`` these span 4.59 to 5.81 ns at ss and
+1.69 to 2.34 ns at ff over the range of input slew (models of run
+handoff-14). Over every register and SRAM clock pin of ``core_clk`` the skew
+is 0.570 ns at ss and 0.269 ns at ff on sign-off's extraction, within the
+0.6 ns of ``make clock-skew-sramslew`` (run own-14). The 0.472 ns of release
+1.3 at ss was read on the layout's own extraction, and sign-off's extraction
+of that layout gives 0.609 ns (run skew13).
 
 5.2 Rule for the chip clock tree
 --------------------------------
