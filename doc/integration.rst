@@ -10,18 +10,20 @@ runs at 100 MHz and its fabric clock at 50 MHz, and the two are asynchronous.
 The views below are those of release 1.4, which keeps the RTL, floorplan,
 placement, clock tree and routing of release 1.3 and differs from it only in
 the slew stage. The flow routes the block, widens the met5 supply straps in
-the strap stage, and in the slew stage adds 645 buffers and upsizes 41
-drivers on the SRAM inputs, repairs timing on sign-off's extraction, changing
-1,467 cells, and runs closing rounds until one finds nothing to mend. The
-closing rounds changed 13 cells and routed 22 nets again. The layout of the
-slew stage is handed off. Figures come from run closing-4 for the layout,
-from run own-14 for the project's own checks on it, and from run handoff-14
-for the hand-off views and the comparison of the timing models. Figures that
-only a whole sign-off run gives come from run signoff-14, the sign-off of
-release 1.4 on that layout, and the SRAM input slews and supply currents read
-on its extraction and solver come from run sramslew-14. Run signoff-14
-passed every check. Ports and registers are specified in the interface
-specification.
+the strap stage, and in the slew stage adds 645 buffers and upsizes 41 drivers
+on the SRAM inputs and then repairs timing on sign-off's extraction, changing
+1,467 cells. Closing rounds follow, which take hold buffers off late paths and
+strengthen the drivers of nets over a limit, the latest clock leaf of
+``core_clk`` and the cells of the half-cycle paths, until a round finds
+nothing to mend. In run closing-4 the first round changed 13 cells and routed
+22 nets again, and the second found nothing. The layout of the slew stage is
+handed off. Figures come from run closing-4 for the layout, from run own-14
+for the project's own checks on it, and from run handoff-14 for the hand-off
+views and the comparison of the timing models. Figures that only a whole
+sign-off run gives come from run signoff-14, the sign-off of release 1.4 on
+that layout, and the SRAM input slews and supply currents read on its
+extraction and solver come from run sramslew-14. Run signoff-14 passed every
+check. Ports and registers are specified in the interface specification.
 
 2 Outline and pins
 ==================
