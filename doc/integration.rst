@@ -151,13 +151,13 @@ those of the IR solver of run signoff-13, as run sramslew-13 reads them.
 
 The mean clock arrival at the registers of the block and the port skew (the
 largest distance of a register on a port path from that mean) are listed
-below (run signoff-13).
+below (run signoff-14).
 
 =========== ======== ============ ============ ============ ==============
 Clock       Figure   ss (ns)      tt (ns)      ff (ns)      Limit (ns)
 =========== ======== ============ ============ ============ ==============
 core_clk    latency  4.99         2.79         1.85
-core_clk    skew     0.238        0.155        0.108        0.5
+core_clk    skew     0.237        0.154        0.108        0.5
 fabric_clk  latency  4.03         2.28         1.52
 fabric_clk  skew     0.108        0.078        0.060        0.6
 =========== ======== ============ ============ ============ ==============
@@ -288,7 +288,7 @@ output setup, ``scan_en`` to   ss     +8.265
 recovery from ``scan_en``      ss     +17.495
 hold                           ss     +0.506
 hold                           ff     +0.102
-port skew, ``core_clk``        ss     0.371 (limit 1.2)
+port skew, ``core_clk``        ss     0.333 (limit 1.2)
 ============================== ====== ==================
 
 The worst setup path between registers starts at an SRAM read port (to
