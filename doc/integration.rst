@@ -141,7 +141,7 @@ carry up to 14.8 mA in the IR solver, which draws each macro's current at the
 middle of its pin shapes, and the SRAM views give no current limit for them.
 The chip grid's own vias at the strap ends must carry the same currents, up
 to 16.9 mA on one strap end (VSS at y = 1230.88 um, west). The currents are
-those of the IR solver of run signoff-13, as run sramslew-13 reads them.
+those of the IR solver of run signoff-14, as run sramslew-14 reads them.
 
 5 Clocks
 ========
@@ -372,12 +372,12 @@ input to it. Release 1.4 keeps every data and control input of the 15 macros
 the slew stage reads it with sign-off's timer on sign-off's extraction after
 its closing rounds (worst 0.398 ns at ss and 0.170 ns at ff, run closing-4).
 Before the stage's two rounds of repeaters, 627 of them were over (worst
-1.393 ns). ``make sram-slew`` reads the inputs again on
-the extraction of the whole sign-off run and finds all 833 within 0.5 ns
-(worst 0.398 ns at ss and 0.170 ns at ff, run sramslew-13). Sign-off itself
-holds the address and mask pins to the constraints' 1.5 ns and lists them
-under its macro pin cases. A chip timer that reads the views as shipped must
-drop the 0.04 ns in the same way, and can hold the inputs to 0.5 ns.
+1.393 ns). ``make sram-slew`` reads the inputs again on the extraction of the
+whole sign-off run and finds all 833 within 0.5 ns (worst 0.398 ns at ss and
+0.170 ns at ff, run sramslew-14). Sign-off itself holds the address and mask
+pins to the constraints' 1.5 ns and lists them under its macro pin cases. A
+chip timer that reads the views as shipped must drop the 0.04 ns in the same
+way, and can hold the inputs to 0.5 ns.
 
 The worst hold, recovery, removal and output paths start and end at no SRAM
 pin in any mode or corner (run signoff-14). Every AXI, AHB, strobe and
