@@ -119,18 +119,19 @@ release 1.1, 10 um straps       strap ends 0.81%      0.77%
 release 1.2                     pins       0.10%      0.06%
 release 1.2                     strap ends 0.81%      0.77%
 release 1.3                     strap ends 0.84%      0.80%
+release 1.4                     pins       0.10%      0.06%
 release 1.4                     strap ends 0.84%      0.80%
 =============================== ========== ========== ===========
 
 Releases 1.3 and 1.4 have the straps of releases 1.1 and 1.2. Their sign-off
-feeds the straps at their ends only, and their drop with the pin feed was not
-measured. With 0.84% taken by the block fed at its strap ends (15.1 mV on VDD,
-worst near the middle of the die, and 14.4 mV on VSS), about 2.2% (39 mV) of
-the 3% is left for the chip grid up to the strap ends. The figures of release
-1.0 come from runs signoff-5 and endfeed-10, those of release 1.1 from runs
-record-straps10 and pinfeed-straps10, those of release 1.2 from runs
+feeds the straps at their ends only. The drop of release 1.3 with the pin feed
+was not measured. With 0.84% taken by the block fed at its strap ends (15.1 mV
+on VDD, worst near the middle of the die, and 14.4 mV on VSS), about 2.2% (39
+mV) of the 3% is left for the chip grid up to the strap ends. The figures of
+release 1.0 come from runs signoff-5 and endfeed-10, those of release 1.1 from
+runs record-straps10 and pinfeed-straps10, those of release 1.2 from runs
 record-sramslew and pinfeed-sramslew, those of release 1.3 from run
-signoff-13, and those of release 1.4 from run signoff-14.
+signoff-13, and those of release 1.4 from runs signoff-14 and pinfeed-14.
 
 With the strap-end feed, the largest current in the block's supply wiring is
 14.2 mA through the via4 array (six cuts) where the top VSS strap meets the
