@@ -357,3 +357,32 @@ ci-13       f685ead   ``make ci`` on a clean clone, 35 min 25 s         passed
 The clean clone was brought forward from 1f4e777 to 460f84c for the views
 and the hand-off, whose commits after the layout changed the views'
 settings, the open items and documents, and no input of the layout's stages.
+
+13 Release 1.4
+==============
+
+Release 1.4 keeps the RTL, placement, clock tree and routing of release 1.3
+and builds the slew stage anew, with the timing repair reading sign-off's
+parasitics before the constraints and closing rounds on sign-off's
+extraction after it. Its causes, rounds and figures are given in *Release
+1.4: closing rounds on sign-off's extraction*. Its runs of record are listed
+below.
+
+=========== ========= ================================================= ==========================
+Run         Commit    Run made                                          Verdict
+=========== ========= ================================================= ==========================
+closing-4   442e3d0   the build of every stage and its views by         layout, setup +0.061 ns on
+                      ``make signoff`` on a clean clone, 8 threads      sign-off's extraction
+own-14      442e3d0   the own checks of ``make signoff``                passed
+signoff-14  442e3d0   whole run of ``signoff/mcdi_sramslew.toml`` with  SIGNOFF PASS, 29 checks
+                      ``--record`` by ``make signoff``, 61 min          passed
+sramslew-14 442e3d0   ``make sram-slew strap-current-sramslew`` by      passed
+                      ``make signoff`` after the whole run
+handoff-14  442e3d0   ``make handoff`` on the same clone                passed
+pinfeed-14  442e3d0   ``--only power,ir`` with the pin feed             0.104% / 0.062%
+ci-14       442e3d0   ``make ci`` on a clean clone, 47 min 50 s         passed
+=========== ========= ================================================= ==========================
+
+``make signoff`` ran as one command (102 minutes) and ended with every own
+check and the whole run passed. The commits after 442e3d0 change documents,
+records and the README's picture only.

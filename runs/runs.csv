@@ -181,3 +181,19 @@ handoff-13,hand-off views,0.40,,,,,,,"make sramslew-views and make handoff on th
 ci13-1,CI,0.40,-0.301,,0.071,,0,,"make ci on a clean clone of a2318b5: flow gate FAIL on the routed stage (setup -0.301 ns), which the slew stage's timing repair was to mend; CI then gated the slew stage"
 ci-13,CI,0.40,-0.179,,0.102,,0,,"make ci on a clean clone of f685ead with an empty HOME: exit 0 in 35 min 25 s, beside the whole run signoff-13; the layout through the slew stage equals repairs-6 (setup -0.179 ns in the layout's timer, listed), the repair cases, their bad patches and the probes' seven faults caught; later commits change documents, records and pictures only"
 ci-13b,CI,0.40,-0.179,,0.102,,0,,"make ci on a clean clone of 1725c81 with an empty HOME: exit 0 in 36 min 1 s; later commits change the run table only"
+refpin-1,timing reading,0.40,0.041,,0.095,,,,"the layout tool's session of the timing repair on release 1.3 (repairs-6) with sign-off's SPEF read after the constraints: the port budgets' register was chosen on estimated wires (u_core.u_feed.aligned_luma[51], 5.138 ns at ss on sign-off's extraction, against sign-off's u_fetch.u_main_history.stage[28] at 5.244 ns), so axi_awready to axi_awvalid read +0.041 ns where sign-off read -0.065 ns; with the SPEF read first the session read -0.067 ns"
+skew13,clock skew,0.40,,,,,,,"scripts/clock_skew.tcl on release 1.3 (repairs-6) with the SPEF files of signoff-13: 0.609 ns at ss (limit 0.6), latest pins on clknet_leaf_495_core_clk, and 0.269 ns at ff; the layout's own extraction had read 0.472 and 0.203 ns"
+closing-1,closing ECO,0.40,-0.074,,0.084,,,,"first closing round on release 1.3's routed layout with sign-off's SPEF: limit repair at a 10% slew margin buffered 30 nets and setup repair added 9 buffers; on sign-off's extraction after routing, a new repeater drove 0.503 pF of rerouted wire: setup -0.074 ns (u_fetch.u_write.data_chroma[6]), 3 pins over the slew limit"
+closing-2,closing ECO,0.40,0.065,,0.084,,,,"closing round with the hold buffer hold39204 taken off axi_awready to axi_awvalid (0.391 ns of hold through it at ff) and load_slew44025 buf_6 to buf_8 for antbuf45311/A; 5 nets routed again; sign-off's extraction and timer in both modes at ss and ff: setup +0.065 ns, hold +0.084 ns, no slew or load miss"
+sramslew-14a,slew stage,0.40,0.063,,0.095,,0,,"make sramslew on release 1.3's strap stage with the timing repair reading sign-off's SPEF before the constraints (1,467 cells changed, axi_awvalid left at -0.070 ns by its hold buffers) and the closing rounds: round 1 took off hold39204 and sized load_slew44025 up, round 2 found nothing; sign-off's extraction: setup +0.063 ns, hold +0.095 ns, 833 SRAM inputs within 0.5 ns (worst 0.398 ns)"
+ci-14a,CI,0.40,0.062,,0.095,,0,,"make ci on a clean clone of f4f9a64 with an empty HOME: ran through its last target (the latency curve bad case) in 35 min 21 s, its exit status not kept; the slew stage's gate read setup +0.062 ns on sign-off's extraction"
+signoff-14a,whole run,0.40,0.063,,0.095,,0,6902350,"make signoff on a clean clone of f4f9a64, whole run 50 min: SIGNOFF PASS, 29 passed (setup +0.063 ns, hold +0.095 ns, recovery +0.167 ns, 413.9 mW, drop 0.841%/0.799%); own checks failed: core skew 0.609 ns on the stage's SPEF, now sign-off's extraction (limit 0.6), the half-cycle paths' low phase need of 5.060 ns at 1.5 ns (settings 4.920), the flow gates of the routed and strap stages (their layouts' timer at -0.301 and -0.349 ns, repaired only in the slew stage) and the view bad case's pattern for release 1.2's 4.998 ns"
+closing-3,closing ECO,0.40,0.062,,0.095,,,,"closing round on the layout of signoff-14a with the skew and half-cycle steps: clkbuf_leaf_495_core_clk clkinv_4 to clkinv_8, 11 cells on half-cycle paths one size up; on sign-off's extraction: core skew 0.571 ns at ss, low phase need 4.741 ns sharp and 4.906 ns at 1.5 ns at ss, 2.091 to 2.470 ns at ff, setup +0.062 ns, hold +0.095 ns, no slew or load miss"
+closing-4,slew stage,0.40,0.061,,0.095,,0,,"make signoff's build of every stage on a clean clone of 442e3d0, 8 threads, 29 min with views: the routed and strap stages equal repairs-6; slew stage timing repair 1,467 cells, closing round 1 took off hold39204, sized load_slew44025 buf_6 to buf_8, clkbuf_leaf_495_core_clk clkinv_4 to clkinv_8 and 11 half-cycle cells (13 cells, 22 nets routed again), round 2 clean; the stage's own reading on sign-off's extraction: setup +0.061 ns, hold +0.095 ns"
+own-14,own checks,0.40,,,,,,,"the own checks of make signoff on closing-4: flow-gate-sramslew (+0.061/+0.095 ns), check-floorplan, reset-sim, scan-sim-sramslew, clock-skew-sramslew (0.570/0.269 ns), equiv-sramslew, check-views, handoff-check-bad, model-timing-bad, straps-config, sramslew-config, supply-diff, sram-slew-bad, netlist-bench (12 cases equal), gate-probes, repair-cases, model-duty (50/50 +0.092 ns at 1.5 ns at ss, 45/55 -0.243 ns), low-phase-need (ss need 4.741 to 4.906 ns, ff 2.091 to 2.470 ns, within the settings by 0.002 to 0.006 ns) and low-phase-need-bad PASS"
+signoff-14,whole run,0.40,0.062,,0.095,,0,6902350,"signoff run signoff/mcdi_sramslew.toml -j 8 --record from make signoff on closing-4 (commit 442e3d0), 61 min beside CI and the pin-feed run: SIGNOFF PASS, 29 passed; setup +0.062 ns (winner_index[0] to window bank 0 addr0[0]), recovery +0.166 ns, hold +0.506/+0.102 ns, removal +0.292/+0.095 ns, worst slew 1.456 ns, DRC 0 markers of 236 rules, LVS clean, drop 0.841%/0.799% at 413.9 mW, 272.1 Mpixel/s, coverage 98.3/97.7%, mutants 26 of 30 and 18 of 20, sign-off's clock skew figure 0.570 ns; 14 figures recorded"
+sramslew-14,SRAM input slews,0.40,,,,,,,"make sram-slew and make strap-current-sramslew after signoff-14 on its extraction and currents: 833 inputs within 0.5 ns (worst 0.398 ns at ss, 0.170 ns at ff); via4 worst 14.189 of 14.940 mA (95%), SRAM ring bar 14.790 mA"
+handoff-14,hand-off views,0.40,,,,,,,"make handoff image-sramslew on the clone of closing-4 (442e3d0): view check PASS, models padded so that no pin reads better than flat timing on sign-off's extraction (raw +0.490 ns at ss setup on axi_arlen[0], +0.172 ns at ff hold), slow model minimum period 9.939 ns for core_clk and 11.107 ns for fabric_clk"
+pinfeed-14,sign-off partial,0.40,,,,,,,"signoff run signoff/mcdi_straps_pinfeed.toml -D layout=sramslew -j 4 --only power,ir on closing-4, 10 min: drop 0.104% on VDD (1.88 mV), 0.062% on VSS (1.11 mV), at 413.9 mW fed over the 75 pin shapes of each net"
+ci-14,CI,0.40,0.061,,0.095,,0,,"make ci on a clean clone of 442e3d0 with an empty HOME: exit 0 in 47 min 50 s beside the build and whole run of release 1.4; the slew stage equals closing-4 (gate +0.061/+0.095 ns, skew 0.570 ns)"
+lowphase13,low phase need,0.40,,,,,,,"scripts/low_phase_need.tcl on release 1.3 (repairs-6) with the ss SPEF of signoff-13: need 4.895 ns with a sharp edge, 4.972 ns at 0.75 ns and 5.060 ns at 1.5 ns of clock transition (u_fetch.u_write.data_luma[8]), against the models' 4.755 to 4.920 ns measured on the layout's own extraction"

@@ -27,19 +27,19 @@ mcdi_111,synth_cells,88860
 mcdi_111,timed_endpoints,109159
 mcdi_111,wire_length_um,9.60199e+06
 mcdi_sramslew,bench_mpixels_per_s,272.1
-mcdi_sramslew,cell_area_um2,1.38407e+06
+mcdi_sramslew,cell_area_um2,1.38474e+06
 mcdi_sramslew,core_area_um2,6.77631e+06
 mcdi_sramslew,die_area_um2,6.90235e+06
 mcdi_sramslew,excepted_endpoints,2763
 mcdi_sramslew,exceptions,11
-mcdi_sramslew,hold_slack_ns,0.084136
+mcdi_sramslew,hold_slack_ns,0.095386
 mcdi_sramslew,max_delays_ns,49
 mcdi_sramslew,period_ns,10
-mcdi_sramslew,power_mw,413.866
-mcdi_sramslew,setup_slack_ns,-0.065125
+mcdi_sramslew,power_mw,413.868
+mcdi_sramslew,setup_slack_ns,0.062265
 mcdi_sramslew,synth_cells,89117
 mcdi_sramslew,timed_endpoints,137243
-mcdi_sramslew,wire_length_um,9.50409e+06
+mcdi_sramslew,wire_length_um,9.5015e+06
 mcdi_straps,bench_mpixels_per_s,252.2
 mcdi_straps,cell_area_um2,1.36573e+06
 mcdi_straps,core_area_um2,6.77631e+06

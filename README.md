@@ -10,53 +10,65 @@ edge-directed intra interpolator takes over where the match fails. 3:2 and
 2:2 film is detected and woven. Software controls the block through a
 32-bit AHB-Lite slave. The block is implemented flat on sky130hd at 100 MHz
 with 15 SRAM macros, and an IHP SG13G2 netlist of the same RTL is kept as
-the reference. Release 1.3 is the product. Its whole sign-off run ended
-SIGNOFF FAIL with 27 checks passed and two items open, one setup path
-0.065 ns short and one pin over the slew limit, so it is not yet signed off.
+the reference. Release 1.4 is the product. Its whole sign-off run ended
+SIGNOFF PASS with 29 checks passed.
 
-![Routed layout of release 1.3, run repairs-6](runs/mcdi_sramslew.png)
+![Routed layout of release 1.4, run closing-4](runs/mcdi_sramslew.png)
 
 ## Targets and results
 
 The specification's targets are compared below with the figures of release
-1.3, each with its run in `runs/runs.csv`. Release 1.3 is a new layout of
-the repaired RTL, and every figure below was measured on it or on its RTL,
-but for the drop with the pin feed, which was not run again.
+1.4, each with its run in `runs/runs.csv`. Release 1.4 has the placement,
+clock tree and routing of release 1.3 with a new last layout stage, and every
+figure below was measured on it or on its RTL.
 
-| Target | Limit | Release 1.3 | Run |
+| Target | Limit | Release 1.4 | Run |
 |---|---|---|---|
-| Setup, func, ss 1.60 V 100 C, 5% OCV, recovery included | slack at least 0 | -0.065 ns on 1 of 53,751 ends (`axi_awready` to the D input of `axi_awvalid`'s register), open; recovery +0.159 ns | signoff-13 |
-| Hold and removal, func, ss and ff | slack at least 0 | hold +0.445 ns at ss and +0.084 ns at ff, removal +0.292 ns at ss and +0.095 ns at ff | signoff-13 |
-| Setup at tt and ff, hold and removal at tt, func | slack at least 0 | setup +2.167 ns at tt and +2.942 ns at ff, hold +0.149 ns at tt | signoff-13 |
-| Setup and hold, scan_shift at 25 MHz | slack at least 0 | setup +8.251 ns at ss (`scan_en` to `scan_out[6]`), +14.344 ns from `scan_en` to a clock gate's SCE, hold as in func | signoff-13 |
-| SRAM data and control inputs, 833 pins, ss and ff, both modes | at most 0.5 ns of slew | all within, worst 0.398 ns at ss and 0.170 ns at ff (627 over before the slew stage, worst 1.393 ns) | sramslew-13 |
-| Core-domain skew, every register and SRAM clock pin | at most 0.6 ns | 0.472 ns at ss, 0.203 ns at ff | own-13 |
-| Clock latency and port skew (sign-off's own figures) | registers on port paths within 300 ps of the mean, 500 ps with macros | pass, latency 4.99 ns at ss, `core_clk` port skew 0.238 ns, clock slew 120 ps at typical | signoff-13 |
-| Global route overflow | 0 before detailed routing | 5,326 tracks after repair, cleared by the detailed router | repairs-6 |
-| Router violations, antennas | none | 0 and 0 | signoff-13 |
-| Signal layers | met1 to met4, met5 supply only | met1 to met4 | signoff-13 |
-| DRC (KLayout deck) and LVS | clean | 0 markers of 236 rules, density not checked, LVS clean | signoff-13 |
-| Slew and load limits | within Liberty's and the constraints' limits | one pin over, `antbuf45311/A` at 1.574 ns against 1.5 ns, open; worst SRAM output load 23.97 fF (limit 27.56 fF) | signoff-13 |
-| Static IR drop, strap-end feed, 12 mW per 512x32 and 7 mW per 256x32 macro | 1.5% per rail (the block's share of 3%) | 0.841% on VDD (15.1 mV), 0.799% on VSS (14.4 mV), at 413.9 mW | signoff-13 |
-| Static IR drop, pin feed | 3% per rail | not run on release 1.3 (0.104% on release 1.2); the strap-end feed above is the harder case | none |
-| Via4 array current, strap-end feed | the kit's DC average limit | worst 95% (14.19 of 14.94 mA) | sramslew-13 |
-| Synthesized cells | 85,000 planned | 89,117 (IHP reference 127,030 cells and 15 macros) | signoff-13, repairs-6 |
-| Die area | under 7 mm2 | 6.902 mm2 (4550 x 1517 um, 3:1) | signoff-13 |
+| Setup, func, ss 1.60 V 100 C, 5% OCV, recovery included | slack at least 0 | +0.062 ns (`winner_index[0]` to window bank 0 `addr0[0]`), recovery +0.166 ns | signoff-14 |
+| Hold and removal, func, ss and ff | slack at least 0 | hold +0.506 ns at ss and +0.102 ns at ff, removal +0.292 ns at ss and +0.095 ns at ff | signoff-14 |
+| Setup at tt and ff, hold and removal at tt, func | slack at least 0 | setup +2.264 ns at tt and +2.996 ns at ff, hold +0.197 ns and removal +0.149 ns at tt | signoff-14 |
+| Setup and hold, scan_shift at 25 MHz | slack at least 0 | setup +8.265 ns at ss (`scan_en` to `scan_out[6]`), +14.359 ns from `scan_en` to a clock gate's SCE, hold as in func | signoff-14 |
+| SRAM data and control inputs, 833 pins, ss and ff, both modes | at most 0.5 ns of slew | all within, worst 0.398 ns at ss and 0.170 ns at ff (627 over before the slew stage, worst 1.393 ns) | sramslew-14 |
+| Core-domain skew, every register and SRAM clock pin | at most 0.6 ns | 0.570 ns at ss, 0.269 ns at ff, on sign-off's extraction (release 1.3 read 0.609 ns there) | own-14 |
+| Clock latency and port skew (sign-off's own figures) | registers on port paths within 300 ps of the mean, 500 ps with macros | pass, latency 4.99 ns at ss, `core_clk` port skew 0.237 ns, clock slew 120 ps at typical | signoff-14 |
+| Global route overflow | 0 before detailed routing | 5,326 tracks after repair, cleared by the detailed router (placement and routing of release 1.3) | repairs-6 |
+| Router violations, antennas | none | 0 and 0 | signoff-14 |
+| Signal layers | met1 to met4, met5 supply only | met1 to met4 | signoff-14 |
+| DRC (KLayout deck) and LVS | clean | 0 markers of 236 rules, density not checked, LVS clean | signoff-14 |
+| Slew and load limits | within Liberty's and the constraints' limits | within, worst slew 1.456 ns (limit 1.5 ns), worst SRAM output load 23.97 fF (limit 27.56 fF) | signoff-14 |
+| Static IR drop, strap-end feed, 12 mW per 512x32 and 7 mW per 256x32 macro | 1.5% per rail (the block's share of 3%) | 0.841% on VDD (15.1 mV), 0.799% on VSS (14.4 mV), at 413.9 mW | signoff-14 |
+| Static IR drop, pin feed | 3% per rail | 0.104% on VDD (1.88 mV), 0.062% on VSS (1.11 mV), at 413.9 mW | pinfeed-14 |
+| Via4 array current, strap-end feed | the kit's DC average limit | worst 95% (14.19 of 14.94 mA) | sramslew-14 |
+| Synthesized cells | 85,000 planned | 89,117 (IHP reference 127,030 cells and 15 macros) | signoff-14, closing-4 |
+| Die area | under 7 mm2 | 6.902 mm2 (4550 x 1517 um, 3:1) | signoff-14 |
 | Starting utilization | 56% | 67.5% after placement (cells and taps plus macros over the core), 41.0% of the area that macros and keep-outs leave | repairs-6 |
-| Sustained throughput, both inputs | at least 249 Mpixel/s | 272.1 Mpixel/s over eight video fields with temporal vectors (sign-off bench, case workload) | signoff-13 |
-| Testbench runs | all pass | 12 of 12 on the RTL and on the synthesized and routed netlists from four starts; the 3 repair cases pass on the RTL (`make repair-cases`) | signoff-13, own-13 |
-| RTL coverage | 90% of lines and branches | 98.3% of lines, 97.7% of branches | signoff-13 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 (87%), 18 of 20 in control | signoff-13 |
-| IHP frames equal to sky130 frames | bit-identical | identical DRAM images in all 12 cases, 272.1 Mpixel/s on both netlists (`make netlist-bench`) | own-13 |
-| Control outputs known after reset | no X | pass (`make reset-sim`) | own-13 |
-| Shift through every scan chain of the routed netlist | 8 chains | pass (`make scan-sim-sramslew`) | own-13 |
-| Routed netlist equal to the RTL | proved | sign-off's equiv and rtl checks pass; `make equiv-sramslew` EQUIVALENT | signoff-13, own-13 |
-| Hand-off views | pins, edges, layers and arcs as the netlist and floorplan give | pass (`make check-views`) | handoff-13 |
-| Timing models against flat timing, per pin at ss setup and ff hold | no pin better than flat timing | none after padding (raw models +0.472 ns and +0.163 ns) | handoff-13 |
-| Slow model's minimum period of `core_clk` | at most the period, or its paths shown | 10.179 ns at 10 ns, over the period, on the write data path to `axi_wdata[78]`, which sign-off reads as met; paths shown in the integration notes | handoff-13 |
-| Low phase of `core_clk` in both models | at least the need of the half-cycle SRAM read paths | 4.755 ns sharp to 4.920 ns at 1.5 ns at ss, 2.073 to 2.451 ns at ff; a 45/55 clock fails the slow model (`make model-duty`) | handoff-13 |
+| Sustained throughput, both inputs | at least 249 Mpixel/s | 272.1 Mpixel/s over eight video fields with temporal vectors (sign-off bench, case workload) | signoff-14 |
+| Testbench runs | all pass | 12 of 12 on the RTL and on the synthesized and routed netlists from four starts; the 3 repair cases pass on the RTL (`make repair-cases`) | signoff-14, own-14 |
+| RTL coverage | 90% of lines and branches | 98.3% of lines, 97.7% of branches | signoff-14 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 (87%), 18 of 20 in control | signoff-14 |
+| IHP frames equal to sky130 frames | bit-identical | identical DRAM images in all 12 cases, 272.1 Mpixel/s on both netlists (`make netlist-bench`) | own-14 |
+| Control outputs known after reset | no X | pass (`make reset-sim`) | own-14 |
+| Shift through every scan chain of the routed netlist | 8 chains | pass (`make scan-sim-sramslew`) | own-14 |
+| Routed netlist equal to the RTL | proved | sign-off's equiv and rtl checks pass; `make equiv-sramslew` EQUIVALENT | signoff-14, own-14 |
+| Hand-off views | pins, edges, layers and arcs as the netlist and floorplan give | pass (`make check-views`) | handoff-14 |
+| Timing models against flat timing, per pin at ss setup and ff hold | no pin better than flat timing | none after padding (raw models +0.490 ns and +0.172 ns) | handoff-14 |
+| Slow model's minimum period of `core_clk` | at most the period, or its paths shown | 9.939 ns at 10 ns (`fabric_clk` 11.107 ns at 20 ns) | handoff-14 |
+| Low phase of `core_clk` in both models | at least the need of the half-cycle SRAM read paths | 4.743 ns sharp to 4.908 ns at 1.5 ns at ss, 2.093 to 2.472 ns at ff; a 50/50 clock passes at both corners up to 1.5 ns and a 45/55 clock fails the slow model (`make model-duty`) | own-14 |
 
 ## Closed and open
+
+Closed in release 1.4:
+
+- setup at ss on the `axi_awready` input path and the slew at an antenna
+  repeater behind the scan enable tree, the two items that failed in release
+  1.3's sign-off, by closing rounds on the routed layout
+- the port budgets of the timing repair, which now chooses the reference
+  register on sign-off's parasitics
+- core-domain skew on sign-off's extraction, 0.570 against 0.6 ns
+- the slow model's minimum period of `core_clk`, now 9.939 ns
+- a 50/50 `core_clk` with 1.5 ns edges serves the half-cycle SRAM read paths
+  at ss, with the models' low phase measured on sign-off's extraction
+- the drop with the pin feed, measured again
 
 Closed in release 1.3:
 
@@ -85,14 +97,6 @@ Closed before:
 
 Open, or known and not repaired:
 
-- setup -0.065 ns at ss on one input path (`axi_awready` to `axi_awvalid`'s
-  register) and one antenna buffer input at 1.574 ns of slew, the two items
-  of the whole run signoff-13 that failed, each in `signoff/pending` with its
-  cause; a scripted repair of them on the routed database was not reached
-- the slow model's minimum period of `core_clk` is 10.179 ns, over the
-  period, on the write data path to `axi_wdata[78]`, which the layout's own
-  timer reads at -0.179 ns and sign-off reads as met
-  ([mcdi: integration notes](doc/integration.rst), section 12)
 - global route overflow of 5,326 tracks after repair, which the detailed
   router clears
 - starting utilization of 56%, which cannot hold inside the 7 mm2 outline
@@ -120,17 +124,37 @@ Open, or known and not repaired:
   check and was not widened
 - the router's antenna repair leaves load gates with open outputs; the kit's
   diode cell alone was not tried
+- the closing rounds mend a skew only on its late side, and judge each round
+  on a new extraction, since the layout tool's timer no longer reads the
+  changed nets as extracted within the round
+- the timing repair of the flow's earlier stages (and of the 111 MHz grade)
+  chooses the port budgets' reference register on the wires of its own
+  stage, which may differ from sign-off's by about 0.1 ns; only the slew
+  stage's repair and closing rounds read sign-off's parasitics
+- the router warns of met3 of one net 0.04 um from the die's west edge
+  (DRT-9970 in the layout log), where the integration notes say that only
+  pins and met5 straps reach the edge; it was not checked further
 - the 111 MHz grade is deferred (see below)
 
 ## Releases
 
-Release 1.3 is the layout of run repairs-6, built on a clean clone of
-commit 1f4e777 by the flow's stages, from synthesis to the SRAM input
-slew stage with its timing repair. Its whole run signoff-13 (`signoff run
-signoff/mcdi_sramslew.toml --record`, 58 minutes) ended SIGNOFF FAIL with 27
-checks passed, failing only slack and electrical on the two items listed
-above, and `make handoff` wrote its folder (handoff-13). Its changes are
-given in the run record [Release 1.3: RTL, constraint and flow repairs](runs/release_13.rst).
+Release 1.4 is the layout of run closing-4, built by `make signoff` as one
+command on a clean clone of commit 442e3d0 (1 h 42 min for every stage, the
+own checks, the whole run and the checks after it, on 8 threads). It has
+the RTL, placement, clock tree and routing of release 1.3 and a new slew
+stage: its timing repair reads sign-off's parasitics before the constraints,
+and closing rounds on sign-off's extraction follow it. Its whole run
+signoff-14 (`signoff run signoff/mcdi_sramslew.toml --record`, 62 minutes)
+ended SIGNOFF PASS with 29 checks passed, the own checks passed (own-14,
+sramslew-14), and `make handoff` wrote its folder (handoff-14). Its changes
+are given in the run record [Release 1.4: closing rounds on sign-off's
+extraction](runs/release_14.rst).
+
+Release 1.3 is the layout of run repairs-6, built on a clean clone of commit
+1f4e777, whose RTL release 1.4 keeps. Its whole run signoff-13 ended SIGNOFF
+FAIL with 27 checks passed, failing setup on the `axi_awready` input by
+0.065 ns and the slew at one antenna repeater. Its changes are given in the
+run record [Release 1.3: RTL, constraint and flow repairs](runs/release_13.rst).
 
 Releases 1.0 to 1.2 were laid out from the RTL before the repairs. Release
 1.0 is the layout of run route-14 (RTL of commit 7acc5bb, layout scripts of
@@ -158,7 +182,8 @@ workload case, below the grade's 274 (run latency-2), and the repaired RTL
 The builds, runs and figures of the releases are given in the run records
 [Releases: builds, sign-off runs and hand-off](runs/releases.rst),
 [SRAM input slew](runs/sram_slew.rst),
-[Release 1.3: RTL, constraint and flow repairs](runs/release_13.rst) and
+[Release 1.3: RTL, constraint and flow repairs](runs/release_13.rst),
+[Release 1.4: closing rounds on sign-off's extraction](runs/release_14.rst) and
 [The 111 MHz grade](runs/grade_111.rst).
 
 ## Building
@@ -167,16 +192,17 @@ The tools that the project needs are the `signoff` command and those listed
 in [tools: the team's tools and how the flow calls them](tools/README.rst),
 which also says which tool runs each step. The test command is `make ci`,
 which `.ci/run` calls. It builds the layout through its last stage, the SRAM
-input slew stage with its timing repair, and runs the flow gate of that
-stage, the early check, the sign-off groups that need only the sources,
+input slew stage with its timing repair and closing rounds, and runs the
+flow gate and the skew check of that stage, the early check, the sign-off groups that need only the sources,
 mutants, the repair cases, and the checks and bad cases that need no more
 than the routed layout.
 
 The layout is built in stages that each start from the database of the one
 before: the routed and filled layout (`make final`), its met5 supply straps
 widened to 10 um (`make straps`), and the repair of the SRAM data and
-control inputs with a timing repair after it (`make sramslew`). The last is
-the product's layout. The 111 MHz grade is deferred. Its files lie in
+control inputs with a timing repair and closing rounds after it (`make
+sramslew`). The closing rounds judge the layout on sign-off's own extraction,
+which is also the stage's SPEF. The last stage is the product's layout. The 111 MHz grade is deferred. Its files lie in
 `grade/` at the paths of the files that they replace, and `make grade-TARGET`
 makes any target in a copy of the repository under `build/grade` with
 `grade/` laid over it ([grade: files of the 111 MHz grade](grade/README.rst)).
@@ -185,10 +211,10 @@ makes any target in a copy of the repository under `build/grade` with
 |---|---|
 | `make synth`, `make synth-ihp` | sky130 netlist in `build/synth/` with cell counts by unit, IHP reference netlist in `build/synth_ihp/` |
 | `make final` | the routed and filled layout, with the database, DEF, netlist, SDC, SPEF at both corners and GDS in `build/final/` |
-| `make straps`, `make sramslew` | the supply strap stage in `build/straps/` and the SRAM input slew stage in `build/sramslew/`, its rounds and timing repair in `build/sramslew/rounds/` |
+| `make straps`, `make sramslew` | the supply strap stage in `build/straps/` and the SRAM input slew stage in `build/sramslew/`, its rounds, timing repair and closing rounds in `build/sramslew/rounds/` |
 | `make views`, `make straps-views`, `make sramslew-views` | LEF abstract, and a timing model at ss and at ff, each corner written separately, of each stage |
 | `make sram-slew` | every SRAM data and control input of the slew stage against 0.5 ns, on the extraction of the sign-off run in `SRAM_SLEW_RUN` |
-| `make handoff` | the release 1.3 hand-off folder `build/handoff` with its manifest, after the model comparison and the view check |
+| `make handoff` | the release 1.4 hand-off folder `build/handoff` with its manifest, after the model comparison and the view check |
 | `make model-timing`, `make model-duty`, `make low-phase-need` | each pin of the timing models against flat timing of the routed block with the padded models in `build/models`; the models' pulse-width check at 50/50 and 45/55; the low phase that `core_clk` needs, measured on the layout |
 | `make strap-feeds`, `make strap-current` | `signoff/strap_feeds.toml`, the strap-end feed points of sign-off's IR analysis, and the solver's supply currents with that feed against the kit's DC limits |
 | `make supply-diff`, `make straps-config`, `make sramslew-config` | the strap stage's supply wiring below met5, and each stage's sign-off configuration against the one before it |
@@ -209,13 +235,11 @@ makes any target in a copy of the repository under `build/grade` with
 | `make ci` | what CI runs (`.ci/run`), the test command |
 | `make signoff` | builds every stage and its views, runs the own checks, the whole sign-off run of the slew stage with `--record`, and `make sram-slew` and the supply current check after it |
 
-For release 1.3 the steps of `make signoff` were run one by one on a clean
-clone, so that the whole run could start as soon as the layout was built:
-about 20 minutes for the build of every stage on 8 threads (repairs-3 to
-repairs-6), 58 minutes for the whole run (signoff-13), the own checks beside
-it (own-13), and 3 minutes for `make sram-slew` and the supply current check
-after it (sramslew-13). `make signoff` in its present form has not yet been
-run as one command.
+For release 1.4 `make signoff` ran as one command on a clean clone with 8
+threads and took 102 minutes: 29 minutes for the build of every stage with
+its views (closing-4), 10 for the own checks (own-14), 61 for the whole run
+(signoff-14), beside CI and the pin-feed run, and 3 for `make sram-slew` and
+the supply current check after it (sramslew-14).
 
 The project's own checks (flow gate, floorplan, views, reset and scan
 simulations, probes, repair cases, skew, equivalence, port table, model
