@@ -151,7 +151,8 @@ model, written from the layout tool's own extraction.
 ``make sram-slew`` and the supply current check passed on the run's
 extraction and currents (sramslew-14), the drop with the pin feed was
 measured on the same layout (pinfeed-14), and ``make handoff`` wrote the
-folder of release 1.4 (handoff-14). CI passed on a clean clone of 442e3d0
+folder of release 1.4 (handoff-14). The release run on the same build
+(``--release``, release-15) ended SIGNOFF PASS with 30 checks passed. CI passed on a clean clone of 442e3d0
 (ci-14).
 
 5 Not done

@@ -380,9 +380,12 @@ sramslew-14 442e3d0   ``make sram-slew strap-current-sramslew`` by      passed
                       ``make signoff`` after the whole run
 handoff-14  442e3d0   ``make handoff`` on the same clone                passed
 pinfeed-14  442e3d0   ``--only power,ir`` with the pin feed             0.104% / 0.062%
+release-15  442e3d0   release run (``--release``) on the build of       SIGNOFF PASS, 30 checks
+                      signoff-14, 53 min                                passed
 ci-14       442e3d0   ``make ci`` on a clean clone, 47 min 50 s         passed
 =========== ========= ================================================= ==========================
 
 ``make signoff`` ran as one command (102 minutes) and ended with every own
-check and the whole run passed. The commits after 442e3d0 change documents,
+check and the whole run passed, and the release run, which allows nothing
+open, passed on the same build. The commits after 442e3d0 change documents,
 records and the README's picture only.

@@ -197,3 +197,5 @@ handoff-14,hand-off views,0.40,,,,,,,"make handoff image-sramslew on the clone o
 pinfeed-14,sign-off partial,0.40,,,,,,,"signoff run signoff/mcdi_straps_pinfeed.toml -D layout=sramslew -j 4 --only power,ir on closing-4, 10 min: drop 0.104% on VDD (1.88 mV), 0.062% on VSS (1.11 mV), at 413.9 mW fed over the 75 pin shapes of each net"
 ci-14,CI,0.40,0.061,,0.095,,0,,"make ci on a clean clone of 442e3d0 with an empty HOME: exit 0 in 47 min 50 s beside the build and whole run of release 1.4; the slew stage equals closing-4 (gate +0.061/+0.095 ns, skew 0.570 ns)"
 lowphase13,low phase need,0.40,,,,,,,"scripts/low_phase_need.tcl on release 1.3 (repairs-6) with the ss SPEF of signoff-13: need 4.895 ns with a sharp edge, 4.972 ns at 0.75 ns and 5.060 ns at 1.5 ns of clock transition (u_fetch.u_write.data_luma[8]), against the models' 4.755 to 4.920 ns measured on the layout's own extraction"
+release-15,release run,0.40,0.062,,0.095,,0,6902350,"signoff run signoff/mcdi_sramslew.toml -j 8 --release on the build of signoff-14 (closing-4, commit 442e3d0), 53 min beside CI: SIGNOFF PASS, 30 passed, frozen, rebuilt, levels and faults not applicable"
+ci-14c,CI,0.40,0.061,,0.095,,0,,"make ci on a clean clone of 3fdd508 with an empty HOME: exit 0 in 45 min 46 s beside the release run; later commits change the run records only"

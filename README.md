@@ -146,7 +146,9 @@ stage: its timing repair reads sign-off's parasitics before the constraints,
 and closing rounds on sign-off's extraction follow it. Its whole run
 signoff-14 (`signoff run signoff/mcdi_sramslew.toml --record`, 62 minutes)
 ended SIGNOFF PASS with 29 checks passed, the own checks passed (own-14,
-sramslew-14), and `make handoff` wrote its folder (handoff-14). Its changes
+sramslew-14), the release run on the same build (`--release`, release-15)
+ended SIGNOFF PASS with 30 checks passed, and `make handoff` wrote its folder
+(handoff-14). Its changes
 are given in the run record [Release 1.4: closing rounds on sign-off's
 extraction](runs/release_14.rst).
 
