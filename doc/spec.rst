@@ -696,7 +696,7 @@ acknowledge. The write completes with OKAY when the acknowledge reaches the
 fabric logic, and with ERROR when that logic sees the core reset first. The
 fabric logic takes a new command once the acknowledge has fallen and the
 register block has dropped the previous command at least once. A pipelined
-COMMAND write drops it for a single cycle, while the acknowledge is still
+COMMAND write drops it for two fabric cycles, while the acknowledge is still
 high. Note that a command which the core acknowledged just before a core reset
 can complete with ERROR, because the reset clears the acknowledge's
 synchronizer. Nothing is lost, since the core reset clears the history and
