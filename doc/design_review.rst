@@ -279,14 +279,14 @@ No. Failing case                             Severity Fix                       
     data, and the first beat of n+2 waits             to enter the two-entry address stage.
     for AWREADY of n, so "no write beat
     waits for AWREADY" was false as written.
-35  The comment over the write credit        minor    None in release 1.3, whose RTL is laid   the assertion
-    assertion says a line's address is                out; the bound holds (at most 7          ``credit_room`` in
-    issued once the previous line's beats             credits) and the assertion checks it.    every bench run
-    are in the four-beat FIFO; it is issued
-    at the previous line's last output
+35  The comment over the write credit        minor    The comment states that the address is   the assertion
+    assertion says a line's address is                issued at the previous line's last read  ``credit_room`` in
+    issued once the previous line's beats             and bounds the open credits by the four  every bench run
+    are in the four-beat FIFO; it is issued           reserved FIFO entries, the skid and the
+    at the previous line's last output                line's own first burst (6 at a push).
     buffer read.
-36  The comment in ``mcdi_cdc_command.sv``   minor    None in release 1.3, whose RTL is laid   ``command_pair``
-    says the register block's valid drops             out; the logic does not depend on the
-    for one cycle; it drops for two fabric            length of the drop.
+36  The comment in ``mcdi_cdc_command.sv``   minor    The comment and specification 6.4 state  ``command_pair``
+    says the register block's valid drops             two fabric cycles. The logic does not
+    for one cycle; it drops for two fabric            depend on the length of the drop.
     cycles.
 === ======================================== ======== ======================================== ======================

@@ -332,9 +332,9 @@ module mcdi_axi (
     end
   end
 
-  // The write unit issues a line's addresses only once the previous line's
-  // beats are in its four-beat FIFO, so fewer than eight credits are ever
-  // open
+  // Addresses wait for the previous line's last output buffer read, so an
+  // open credit's first beat is in the four reserved FIFO entries, the skid
+  // or this line's first burst, and at most six are open at a push
   credit_room : assert property (
     @(posedge clk) disable iff (!rst_n) aw_push |-> aw_credit < 5'd8
   );

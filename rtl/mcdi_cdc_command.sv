@@ -76,7 +76,7 @@ module mcdi_cdc_command (
             f_command_error <= 1'b1;
           end
         end
-        // A pipelined COMMAND write drops the valid for a single cycle,
+        // A pipelined COMMAND write drops the valid for two fabric cycles,
         // while the acknowledge may still be high, so the drop is kept
         FABRIC_CLOSE: begin
           if ((fabric_released || !f_command_valid) && !fabric_ack) begin
